@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each row
+below is a fault that was shown with a failing case, the fix that the specification now carries, and the test or run
+that covers it. Rows P1 to P9 come from the review of the plan, rows S1 to S5 from a second reading of the plan, and
+rows C1 onwards from the review of the specification's changes to the plan.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Two tiles' nearest elements need integer delays 12 and 11. The top picks base 10 from all four reports, but a
+       tile that counts its taps from its own minimum takes every tap one sample late.
+     - High
+     - The window carries its scatterer's base on ``win_base``. Tiles count tap offsets from it.
+     - Bench run ``test=geometry``: element positions whose tile minima differ by one sample, bit-exact against the
+       model.
+   * - P2
+     - Sample ``n`` is written at one edge, and slot (0, 0) reads its bank and row in the same clock. The planned
+       latency is one clock short.
+     - Medium
+     - Slot reads start the clock after the write, with addresses from the output index. The oldest row is never read.
+       Worst case 32 of 34 clocks.
+     - ``FIGURE latency_cycles`` of ``test=workload`` at the shortest delay over every ``dac_frame`` phase; assertion in
+       ``rte_sram_2p_256x32`` that port B never reads the row that port A writes in the same clock.
+   * - P3
+     - After ``rst_n`` an element with delay 300 takes taps from rows never written since power-up, or written before
+       the reset, for about 300 outputs.
+     - Medium
+     - A count of samples written since reset. Samples with an index below 0 read as zero in the RTL and in the model.
+     - Bench runs ``test=restart`` from power-up and after a mid-traffic ``rst_n`` with a long delay, bit-exact from
+       the first output.
+   * - P4
+     - ``sweep_trigger`` restarts a closing scenario at its far end. The update across the restart interpolates the
+       delay over 31 samples, clamps taps and ramps the phase between unrelated values.
+     - High
+     - A restart flag on ``scn_``. The first update after a restart uses the new path at both ends, with the base from
+       the new end. Outputs are zero until a step has been computed after reset.
+     - Bench run ``test=restart`` with ``sweep_trigger`` mid-update and the first updates after reset, with
+       ``TAP_CLAMP`` clear.
+   * - P5
+     - Software rewrites the next waypoint while the one before it dwells, and the sequencer loads it half written.
+       Element positions written as x, y, z have the same hazard.
+     - Medium
+     - A 192-bit staging register committed to all three macros in one clock. Element and transmit positions and the
+       constants are double-buffered and take effect with the next step.
+     - Bench run ``test=scenario``: rewrite across the load boundary and move an element while running.
+   * - P6
+     - A scatterer 3 m from the transmitter and element has an integer delay of 0, and the base wraps to 2,047.
+     - High
+     - Each delay is clamped to 1 to 2,040 samples before the minimum is taken. A clamp sets ``DELAY_CLAMP``.
+     - Bench run ``test=geometry`` with a scatterer inside the shortest range and one beyond the longest, flag read
+       over APB.
+   * - P7
+     - ``presetn`` rises just before a ``pclk`` edge, and the master's setup phase meets the still asserted
+       synchronized reset. The slave misses the transfer or hangs the bus.
+     - Medium
+     - A transfer whose setup phase meets either synchronized reset ends at once with ``apb_pready`` and
+       ``apb_pslverr`` high.
+     - Bench run ``test=resets``: an access in the first cycle after each reset, and each reset alone in mid-transfer.
+   * - P8
+     - The DAC budget leaves 7.518 - 4.9 - 0.226 = 2.392 ns inside the block, not 2.6 ns. Registers clocked like
+       the farthest tile miss every bit.
+     - High
+     - The DAC port registers hang on their own branch of the clock tree, balanced to the mean arrival.
+     - Placed and routed timing of ``dac_*`` at the slow corner in every mode, and the project's skew report at the
+       port registers.
+   * - P9
+     - For roots above 2^26 a 28-bit remainder drops its top bit and returns ``s - 1``.
+     - Medium
+     - A 27-bit root and a 29-bit remainder, one result bit a clock, 27 clocks a path.
+     - Unit bench ``rte_isqrt_tb`` at the range limits; the path schedule is asserted to finish within an update at
+       ``ELEMENTS`` 2 and 3.
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A scatterer at 50 m should echo after 333.6 ns, but the pipeline adds up to 32 clocks (240 ns), so the radar
+       reads 86 m. A model written from the plan has the same error.
+     - High
+     - ``DELAY_OFFSET`` is subtracted from every scaled delay before the clamp. The phase stays on the full path.
+     - Bench run ``test=workload`` checks the absolute stream-to-DAC delay with a known offset.
+   * - S2
+     - ``rst_n`` alone is asserted while an APB access waits for the ``clk`` side. The slave returns to idle while
+       the master waits for ``apb_pready``, so the bus hangs.
+     - Medium
+     - A ``clk`` reset seen while an access waits ends it with ``apb_pready`` and ``apb_pslverr`` high.
+     - Bench run ``test=resets``, ``rst_n`` in each cycle of a transfer.
+   * - S3
+     - ``presetn`` alone clears the handshake's address and data while the ``clk`` side still acts on the request, so
+       a wrong value can reach a wrong register.
+     - Medium
+     - Address, data, direction and read data are held in registers without reset. Each reset's minimum length
+       covers the other side's synchronizer.
+     - Bench run ``test=resets``, ``presetn`` in each cycle of a transfer, registers read back.
+   * - S4
+     - Three waypoints are loaded and the sequencer plays waypoint 3 with old contents. After reset the first update
+       starts before anything is loaded.
+     - Medium
+     - A ``last`` bit holds a waypoint after its dwell, the index wraps from 127 to 0 without it, and ``CTRL.RUN``
+       keeps every gain at zero until software sets it.
+     - Bench run ``test=scenario`` with a short list ending in ``last``, and outputs zero before ``RUN``.
+   * - S5
+     - All elements are muted, every lane clock stops, and a strobe that follows new samples stays low, so the
+       serializer keeps sending the last sample.
+     - Medium
+     - Muted elements are sent as zero with ``dac_strobe`` high, and the DAC unit makes its beats without the lanes.
+     - Bench run ``test=mutes``: all muted, strobe high and data zero; release and the refill of eight frames.

@@ -1,0 +1,361 @@
+Wrangel-RTE specification
+=========================
+
+Wrangel-RTE is the eight-element near-field radar target emulation core of a radar end-of-line tester. It takes the
+captured radar transmit signal as a stream of 12-bit I/Q samples, one every fourth clock, and keeps the last 2,048 of
+them. For each of eight emulator elements it produces the echo of two moving scatterers, each delayed by its own exact
+path length, rotated by its own carrier phase and scaled by its own gain, and drives the eight element samples to the
+DAC interface. It is delivered as one hard macro in IHP SG13G2 at 133 MHz.
+
+The ports and registers are given in *Wrangel-RTE interface*. This page gives the function, the number formats, the
+pipeline and its latency, clocking, resets, modes, memories and the floorplan.
+
+Function
+--------
+
+Samples and updates
+~~~~~~~~~~~~~~~~~~~
+
+Transmit samples are counted by the sample index ``n``, which is 0 for the first sample after ``rst_n`` and advances
+by one for each accepted ``stream_valid``. Sample ``n`` is written into the sample buffer and one output sample of
+every element, also numbered ``n``, is computed from it and the 2,047 samples before it. Samples not written since the
+last reset (index below 0) read as zero.
+
+An update is 64 samples. Update ``u`` holds samples ``64u`` to ``64u + 63``, and the update boundary ``u`` is the
+accepted valid of sample ``64u``. Scatterer positions and gains change at update boundaries, and the path delay and
+phase are interpolated linearly between them.
+
+Stream spacing
+~~~~~~~~~~~~~~
+
+Once the stream runs, valids must be exactly four clocks apart. The first valid after ``rst_n`` is always accepted. A
+valid fewer than four clocks after the last accepted one is dropped: its sample is not written, ``n`` does not
+advance, and ``STATUS.STREAM_EARLY`` is set. A valid more than four clocks after the last accepted one is accepted
+and sets ``STATUS.STREAM_LATE``. A gap pauses every output, which resumes with the next sample.
+
+Scenario
+~~~~~~~~
+
+Each of the two scatterers follows a list of up to 128 waypoints in the waypoint memory: scatterer 0 at addresses 0
+to 127, scatterer 1 at 128 to 255. A waypoint is one 192-bit word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 25:0, 51:26, 77:52
+     - position x, y, z
+     - signed, 1/64 mm
+   * - 103:78, 129:104, 155:130
+     - velocity x, y, z
+     - signed, 1/256 of a position unit per update
+   * - 171:156
+     - gain
+     - unsigned, 1.15 (0 to just under 2)
+   * - 187:172
+     - dwell
+     - unsigned, updates (0 counts as 1)
+   * - 188
+     - last
+     - hold this waypoint at the end of its dwell
+   * - 191:189
+     - reserved
+     - write 0
+
+At each update boundary the sequencer makes one scenario step for each scatterer. A step is a position (x, y, z) and a
+gain. Its state per scatterer is a position accumulator ``acc`` (34 bits, signed, 8 fraction bits, wrapping), the
+velocity, the gain, the remaining dwell and the waypoint index.
+
+- While ``CTRL.RUN`` is 0, the step repeats the held position with gain 0, and a restart is pending. The memory is not
+  read.
+- A restart is pending after ``rst_n``, after ``sweep_trigger`` is sampled high, and after ``CTRL.RUN`` rises. At the
+  next boundary with ``CTRL.RUN`` at 1, each scatterer loads waypoint 0 of its list and the step carries the restart
+  flag.
+- Loading a waypoint sets ``acc`` to its position times 256, and takes its velocity, gain and dwell.
+- Otherwise ``acc`` advances by the velocity and the dwell counts down. When the dwell of a waypoint has run out (its
+  position was sent for ``dwell`` steps), the scatterer loads the next waypoint, wrapping from 127 to 0 within its list.
+  If the waypoint has ``last`` set, the scatterer instead holds its last position and gain, with no further motion,
+  until a restart.
+- The position sent is ``acc / 256`` rounded to nearest, ties away from zero, and saturated to 26 bits.
+
+A ``sweep_trigger`` sampled within four clocks of a boundary valid may act at that boundary or the next; outside that
+window the rule above is exact.
+
+Paths
+~~~~~
+
+Each tile computes, for every scenario step, the transmit path of each scatterer, ``rT(s) = |P(s) - T|``, and the
+element paths ``rE(e, s) = |P(s) - E(e)|`` for its elements, six paths with ``ELEMENTS`` = 2. Positions are 26-bit
+two's complement in 1/64 mm. Each difference has 27 bits, and the length is the truncated integer square root of the
+sum of the three squares (a 27-bit result). The total path of element ``e`` and scatterer ``s`` is
+``L = rT(s) + rE(e, s)`` (28 bits).
+
+The delay and phase at the step are
+
+- ``D = round(L * DELAY_SCALE / 2^24) - DELAY_OFFSET`` in units of 2^-16 samples, rounded to nearest with ties up,
+  then clamped to the range 1.0 to 2,040.0 samples (65,536 to 133,693,440). A clamp sets the tile's
+  ``STATUS.DELAY_CLAMP``.
+- ``PH = (L * PHASE_SCALE) mod 2^32`` in units of 2^-32 turn.
+
+``DELAY_OFFSET`` is subtracted so that the core's own latency does not add to the emulated range. You set it to the
+stream-to-DAC latency less the delay that the tester's cabling and converters add. The carrier phase stays on the
+full path.
+
+Interpolation
+~~~~~~~~~~~~~
+
+The tile keeps two ends for each (element, scatterer) pair. The path of the step made at boundary ``u`` is computed during
+update ``u`` and becomes the end of update ``u + 1``, whose start is the end of update ``u``. If that step carries the
+restart flag, it becomes both start and end of update ``u + 1`` (a zero step). Before the first step after ``rst_n`` has been computed, the outputs
+are zero.
+
+For sample ``64u + k`` (``k`` = 0 to 63):
+
+- ``Dk = D_start * 64 + k * (D_end - D_start)``, in units of 2^-22 samples (exact).
+- ``Dq = round(Dk / 2^12)`` in units of 2^-10 samples, ties up. The integer delay is ``d = Dq >> 10`` and the fraction
+  ``mu = Dq mod 1024``.
+- ``Pk = (PH_start * 64 + k * dPH) mod 2^38``, where ``dPH`` is ``(PH_end - PH_start) mod 2^32`` taken as a signed
+  32-bit number.
+- ``p = round(Pk / 2^28) mod 1024``, ties up: the rotation angle in units of 1/1024 turn.
+
+The gain of update ``u`` is the gain of the step that is its end.
+
+Window and taps
+~~~~~~~~~~~~~~~
+
+The window of scatterer ``s`` for sample ``n`` is the eight samples ``x[n - base - j]``, ``j`` = 0 to 7, where
+``base`` is the smallest integer delay, minus one, that any element of any tile has for ``s`` at either end of the
+current update. Each tile reports its own minimum, and the top takes the minimum of the four. At a zero step only the
+end counts. Before the first report after ``rst_n`` the base is 0.
+
+Element ``e`` reads its four taps at window positions ``o`` to ``o + 3``, with ``o = d - 1 - base``. If ``o`` lies
+outside 0 to 4, it is clamped to that range and the tile's ``STATUS.TAP_CLAMP`` is set. The taps are
+
+- ``t0 = x[n - d + 1]`` (newest), ``t1 = x[n - d]``, ``t2 = x[n - d - 1]``, ``t3 = x[n - d - 2]``
+
+and the output lies between ``t1`` and ``t2``, at ``mu`` from ``t1``. Note that at the shortest delay (``d`` = 1)
+the newest tap is sample ``n`` itself.
+
+Interpolator
+~~~~~~~~~~~~
+
+The cubic interpolator is a Catmull-Rom Farrow structure, computed on I and on Q alike in units of half a sample LSB,
+so that every coefficient is an integer:
+
+.. code-block:: text
+
+   C0 = 2*t1
+   C1 = t2 - t0
+   C2 = 2*t0 - 5*t1 + 4*t2 - t3
+   C3 = -t0 + 3*t1 - 3*t2 + t3
+
+   H2 = round(C3 * mu / 1024) + C2
+   H1 = round(H2 * mu / 1024) + C1
+   F  = round(H1 * mu / 1024) + C0
+
+Here and below, ``round`` is to nearest with ties away from zero. ``F`` is the interpolated sample, in half LSBs (at
+most 15 bits signed). Intermediate values are kept at full width and never saturate.
+
+Rotation, gain and sum
+~~~~~~~~~~~~~~~~~~~~~~
+
+The quarter-wave table holds ``T[r] = min(2047, round(2048 * sin(pi * r / 512)))`` for ``r`` = 0 to 256. For a
+10-bit angle ``p`` with quadrant ``q = p >> 8`` and ``r = p mod 256``, ``SIN[p]`` is ``T[r]``, ``T[256 - r]``,
+``-T[r]`` or ``-T[256 - r]`` for ``q`` = 0 to 3, and ``COS[p] = SIN[(p + 256) mod 1024]``. Then
+
+.. code-block:: text
+
+   RI = round((FI * COS[p] - FQ * SIN[p]) / 2048)
+   RQ = round((FI * SIN[p] + FQ * COS[p]) / 2048)
+
+in half LSBs, and the element sample is
+
+.. code-block:: text
+
+   YI = sat12(round((RI(s0) * G(s0) + RI(s1) * G(s1)) / 65536))
+   YQ = sat12(round((RQ(s0) * G(s0) + RQ(s1) * G(s1)) / 65536))
+
+where ``G`` is the scatterer's gain as a 16-bit integer and ``sat12`` saturates to -2,048 to 2,047.
+
+Mutes
+~~~~~
+
+``dac_mute[k]`` forces element ``k`` to zero. The mute is sampled at the start of every DAC frame. An element is sent
+as zero in a frame if its mute was high at the start of that frame or of any of the eight frames before it, so that
+its lane pipeline has refilled when it is sent again. Muted elements are sent with ``dac_strobe`` high in their normal
+beats. When both elements of a tile are muted, the tile's lane clock is stopped. The path unit keeps running, so the
+delays and phases are right when the mute is released.
+
+DAC output
+~~~~~~~~~~
+
+The eight samples of output ``n`` form a set, which is sent in the four beats of one DAC frame, two elements a beat.
+A frame starts at the clock edge that samples ``dac_frame`` high, and ``dac_frame`` must be high on every fourth clock.
+Beat ``b`` of a frame that starts at edge ``t`` is launched by edge ``t + 1 + b``. A frame carries the oldest set that
+is complete at its start and has not been sent. The elements whose samples finish first go in the first beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - ``dac_data[23:0]``
+     - ``dac_data[47:24]``
+   * - 0
+     - element 0
+     - element 2
+   * - 1
+     - element 4
+     - element 6
+   * - 2
+     - element 1
+     - element 3
+   * - 3
+     - element 5
+     - element 7
+
+Each half carries ``{Q, I}`` with I in the low 12 bits. ``dac_strobe`` is high on the four beats of a frame that carries
+a set, and ``dac_data`` is zero on beats without it. If a set is complete while an older one is still unsent (the
+frames have stopped), the older set is lost and ``STATUS.FRAME_MISS`` is set.
+
+Latency
+-------
+
+The latency is counted from the clock edge that registers ``stream_valid`` of sample ``n`` to the edge that launches
+the last beat that carries output ``n``. It is measured with the shortest delay (``d`` = 1) at the worst phase between
+``stream_valid`` and ``dac_frame``. The limit is 34 clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Clocks
+   * - Stream register, bank write
+     - 1
+   * - Four slot reads from the clock after the write, bank output register
+     - 5
+   * - Window rotation, two broadcast stages
+     - 4
+   * - Tile input register, tap select, Farrow coefficients
+     - 3
+   * - Horner multiply-adds, two stages each
+     - 6
+   * - Rotation, gain, scatterer sum
+     - 5
+   * - Tile output register, collection to the east edge
+     - 3
+   * - Frame alignment (0 to 3), last beat, output register
+     - up to 5
+   * - Worst case
+     - 32
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``, ``capture``
+     - ``shift``
+     - Registers
+   * - ``clk``
+     - 7.518 ns
+     - 40 ns
+     - Everything but the APB slave
+   * - ``pclk``
+     - 20 ns
+     - 40 ns
+     - APB slave
+
+The two clocks are asynchronous. The only crossing is the APB request and acknowledge: a four-phase handshake whose
+address, data and direction are held, in registers without reset, from before the request rises until the
+acknowledge has been seen, and whose read data and error flag are held in the same way from before the acknowledge
+rises. Both request and acknowledge pass two-flop synchronizers.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``presetn`` are active low, asserted asynchronously and released through a two-flop reset synchronizer
+in their own domain. Each is also synchronized into the other domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 8 ``clk`` and 4 ``pclk`` cycles (80 ns)
+     - Clears the sample count and index, the sequencer, the tiles, all registers and status, and the DAC outputs.
+       The waypoint memory and the sample banks keep their contents, but samples written before the reset read as
+       zero. A waiting APB access ends with ``apb_pslverr``.
+   * - ``presetn``
+     - 4 ``pclk`` and 8 ``clk`` cycles (80 ns)
+     - Clears the APB slave. A write whose request had already risen is either done whole or not at all. No
+       ``clk`` register changes.
+
+The minimum lengths cover the reset synchronizer in the other domain and the hold of the handshake payload, so that
+every pending request or acknowledge has been seen and cleared when the reset ends. While either reset, or its
+synchronized copy in the ``pclk`` domain, is asserted, no APB access reaches a register: an access whose setup phase
+meets it, or that is waiting for the ``clk`` side when ``rst_n`` is asserted, ends at once with ``apb_pready`` and
+``apb_pslverr`` high. While ``rst_n`` or its synchronized copy is asserted, ``stream_valid`` is ignored and the DAC
+outputs are low.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - functional
+   * - ``shift``
+     - 1
+     - 1
+     - 40 ns on both
+   * - ``capture``
+     - 1
+     - 0
+     - at speed
+
+In ``scan_mode`` the reset synchronizers are bypassed, so that the resets come from the ports, and the clock gates are
+enabled by ``scan_en``. Every flip-flop is a scan flip-flop. Chains are built per clock domain and stitched by location;
+no chain ends on the first stage of a synchronizer.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Use
+   * - ``u_bank0`` to ``u_bank7``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - Sample banks: port A writes, port B reads
+   * - ``u_waypoint0`` to ``u_waypoint2``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - Waypoint words, bits 0 to 191 in three slices
+
+Each macro sits behind its own wrapper (``rte_sram_2p_256x32``, ``rte_sram_1p_256x64``). BIST inputs are tied
+inactive and ``A_DLY``, ``B_DLY`` are tied to 1.
+
+Sample ``n`` goes to bank ``n mod 8`` at row ``(n div 8) mod 256`` as ``{8'b0, q, i}``. Each clock port B of every
+bank is read for one window. The window of eight consecutive samples touches every bank once, at one of two rows, and
+the bank outputs are registered at the macro pins because the read clock-to-output is 5.25 ns at the slow corner. The
+reads for sample ``n`` start in the clock after its write. The oldest sample that a window can hold is
+``n - 2,046`` (base 2,039, which the delay clamp gives), so a read never meets the write of sample ``n + 1`` at the
+same row and bank.
+
+The waypoint memory is written from the APB staging register, all three macros at one address in one clock, when
+``WP_DATA5`` is written. The sequencer reads it in the first clocks after a boundary. A commit that is requested while
+the sequencer reads waits until the read is done, so a load sees either the whole old waypoint or the whole new one.
