@@ -126,3 +126,63 @@ Second reading of the plan
      - Medium
      - Muted elements are sent as zero with ``dac_strobe`` high, and the DAC unit makes its beats without the lanes.
      - Bench run ``test=mutes``: all muted, strobe high and data zero; release and the refill of eight frames.
+
+Review of the specification's changes
+-------------------------------------
+
+The specification settles number formats, the step timeline, the DAC framing and the reset rules that the plan left
+open. These changes were reviewed in the same way, and the findings below were fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Frames start after the stream, two sets queue up, and with one set and one frame every four clocks the backlog
+       never drains. Every output is four clocks late for the rest of the run.
+     - High
+     - A frame carries the newest complete set; an older unsent set is dropped with ``FRAME_MISS``.
+     - Bench run ``test=frames``: frames started late and paused, latency and ``FRAME_MISS`` checked.
+   * - C2
+     - The wait of a set for its frame is 0 to 3 clocks, set by the phase of ``dac_frame`` against the stream, and adds
+       up to 22.6 ns to the emulated delay that ``DELAY_OFFSET`` cannot know.
+     - Medium
+     - ``FRAME_WAIT`` reads the wait, and the specification tells you to include it in ``DELAY_OFFSET``.
+     - Bench run ``test=frames``: ``FRAME_WAIT`` read at each of the four phases.
+   * - C3
+     - ``CTRL.RUN`` is written 0 and then 1 within one update. A sequencer that looks at ``RUN`` only at boundaries
+       never restarts, and a scenario held at its last waypoint stays held.
+     - Medium
+     - A restart becomes pending on every clock on which ``RUN`` is 0.
+     - Bench run ``test=scenario``: ``RUN`` toggled within an update.
+   * - C4
+     - Delays of 10.0 and 14.9998 samples: a base from truncated delays is 9, the second element rounds to ``d`` = 15
+       and its tap offset 5 is clamped.
+     - Low
+     - The base uses the rounded integer delay ``(D + 32) >> 16`` of each end.
+     - Bench run ``test=geometry`` with an end just below an integer.
+   * - C5
+     - The held error flag has no reset, so ``apb_pslverr`` is unknown after ``presetn`` in a four-state simulation.
+     - Low
+     - ``apb_prdata`` and ``apb_pslverr`` are zero while ``apb_pready`` is low.
+     - The four-state reset simulation.
+   * - C6
+     - An element's x, y and z are written 20 clocks apart while running, and a step between them uses a half-written
+       position.
+     - Low
+     - Shadow registers take effect only after a write to ``COMMIT``, with the next step.
+     - Bench run ``test=scenario``: element moved while running, with the commit.
+   * - C7
+     - ``dac_frame`` high at edges 0 and 2 puts two frames' beats on the same edges.
+     - Low
+     - A ``dac_frame`` during beats 1 to 3 of a frame is ignored and sets ``FRAME_EARLY``.
+     - Bench run ``test=frames``.
+
+The review also raised the loading of the phase accumulator, position overflow, the width of ``PHASE_SCALE`` and the
+sign of the gain. The specification already defined each of them (the phase restarts from ``64 * PH_start`` in every
+update, the position saturates, ``PHASE_SCALE`` has 32 bits and the gain is unsigned), so they needed no change.

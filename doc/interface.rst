@@ -301,7 +301,7 @@ Registers
 ---------
 
 The registers are reached over APB3 at byte addresses, 32 bits wide. Every access crosses to the ``clk`` domain and
-takes about six ``pclk`` cycles. An address that is not listed ends with ``apb_pslverr`` and reads as zero. Fields
+takes about six ``pclk`` cycles. ``apb_prdata`` and ``apb_pslverr`` are zero while ``apb_pready`` is low. An address that is not listed ends with ``apb_pslverr`` and reads as zero. Fields
 that are not listed read as zero, and writes to them are ignored. Signed fields read back sign-extended. Every
 register resets to zero.
 
@@ -324,13 +324,18 @@ Macro registers
    * - 0x0004
      - ``STATUS``
      - RW1C
-     - 0 ``STREAM_EARLY``, 1 ``STREAM_LATE``, 2 ``FRAME_MISS``
+     - 0 ``STREAM_EARLY``, 1 ``STREAM_LATE``, 2 ``FRAME_MISS``, 3 ``FRAME_EARLY``
      - Sticky, a write of 1 clears the bit
    * - 0x0008
      - ``SAMPLES``
      - RO
      - 11:0
      - Samples written since ``rst_n``, saturating at 2,048
+   * - 0x000C
+     - ``COMMIT``
+     - WO
+     - 0
+     - A write of 1 makes every tile copy its shadow registers into the active ones with the next step
    * - 0x0010, 0x0014, 0x0018
      - ``TX_X``, ``TX_Y``, ``TX_Z``
      - RW
@@ -351,6 +356,11 @@ Macro registers
      - RW
      - 21:0
      - Samples, units of 2^-16
+   * - 0x0028
+     - ``FRAME_WAIT``
+     - RO
+     - 1:0
+     - Clocks that the last set sent waited for its frame
    * - 0x0100 to 0x0114
      - ``WP_DATA0`` to ``WP_DATA5``
      - RW
@@ -398,10 +408,17 @@ Tile ``t`` is at 0x1000 + 0x100 * ``t`` (tiles 0 to 3). The offsets below are al
      - RW
      - as above
      - This tile's copy of the constants
+   * - 0xFC
+     - ``COMMIT``
+     - WO
+     - 0
+     - Copy the shadow registers into the active ones with the next step
 
 A write through the tile's own address changes that tile alone. Element positions, the transmit point and the
-constants are double-buffered: a write changes the shadow register, which is read back, and the active copy follows it
-when the next scenario step reaches the tile.
+constants are double-buffered: a write changes the shadow register, which is read back. A write of 1 to the macro's
+``COMMIT`` (a broadcast write to tile offset 0xFC) marks the shadow registers, and the active copy takes them when the
+next scenario step reaches the tile (on its word 7), so that a position written as x, y and z never takes effect half
+written. Until the first commit after reset the active registers are zero.
 
 Requests that meet
 ------------------
@@ -417,9 +434,10 @@ Requests that meet
        32 clocks may be seen at that boundary or the next.
    * - Stream write and window reads on a bank
      - Never meet at one row: the reads use rows that the write of the next sample does not touch.
-   * - Configuration write and update boundary
-     - A write whose APB transfer ends more than 32 clocks before a boundary valid is used from the step made at that
-       boundary. One that ends within 32 clocks, or within 16 clocks after it, may take effect at that step or the next.
+   * - ``COMMIT`` and update boundary
+     - A commit whose APB transfer ends more than 32 clocks before a boundary valid is used from the step made at that
+       boundary. One that ends within 32 clocks before it, or within 16 clocks after it, may take effect at that step
+       or the next. Writes to shadow registers never change a step by themselves.
    * - Mute and lane clock gate
      - The gate follows ``dac_mute`` with one clock of delay. Output samples of an element are zero for the frame in
        which its mute is sampled high and eight frames after it is released, so the order of a mute change against the

@@ -68,11 +68,12 @@ At each update boundary the sequencer makes one scenario step for each scatterer
 gain. Its state per scatterer is a position accumulator ``acc`` (34 bits, signed, 8 fraction bits, wrapping), the
 velocity, the gain, the remaining dwell and the waypoint index.
 
-- While ``CTRL.RUN`` is 0, the step repeats the held position with gain 0, and a restart is pending. The memory is not
-  read.
-- A restart is pending after ``rst_n``, after ``sweep_trigger`` is sampled high, and after ``CTRL.RUN`` rises. At the
-  next boundary with ``CTRL.RUN`` at 1, each scatterer loads waypoint 0 of its list and the step carries the restart
-  flag.
+- A restart becomes pending at ``rst_n``, on every clock on which ``CTRL.RUN`` is 0, and when ``sweep_trigger`` is
+  sampled high.
+- While ``CTRL.RUN`` is 0, the step repeats the held position (zero after reset) with gain 0 and carries the restart
+  flag. The memory is not read.
+- At the next boundary with ``CTRL.RUN`` at 1 and a restart pending, each scatterer loads waypoint 0 of its list, the
+  step carries the restart flag, and the restart is no longer pending.
 - Loading a waypoint sets ``acc`` to its position times 256, and takes its velocity, gain and dwell.
 - Otherwise ``acc`` advances by the velocity and the dwell counts down. When the dwell of a waypoint has run out (its
   position was sent for ``dwell`` steps), the scatterer loads the next waypoint, wrapping from 127 to 0 within its list.
@@ -127,7 +128,8 @@ Window and taps
 
 The window of scatterer ``s`` for sample ``n`` is the eight samples ``x[n - base - j]``, ``j`` = 0 to 7, where
 ``base`` is the smallest integer delay, minus one, that any element of any tile has for ``s`` at either end of the
-current update. Each tile reports its own minimum, and the top takes the minimum of the four. At a zero step only the
+current update. The integer delay of an end is the ``d`` that the interpolation gives for it, ``(D + 32) >> 16``, so
+that no sample of the update has a smaller one. Each tile reports its own minimum, and the top takes the minimum of the four. At a zero step only the
 end counts. Before the first report after ``rst_n`` the base is 0.
 
 Element ``e`` reads its four taps at window positions ``o`` to ``o + 3``, with ``o = d - 1 - base``. If ``o`` lies
@@ -193,7 +195,8 @@ DAC output
 
 The eight samples of output ``n`` form a set, which is sent in the four beats of one DAC frame, two elements a beat.
 A frame starts at the clock edge that samples ``dac_frame`` high, and ``dac_frame`` must be high on every fourth clock.
-Beat ``b`` of a frame that starts at edge ``t`` is launched by edge ``t + 1 + b``. A frame carries the oldest set that
+Beat ``b`` of a frame that starts at edge ``t`` is launched by edge ``t + 1 + b``. A ``dac_frame`` sampled high while
+beats 1 to 3 of a frame are still due is ignored and sets ``STATUS.FRAME_EARLY``. A frame carries the newest set that
 is complete at its start and has not been sent. The elements whose samples finish first go in the first beats:
 
 .. list-table::
@@ -216,8 +219,13 @@ is complete at its start and has not been sent. The elements whose samples finis
      - element 7
 
 Each half carries ``{Q, I}`` with I in the low 12 bits. ``dac_strobe`` is high on the four beats of a frame that carries
-a set, and ``dac_data`` is zero on beats without it. If a set is complete while an older one is still unsent (the
-frames have stopped), the older set is lost and ``STATUS.FRAME_MISS`` is set.
+a set. On beats without a set, ``dac_strobe`` is low and ``dac_data`` is zero. If a set is complete while an older
+one is still unsent (the frames have stopped or started late), the older set is lost and ``STATUS.FRAME_MISS`` is set.
+A backlog therefore never builds up, and a set never waits more than three clocks for its frame.
+
+The clocks that a set waited for its frame (0 to 3) depend on the phase of ``dac_frame`` against ``stream_valid``, and
+add to the emulated delay. ``FRAME_WAIT`` reads the wait of the last set sent, so that you can include it in
+``DELAY_OFFSET`` (one clock is 2^14 in its units).
 
 Latency
 -------
