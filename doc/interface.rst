@@ -320,7 +320,7 @@ Macro registers
      - ``CTRL``
      - RW
      - 0 ``RUN``
-     - Scenario runs. While 0, every gain is zero
+     - Scenario runs. Steps made while it is 0 have zero gain
    * - 0x0004
      - ``STATUS``
      - RW1C

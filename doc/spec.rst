@@ -75,7 +75,8 @@ velocity, the gain, the remaining dwell and the waypoint index.
 - At the next boundary with ``CTRL.RUN`` at 1 and a restart pending, each scatterer loads waypoint 0 of its list, the
   step carries the restart flag, and the restart is no longer pending.
 - Loading a waypoint sets ``acc`` to its position times 256, and takes its velocity, gain and dwell.
-- Otherwise ``acc`` advances by the velocity and the dwell counts down. When the dwell of a waypoint has run out (its
+- Otherwise ``acc`` advances by the velocity and the dwell counts down. The load step is the first of the ``dwell``
+  steps, so the velocity is added ``dwell - 1`` times before the next load. When the dwell of a waypoint has run out (its
   position was sent for ``dwell`` steps), the scatterer loads the next waypoint, wrapping from 127 to 0 within its list.
   If the waypoint has ``last`` set, the scatterer instead holds its last position and gain, with no further motion,
   until a restart.
@@ -96,8 +97,8 @@ sum of the three squares (a 27-bit result). The total path of element ``e`` and 
 The delay and phase at the step are
 
 - ``D = round(L * DELAY_SCALE / 2^24) - DELAY_OFFSET`` in units of 2^-16 samples, rounded to nearest with ties up,
-  then clamped to the range 1.0 to 2,040.0 samples (65,536 to 133,693,440). A clamp sets the tile's
-  ``STATUS.DELAY_CLAMP``.
+  then clamped to the range 1.0 to 2,040.0 samples (65,536 to 133,693,440). A clamp of a scatterer whose step gain is
+  not zero sets the tile's ``STATUS.DELAY_CLAMP``. Paths are computed for every step, stopped ones included.
 - ``PH = (L * PHASE_SCALE) mod 2^32`` in units of 2^-32 turn.
 
 ``DELAY_OFFSET`` is subtracted so that the core's own latency does not add to the emulated range. You set it to the
@@ -133,7 +134,8 @@ that no sample of the update has a smaller one. Each tile reports its own minimu
 end counts. Before the first report after ``rst_n`` the base is 0.
 
 Element ``e`` reads its four taps at window positions ``o`` to ``o + 3``, with ``o = d - 1 - base``. If ``o`` lies
-outside 0 to 4, it is clamped to that range and the tile's ``STATUS.TAP_CLAMP`` is set. The taps are
+outside 0 to 4, it is clamped to that range, and if the update's gain for ``s`` is not zero the tile's
+``STATUS.TAP_CLAMP`` is set. The check is made in the path unit, so it goes on while the lane clock is stopped. The taps are
 
 - ``t0 = x[n - d + 1]`` (newest), ``t1 = x[n - d]``, ``t2 = x[n - d - 1]``, ``t3 = x[n - d - 2]``
 
