@@ -278,7 +278,7 @@ path across the tile boundary ends or starts at one register.
    * - ``elem_mute``
      - in
      - 2
-     - Element is muted; both high stop the lane clock
+     - Element mute as sampled at the last frame start. Both high stop the lane clock
 
 Tile bus timing
 ~~~~~~~~~~~~~~~
@@ -294,7 +294,7 @@ Tile bus timing
 - ``ref_valid`` is high for one clock when the paths of a step have been computed, at least 16 clocks before the
   boundary valid of the next update.
 - A configuration access is high on ``cfg_valid`` for one clock. The tile answers with ``cfg_ready`` (and
-  ``cfg_rdata`` for a read) in the next clock. ``cfg_rdata`` is zero when ``cfg_ready`` is low.
+  ``cfg_rdata`` for a read) two clocks later, because both ports are registered inside the tile. ``cfg_rdata`` is zero when ``cfg_ready`` is low.
 - An element sample leaves on ``out_valid`` in the clock after its second scatterer has been added.
 
 Registers
@@ -439,9 +439,11 @@ Requests that meet
        boundary. One that ends within 32 clocks before it, or within 16 clocks after it, may take effect at that step
        or the next. Writes to shadow registers never change a step by themselves.
    * - Mute and lane clock gate
-     - The gate follows ``dac_mute`` with one clock of delay. Output samples of an element are zero for the frame in
-       which its mute is sampled high and eight frames after it is released, so the order of a mute change against the
-       gate is free.
+     - ``elem_mute`` carries the mutes as sampled at the last frame start, and the tile's gate follows it one clock
+       later. A mute pulse between two frame starts therefore never stops a lane. Output samples of an element are
+       zero for the frame in which its mute is sampled high and eight frames after it is released, and the tile
+       holds its lane outputs off for 15 clocks after the lane clock restarts, so the order of a mute change against
+       the gate is free.
    * - ``sweep_trigger`` and boundary
      - A trigger within four clocks of a boundary valid may act at that boundary or the next.
    * - ``rst_n`` alone

@@ -199,7 +199,8 @@ The eight samples of output ``n`` form a set, which is sent in the four beats of
 A frame starts at the clock edge that samples ``dac_frame`` high, and ``dac_frame`` must be high on every fourth clock.
 Beat ``b`` of a frame that starts at edge ``t`` is launched by edge ``t + 1 + b``. A ``dac_frame`` sampled high while
 beats 1 to 3 of a frame are still due is ignored and sets ``STATUS.FRAME_EARLY``. A frame carries the newest set that
-is complete at its start and has not been sent. The elements whose samples finish first go in the first beats:
+has not been sent and whose first samples (element 0 of every tile) are ready at its start. The element 1 samples
+follow two clocks later, in time for beats 2 and 3. The elements whose samples finish first go in the first beats:
 
 .. list-table::
    :header-rows: 1
