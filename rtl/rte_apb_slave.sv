@@ -1,0 +1,90 @@
+// APB slave
+module rte_apb_slave (
+  input  logic        pclk,
+  input  logic        presetn,
+  input  logic        clk_reset_n,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [15:2] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+  output logic        request,
+  output logic [13:0] request_address,
+  output logic        request_write,
+  output logic [31:0] request_wdata,
+  input  logic        acknowledge,
+  input  logic [31:0] response_rdata,
+  input  logic        response_error
+);
+
+  logic setup;
+  logic blocked;
+  logic waiting;
+  logic acknowledge_seen;
+  logic aborted;
+  logic answered;
+
+  // Wait for the acknowledge across the clocks
+  rte_sync u_acknowledge_sync (
+    .clk  (pclk),
+    .rst_n(presetn),
+    .d    (acknowledge),
+    .q    (acknowledge_seen)
+  );
+
+  // Refuse transfers while either side is in reset
+  assign setup = apb_psel && !apb_penable;
+  assign blocked = !presetn || !clk_reset_n;
+  assign aborted = waiting && !clk_reset_n;
+  assign answered = waiting && request && acknowledge_seen;
+
+  // Raise the request once the payload is held and the last acknowledge has fallen
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      waiting <= 1'b0;
+      request <= 1'b0;
+    end else if (aborted || answered) begin
+      waiting <= 1'b0;
+      request <= 1'b0;
+    end else if (waiting && !request && !acknowledge_seen) begin
+      request <= 1'b1;
+    end else if (!waiting && setup && !blocked) begin
+      waiting <= 1'b1;
+    end
+  end
+
+  // Hold the payload without reset until the acknowledge is seen
+  always_ff @(posedge pclk) begin
+    if (!waiting && setup) begin
+      request_address <= apb_paddr[15:2];
+      request_write <= apb_pwrite;
+      request_wdata <= apb_pwdata;
+    end
+  end
+
+  // Answer at once with an error while in reset, else with the held response. These outputs have no reset,
+  // so that they can answer a transfer while the synchronized presetn still holds the rest of the slave.
+  always_ff @(posedge pclk) begin
+    if (!waiting && setup && blocked) begin
+      apb_pready <= 1'b1;
+      apb_pslverr <= 1'b1;
+      apb_prdata <= 32'd0;
+    end else if (aborted) begin
+      apb_pready <= 1'b1;
+      apb_pslverr <= 1'b1;
+      apb_prdata <= 32'd0;
+    end else if (answered) begin
+      apb_pready <= 1'b1;
+      apb_pslverr <= response_error;
+      apb_prdata <= response_rdata;
+    end else begin
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata <= 32'd0;
+    end
+  end
+
+endmodule

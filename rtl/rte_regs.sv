@@ -1,0 +1,244 @@
+// Register file
+module rte_regs #(
+  parameter int ELEMENTS = 2
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              apb_reset_n,
+  input  logic              request,
+  input  logic [13:0]       request_address,
+  input  logic              request_write,
+  input  logic [31:0]       request_wdata,
+  output logic              acknowledge,
+  output logic [31:0]       response_rdata,
+  output logic              response_error,
+  input  logic              stream_early,
+  input  logic              stream_late,
+  input  logic              frame_miss,
+  input  logic [11:0]       sample_count,
+  output logic              run,
+  output logic [3:0]        cfg_sel,
+  output logic              cfg_valid,
+  output logic              cfg_write,
+  output logic [7:0]        cfg_addr,
+  output logic [31:0]       cfg_wdata,
+  input  logic [3:0]        cfg_ready,
+  input  logic [3:0][31:0]  cfg_rdata,
+  output logic              commit_request,
+  output logic [7:0]        commit_address,
+  output logic [191:0]      commit_data,
+  input  logic              commit_done
+);
+
+  typedef enum logic [2:0] {
+    Idle,
+    Decode,
+    WaitTile,
+    WaitCommit,
+    Answer
+  } access_state_t;
+
+  access_state_t  state;
+  logic           request_seen;
+  logic           start;
+  logic [13:0]    access_address;
+  logic           access_write;
+  logic [31:0]    access_wdata;
+  logic [15:0]    byte_address;
+  logic [2:0]     status;
+  logic [2:0]     status_clear;
+  logic [5:0][31:0] staging;
+  logic [7:0]     waypoint_address;
+  logic           is_ctrl;
+  logic           is_status;
+  logic           is_samples;
+  logic           is_broadcast;
+  logic           is_staging;
+  logic           is_waypoint_address;
+  logic           is_tile;
+  logic           tile_offset_ok;
+  logic [7:0]     tile_offset;
+  logic [2:0]     staging_word;
+  logic           tile_ready;
+  logic [31:0]    tile_rdata;
+  logic [31:0]    local_rdata;
+
+  // See the request across the clocks
+  rte_sync u_request_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (request),
+    .q    (request_seen)
+  );
+
+  // Start an access only while the APB side is out of reset
+  assign start = (state == Idle) && request_seen && !acknowledge && apb_reset_n;
+
+  // Capture the held payload once the request is seen
+  always_ff @(posedge clk) begin
+    if (start) begin
+      access_address <= request_address;
+      access_write <= request_write;
+      access_wdata <= request_wdata;
+    end
+  end
+
+  // Decode the address
+  assign byte_address = {access_address, 2'b00};
+  assign tile_offset = byte_address[7:0];
+  assign staging_word = 3'(byte_address[4:2]);
+  assign is_ctrl = (byte_address == 16'h0000);
+  assign is_status = (byte_address == 16'h0004);
+  assign is_samples = (byte_address == 16'h0008);
+  assign is_broadcast = (byte_address >= 16'h0010) && (byte_address <= 16'h0024);
+  assign is_staging = (byte_address >= 16'h0100) && (byte_address <= 16'h0114);
+  assign is_waypoint_address = (byte_address == 16'h0118);
+  assign is_tile = (byte_address[15:10] == 6'b000100);
+
+  always_comb begin
+    tile_offset_ok = 1'b0;
+    if ((tile_offset < 8'(16 * ELEMENTS)) && (tile_offset[3:0] <= 4'h8)) begin
+      tile_offset_ok = 1'b1;
+    end
+    if (tile_offset == 8'h80) begin
+      tile_offset_ok = 1'b1;
+    end
+    if ((tile_offset >= 8'hc0) && (tile_offset <= 8'hd4)) begin
+      tile_offset_ok = 1'b1;
+    end
+  end
+
+  // Read the macro registers
+  always_comb begin
+    local_rdata = 32'd0;
+    if (is_ctrl) begin
+      local_rdata = {31'd0, run};
+    end
+    if (is_status) begin
+      local_rdata = {29'd0, status};
+    end
+    if (is_samples) begin
+      local_rdata = {20'd0, sample_count};
+    end
+    if (is_staging) begin
+      local_rdata = staging[staging_word];
+    end
+    if (is_waypoint_address) begin
+      local_rdata = {24'd0, waypoint_address};
+    end
+  end
+
+  // Collect the tiles' answers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_ready <= 1'b0;
+      tile_rdata <= 32'd0;
+    end else begin
+      tile_ready <= |cfg_ready;
+      tile_rdata <= cfg_rdata[0] | cfg_rdata[1] | cfg_rdata[2] | cfg_rdata[3];
+    end
+  end
+
+  // Run one access at a time
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= Idle;
+      acknowledge <= 1'b0;
+      cfg_sel <= 4'd0;
+      cfg_valid <= 1'b0;
+      cfg_write <= 1'b0;
+      cfg_addr <= 8'd0;
+      cfg_wdata <= 32'd0;
+      commit_request <= 1'b0;
+    end else begin
+      cfg_valid <= 1'b0;
+      case (state)
+        Idle: begin
+          if (start) begin
+            state <= Decode;
+          end else if (acknowledge && !request_seen) begin
+            acknowledge <= 1'b0;
+          end
+        end
+        Decode: begin
+          if (is_broadcast) begin
+            state <= WaitTile;
+            cfg_sel <= access_write ? 4'b1111 : 4'b0001;
+            cfg_valid <= 1'b1;
+            cfg_write <= access_write;
+            cfg_addr <= byte_address[7:0] + 8'hb0;
+            cfg_wdata <= access_wdata;
+          end else if (is_tile && tile_offset_ok) begin
+            state <= WaitTile;
+            cfg_sel <= 4'b0001 << byte_address[9:8];
+            cfg_valid <= 1'b1;
+            cfg_write <= access_write;
+            cfg_addr <= tile_offset;
+            cfg_wdata <= access_wdata;
+          end else if (is_staging && access_write && (staging_word == 3'd5)) begin
+            state <= WaitCommit;
+            commit_request <= 1'b1;
+          end else begin
+            state <= Answer;
+          end
+        end
+        WaitTile: begin
+          if (tile_ready) begin
+            state <= Answer;
+            cfg_sel <= 4'd0;
+          end
+        end
+        WaitCommit: begin
+          if (commit_done) begin
+            state <= Answer;
+            commit_request <= 1'b0;
+          end
+        end
+        default: begin
+          state <= Idle;
+          acknowledge <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // Hold the response without reset from before the acknowledge rises
+  always_ff @(posedge clk) begin
+    if (state == Decode) begin
+      response_rdata <= access_write ? 32'd0 : local_rdata;
+      response_error <= !(is_ctrl || is_status || is_samples || is_broadcast || is_staging || is_waypoint_address || (is_tile && tile_offset_ok));
+    end
+    if ((state == WaitTile) && tile_ready) begin
+      response_rdata <= access_write ? 32'd0 : tile_rdata;
+    end
+  end
+
+  // Write the macro registers
+  assign status_clear = ((state == Decode) && is_status && access_write) ? access_wdata[2:0] : 3'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run <= 1'b0;
+      status <= 3'd0;
+      staging <= '0;
+      waypoint_address <= 8'd0;
+    end else begin
+      status <= (status & ~status_clear) | {frame_miss, stream_late, stream_early};
+      if ((state == Decode) && access_write) begin
+        if (is_ctrl) begin
+          run <= access_wdata[0];
+        end
+        if (is_staging) begin
+          staging[staging_word] <= access_wdata;
+        end
+        if (is_waypoint_address) begin
+          waypoint_address <= access_wdata[7:0];
+        end
+      end
+    end
+  end
+
+  assign commit_address = waypoint_address;
+  assign commit_data = staging;
+
+endmodule
