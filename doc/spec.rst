@@ -311,7 +311,8 @@ The minimum lengths cover the reset synchronizer in the other domain and the hol
 every pending request or acknowledge has been seen and cleared when the reset ends. While either reset, or its
 synchronized copy in the ``pclk`` domain, is asserted, no APB access reaches a register: an access whose setup phase
 meets it, or that is waiting for the ``clk`` side when ``rst_n`` is asserted, ends at once with ``apb_pready`` and
-``apb_pslverr`` high. While ``rst_n`` or its synchronized copy is asserted, ``stream_valid`` is ignored and the DAC
+``apb_pslverr`` high. While the ``presetn`` port itself is low, ``apb_pready`` is held low, so a transfer that
+starts then ends with the error in the first ``pclk`` cycle after ``presetn`` rises. While ``rst_n`` or its synchronized copy is asserted, ``stream_valid`` is ignored and the DAC
 outputs are low.
 
 Modes

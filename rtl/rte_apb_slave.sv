@@ -2,6 +2,7 @@
 module rte_apb_slave (
   input  logic        pclk,
   input  logic        presetn,
+  input  logic        port_presetn,
   input  logic        clk_reset_n,
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -20,12 +21,15 @@ module rte_apb_slave (
   input  logic        response_error
 );
 
-  logic setup;
-  logic blocked;
-  logic waiting;
-  logic acknowledge_seen;
-  logic aborted;
-  logic answered;
+  logic        setup;
+  logic        blocked;
+  logic        waiting;
+  logic        acknowledge_seen;
+  logic        aborted;
+  logic        answered;
+  logic        refused;
+  logic        answer_error;
+  logic [31:0] answer_rdata;
 
   // Wait for the acknowledge across the clocks
   rte_sync u_acknowledge_sync (
@@ -40,6 +44,7 @@ module rte_apb_slave (
   assign blocked = !presetn || !clk_reset_n;
   assign aborted = waiting && !clk_reset_n;
   assign answered = waiting && request && acknowledge_seen;
+  assign refused = !waiting && apb_psel && !apb_pready && blocked;
 
   // Raise the request once the payload is held and the last acknowledge has fallen
   always_ff @(posedge pclk or negedge presetn) begin
@@ -65,26 +70,30 @@ module rte_apb_slave (
     end
   end
 
-  // Answer at once with an error while in reset, else with the held response. These outputs have no reset,
-  // so that they can answer a transfer while the synchronized presetn still holds the rest of the slave.
-  always_ff @(posedge pclk) begin
-    if (!waiting && setup && blocked) begin
-      apb_pready <= 1'b1;
-      apb_pslverr <= 1'b1;
-      apb_prdata <= 32'd0;
-    end else if (aborted) begin
-      apb_pready <= 1'b1;
-      apb_pslverr <= 1'b1;
-      apb_prdata <= 32'd0;
-    end else if (answered) begin
-      apb_pready <= 1'b1;
-      apb_pslverr <= response_error;
-      apb_prdata <= response_rdata;
-    end else begin
+  // Refuse, abort or answer the transfer
+  // The ready is reset by the presetn port rather than by its synchronized copy, so that it can refuse a transfer
+  // while the copy still holds the rest of the slave. Its input is low when the port reset is released, because
+  // the master shares presetn.
+  always_ff @(posedge pclk or negedge port_presetn) begin
+    if (!port_presetn) begin
       apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
-      apb_prdata <= 32'd0;
+    end else begin
+      apb_pready <= refused || aborted || answered;
     end
   end
+
+  always_ff @(posedge pclk) begin
+    if (refused || aborted) begin
+      answer_error <= 1'b1;
+      answer_rdata <= 32'd0;
+    end else if (answered) begin
+      answer_error <= response_error;
+      answer_rdata <= response_rdata;
+    end
+  end
+
+  // Drive the response only with the ready
+  assign apb_pslverr = apb_pready && answer_error;
+  assign apb_prdata = apb_pready ? answer_rdata : 32'd0;
 
 endmodule

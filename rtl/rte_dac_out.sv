@@ -15,7 +15,9 @@ module rte_dac_out #(
   output logic [24*ELEMENTS-1:0]    dac_data,
   output logic                      dac_strobe,
   output logic [4*ELEMENTS-1:0]     elem_mute,
-  output logic                      frame_miss
+  output logic                      frame_miss,
+  output logic                      frame_early,
+  output logic [1:0]                frame_wait
 );
 
   localparam int SET_ELEMENTS = 4 * ELEMENTS;
@@ -33,6 +35,8 @@ module rte_dac_out #(
   logic [MARKER_STAGES-1:0]          marker;
   logic                              set_arrives;
   logic                              pending;
+  logic [1:0]                        pending_age;
+  logic                              frame_start;
   logic                              take;
   logic                              frame_active;
   logic [1:0]                        beat;
@@ -101,8 +105,19 @@ module rte_dac_out #(
 
   assign set_arrives = marker[MARKER_STAGES-1];
 
+  // Ignore a frame sync while beats 1 to 3 of a frame are still due
+  assign frame_start = dac_port_frame && !frame_active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_early <= 1'b0;
+    end else begin
+      frame_early <= dac_port_frame && frame_active;
+    end
+  end
+
   // Hold one set until a frame takes it or a newer set replaces it
-  assign take = dac_port_frame && pending;
+  assign take = frame_start && pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -111,6 +126,23 @@ module rte_dac_out #(
     end else begin
       pending <= set_arrives || (pending && !take);
       frame_miss <= set_arrives && pending && !take;
+    end
+  end
+
+  // Count the clocks that the held set waits, saturating at three
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_age <= 2'd0;
+      frame_wait <= 2'd0;
+    end else begin
+      if (set_arrives) begin
+        pending_age <= 2'd0;
+      end else if (pending && (pending_age != 2'd3)) begin
+        pending_age <= pending_age + 2'd1;
+      end
+      if (take) begin
+        frame_wait <= pending_age;
+      end
     end
   end
 
@@ -136,7 +168,7 @@ module rte_dac_out #(
     if (!rst_n) begin
       mute_frames <= '0;
       elem_mute <= '0;
-    end else if (dac_port_frame) begin
+    end else if (frame_start) begin
       elem_mute <= dac_port_mute;
       for (int k = 0; k < SET_ELEMENTS; k++) begin
         if (dac_port_mute[k]) begin
@@ -149,7 +181,7 @@ module rte_dac_out #(
   end
 
   // Mask each beat by the frame's zeroed elements
-  assign beat_zero = dac_port_frame ? start_zero : frame_zero;
+  assign beat_zero = frame_start ? start_zero : frame_zero;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -171,7 +203,7 @@ module rte_dac_out #(
     launch_strobe = 1'b0;
     load_hold = 1'b0;
     hold_data = beat_sample[1];
-    if (dac_port_frame) begin
+    if (frame_start) begin
       launch_strobe = take;
       launch_data = take ? (beat_sample[0] & beat_keep[0]) : '0;
       load_hold = 1'b1;
@@ -202,7 +234,7 @@ module rte_dac_out #(
       frame_zero <= '0;
       beat_hold <= '0;
     end else begin
-      if (dac_port_frame) begin
+      if (frame_start) begin
         frame_active <= 1'b1;
         beat <= 2'd1;
         frame_has_set <= take;

@@ -404,7 +404,7 @@ module rte_path_unit #(
   end
 
   // Check that every step is done before the next boundary
-  assert property (@(posedge clk) scn_update |-> !busy);
+  assert property (@(posedge clk) disable iff (!rst_n) scn_update |-> !busy);
 
   // Interpolate each (element, scatterer) pair
   // The accumulators carry the rounding half of d, mu and p, and the computed ends carry the same half times

@@ -15,6 +15,8 @@ module rte_regs #(
   input  logic              stream_early,
   input  logic              stream_late,
   input  logic              frame_miss,
+  input  logic              frame_early,
+  input  logic [1:0]        frame_wait,
   input  logic [11:0]       sample_count,
   output logic              run,
   output logic [3:0]        cfg_sel,
@@ -45,13 +47,15 @@ module rte_regs #(
   logic           access_write;
   logic [31:0]    access_wdata;
   logic [15:0]    byte_address;
-  logic [2:0]     status;
-  logic [2:0]     status_clear;
+  logic [3:0]     status;
+  logic [3:0]     status_clear;
   logic [5:0][31:0] staging;
   logic [7:0]     waypoint_address;
   logic           is_ctrl;
   logic           is_status;
   logic           is_samples;
+  logic           is_commit;
+  logic           is_frame_wait;
   logic           is_broadcast;
   logic           is_staging;
   logic           is_waypoint_address;
@@ -90,6 +94,8 @@ module rte_regs #(
   assign is_ctrl = (byte_address == 16'h0000);
   assign is_status = (byte_address == 16'h0004);
   assign is_samples = (byte_address == 16'h0008);
+  assign is_commit = (byte_address == 16'h000c);
+  assign is_frame_wait = (byte_address == 16'h0028);
   assign is_broadcast = (byte_address >= 16'h0010) && (byte_address <= 16'h0024);
   assign is_staging = (byte_address >= 16'h0100) && (byte_address <= 16'h0114);
   assign is_waypoint_address = (byte_address == 16'h0118);
@@ -106,6 +112,9 @@ module rte_regs #(
     if ((tile_offset >= 8'hc0) && (tile_offset <= 8'hd4)) begin
       tile_offset_ok = 1'b1;
     end
+    if (tile_offset == 8'hfc) begin
+      tile_offset_ok = 1'b1;
+    end
   end
 
   // Read the macro registers
@@ -115,10 +124,13 @@ module rte_regs #(
       local_rdata = {31'd0, run};
     end
     if (is_status) begin
-      local_rdata = {29'd0, status};
+      local_rdata = {28'd0, status};
     end
     if (is_samples) begin
       local_rdata = {20'd0, sample_count};
+    end
+    if (is_frame_wait) begin
+      local_rdata = {30'd0, frame_wait};
     end
     if (is_staging) begin
       local_rdata = staging[staging_word];
@@ -168,6 +180,13 @@ module rte_regs #(
             cfg_write <= access_write;
             cfg_addr <= byte_address[7:0] + 8'hb0;
             cfg_wdata <= access_wdata;
+          end else if (is_commit && access_write) begin
+            state <= WaitTile;
+            cfg_sel <= 4'b1111;
+            cfg_valid <= 1'b1;
+            cfg_write <= 1'b1;
+            cfg_addr <= 8'hfc;
+            cfg_wdata <= access_wdata;
           end else if (is_tile && tile_offset_ok) begin
             state <= WaitTile;
             cfg_sel <= 4'b0001 << byte_address[9:8];
@@ -206,7 +225,7 @@ module rte_regs #(
   always_ff @(posedge clk) begin
     if (state == Decode) begin
       response_rdata <= access_write ? 32'd0 : local_rdata;
-      response_error <= !(is_ctrl || is_status || is_samples || is_broadcast || is_staging || is_waypoint_address || (is_tile && tile_offset_ok));
+      response_error <= !(is_ctrl || is_status || is_samples || is_commit || is_frame_wait || is_broadcast || is_staging || is_waypoint_address || (is_tile && tile_offset_ok));
     end
     if ((state == WaitTile) && tile_ready) begin
       response_rdata <= access_write ? 32'd0 : tile_rdata;
@@ -214,16 +233,16 @@ module rte_regs #(
   end
 
   // Write the macro registers
-  assign status_clear = ((state == Decode) && is_status && access_write) ? access_wdata[2:0] : 3'd0;
+  assign status_clear = ((state == Decode) && is_status && access_write) ? access_wdata[3:0] : 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
-      status <= 3'd0;
+      status <= 4'd0;
       staging <= '0;
       waypoint_address <= 8'd0;
     end else begin
-      status <= (status & ~status_clear) | {frame_miss, stream_late, stream_early};
+      status <= (status & ~status_clear) | {frame_early, frame_miss, stream_late, stream_early};
       if ((state == Decode) && access_write) begin
         if (is_ctrl) begin
           run <= access_wdata[0];

@@ -1,7 +1,7 @@
 // Wrangel-RTE tile
 
 module rte_tile #(
-  parameter int ELEMENTS = 2
+  parameter int ELEMENTS = rte_pkg::ELEMENTS
 ) (
   input  logic                clk,
   input  logic                rst_n,

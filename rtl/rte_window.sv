@@ -50,6 +50,9 @@ module rte_window (
   logic [3:0]       report_valid;
   logic [3:0][10:0] report_base0;
   logic [3:0][10:0] report_base1;
+  logic [1:0]       pair_seen;
+  logic [1:0][10:0] pair_min0;
+  logic [1:0][10:0] pair_min1;
   logic             report_any;
   logic [10:0]      report_min0;
   logic [10:0]      report_min1;
@@ -162,22 +165,28 @@ module rte_window (
     end
   end
 
-  // Take the smallest reported base of each scatterer
-  always_comb begin
-    report_any = 1'b0;
-    report_min0 = 11'h7ff;
-    report_min1 = 11'h7ff;
-    for (int t = 0; t < 4; t++) begin
-      if (report_valid[t]) begin
-        report_any = 1'b1;
-        if (report_base0[t] < report_min0) begin
-          report_min0 = report_base0[t];
-        end
-        if (report_base1[t] < report_min1) begin
-          report_min1 = report_base1[t];
-        end
+  // Take the smallest base of each pair of tiles
+  // The minimum of four is split over two clocks, because the reports come from tiles up to 2.8 mm apart and one
+  // chain of four compares missed the period. The reports arrive at least 16 clocks before the boundary.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_seen <= 2'd0;
+      pair_min0 <= {2{11'h7ff}};
+      pair_min1 <= {2{11'h7ff}};
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        pair_seen[p] <= report_valid[2*p] || report_valid[2*p+1];
+        pair_min0[p] <= smaller(report_valid[2*p], report_base0[2*p], report_valid[2*p+1], report_base0[2*p+1]);
+        pair_min1[p] <= smaller(report_valid[2*p], report_base1[2*p], report_valid[2*p+1], report_base1[2*p+1]);
       end
     end
+  end
+
+  // Take the smaller of the pairs
+  always_comb begin
+    report_any = pair_seen[0] || pair_seen[1];
+    report_min0 = smaller(pair_seen[0], pair_min0[0], pair_seen[1], pair_min0[1]);
+    report_min1 = smaller(pair_seen[0], pair_min1[0], pair_seen[1], pair_min1[1]);
   end
 
   // Switch the base at the update boundary
@@ -218,5 +227,15 @@ module rte_window (
       end
     end
   end
+
+  // Smaller of two reports, all ones when neither is valid
+  function automatic logic [10:0] smaller(input logic valid_a, input logic [10:0] base_a,
+                                          input logic valid_b, input logic [10:0] base_b);
+    logic [10:0] a;
+    logic [10:0] b;
+    a = valid_a ? base_a : 11'h7ff;
+    b = valid_b ? base_b : 11'h7ff;
+    return (a < b) ? a : b;
+  endfunction
 
 endmodule

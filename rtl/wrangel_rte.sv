@@ -1,6 +1,7 @@
 // Wrangel-RTE macro
 module wrangel_rte #(
-  parameter int ELEMENTS = 2
+  // Set the size in rte_pkg, since the tiles are hardened without an override
+  localparam int ELEMENTS = rte_pkg::ELEMENTS
 ) (
   input  logic                     clk,
   input  logic                     pclk,
@@ -103,6 +104,8 @@ module wrangel_rte #(
   logic [3:0][11:0]        out_q;
   logic [4*ELEMENTS-1:0]   elem_mute;
   logic                    frame_miss;
+  logic                    frame_early;
+  logic [1:0]              frame_wait;
   logic                    set_start;
   logic [3:0][1:0]         unused_tile_scan_out;
   logic [2:0]              unused_scan_in;
@@ -352,7 +355,7 @@ module wrangel_rte #(
   );
 
   // Compute the element samples
-  rte_tile #(.ELEMENTS(ELEMENTS)) u_tile0 (
+  rte_tile u_tile0 (
     .clk          (clk),
     .rst_n        (clk_rst_n),
     .scan_en      (scan_en),
@@ -386,7 +389,7 @@ module wrangel_rte #(
     .elem_mute    (elem_mute[0*ELEMENTS +: ELEMENTS])
   );
 
-  rte_tile #(.ELEMENTS(ELEMENTS)) u_tile1 (
+  rte_tile u_tile1 (
     .clk          (clk),
     .rst_n        (clk_rst_n),
     .scan_en      (scan_en),
@@ -420,7 +423,7 @@ module wrangel_rte #(
     .elem_mute    (elem_mute[1*ELEMENTS +: ELEMENTS])
   );
 
-  rte_tile #(.ELEMENTS(ELEMENTS)) u_tile2 (
+  rte_tile u_tile2 (
     .clk          (clk),
     .rst_n        (clk_rst_n),
     .scan_en      (scan_en),
@@ -454,7 +457,7 @@ module wrangel_rte #(
     .elem_mute    (elem_mute[2*ELEMENTS +: ELEMENTS])
   );
 
-  rte_tile #(.ELEMENTS(ELEMENTS)) u_tile3 (
+  rte_tile u_tile3 (
     .clk          (clk),
     .rst_n        (clk_rst_n),
     .scan_en      (scan_en),
@@ -504,13 +507,16 @@ module wrangel_rte #(
     .dac_data   (dac_data),
     .dac_strobe (dac_strobe),
     .elem_mute  (elem_mute),
-    .frame_miss (frame_miss)
+    .frame_miss (frame_miss),
+    .frame_early(frame_early),
+    .frame_wait (frame_wait)
   );
 
   // Cross the register accesses between the clocks
   rte_apb_slave u_apb_slave (
     .pclk           (pclk),
     .presetn        (pclk_rst_n),
+    .port_presetn   (presetn),
     .clk_reset_n    (clk_reset_in_pclk_n),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),
@@ -543,6 +549,8 @@ module wrangel_rte #(
     .stream_early   (stream_early),
     .stream_late    (stream_late),
     .frame_miss     (frame_miss),
+    .frame_early    (frame_early),
+    .frame_wait     (frame_wait),
     .sample_count   (sample_count),
     .run            (run),
     .cfg_sel        (cfg_sel),
