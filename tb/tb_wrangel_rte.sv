@@ -1,0 +1,644 @@
+// Wrangel-RTE top-level testbench
+
+module tb_wrangel_rte;
+
+  localparam int COMMANDS = 8192;
+
+  // Command opcodes of tests/cases/RUN/commands.hex
+  localparam logic [7:0] OP_END         = 8'h00;
+  localparam logic [7:0] OP_WAIT_CLOCKS = 8'h01;
+  localparam logic [7:0] OP_WAIT_SAMPLE = 8'h02;
+  localparam logic [7:0] OP_WRITE       = 8'h03;
+  localparam logic [7:0] OP_READ        = 8'h04;
+  localparam logic [7:0] OP_STREAM      = 8'h05;
+  localparam logic [7:0] OP_EARLY       = 8'h06;
+  localparam logic [7:0] OP_LATE        = 8'h07;
+  localparam logic [7:0] OP_MUTE        = 8'h08;
+  localparam logic [7:0] OP_TRIGGER     = 8'h09;
+  localparam logic [7:0] OP_RESET       = 8'h0a;
+  localparam logic [7:0] OP_SEGMENT     = 8'h0b;
+  localparam logic [7:0] OP_FRAME       = 8'h0c;
+  localparam logic [7:0] OP_COMPARE     = 8'h0d;
+  localparam logic [7:0] OP_DRAIN       = 8'h0e;
+  localparam logic [7:0] OP_PRINT       = 8'h0f;
+  localparam logic [7:0] OP_MEASURE     = 8'h10;
+  localparam logic [7:0] OP_RACE        = 8'h11;
+  localparam logic [7:0] OP_WATCHDOG    = 8'h12;
+  localparam logic [7:0] OP_STOP        = 8'h13;
+  localparam logic [7:0] OP_HOLD        = 8'h14;
+
+  // Access flags
+  localparam int F_ERROR  = 0;
+  localparam int F_ANY    = 1;
+  localparam int F_SAME   = 2;
+  localparam int F_WINDOW = 3;
+  localparam int F_RETRY  = 4;
+  localparam int F_EITHER = 5;
+  localparam int F_LAST   = 6;
+  localparam int F_FIGURE = 7;
+  localparam int F_WAIT   = 7;
+
+  // Reset flags
+  localparam int R_CLK    = 0;
+  localparam int R_APB    = 1;
+  localparam int R_PCLK   = 2;
+  localparam int R_READ   = 3;
+
+  // Ports of the design
+  logic        clk;
+  logic        pclk;
+  logic        rst_n;
+  logic        presetn;
+  logic        stream_valid;
+  logic [11:0] stream_i;
+  logic [11:0] stream_q;
+  logic        stream_accept;
+  logic        sweep_trigger;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [15:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        dac_frame;
+  logic [7:0]  dac_mute;
+  logic [47:0] dac_data;
+  logic        dac_strobe;
+  logic        scan_en;
+  logic        scan_mode;
+  logic [10:0] scan_in;
+  logic [10:0] scan_out;
+
+  // Bench state
+  logic [127:0] commands [0:COMMANDS-1];
+  string       test_name;
+  real         clk_ns;
+  real         pclk_ns;
+  real         pclk_start_ns;
+  int          seed;
+  longint      cycle;
+  int          frame_phase;
+  bit          frames_on;
+  longint      extra_start;
+  logic [3:0]  extra_edges;
+  longint      wait_offset;
+  int          wait_reads;
+  logic [3:0]  wait_values;
+  int          errors;
+  int          error_limit;
+  bit          last_ok;
+  logic [31:0] last_read;
+  int          apb_count;
+  longint      watchdog_us;
+
+  wrangel_rte dut (
+    .clk           (clk),
+    .pclk          (pclk),
+    .rst_n         (rst_n),
+    .presetn       (presetn),
+    .stream_valid  (stream_valid),
+    .stream_i      (stream_i),
+    .stream_q      (stream_q),
+    .sweep_trigger (sweep_trigger),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .dac_frame     (dac_frame),
+    .dac_mute      (dac_mute),
+    .dac_data      (dac_data),
+    .dac_strobe    (dac_strobe),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  tb_apb_master u_apb (
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  tb_stream_driver u_stream (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cycle         (cycle),
+    .stream_valid  (stream_valid),
+    .stream_i      (stream_i),
+    .stream_q      (stream_q),
+    .stream_accept (stream_accept)
+  );
+
+  tb_dac_monitor u_monitor (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cycle         (cycle),
+    .dac_frame     (dac_frame),
+    .dac_mute      (dac_mute),
+    .dac_data      (dac_data),
+    .dac_strobe    (dac_strobe),
+    .stream_valid  (stream_valid),
+    .stream_accept (stream_accept)
+  );
+
+  // Clocks
+  initial begin
+    clk_ns = 7.518;
+    if ($value$plusargs("period_ns=%f", clk_ns)) begin
+      $display("tb: clk period %0.3f ns", clk_ns);
+    end
+    clk = 1'b0;
+    forever begin
+      #(clk_ns / 2.0 * 1ns);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    pclk_ns = 20.0;
+    void'($value$plusargs("pclk_ns=%f", pclk_ns));
+    pclk_start_ns = 1.3 + (seed * 7.31) - $floor(seed * 7.31 / pclk_ns) * pclk_ns;
+    pclk = 1'b0;
+    #(pclk_start_ns * 1ns);
+    forever begin
+      #(pclk_ns / 2.0 * 1ns);
+      pclk = ~pclk;
+    end
+  end
+
+  initial begin
+    cycle = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Drive dac_frame on every fourth edge at the chosen phase, with extra pulses after one of them
+  always @(posedge clk) begin
+    logic extra;
+    extra = cycle > extra_start && cycle < extra_start + 4 && extra_edges[cycle - extra_start];
+    dac_frame <= (frames_on && (((cycle + 1 + frame_phase) % 4) == 0)) || extra;
+  end
+
+  // Check that scan_out stays low
+  always @(posedge clk) begin
+    if (u_monitor.armed && scan_out !== '0) begin
+      fail("scan_out is not low");
+    end
+  end
+
+  task automatic fail(input string message);
+    errors = errors + 1;
+    $display("tb: ERROR %s (t=%0.3f ns)", message, $realtime / 1ns);
+    if (errors >= error_limit) begin
+      $display("BENCH FAIL");
+      $error("%s", message);
+    end
+  endtask
+
+  function automatic string label(input logic [95:0] text);
+    string result = "";
+    for (int k = 11; k >= 0; k--) begin
+      if (text[8*k +: 8] != 8'h00) begin
+        result = {result, string'(text[8*k +: 8])};
+      end
+    end
+    return result;
+  endfunction
+
+  // Clocks to the next update boundary valid and since the last one
+  task automatic boundary_distance(output longint until_next, output longint since_last);
+    longint accepted;
+    longint last_index;
+    longint next_boundary;
+    longint last_boundary;
+    accepted = u_stream.accepted;
+    last_index = accepted - 1;
+    next_boundary = ((accepted + 63) / 64) * 64;
+    last_boundary = (last_index / 64) * 64;
+    until_next = u_stream.last_accept + 4 * (next_boundary - last_index) - cycle;
+    since_last = cycle - (u_stream.last_accept - 4 * (last_index - last_boundary));
+  endtask
+
+  task automatic check_window(input string what);
+    longint until_next;
+    longint since_last;
+    if (!u_stream.running() || u_stream.accepted == 0) begin
+      return;
+    end
+    boundary_distance(until_next, since_last);
+    if (until_next <= 36 || since_last <= 20) begin
+      fail($sformatf("bench timing: %s ends %0d clocks before a boundary, %0d after one", what, until_next,
+                     since_last));
+    end
+  endtask
+
+  // One APB transfer through the master
+  task automatic access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                        output logic [31:0] read_data, output logic error, output logic aborted);
+    u_apb.post(write, address, data);
+
+    // Wait on the counters rather than on busy(), which Verilator cannot compile with split output
+    wait (u_apb.request_count == u_apb.done_count);
+    read_data = u_apb.response_data;
+    error = u_apb.response_error;
+    aborted = u_apb.response_aborted;
+    apb_count = apb_count + 1;
+  endtask
+
+  task automatic apb_write(input logic [7:0] flags, input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    logic error;
+    logic aborted;
+    int tries;
+    tries = 0;
+    do begin
+      access(1'b1, address, data, read_data, error, aborted);
+      tries = tries + 1;
+    end while (flags[F_RETRY] && error && tries < 4);
+    last_ok = !error && !aborted;
+    if (aborted) begin
+      fail($sformatf("write of 0x%08h to 0x%04h was aborted", data, address));
+    end else if (flags[F_ANY] && error) begin
+      $display("tb: write 0x%04h ends with pslverr", address);
+    end else if (flags[F_ANY]) begin
+      $display("tb: write 0x%04h ends normally", address);
+    end else if (error != flags[F_ERROR]) begin
+      fail($sformatf("write of 0x%08h to 0x%04h: pslverr %0d, expected %0d", data, address, error, flags[F_ERROR]));
+    end
+    if (flags[F_WINDOW]) begin
+      check_window($sformatf("write to 0x%04h", address));
+    end
+  endtask
+
+  task automatic apb_read(input logic [7:0] flags, input logic [15:0] address, input logic [31:0] want,
+                          input logic [31:0] mask, input logic [31:0] other);
+    logic [31:0] read_data;
+    logic error;
+    logic aborted;
+    int tries;
+    logic [31:0] first_choice;
+    tries = 0;
+    do begin
+      access(1'b0, address, 32'h0, read_data, error, aborted);
+      tries = tries + 1;
+    end while (flags[F_RETRY] && error && tries < 4);
+    first_choice = want;
+    if (flags[F_LAST] && !last_ok) begin
+      first_choice = other;
+    end
+    if (flags[F_SAME]) begin
+      first_choice = last_read;
+    end
+    if (aborted) begin
+      fail($sformatf("read of 0x%04h was aborted", address));
+    end else if (error != flags[F_ERROR] && !flags[F_ANY]) begin
+      fail($sformatf("read of 0x%04h: pslverr %0d, expected %0d", address, error, flags[F_ERROR]));
+    end else if (flags[F_ANY] && mask == 0 && error) begin
+      $display("tb: read 0x%04h ends with pslverr", address);
+    end else if (flags[F_ANY] && mask == 0) begin
+      $display("tb: read 0x%04h ends normally", address);
+    end else if (error) begin
+      if (read_data !== 32'h0) begin
+        fail($sformatf("read of 0x%04h ends with pslverr and data 0x%08h, expected 0", address, read_data));
+      end
+    end else if ((read_data & mask) !== (first_choice & mask)
+                 && !(flags[F_EITHER] && (read_data & mask) === (other & mask))) begin
+      if (flags[F_EITHER]) begin
+        fail($sformatf("read of 0x%04h gives 0x%08h, expected 0x%08h or 0x%08h (mask 0x%08h)", address, read_data,
+                       want, other, mask));
+      end else begin
+        fail($sformatf("read of 0x%04h gives 0x%08h, expected 0x%08h (mask 0x%08h)", address, read_data,
+                       first_choice, mask));
+      end
+    end
+    if (flags[F_WAIT] && !error && !aborted) begin
+      frame_wait(read_data[1:0]);
+    end
+    last_read = read_data;
+  endtask
+
+  // Hold FRAME_WAIT against the latency of the last set sent. The pipeline is fixed, so the two differ by the
+  // same number of clocks at every frame phase.
+  task automatic frame_wait(input logic [1:0] value);
+    longint offset;
+    offset = u_monitor.last_latency - value;
+    $display("tb: FRAME_WAIT %0d, last set sent %0d clocks after its sample", value, u_monitor.last_latency);
+    if (u_monitor.latency_sets == 0) begin
+      fail("FRAME_WAIT read before any set was sent");
+    end else if (wait_reads > 0 && offset != wait_offset) begin
+      fail($sformatf("FRAME_WAIT %0d at latency %0d, expected %0d", value, u_monitor.last_latency,
+                     u_monitor.last_latency - wait_offset));
+    end
+    wait_offset = offset;
+    wait_reads = wait_reads + 1;
+    wait_values[value] = 1'b1;
+  endtask
+
+  // Assert resets for a length after a reference edge
+  task automatic reset_pulse(input logic [7:0] flags, input longint length_ps, input longint offset_ps);
+    if (flags[R_PCLK]) begin
+      @(posedge pclk);
+    end else begin
+      @(posedge clk);
+    end
+    #(offset_ps * 1ps);
+    assert_resets(flags);
+    #(length_ps * 1ps);
+    release_resets(flags);
+  endtask
+
+  task automatic assert_resets(input logic [7:0] flags);
+    if (flags[R_CLK]) begin
+      rst_n = 1'b0;
+    end
+    if (flags[R_APB]) begin
+      presetn = 1'b0;
+    end
+  endtask
+
+  task automatic release_resets(input logic [7:0] flags);
+    if (flags[R_CLK]) begin
+      rst_n = 1'b1;
+    end
+    if (flags[R_APB]) begin
+      presetn = 1'b1;
+    end
+  endtask
+
+  // Start an access and cut it with resets at an offset from its setup phase
+  task automatic race(input logic [7:0] flags, input logic [15:0] address, input logic [31:0] data,
+                      input longint offset_ps, input longint length_ps);
+    string outcome;
+    string which;
+    string kind;
+    u_apb.post(!flags[R_READ], address, data);
+    @(posedge apb_psel);
+    #(offset_ps * 1ps);
+    assert_resets(flags);
+    #(length_ps * 1ps);
+    release_resets(flags);
+    if (u_apb.busy()) begin
+      fail($sformatf("access to 0x%04h is still waiting after the reset", address));
+    end
+    wait (u_apb.request_count == u_apb.done_count);
+    last_ok = !u_apb.response_error && !u_apb.response_aborted;
+    if (u_apb.response_aborted) begin
+      outcome = "aborted";
+    end else if (u_apb.response_error) begin
+      outcome = "pslverr";
+    end else begin
+      outcome = "done";
+    end
+    which = "presetn";
+    if (flags[R_CLK] && flags[R_APB]) begin
+      which = "both resets";
+    end else if (flags[R_CLK]) begin
+      which = "rst_n";
+    end
+    kind = flags[R_READ] ? "read of" : "write to";
+    $display("tb: race %s at +%0d ps on %s 0x%04h: %s", which, offset_ps, kind, address, outcome);
+    if (u_apb.response_aborted && !flags[R_APB]) begin
+      fail("the transfer was dropped without presetn");
+    end
+  endtask
+
+  task automatic finish_run(input logic [7:0] flags);
+    int total;
+    total = errors + u_monitor.errors + u_apb.errors;
+    $display("tb: %0d sets compared, %0d APB transfers, latency %0d to %0d clocks", u_monitor.total_sets, apb_count,
+             u_monitor.latency_min, u_monitor.latency_max);
+    if (u_monitor.sets_dropped > 0 || u_monitor.early_frames > 0) begin
+      $display("tb: %0d sets skipped by newer ones, %0d early dac_frame pulses", u_monitor.sets_dropped,
+               u_monitor.early_frames);
+    end
+    if (wait_reads >= 4 && wait_values != 4'hf) begin
+      fail($sformatf("FRAME_WAIT read %0d times over the four phases, values seen %b", wait_reads, wait_values));
+    end
+    if (flags[F_FIGURE]) begin
+      $display("FIGURE latency_cycles %0d", u_monitor.latency_max);
+      if (u_monitor.measure_end > u_monitor.measure_start) begin
+        $display("FIGURE samples_per_clock %0.3f", 2.0 * u_monitor.measure_beats
+                 / real'(u_monitor.measure_end - u_monitor.measure_start));
+      end else begin
+        fail("no throughput window");
+      end
+    end
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Watchdog
+  initial begin
+    watchdog_us = 1000;
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    while ($realtime < watchdog_us * 1us) begin
+      #(1us);
+    end
+    fail($sformatf("watchdog after %0d us", watchdog_us));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Command interpreter
+  initial begin : interpreter
+    logic [127:0] word;
+    logic [7:0] op;
+    logic [7:0] flags;
+    logic [15:0] address;
+    logic [31:0] x;
+    logic [31:0] y;
+    logic [31:0] z;
+    int pc;
+    int file;
+    bit running;
+    longint deadline;
+
+    errors = 0;
+    error_limit = 1;
+    void'($value$plusargs("errors=%d", error_limit));
+    last_ok = 1'b0;
+    last_read = '0;
+    apb_count = 0;
+    frame_phase = 0;
+    frames_on = 1'b0;
+    extra_start = -8;
+    extra_edges = '0;
+    wait_offset = 0;
+    wait_reads = 0;
+    wait_values = '0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    sweep_trigger = 1'b0;
+    dac_mute = '0;
+    dac_frame = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    for (int k = 0; k < COMMANDS; k++) begin
+      commands[k] = '0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    file = $fopen({"tests/cases/", test_name, "/commands.hex"}, "r");
+    if (file == 0) begin
+      fail({"no command file for test ", test_name});
+      $finish;
+    end
+    $fclose(file);
+    $readmemh({"tests/cases/", test_name, "/commands.hex"}, commands);
+    $display("tb: test %s, seed %0d, pclk starts at %0.3f ns", test_name, seed, pclk_start_ns);
+
+    pc = 0;
+    running = 1'b1;
+    while (running) begin
+      word = commands[pc];
+      pc = pc + 1;
+      op = word[127:120];
+      flags = word[119:112];
+      address = word[111:96];
+      x = word[95:64];
+      y = word[63:32];
+      z = word[31:0];
+      case (op)
+        OP_END: begin
+          running = 1'b0;
+          finish_run(flags);
+        end
+        OP_WAIT_CLOCKS: begin
+          repeat (x) @(posedge clk);
+        end
+        OP_WAIT_SAMPLE: begin
+          while (u_stream.accepted < x) begin
+            @(posedge clk);
+          end
+        end
+        OP_WRITE: begin
+          apb_write(flags, address, x);
+        end
+        OP_READ: begin
+          apb_read(flags, address, x, y, z);
+        end
+        OP_STREAM: begin
+          @(posedge clk);
+          u_stream.run(x, y, int'(z) - 1);
+        end
+        OP_STOP: begin
+          @(posedge clk);
+          u_stream.stop();
+        end
+        OP_EARLY: begin
+          u_stream.early(x);
+        end
+        OP_LATE: begin
+          u_stream.late(x);
+        end
+        OP_MUTE: begin
+          @(posedge clk);
+          while (flags[0] && ((cycle + 1 + frame_phase - y) % 4) != 0) begin
+            @(posedge clk);
+          end
+          dac_mute <= x[7:0];
+        end
+        OP_TRIGGER: begin
+          @(posedge clk);
+          if (flags[F_WINDOW]) begin
+            check_window("sweep_trigger");
+          end
+          sweep_trigger <= 1'b1;
+          repeat (x) @(posedge clk);
+          sweep_trigger <= 1'b0;
+        end
+        OP_RESET: begin
+          reset_pulse(flags, x, y);
+        end
+        OP_SEGMENT: begin
+          u_stream.segment(z);
+          u_monitor.segment(x, y);
+        end
+        // Change the frames after this edge's drive. A pause of n clocks then removes n + 1 drives.
+        OP_FRAME: begin
+          @(posedge clk);
+          if (flags[1]) begin
+            for (int k = 1; k <= 4; k++) begin
+              if (((cycle + k + 1 + frame_phase) % 4) == 0) begin
+                extra_start <= cycle + k;
+              end
+            end
+            extra_edges <= x[3:0];
+          end else begin
+            frame_phase <= x;
+            frames_on <= !flags[0];
+          end
+        end
+        OP_COMPARE: begin
+          u_monitor.enable_compare(x[0], x[1]);
+        end
+        OP_DRAIN: begin
+          deadline = cycle + x;
+          while ((u_stream.running() || u_monitor.sets_seen < u_monitor.accepted) && cycle < deadline) begin
+            @(posedge clk);
+          end
+          if (u_monitor.sets_seen < u_monitor.accepted) begin
+            fail($sformatf("only %0d sets sent for %0d samples", u_monitor.sets_seen, u_monitor.accepted));
+          end else if (y[0] && !u_monitor.drained()) begin
+            fail($sformatf("only %0d of %0d sets sent", u_monitor.sets_seen, u_monitor.set_count));
+          end
+          $display("tb: %0d of %0d sets sent, latency %0d to %0d clocks", u_monitor.segment_sets, u_monitor.sets_seen,
+                   u_monitor.segment_latency_min, u_monitor.segment_latency_max);
+          if (y[1] && u_monitor.segment_latency_min != u_monitor.segment_latency_max) begin
+            fail("latency varies in a steady stream");
+          end
+        end
+        OP_PRINT: begin
+          $display("tb: %s (sample %0d, t=%0.1f ns)", label({x, y, z}), u_stream.accepted, $realtime / 1ns);
+        end
+        OP_MEASURE: begin
+          u_monitor.measure(x[0]);
+        end
+        OP_RACE: begin
+          race(flags, address, x, y, z);
+        end
+        OP_HOLD: begin
+          if (x[0]) begin
+            assert_resets(flags);
+          end else begin
+            release_resets(flags);
+          end
+        end
+        OP_WATCHDOG: begin
+          watchdog_us = x;
+        end
+        default: begin
+          fail($sformatf("unknown command 0x%02h at %0d", op, pc - 1));
+          running = 1'b0;
+          $finish;
+        end
+      endcase
+    end
+  end
+
+endmodule
