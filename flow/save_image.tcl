@@ -1,0 +1,27 @@
+# Picture of a placed layout
+
+source flow/settings/common.tcl
+set level $::env(LEVEL)
+set stage $::env(STAGE)
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef [sram_lefs] { read_lef $lef }
+if {$level eq "wrangel_rte"} { read_lef build/rte_tile/rte_tile.lef }
+read_def build/$level/$stage.def
+
+# Draw cells, macros and the upper grid layers
+proc draw_layout {path resolution} {
+    gui::fit
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Layers/Metal5" visible true
+    gui::set_display_controls "Layers/TopMetal1" visible true
+    gui::set_display_controls "Nets/Power" visible true
+    gui::set_display_controls "Nets/Ground" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    save_image -resolution $resolution $path
+}
+
+file mkdir build/$level/reports
+set resolution [expr {$level eq "wrangel_rte" ? 2.0 : 1.0}]
+gui::show [list draw_layout [file normalize build/$level/reports/$stage.png] $resolution] false

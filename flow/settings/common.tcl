@@ -1,0 +1,56 @@
+# Settings shared by both levels
+
+# Kit
+# Views come from the open flow's platform where it has them, as sign-off reads them, and else from the kit. The
+# platform's technology LEF names its via rules and TopMetal1 pitch otherwise than the kit's.
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+proc kit_view {kind library name} {
+    global kit_ref platform_dir
+    if {[file exists $platform_dir/$kind/$name]} { return $platform_dir/$kind/$name }
+    return $kit_ref/$library/$kind/$name
+}
+set tech_lef [kit_view lef sg13g2_stdcell sg13g2_tech.lef]
+set cell_lef [kit_view lef sg13g2_stdcell sg13g2_stdcell.lef]
+set site CoreSite
+set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+# Corners, named as the Liberty files end
+set corner_names {slow fast typ}
+set corner_suffix(slow) slow_1p08V_125C
+set corner_suffix(fast) fast_1p32V_m40C
+set corner_suffix(typ) typ_1p20V_25C
+set sram_corner_suffix(slow) slow_1p08V_125C
+set sram_corner_suffix(fast) fast_1p32V_m55C
+set sram_corner_suffix(typ) typ_1p20V_25C
+
+# Cells kept out of synthesis and repair
+# Latches, three-state drivers and the plain clock gate have no place in this design, and the second size of
+# the resettable flop has no scan twin of its own footprint.
+set dont_use_cells {sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_lgcp_1
+    sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdfbbp_1 sg13g2_antennanp}
+
+# Scan flops, each the twin of a plain flop with the same outputs
+set scan_twin(sg13g2_dfrbp_1) sg13g2_sdfrbp_1
+set scan_twin(sg13g2_dfrbp_2) sg13g2_sdfrbp_2
+set scan_twin(sg13g2_dfrbpq_1) sg13g2_sdfrbpq_1
+set scan_twin(sg13g2_dfrbpq_2) sg13g2_sdfrbpq_2
+
+# Routing tracks on the cells' grid
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+proc cell_lib {corner} {
+    global corner_suffix
+    return [kit_view lib sg13g2_stdcell sg13g2_stdcell_$corner_suffix($corner).lib]
+}
+
+proc sram_libs {corner} {
+    global sram_masters sram_corner_suffix
+    return [lmap master $sram_masters { kit_view lib sg13g2_sram ${master}_$sram_corner_suffix($corner).lib }]
+}
+
+proc sram_lefs {} {
+    global sram_masters
+    return [lmap master $sram_masters { kit_view lef sg13g2_sram $master.lef }]
+}

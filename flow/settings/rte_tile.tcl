@@ -1,0 +1,37 @@
+# Tile settings by stage
+
+# Floorplan
+set utilization 0.58
+set core_margin 3.78
+
+# Pins, all on the south edge
+set pin_layer Metal4
+
+# Routing and supply layers, with Metal1 left to the cells
+set signal_layers {Metal2 Metal4}
+set supply_layer Metal5
+
+# Power grid
+set strap_width 2.0
+set strap_pitch 50.4
+set joint_width 1.0
+set joint_pitch 60.0
+
+# Placement
+set place_density 0.70
+
+# Scan chains: {name clock scan_in scan_out}
+set scan_chains {{0 clk scan_in[0] scan_out[0]} {1 clk scan_in[1] scan_out[1]}}
+
+# Lane pipeline registers placed by script
+set lane_pattern {u_lane*}
+set lane_share 0.5
+
+# Global routing capacity kept back per layer, which the placer reads too
+set layer_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
+
+# Synchronizer first stages and the second stage that follows each
+set synchronizer_stages {}
+
+# Tile chains passed through to the ports: none at this level
+set tile_chain_outputs {}

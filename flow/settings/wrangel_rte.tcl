@@ -1,0 +1,45 @@
+# Macro settings by stage
+
+# Floorplan
+set utilization 0.52
+set aspect_ratio 1.6
+set core_margin 20.0
+set tile_channel 20.0
+set strip_channel 40.0
+set memory_gap 10.0
+
+# Pins, by edge
+set pin_layer Metal3
+set west_patterns {clk pclk rst_n presetn stream_* sweep_* apb_* scan_*}
+set east_patterns {dac_*}
+set dac_register_reach 80.0
+
+# Routing and supply layers, with Metal1 left to the cells
+set signal_layers {Metal2 TopMetal1}
+set supply_layer TopMetal1
+
+# Power grid
+set strap_width 2.2
+set strap_pitch 75.6
+set memory_strap_width 2.0
+set memory_strap_pitch 10.0
+
+# Placement
+set place_density 0.60
+
+# Scan chains of the macro's own registers: {name clock scan_in scan_out}
+set scan_chains {{8 clk scan_in[8] scan_out[8]} {9 clk scan_in[9] scan_out[9]} {10 pclk scan_in[10] scan_out[10]}}
+
+# Global routing capacity kept back per layer, which the placer reads too
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# Synchronizer first stages and the second stage that follows each
+set synchronizer_stages {stage1 stage2 stage1_n stage2_n}
+
+# Tile chains, from each tile's scan outputs to the macro's: {instance pin port}
+set tile_chain_outputs {}
+foreach tile {0 1 2 3} {
+    foreach chain {0 1} {
+        lappend tile_chain_outputs [list u_tile$tile "scan_out\[$chain\]" "scan_out\[[expr {2 * $tile + $chain}]\]"]
+    }
+}
