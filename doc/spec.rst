@@ -371,3 +371,73 @@ same row and bank.
 The waypoint memory is written from the APB staging register, all three macros at one address in one clock, when
 ``WP_DATA5`` is written. The sequencer reads it in the first clocks after a boundary. A commit that is requested while
 the sequencer reads waits until the read is done, so a load sees either the whole old waypoint or the whole new one.
+
+Size
+----
+
+The first synthesis of the full RTL (commit ``3e3015e``, slow corner, before scan) gave these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Registers
+     - Cell area (um2)
+     - Plan
+   * - ``rte_tile``
+     - 29,819
+     - 3,897
+     - 433,108
+     - 19,000
+   * - ``wrangel_rte``, own logic and 11 SRAMs
+     - 10,676
+     - 3,321
+     - 226,828 and 1,049,675
+     - 11,000
+   * - Whole macro
+     - 129,952
+     - 18,909
+     - 3,008,935
+     - about 87,000
+
+The tile is larger than planned because the lane alone takes 13,600 cells: three Horner multiplies by the 10-bit fraction on I
+and on Q, four 15 by 12 bit rotation products and two 16 by 16 bit gain products, each pipelined for the clock. The
+same synthesis gave 26,436 cells for a tile with ``ELEMENTS`` = 1 and 46,169 with ``ELEMENTS`` = 3. One element a
+tile would come nearest the planned size, but four tiles would then drive four elements, not eight. ``ELEMENTS``
+stays at 2, the only value that gives the eight elements of the function with four tiles.
+
+Floorplan
+---------
+
+The outline is derived by ``flow/plan.tcl`` from the synthesized areas, with flip-flops counted as their scan
+versions and synthesis buffers left out.
+
+- The tile core is its cell area (481,631 um2) over 58%. Its margins are 3.84 um (whole sites) and 3.78 um (whole
+  rows).
+- The die is four tiles and three channels wide, and 1.6 times as wide as it is high. The band below the tiles must
+  hold the macro's own cells (270,004 um2) and the memories (1,049,675 um2) at 52%. A wider tile is shorter and
+  widens the die, so one tile width meets both. The die margin is 20 um.
+- This gives a tile of 762.72 x 1107.54 um, a die of 3150.24 x 1969.38 um and a band of 816.48 um below the tiles.
+  The channels between tiles are 19.68 um.
+- Four banks (4 x 702.83 um with 10 um gaps) fit the core width of 3,109.9 um, so every strip holds four banks. Each
+  strip has a 40 um channel above it for its wrapper's registers, which leaves a logic band of 306.9 um under the tiles.
+
+The tiles sit in a row along the north edge, west to east. Every memory is flipped (``MX``) so that its pins face
+north. From the south edge up come the waypoint strip, banks 0 to 3 and banks 4 to 7. The stream, sweep, APB,
+clock, reset and scan ports are on the west edge, and the DAC ports on the east edge, with the DAC port registers held
+within 80 um of it. In each tile the lane takes the southern half, with its pipeline registers from tap select
+to rotation output fixed in 24 bit-sliced columns of 30 um, in the order of the ``win_`` pins and with stages running
+north. The path unit and registers fill the northern half.
+
+The tile routes signals on Metal1 to Metal4 and has its supply grid on Metal5 (2.0 um straps at 50.4 um). The macro
+adds Metal5 and TopMetal1 for signals and its grid (2.2 um TopMetal1 straps at 75.6 um), with Metal5 straps across
+the memories' Metal4 supply pins. TopMetal2 is left for the chip. The static drop limit of 3% per rail is shared as 2%
+in the tile and 1% in the macro.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+Every tile port is registered on both sides of the boundary. The macro's part of a path is a register in the logic
+band and up to 1.1 mm of buffered wire to the farthest pin of an outer tile, and gets 4.5 ns. The tile keeps
+7.518 - 0.226 - 4.5 = 2.79 ns for its port buffer, local wire and register setup. In ``shift`` each side has 20 ns.
