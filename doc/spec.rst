@@ -102,7 +102,7 @@ The delay and phase at the step are
 - ``PH = (L * PHASE_SCALE) mod 2^32`` in units of 2^-32 turn.
 
 ``DELAY_OFFSET`` is subtracted so that the core's own latency does not add to the emulated range. You set it to the
-stream-to-DAC latency less the delay that the tester's cabling and converters add. The carrier phase stays on the
+stream-to-DAC latency plus the delay that the tester's cabling and converters add. The carrier phase stays on the
 full path.
 
 Interpolation
