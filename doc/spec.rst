@@ -313,7 +313,9 @@ synchronized copy in the ``pclk`` domain, is asserted, no APB access reaches a r
 meets it, or that is waiting for the ``clk`` side when ``rst_n`` is asserted, ends at once with ``apb_pready`` and
 ``apb_pslverr`` high. While the ``presetn`` port itself is low, ``apb_pready`` is held low, so a transfer that
 starts then ends with the error in the first ``pclk`` cycle after ``presetn`` rises. While ``rst_n`` or its synchronized copy is asserted, ``stream_valid`` is ignored and the DAC
-outputs are low.
+outputs are low. The synchronized copy is released by the second rising edge of ``clk`` after ``rst_n`` rises, so the
+first ``stream_valid`` that can be accepted is the one sampled at the third edge. Likewise the APB slave leaves reset at
+the second rising edge of ``pclk`` after ``presetn`` rises.
 
 Modes
 ~~~~~
