@@ -99,7 +99,8 @@ Second reading of the plan
        reads 86 m. A model written from the plan has the same error.
      - High
      - ``DELAY_OFFSET`` is subtracted from every scaled delay before the clamp. The phase stays on the full path.
-     - Bench run ``test=workload`` checks the absolute stream-to-DAC delay with a known offset.
+     - Every bench run uses a nonzero ``DELAY_OFFSET`` and is compared bit-exact with the model, and
+       ``test=workload`` measures the latency that the offset cancels (29 clocks plus ``FRAME_WAIT``).
    * - S2
      - ``rst_n`` alone is asserted while an APB access waits for the ``clk`` side. The slave returns to idle while
        the master waits for ``apb_pready``, so the bus hangs.
