@@ -30,6 +30,7 @@ module tb_apb_master (
   int          wait_cycles = 0;
   int          errors = 0;
   bit          released = 1'b0;
+  bit          clocked = 1'b0;
 
   initial begin
     apb_psel = 1'b0;
@@ -64,6 +65,36 @@ module tb_apb_master (
       end
     end
   end
+
+  // Check that apb_pready is held low while the presetn port is low, once the first pclk edge has passed. Look a
+  // little after the falling edge, so that a reset asserted on that edge has acted.
+  always @(negedge pclk) begin
+    #(100ps);
+    if (clocked && presetn === 1'b0 && apb_pready !== 1'b0) begin
+      ready_error("in presetn");
+    end
+  end
+
+  // Look again just after presetn falls, because the ready must drop at once and not at the next edge
+  always @(negedge presetn) begin
+    if (clocked) begin
+      #(100ps);
+      if (presetn === 1'b0 && apb_pready !== 1'b0) begin
+        ready_error("after presetn falls");
+      end
+    end
+  end
+
+  always @(posedge pclk) begin
+    clocked <= 1'b1;
+  end
+
+  task automatic ready_error(input string when);
+    errors = errors + 1;
+    if (errors <= 3) begin
+      $display("tb: ERROR apb_pready %b %s (t=%0.3f ns)", apb_pready, when, $realtime / 1ns);
+    end
+  endtask
 
   // Drop the transfer at presetn, as a master in the same domain does
   always @(posedge pclk or negedge presetn) begin

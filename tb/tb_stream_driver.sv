@@ -23,6 +23,8 @@ module tb_stream_driver #(
   int          align = -1;
   longint      last_accept = 0;
   bit          started = 1'b0;
+  bit          first_edge = 1'b0;
+  int          released = 0;
   string       test_name;
 
   initial begin
@@ -59,6 +61,12 @@ module tb_stream_driver #(
     remaining = 0;
   endtask
 
+  // Send a valid on every edge until the next rst_n has been released, and the first sample of the segment on the
+  // third edge after the release, the first that the design may accept
+  task automatic release_edge();
+    first_edge = 1'b1;
+  endtask
+
   // Insert one valid that the design must drop
   task automatic early(input int offset);
     early_offset = offset;
@@ -84,6 +92,13 @@ module tb_stream_driver #(
       started = 1'b1;
     end
 
+    // Count the edges since rst_n rose
+    if (!rst_n) begin
+      released = 0;
+    end else if (released < 3) begin
+      released = released + 1;
+    end
+
     // Plan the next edge
     next_edge = cycle + 1;
     stream_valid <= 1'b0;
@@ -93,20 +108,25 @@ module tb_stream_driver #(
     // Keep sending while rst_n is low; the design must ignore these valids
     if (!rst_n) begin
       early_count = 0;
-      if (remaining > 0 && next_edge % 4 == 0) begin
+      if (first_edge || (remaining > 0 && next_edge % 4 == 0)) begin
         stream_valid <= 1'b1;
         stream_i <= 12'h555;
         stream_q <= 12'haaa;
-        remaining = remaining - 1;
+        remaining = remaining - (first_edge ? 0 : 1);
       end
+    end else if (first_edge && released < 2) begin
+      stream_valid <= 1'b1;
+      stream_i <= 12'h555;
+      stream_q <= 12'haaa;
     end else if (remaining > 0 && (started ? next_edge - last_accept >= spacing + gap
-                                           : align < 0 || next_edge % 4 == align)) begin
+                                           : first_edge || align < 0 || next_edge % 4 == align)) begin
       stream_valid <= 1'b1;
       stream_accept <= 1'b1;
       stream_i <= samples[base + accepted][11:0];
       stream_q <= samples[base + accepted][23:12];
       remaining = remaining - 1;
       gap = 0;
+      first_edge = 1'b0;
     end else if (early_count > 0 && started && next_edge - last_accept == early_offset) begin
       stream_valid <= 1'b1;
       stream_i <= 12'h7ff;

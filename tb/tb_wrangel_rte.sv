@@ -43,6 +43,8 @@ module tb_wrangel_rte;
   localparam int R_APB    = 1;
   localparam int R_PCLK   = 2;
   localparam int R_READ   = 3;
+  localparam int R_READY  = 4;
+  localparam int R_FIRST  = 5;
 
   // Ports of the design
   logic        clk;
@@ -361,6 +363,9 @@ module tb_wrangel_rte;
     end
     #(offset_ps * 1ps);
     assert_resets(flags);
+    if (flags[R_FIRST]) begin
+      u_stream.release_edge();
+    end
     #(length_ps * 1ps);
     release_resets(flags);
   endtask
@@ -383,14 +388,18 @@ module tb_wrangel_rte;
     end
   endtask
 
-  // Start an access and cut it with resets at an offset from its setup phase
+  // Start an access and cut it with resets at an offset from its setup phase or from its ready
   task automatic race(input logic [7:0] flags, input logic [15:0] address, input logic [31:0] data,
                       input longint offset_ps, input longint length_ps);
     string outcome;
     string which;
     string kind;
     u_apb.post(!flags[R_READ], address, data);
-    @(posedge apb_psel);
+    if (flags[R_READY]) begin
+      @(posedge apb_pready);
+    end else begin
+      @(posedge apb_psel);
+    end
     #(offset_ps * 1ps);
     assert_resets(flags);
     #(length_ps * 1ps);
@@ -414,7 +423,8 @@ module tb_wrangel_rte;
       which = "rst_n";
     end
     kind = flags[R_READ] ? "read of" : "write to";
-    $display("tb: race %s at +%0d ps on %s 0x%04h: %s", which, offset_ps, kind, address, outcome);
+    $display("tb: race %s at +%0d ps from %s on %s 0x%04h: %s", which, offset_ps,
+             flags[R_READY] ? string'("apb_pready") : string'("apb_psel"), kind, address, outcome);
     if (u_apb.response_aborted && !flags[R_APB]) begin
       fail("the transfer was dropped without presetn");
     end

@@ -58,6 +58,8 @@ R_CLK = 1 << 0
 R_APB = 1 << 1
 R_PCLK = 1 << 2
 R_READ = 1 << 3
+R_READY = 1 << 4
+R_FIRST = 1 << 5
 
 # Macro registers
 CTRL = 0x0000
@@ -84,6 +86,12 @@ RESET_MIN_PS = 80000
 
 # Samples an APB access may take, counted generously
 ACCESS_SAMPLES = 6
+
+# Dwell with bit 8 of its remaining count set
+LONG_DWELL = 258
+
+# Delay scale that puts a path of 2,770 m at 1,650 samples
+LONG_DELAY_SCALE = 10357733
 
 # Physical delay scale: one sample of 30.08 ns is 9.016 m of path, in 1/64 mm units of 2^-40 samples
 PHYSICAL_DELAY_SCALE = 1905487
@@ -347,6 +355,16 @@ class Segment:
         for index, point in enumerate(points):
             self.waypoint(128 * scatterer + index, point.pack())
 
+    def run_pulse(self):
+        # Write CTRL.RUN 0 and then 1 within one update. The restart is pending from the first write.
+        boundary = self.boundary_of(self.cursor, 2)
+        flags = self.window_flag()
+        self.case.command(OP_WRITE, flags=flags, address=CTRL, x=0)
+        self.case.command(OP_WRITE, flags=flags, address=CTRL, x=1)
+        self.event(boundary)["trigger"] = True
+        self.advance(2)
+        return boundary
+
     def trigger(self):
         boundary = self.boundary_of(self.cursor, 1)
         self.case.command(OP_TRIGGER, flags=self.window_flag(), x=1)
@@ -505,11 +523,18 @@ class Case:
         return (self.random.randint(-2048, 2047), self.random.randint(-2048, 2047))
 
     # Resets and segments
-    def reset(self, clk=True, apb=True, length_ps=RESET_MIN_PS, offset_ps=1000, pclk_edge=False, settle=16):
+    def reset(self, clk=True, apb=True, length_ps=RESET_MIN_PS, offset_ps=1000, pclk_edge=False, settle=16,
+              first_edge=False):
         if self.segment is not None and clk:
             self.segment.close()
             self.segment = None
         flags = (R_CLK if clk else 0) | (R_APB if apb else 0) | (R_PCLK if pclk_edge else 0)
+        if first_edge:
+            # Valids on every edge up to the third after the release, which carries sample 0. A stream must follow
+            # at once.
+            if settle or not clk:
+                raise ValueError(f"{self.name}: a first-edge reset takes rst_n and no settling time")
+            flags |= R_FIRST
         self.command(OP_RESET, flags=flags, x=length_ps, y=offset_ps)
         if clk:
             self.segment = Segment(self)
@@ -533,11 +558,12 @@ class Case:
         return self.segment
 
     # Cut an APB access with resets at an offset from its setup phase
-    def race(self, clk, apb, address, value, offset_ps, read=False, length_ps=RESET_MIN_PS, settle=0):
+    def race(self, clk, apb, address, value, offset_ps, read=False, length_ps=RESET_MIN_PS, settle=0,
+             ready=False):
         if self.segment is not None and clk:
             self.segment.close()
             self.segment = None
-        flags = (R_CLK if clk else 0) | (R_APB if apb else 0) | (R_READ if read else 0)
+        flags = (R_CLK if clk else 0) | (R_APB if apb else 0) | (R_READ if read else 0) | (R_READY if ready else 0)
         self.command(OP_RACE, flags=flags, address=address, x=value & 0xFFFFFFFF, y=offset_ps, z=length_ps)
         if clk:
             self.segment = Segment(self)
@@ -1072,8 +1098,78 @@ def run_geometry():
     print(f"  geometry: flags of the one-tile case {flagged}")
     if {key for key in output.flags} != {(2, "DELAY_CLAMP"), (3, "TAP_CLAMP")}:
         raise ValueError(f"geometry: the one-tile case sets {flagged}")
+
+    # Nearest end just below an integer, so the window base must come from its rounded delay. The farthest element
+    # then sits at the last tap offset.
+    case.say("rounded base")
+    segment = case.reset(apb=False)
+    scale = 4 * PHYSICAL_DELAY_SCALE
+    tx = position(0.0, 0.0, 0.0)
+    elements = [position(0.1 * (index % 2), -1.45 * index, 0.0) for index in range(TILES * ELEMENTS)]
+    target = position(0.5, 40.0, 0.2)
+    offset = min(path_delay(target, tx, element, scale, 0) for element in elements) - (15 << 16) + 13
+    lists = [[Waypoint(target, (0, 0, 0), 0x7000, 100, 1)],
+             [Waypoint(position(60.0, -5.0, 1.0), velocity(0.02, -0.03, 0.01), 0x6000, 100, 1)]]
+    program(segment, tx, scale, PHASE_77GHZ, offset, elements, lists)
+    case.frame(3)
+    segment.stream(384, align=2)
+    segment.drain()
+    output = segment.close()
+    case.segment = None
+    check_rounded_base(output)
+
+    # Delays of several hundred and of over 1,500 samples, unclamped
+    case.say("long delays")
+    segment = case.reset(apb=False)
+    corner = -500.0
+    tx = position(corner, corner, corner)
+    elements = [position(corner + 0.03 * index, corner + 0.01 * (index % 2), corner + 0.02)
+                for index in range(TILES * ELEMENTS)]
+    lists = [[Waypoint(position(280.0, 290.0, 300.0), velocity(-0.5, -0.4, -0.5), 0x6800, 100, 1)],
+             [Waypoint(position(-110.0, -100.0, -120.0), velocity(0.3, 0.2, 0.25), 0x7000, 100, 1)]]
+    program(segment, tx, LONG_DELAY_SCALE, PHASE_77GHZ, 3 * 65536, elements, lists)
+    case.frame(2)
+    segment.stream(1920, align=0)
+    segment.drain()
+    segment.settle()
+    read_all_flags(segment)
+    output = segment.close()
+    case.segment = None
+    check_long_delays(output)
     case.finish(drain=False)
     return case
+
+
+def check_rounded_base(output):
+    # A base from truncated delays would push the farthest element to offset 5
+    found = False
+    for record in output.debug:
+        if not record["D_end"] or not record["gain"][0]:
+            continue
+        delays = [delay for tile in record["D_end"] + record["D_start"] for element in tile for delay in element[:1]]
+        nearest = min(delays)
+        farthest = (max(delays) + 32) >> 16
+        if nearest & 0xFFFF >= 0x10000 - 32 and farthest - 1 - record["base"][0] == 4:
+            found = True
+    if not found or output.flags:
+        raise ValueError(f"geometry: no end below an integer that sets the base, or flags {sorted(output.flags)}")
+    print("  geometry: nearest end just below an integer, farthest element at tap offset 4")
+
+
+def check_long_delays(output):
+    # Scatterer 0 between 1,536 and 2,040 samples and scatterer 1 between 512 and 1,024, with their echoes sent
+    ranges = [(1536 << 16, DELAY_MAX), (512 << 16, 1024 << 16)]
+    for scatterer, (low, high) in enumerate(ranges):
+        delays = [element[scatterer] for record in output.debug if record["D_end"] and record["gain"][scatterer]
+                  for tile in record["D_end"] for element in tile]
+        if not delays or min(delays) < low or max(delays) >= high:
+            raise ValueError(f"geometry: scatterer {scatterer} leaves its delay range")
+        low_samples = min(delays) / 65536
+        high_samples = max(delays) / 65536
+        print(f"  geometry: scatterer {scatterer} delays {low_samples:.1f} to {high_samples:.1f} samples")
+    last = (ranges[0][0] >> 16) + 64
+    if output.flags or not any(value != (0, 0) for row in output.samples[last:] for value in row):
+        raise ValueError(f"geometry: long delays set flags {sorted(output.flags)} or send no echo")
 
 
 def run_restart():
@@ -1116,10 +1212,12 @@ def run_restart():
     read_all_flags(segment)
     segment.drain()
 
-    # Stream first, constants and RUN later
+    # Stream first, constants and RUN later. Valids come on every edge up to the first one that may be accepted.
     case.say("first steps")
-    segment = case.reset(offset_ps=5000)
+    segment = case.reset(offset_ps=5000, settle=0, first_edge=True)
     segment.stream(640, align=0)
+    segment.at(2)
+    segment.read(STATUS, 0, mask=STREAM_EARLY | STREAM_LATE)
     segment.at(8)
     segment.configure(segment.constants(tx, scale, PHASE_77GHZ, 0))
     for part in range(4):
@@ -1144,14 +1242,14 @@ def run_scenario():
     tx, elements, _ = moderate_scenario()
     edge = (1 << 25) - 1
     lists = [
-        [Waypoint(position(0.8, 28.0, 1.0), velocity(0.05, 0.1, 0.0), 0x7000, 3, 0),
+        [Waypoint(position(0.8, 28.0, 1.0), velocity(0.05, 0.1, 0.03), 0x7000, 3, 0),
          Waypoint(position(1.0, 28.5, 1.1), velocity(-0.04, -0.05, 0.01), 0x6000, 3, 0),
-         Waypoint(position(0.9, 28.3, 1.2), velocity(0.02, 0.02, 0.0), 0x5000, 2, 0),
-         Waypoint(position(1.5, 27.0, 1.0), velocity(0.0, 0.3, 0.0), 0x7800, 4, 1)],
-        [Waypoint(position(-2.0, 60.0, 0.0), velocity(0.1, 0.0, 0.0), 0x4000, 0, 0),
-         Waypoint(position(-1.0, 61.0, 0.5), velocity(0.0, 0.2, 0.1), 0x4800, 2, 0),
+         Waypoint(position(0.9, 28.3, 1.2), velocity(0.02, 0.02, -0.02), 0x5000, 2, 0),
+         Waypoint(position(1.5, 27.0, 1.0), velocity(0.01, 0.3, -0.02), 0x7800, LONG_DWELL, 1)],
+        [Waypoint(position(-2.0, 60.0, 0.0), velocity(0.1, 0.05, -0.04), 0x4000, 0, 0),
+         Waypoint(position(-1.0, 61.0, 0.5), velocity(0.03, 0.2, 0.1), 0x4800, 2, 0),
          Waypoint((edge, metres(30.0), 0), (200, 0, 0), 0x5000, 2, 0),
-         Waypoint(position(3.0, 55.0, 2.0), velocity(0.0, -0.2, 0.0), 0x5800, 1, 1)],
+         Waypoint(position(3.0, 55.0, 2.0), velocity(0.02, -0.2, 0.05), 0x5800, 1, 1)],
     ]
     rewritten = Waypoint(position(0.7, 29.0, 0.9), velocity(0.05, -0.1, 0.02), 0x6C00, 2, 0)
 
@@ -1161,7 +1259,7 @@ def run_scenario():
     program(segment, tx, PHYSICAL_DELAY_SCALE, PHASE_77GHZ, int(2.5 * 65536), elements, lists, run=False,
             commit=False)
     case.frame(1)
-    segment.stream(64 * 24, align=1)
+    segment.stream(64 * 40, align=1)
     segment.at(70)
     segment.set_run(1)
 
@@ -1205,18 +1303,39 @@ def run_scenario():
     segment.at(724)
     segment.trigger()
 
+    # Commit several times in a row, then read and write. Every transfer must end without an error.
+    case.say("commits")
+    segment.at(776)
+    segment.configure([(element_address(0, 1, 0), metres(-0.05))], commit=False)
+    segment.commit()
+    segment.commit()
+    segment.commit(tile=3)
+    segment.commit()
+    segment.read(element_address(0, 1, 0), register_image(metres(-0.05)))
+    segment.read(CTRL, 1)
+    segment.at(842)
+    segment.configure([(element_address(3, 0, 2), metres(0.1))])
+    segment.read(element_address(3, 0, 2), metres(0.1))
+    segment.read(WP_ADDR, 2)
+
     # RUN low holds with gain zero, and its rise restarts
     case.say("run toggle")
     segment.at(1290)
     segment.set_run(0)
     segment.at(1354)
     segment.set_run(1)
+
+    # RUN written 0 and 1 within one update restarts a scenario that is held at its last waypoint
+    case.say("run pulse")
+    segment.at(2250)
+    pulse_boundary = segment.run_pulse()
     segment.drain()
     output = segment.close()
     case.segment = None
     indices = [tuple(record["step"]["index"]) if record["step"]["run"] else None for record in output.debug]
     print(f"  scenario: waypoints by update {indices}")
     check_commits(output, commit_boundary)
+    check_long_dwell(output, pulse_boundary)
 
     # Clear the active registers with rst_n, which shadow writes alone leave at zero
     case.say("after rst_n")
@@ -1232,6 +1351,19 @@ def run_scenario():
     check_commits(output, commit_boundary)
     case.finish(drain=False)
     return case
+
+
+def check_long_dwell(output, pulse_boundary):
+    # Scatterer 0 must move on within a dwell longer than 256 updates until the RUN pulse restarts both lists, with
+    # scatterer 1 held at its last waypoint
+    before = output.debug[pulse_boundary - 1]["step"]
+    after = output.debug[pulse_boundary]["step"]
+    moving = [record["step"]["position"][0] for record in output.debug[pulse_boundary - 5:pulse_boundary]
+              if record["step"]["index"][0] == 3]
+    if before["index"] != [3, 3] or not after["restart"] or after["index"] != [0, 0]:
+        raise ValueError(f"scenario: the RUN pulse does not restart held lists ({before['index']}, {after})")
+    if len(moving) < 5 or len(set(moving)) != len(moving):
+        raise ValueError("scenario: scatterer 0 stops within its long dwell")
 
 
 def check_commits(output, commit_boundary):
@@ -1315,6 +1447,16 @@ def run_resets():
             case.race(clk, apb, PHASE_SCALE, 0, offset, read=True, settle=24)
             case.write(PHASE_SCALE, 0x5A5A5A5A + offset)
             case.read(PHASE_SCALE, 0x5A5A5A5A + offset)
+
+    # presetn while apb_pready is high, which must fall at once
+    case.say("ready")
+    for offset in (300, 2500, 7000, 12000, 17500):
+        case.race(False, True, PHASE_SCALE, 0, offset, read=True, ready=True, settle=24)
+        value = 0x0F0F0000 + offset
+        case.race(False, True, PHASE_SCALE, value, offset, ready=True, settle=24)
+        case.read(PHASE_SCALE, value)
+        case.race(True, True, element_address(2, 0, 1), value, offset, ready=True, settle=24)
+        case.read(element_address(2, 0, 1), 0)
 
     # No access and no sample is taken while rst_n is low
     case.say("in rst_n")
