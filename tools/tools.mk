@@ -13,6 +13,10 @@ PNR_RUN = $(PNR) -exit -no_splash -no_init -threads $(THREADS)
 # Simulation
 SIM := poppy
 
+# Four-state simulation from X of a file list, with the kit's functional models and without cell timing
+# Arguments: file list, top module
+FOURSTATE_SIM = $(SIM) sim -nospecify -DFUNCTIONAL --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2)
+
 # Equivalence
 EQUIV := eqcheck
 EQUIV_REFERENCE = $(SYNTH) ref --threads $(THREADS)
