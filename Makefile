@@ -52,6 +52,10 @@ $(eval $(call stage_rule,rte_tile,6_pdn,5_bit_slices.odb,pdn_rte_tile))
 $(eval $(call stage_rule,rte_tile,7_global_place,6_pdn.odb,global_place))
 $(eval $(call stage_rule,rte_tile,8_scan_stitch,7_global_place.odb,scan_stitch,flow/checks.tcl))
 $(eval $(call stage_rule,rte_tile,9_detail_place,8_scan_stitch.odb,detail_place,flow/checks.tcl))
+$(eval $(call stage_rule,rte_tile,10_cts,9_detail_place.odb,cts,flow/checks.tcl))
+$(eval $(call stage_rule,rte_tile,11_global_route,10_cts.odb,global_route,flow/checks.tcl))
+$(eval $(call stage_rule,rte_tile,12_detail_route,11_global_route.odb,detail_route))
+$(eval $(call stage_rule,rte_tile,13_finish,12_detail_route.odb,finish,flow/checks.tcl))
 
 $(eval $(call stage_rule,wrangel_rte,2_floorplan,1_synth.v,floorplan,build/plan.tcl $(TILE_VIEWS)))
 $(eval $(call stage_rule,wrangel_rte,3_scan_swap,2_floorplan.odb,scan_swap))
@@ -61,6 +65,10 @@ $(eval $(call stage_rule,wrangel_rte,6_pdn,5_pins.odb,pdn_wrangel_rte))
 $(eval $(call stage_rule,wrangel_rte,7_global_place,6_pdn.odb,global_place))
 $(eval $(call stage_rule,wrangel_rte,8_scan_stitch,7_global_place.odb,scan_stitch,flow/checks.tcl))
 $(eval $(call stage_rule,wrangel_rte,9_detail_place,8_scan_stitch.odb,detail_place,flow/checks.tcl))
+$(eval $(call stage_rule,wrangel_rte,10_cts,9_detail_place.odb,cts_wrangel_rte,flow/checks.tcl))
+$(eval $(call stage_rule,wrangel_rte,11_global_route,10_cts.odb,global_route_wrangel_rte,flow/checks.tcl))
+$(eval $(call stage_rule,wrangel_rte,12_detail_route,11_global_route.odb,detail_route_wrangel_rte))
+$(eval $(call stage_rule,wrangel_rte,13_finish,12_detail_route.odb,finish,flow/checks.tcl))
 
 # Reports and pictures of the placed levels
 build/%/reports/place_summary.txt: build/%/9_detail_place.odb flow/report_place.tcl
@@ -70,15 +78,36 @@ build/%/reports/9_detail_place.png: build/%/9_detail_place.odb flow/save_image.t
 	LEVEL=$* STAGE=9_detail_place QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) \
 	    -log build/$*/logs/save_image.log flow/save_image.tcl
 
-# Tile views for the macro's layout, one session a corner
-build/rte_tile/rte_tile_%.lib: build/rte_tile/9_detail_place.odb flow/abstract.tcl
-	LEVEL=rte_tile CORNER=$* PREVIOUS_STAGE=9_detail_place $(PNR_RUN) -log build/rte_tile/logs/abstract_$*.log \
+# GDS of the finished tile, with the kit's cell layouts in place of their abstracts
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+build/rte_tile/final.gds: build/rte_tile/13_finish.odb flow/stream_gds.py
+	klayout -zz -rd def_file=build/rte_tile/13_finish.def -rd out=$@ -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
+	    -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef" -rd cells=$(CELL_GDS) \
+	    -r flow/stream_gds.py 2>&1 | tee build/rte_tile/logs/stream_gds.log
+
+# GDS of the finished macro, with the layouts of the kit's cells, the memories and the tile in place of their abstracts
+# Each memory's views come from the flow's platform where it has them, as the layout reads them, and else from the kit.
+SRAM_MASTERS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+sram_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2).$(1) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/$(1)/$(2).$(1)))
+SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(call sram_view,lef,$(master)))
+SRAM_GDS := $(foreach master,$(SRAM_MASTERS),$(call sram_view,gds,$(master)))
+MACRO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS) build/rte_tile/rte_tile.lef
+build/wrangel_rte/final.gds: build/wrangel_rte/13_finish.odb build/rte_tile/final.gds flow/stream_gds.py
+	klayout -zz -rd def_file=build/wrangel_rte/13_finish.def -rd out=$@ -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
+	    -rd lefs="$(MACRO_LEFS)" -rd cells="$(CELL_GDS) $(SRAM_GDS) build/rte_tile/final.gds" \
+	    -r flow/stream_gds.py 2>&1 | tee build/wrangel_rte/logs/stream_gds.log
+
+# Tile views for the macro's layout, one session a corner, from the finished tile and its parasitics
+build/rte_tile/rte_tile_%.lib: build/rte_tile/13_finish.odb flow/abstract.tcl
+	LEVEL=rte_tile CORNER=$* PREVIOUS_STAGE=13_finish $(PNR_RUN) -log build/rte_tile/logs/abstract_$*.log \
 	    flow/abstract.tcl
 
 build/rte_tile/rte_tile.lef: build/rte_tile/rte_tile_slow.lib
 
-tile: build/rte_tile/reports/place_summary.txt build/rte_tile/reports/9_detail_place.png $(TILE_VIEWS)
-top: build/wrangel_rte/reports/place_summary.txt build/wrangel_rte/reports/9_detail_place.png
+tile: build/rte_tile/reports/place_summary.txt build/rte_tile/reports/9_detail_place.png build/rte_tile/final.gds \
+    $(TILE_VIEWS)
+top: build/wrangel_rte/reports/place_summary.txt build/wrangel_rte/reports/9_detail_place.png build/wrangel_rte/final.gds
 place: tile top
 
 # Floorplan and scan targets of the placed levels
@@ -123,3 +152,169 @@ ci:
 clean:
 	rm -rf build/synth build/plan.tcl build/logs $(addprefix build/,$(LEVELS))
 
+# Own checks
+CHECKS := build/checks
+.PHONY: check-scan-shift check-scan-shift-fails check-reset-xcheck check-reset-xcheck-fails check-slices check-slices-fails \
+    check-clock-tree check-clock-tree-fails check-layers check-layers-fails
+
+# Shift through every chain of the stitched netlists, or of a later stage's
+SCAN_STAGE := 8_scan_stitch
+
+check-scan-shift: build/rte_tile/$(SCAN_STAGE).odb build/wrangel_rte/$(SCAN_STAGE).odb
+	failed=0; \
+	for level in $(LEVELS); do \
+	    scripts/scan_shift $$level $(CHECKS)/scan_shift/$$level -netlist build/$$level/$(SCAN_STAGE).v \
+	        -tile-netlist build/rte_tile/$(SCAN_STAGE).v -- \
+	        $(call FOURSTATE_SIM,$(CHECKS)/scan_shift/$$level/files.f,scan_shift_tb) || failed=1; \
+	done; \
+	exit $$failed
+
+# Show that the shift fails on a tile with one chain cut, and on a netlist that is missing
+check-scan-shift-fails: build/rte_tile/8_scan_stitch.odb
+	mkdir -p $(CHECKS)/scan_shift_bad
+	tclsh tests/cases/scan_shift_bad/break_chain.tcl build/rte_tile/8_scan_stitch.v $(CHECKS)/scan_shift_bad/rte_tile.v
+	! scripts/scan_shift rte_tile $(CHECKS)/scan_shift_bad -netlist $(CHECKS)/scan_shift_bad/rte_tile.v -- \
+	    $(call FOURSTATE_SIM,$(CHECKS)/scan_shift_bad/files.f,scan_shift_tb)
+	test "$$(grep -c '^FAIL  chain' $(CHECKS)/scan_shift_bad/sim.log)" -eq 1
+	! scripts/scan_shift rte_tile $(CHECKS)/scan_shift_bad -netlist $(CHECKS)/scan_shift_bad/missing.v -- \
+	    $(call FOURSTATE_SIM,$(CHECKS)/scan_shift_bad/files.f,scan_shift_tb)
+	echo "check-scan-shift-fails: the cut chain and the missing netlist failed as expected"
+
+# Look for unknown control outputs after both resets, in the macro's RTL
+check-reset-xcheck: $(RTL_FILES)
+	scripts/reset_xcheck $(CHECKS)/reset_xcheck -- $(call FOURSTATE_SIM,$(CHECKS)/reset_xcheck/files.f,reset_xcheck_tb)
+
+# Show that the reset check fails on the DAC unit without the reset of one output register, and on a missing file
+check-reset-xcheck-fails: $(RTL_FILES)
+	mkdir -p $(CHECKS)/reset_xcheck_bad
+	patch -s -o - rtl/rte_dac_out.sv tests/cases/reset_xcheck_bad/rte_dac_out.patch > $(CHECKS)/reset_xcheck_bad/rte_dac_out.sv
+	! scripts/reset_xcheck $(CHECKS)/reset_xcheck_bad -replace rtl/rte_dac_out.sv=$(CHECKS)/reset_xcheck_bad/rte_dac_out.sv -- \
+	    $(call FOURSTATE_SIM,$(CHECKS)/reset_xcheck_bad/files.f,reset_xcheck_tb)
+	grep -q '^FAIL  apb_prdata' $(CHECKS)/reset_xcheck_bad/sim.log
+	! scripts/reset_xcheck $(CHECKS)/reset_xcheck_bad -replace rtl/rte_dac_out.sv=$(CHECKS)/reset_xcheck_bad/missing.sv -- \
+	    $(call FOURSTATE_SIM,$(CHECKS)/reset_xcheck_bad/files.f,reset_xcheck_tb)
+	echo "check-reset-xcheck-fails: the missing reset and the missing file failed as expected"
+
+# Measure the scripted lane registers against their sites in the tile's last stage
+check-slices:
+	mkdir -p $(CHECKS)/logs
+	$(PNR_RUN) -log $(CHECKS)/logs/check_slices.log scripts/check_slices.tcl
+
+# Show that the slice check fails on a tile with one register moved 10 um, and without its database or record
+check-slices-fails:
+	mkdir -p $(CHECKS)/slices_bad $(CHECKS)/logs
+	TARGET=$(CHECKS)/slices_bad/moved.odb $(PNR_RUN) -log $(CHECKS)/logs/move_register.log tests/cases/slices_bad/move_register.tcl
+	! DATABASE=$(CHECKS)/slices_bad/moved.odb $(PNR_RUN) -log $(CHECKS)/logs/check_slices_bad.log scripts/check_slices.tcl
+	test "$$(grep -c '^FAIL  .* um from its site' $(CHECKS)/logs/check_slices_bad.log)" -eq 1
+	! DATABASE=$(CHECKS)/slices_bad/missing.odb $(PNR_RUN) -log $(CHECKS)/logs/check_slices_missing.log scripts/check_slices.tcl
+	! SITES=$(CHECKS)/slices_bad/missing.txt $(PNR_RUN) -log $(CHECKS)/logs/check_slices_missing.log scripts/check_slices.tcl
+	echo "check-slices-fails: the moved register and the missing inputs failed as expected"
+
+# Report skew, insertion delay and clock slew of each level's last stage, at every corner and in every mode
+CLOCK_CORNERS := slow typ fast
+CLOCK_MODES := func shift capture
+
+check-clock-tree:
+	mkdir -p $(CHECKS)/clock_tree/logs
+	failed=0; \
+	for level in $(LEVELS); do \
+	    for corner in $(CLOCK_CORNERS); do \
+	        for mode in $(CLOCK_MODES); do \
+	            LEVEL=$$level CORNER=$$corner MODE=$$mode $(PNR_RUN) \
+	                -log $(CHECKS)/clock_tree/logs/$${level}_$${corner}_$$mode.log scripts/check_clock_tree.tcl || failed=1; \
+	        done; \
+	    done; \
+	done; \
+	exit $$failed
+
+# Show that the clock tree check fails on a clock slew limit the tree misses, and on a layout without a tree
+check-clock-tree-fails:
+	mkdir -p $(CHECKS)/clock_tree_bad/logs
+	! LEVEL=rte_tile CORNER=slow MODE=func SDC=tests/cases/clock_tree_bad/tight_clock_slew.sdc REPORT_DIR=$(CHECKS)/clock_tree_bad \
+	    $(PNR_RUN) -log $(CHECKS)/clock_tree_bad/logs/slew.log scripts/check_clock_tree.tcl
+	grep -q '^FAIL  clk: slew' $(CHECKS)/clock_tree_bad/logs/slew.log
+	! LEVEL=rte_tile CORNER=slow MODE=func DATABASE=build/rte_tile/9_detail_place.odb REPORT_DIR=$(CHECKS)/clock_tree_bad \
+	    $(PNR_RUN) -log $(CHECKS)/clock_tree_bad/logs/no_tree.log scripts/check_clock_tree.tcl
+	grep -q 'has no clock tree' $(CHECKS)/clock_tree_bad/logs/no_tree.log
+	! LEVEL=rte_tile CORNER=slow MODE=func DATABASE=$(CHECKS)/clock_tree_bad/missing.odb REPORT_DIR=$(CHECKS)/clock_tree_bad \
+	    $(PNR_RUN) -log $(CHECKS)/clock_tree_bad/logs/missing.log scripts/check_clock_tree.tcl
+	echo "check-clock-tree-fails: the missed slew limit, the layout without a tree and the missing one failed as expected"
+
+# Check the layers of the routed wires, the grid and the placed blocks' views in each level's last stage
+# The channels between the tiles and the pin sides are held by the floorplan check.
+check-layers:
+	mkdir -p $(CHECKS)/logs
+	failed=0; \
+	for level in $(LEVELS); do \
+	    LEVEL=$$level $(PNR_RUN) -log $(CHECKS)/logs/check_layers_$$level.log scripts/check_layers.tcl || failed=1; \
+	done; \
+	exit $$failed
+
+# Show that the layer check fails on a tile with a signal wire on Metal5, and without its database
+check-layers-fails:
+	mkdir -p $(CHECKS)/layers_bad $(CHECKS)/logs
+	TARGET=$(CHECKS)/layers_bad/metal5.odb $(PNR_RUN) -log $(CHECKS)/logs/metal5_wire.log tests/cases/layers_bad/metal5_wire.tcl
+	! LEVEL=rte_tile DATABASE=$(CHECKS)/layers_bad/metal5.odb $(PNR_RUN) -log $(CHECKS)/logs/check_layers_bad.log \
+	    scripts/check_layers.tcl
+	grep -q 'layer_probe is routed on Metal5' $(CHECKS)/logs/check_layers_bad.log
+	! LEVEL=rte_tile DATABASE=$(CHECKS)/layers_bad/missing.odb $(PNR_RUN) -log $(CHECKS)/logs/check_layers_missing.log \
+	    scripts/check_layers.tcl
+	echo "check-layers-fails: the Metal5 wire and the missing database failed as expected"
+
+# Time the macro flat with its tiles, from the netlists and parasitics of both sign-off runs
+.PHONY: check-flat-timing check-flat-timing-fails check-ir-share check-ir-share-fails
+FLAT_CORNERS := slow typ fast
+FLAT_MODES := func shift capture
+
+check-flat-timing:
+	mkdir -p $(CHECKS)/flat_timing/logs
+	rm -f $(CHECKS)/flat_timing/*.row
+	failed=0; \
+	for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	        MODE=$$mode CORNER=$$corner $(PNR_RUN) -log $(CHECKS)/flat_timing/logs/$${mode}_$$corner.log \
+	            scripts/check_flat_timing.tcl || failed=1; \
+	    done; \
+	done; \
+	awk 'FNR == 1 && NR > 1 { next } 1' $(CHECKS)/flat_timing/*.row | tee $(CHECKS)/flat_timing/summary.txt; \
+	exit $$failed
+
+# Show that flat timing fails with one tile output net 2,000 times heavier, and without the tile's parasitics
+check-flat-timing-fails:
+	mkdir -p $(CHECKS)/flat_timing_bad/logs
+	tclsh tests/cases/flat_timing_bad/heavy_net.tcl build/signoff/rte_tile/parasitics/slow_1p08V_125C.spef out_valid 2000 \
+	    $(CHECKS)/flat_timing_bad/rte_tile_slow.spef
+	! MODE=func CORNER=slow TILE_SPEF=$(CHECKS)/flat_timing_bad/rte_tile_slow.spef REPORT_DIR=$(CHECKS)/flat_timing_bad \
+	    $(PNR_RUN) -log $(CHECKS)/flat_timing_bad/logs/heavy_net.log scripts/check_flat_timing.tcl
+	grep -q '^FAIL  setup' $(CHECKS)/flat_timing_bad/logs/heavy_net.log
+	grep -q '^Startpoint: u_tile[0-3]/out_valid' $(CHECKS)/flat_timing_bad/func_slow.txt
+	! MODE=func CORNER=slow TILE_SPEF=$(CHECKS)/flat_timing_bad/missing.spef REPORT_DIR=$(CHECKS)/flat_timing_bad \
+	    $(PNR_RUN) -log $(CHECKS)/flat_timing_bad/logs/missing.log scripts/check_flat_timing.tcl
+	grep -q "cannot read '$(CHECKS)/flat_timing_bad/missing.spef'" $(CHECKS)/flat_timing_bad/logs/missing.log
+	echo "check-flat-timing-fails: the heavy net and the missing parasitics failed as expected"
+
+# Hold the static drop of the tile and the macro to their shares of the supply, from both sign-off reports
+TILE_REPORT := build/signoff/rte_tile/report.json
+MACRO_REPORT := build/signoff/wrangel_rte/report.json
+
+check-ir-share:
+	scripts/check_ir_share --tile $(TILE_REPORT) --macro $(MACRO_REPORT) --out $(CHECKS)/ir_share
+
+# Show that the share check fails on a tile over its share, on a sum over the limit, and on a figure that is
+# unreadable or missing
+check-ir-share-fails:
+	mkdir -p $(CHECKS)/ir_share_bad
+	tests/cases/ir_share_bad/set_drop.py $(TILE_REPORT) VSS 2.4 $(CHECKS)/ir_share_bad/tile_over.json
+	! scripts/check_ir_share --tile $(CHECKS)/ir_share_bad/tile_over.json --macro $(MACRO_REPORT) \
+	    --out $(CHECKS)/ir_share_bad | tee $(CHECKS)/ir_share_bad/tile_over.log
+	grep -q '^FAIL  VSS: the tile drops 2.400%' $(CHECKS)/ir_share_bad/tile_over.log
+	tests/cases/ir_share_bad/set_drop.py $(TILE_REPORT) VDD 1.9 $(CHECKS)/ir_share_bad/tile_high.json
+	tests/cases/ir_share_bad/set_drop.py $(MACRO_REPORT) VDD 1.3 $(CHECKS)/ir_share_bad/macro_over.json
+	! scripts/check_ir_share --tile $(CHECKS)/ir_share_bad/tile_high.json --macro $(CHECKS)/ir_share_bad/macro_over.json \
+	    --out $(CHECKS)/ir_share_bad | tee $(CHECKS)/ir_share_bad/sum_over.log
+	grep -q '^FAIL  VDD: tile and macro drop 3.200% together' $(CHECKS)/ir_share_bad/sum_over.log
+	tests/cases/ir_share_bad/set_drop.py $(TILE_REPORT) VSS none $(CHECKS)/ir_share_bad/tile_unreadable.json
+	! scripts/check_ir_share --tile $(CHECKS)/ir_share_bad/tile_unreadable.json --macro $(MACRO_REPORT) \
+	    --out $(CHECKS)/ir_share_bad
+	! scripts/check_ir_share --tile $(CHECKS)/ir_share_bad/missing.json --macro $(MACRO_REPORT) --out $(CHECKS)/ir_share_bad
+	echo "check-ir-share-fails: the drops over their shares and the unreadable and missing figures failed as expected"

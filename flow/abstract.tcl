@@ -2,9 +2,12 @@
 
 source flow/common.tcl
 set views_without_drivers 1
+set ::clock_tree_built 1
 open_stage
 set corner $::env(CORNER)
-estimate_parasitics -placement
+
+# Time the routed tile on the wires extracted at its last stage
+read_spef $build_dir/$level.spef
 
 # Write the timing view of this corner
 # Each corner has a session of its own, since with several loaded every view gets the slow clock-to-output.

@@ -6,9 +6,18 @@ proc check_flow {{trace_grid 0}} {
     set failures {}
 
     # Find endpoints without a constraint
+    # Once the tree is built, the timer lists input ports that drive nothing (the macro's apb_paddr[1:0]) as
+    # unconstrained endpoints, so these are left out.
     tee -variable report -quiet {check_setup -unconstrained_endpoints -verbose}
-    if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $report -> count]} {
-        lappend failures "$count unconstrained endpoints\n$report"
+    set unconstrained {}
+    foreach line [split $report \n] {
+        if {![regexp {^\s+(\S+)$} $line -> name]} continue
+        set port [[ord::get_db_block] findBTerm $name]
+        if {$port ne "NULL" && [$port getIoType] eq "INPUT" && ![llength [[$port getNet] getITerms]]} continue
+        lappend unconstrained $name
+    }
+    if {[llength $unconstrained]} {
+        lappend failures "[llength $unconstrained] unconstrained endpoints\n[join $unconstrained \n]"
     }
 
     # Check macros against the core and each other

@@ -6,25 +6,37 @@ source flow/settings/$level.tcl
 set build_dir build/$level
 set_thread_count $::env(THREADS)
 
-# Read the kit's views at one corner
-proc read_views {corner} {
+# Read the kit's views at one corner, or at several
+proc read_views {corners} {
     global tech_lef cell_lef level build_dir
     read_lef $tech_lef
     read_lef $cell_lef
     foreach lef [sram_lefs] { read_lef $lef }
-    read_liberty [cell_lib $corner]
-    foreach lib [sram_libs $corner] { read_liberty $lib }
     if {$level eq "wrangel_rte"} {
         read_lef build/rte_tile/rte_tile.lef
-        read_liberty build/rte_tile/rte_tile_$corner.lib
+    }
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        read_liberty {*}$scope [cell_lib $corner]
+        foreach lib [sram_libs $corner] { read_liberty {*}$scope $lib }
+        if {$level eq "wrangel_rte"} {
+            read_liberty {*}$scope build/rte_tile/rte_tile_$corner.lib
+        }
     }
 }
 
 # Open the database of a stage, or the netlist for the first one
-proc open_stage {{stage ""}} {
+# Stages that repair hold pass the slow and the fast corner, and the rest time the slow one alone.
+proc open_stage {{stage ""} {corners ""}} {
     if {$stage eq ""} { set stage $::env(PREVIOUS_STAGE) }
     global build_dir level
-    read_views [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+    if {$corners eq ""} {
+        set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+    }
+    read_views $corners
     if {$stage eq "1_synth"} {
         read_verilog $build_dir/1_synth.v
         link_design $level
@@ -54,6 +66,23 @@ proc save_stage {{stage ""}} {
     write_def $build_dir/$stage.def
     write_verilog $build_dir/$stage.v
     puts "saved $build_dir/$stage.odb"
+}
+
+# Report setup and hold of a stage, at each corner read
+proc report_stage {{stage ""}} {
+    if {$stage eq ""} { set stage $::env(STAGE) }
+    global build_dir
+    set report_dir $build_dir/reports
+    file mkdir $report_dir
+    tee -file $report_dir/$stage.rpt -quiet {report_checks -path_delay max -group_path_count 3 -digits 3}
+    tee -file $report_dir/$stage.rpt -append -quiet {report_checks -path_delay min -group_path_count 3 -digits 3}
+    tee -file $report_dir/$stage.rpt -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    set summary [format "setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" \
+        [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+    set handle [open $report_dir/$stage.rpt a]
+    puts $handle $summary
+    close $handle
+    puts "$stage: $summary"
 }
 
 # Count the cells' area without macros

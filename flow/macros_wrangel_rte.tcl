@@ -66,6 +66,7 @@ keep_out $core_left $tile_bottom $core_right $core_top [expr {round(5.0 * $dbu)}
 # Stack the memory strips from the south edge, each flipped so that its pins face north
 # Above each strip a channel holds its wrapper's registers. Strips are centred, their macros a small gap apart.
 set gap [expr {round($memory_gap * $dbu)}]
+set register_rows 3
 set strip_channel [expr {round($strip_channel * $dbu)}]
 set strips [list $waypoints]
 set per_strip [expr {int($plan_banks_per_strip)}]
@@ -86,6 +87,12 @@ foreach strip $strips {
     set top [[[lindex $strip 0] getBBox] yMax]
     keep_out $left $y $right $top [expr {round(2.0 * $dbu)}]
     set y [expr {$top + $strip_channel}]
+
+    # Keep other logic out of the upper part of the channel
+    # Wires to the strips below cross each strip on TopMetal1 alone, which the channels' own cells would otherwise
+    # crowd further, so the placer leaves all but the rows next to the pins to the wires.
+    set blockage [odb::dbBlockage_create $block $core_left [expr {$top + $register_rows * $row}] $core_right $y]
+    $blockage setSoft
 }
 
 # Check that the logic band is left

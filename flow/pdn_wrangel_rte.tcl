@@ -12,6 +12,10 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Cut the rows under the tiles and memories
+# Their Metal1 rails would otherwise run through the blocks' own Metal1.
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+
 # Build the core grid
 # Metal1 rails join upright TopMetal1 straps through via stacks. The TopMetal1 straps are the macro's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer

@@ -4,7 +4,7 @@ design = "designs/rte_tile.json"
 
 [files]
 synth = "build/rte_tile/1_synth.v"
-def = "build/rte_tile/final.def"
+def = "build/rte_tile/13_finish.def"
 gds = "build/rte_tile/final.gds"
 
 [[mode]]
@@ -49,3 +49,19 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Inputs that the tile reads only in part
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "registers are 32-bit words, so the byte address bits 1:0 are ignored, as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["scn_data[26]", "scn_data[27]", "scn_data[28]", "scn_data[29]", "scn_data[30]", "scn_data[31]"]
+reason = "positions are 26-bit two's complement sent sign-extended in a 32-bit word, and the gain uses bits 15:0"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the tile has no reset synchronizer or clock mux to bypass; the port keeps the tile's scan ports the same as the macro's"

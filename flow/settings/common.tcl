@@ -36,6 +36,15 @@ set scan_twin(sg13g2_dfrbp_2) sg13g2_sdfrbp_2
 set scan_twin(sg13g2_dfrbpq_1) sg13g2_sdfrbpq_1
 set scan_twin(sg13g2_dfrbpq_2) sg13g2_sdfrbpq_2
 
+# Corners that timing repair sees together
+set repair_corners {slow fast}
+
+# Antenna diode, and fill cells for the rows
+# Decap cells are kept out of the rows, because their Metal1 breaks the kit's rule M1.b.
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set decap_cells {sg13g2_decap_4 sg13g2_decap_8}
+
 # Routing tracks on the cells' grid
 set track_pitch_x 0.48
 set track_pitch_y 0.42

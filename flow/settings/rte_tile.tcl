@@ -35,3 +35,16 @@ set synchronizer_stages {}
 
 # Tile chains passed through to the ports: none at this level
 set tile_chain_outputs {}
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so a leaf buffer drives at most eight registers, and the
+# root's wire from the south edge is buffered at least every 160 um.
+set clock_cluster_size 8
+set clock_buffer_distance 160
+
+# Timing repair after the clock tree and at global route
+set setup_margin 0.05
+set hold_margin 0.06
+
+# Antenna repair, with a margin below the kit's ratios
+set antenna_margin 10

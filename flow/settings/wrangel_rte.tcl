@@ -43,3 +43,29 @@ foreach tile {0 1 2 3} {
         lappend tile_chain_outputs [list u_tile$tile "scan_out\[$chain\]" "scan_out\[[expr {2 * $tile + $chain}]\]"]
     }
 }
+
+# Tie cells, one for each constant pin, this far from it
+set tie_separation 1.0
+
+# Clock tree, with leaves that drive eight pins at most, as on the tile
+set clock_cluster_size 8
+set clock_buffer_distance 160
+
+# DAC port registers on a branch of their own, and the most their mean arrival may differ from all registers'
+set dac_register_pattern {u_dac_out.dac_port_*}
+set dac_branch_cell sg13g2_buf_8
+set dac_branch_window 0.2
+
+# Timing repair after the clock tree and at global route
+# Hold into the memories needs the wider margin. At global route setup keeps more in hand, because sign-off reads
+# the slow corner's wires with 12% more capacitance than the extraction rules that the flow uses.
+set setup_margin 0.05
+set route_setup_margin 0.3
+set hold_margin 0.1
+
+# Buffers behind each tile chain's output and each memory output
+set tile_output_buffer sg13g2_buf_4
+set memory_output_buffer sg13g2_buf_4
+
+# Antenna repair, with a margin below the kit's ratios
+set antenna_margin 10

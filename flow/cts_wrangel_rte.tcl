@@ -1,0 +1,251 @@
+# Macro clock tree, timing repair and tile antennas
+
+source flow/common.tcl
+source flow/checks.tcl
+open_stage "" $repair_corners
+set_routing_layers -signal [join $signal_layers -]
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Buffer the ports, so that no port that switches meets logic directly
+buffer_ports -inputs -outputs
+
+# Give every constant pin a tie cell of its own
+# Placement drives the memories' tied pins from two tie cells through long buffer trees, whose wires crowd the
+# channels between the memory strips. The trees' loads go back onto their tie cell's net, the buffers are
+# deleted, and each pin then gets a tie cell next to it.
+set constant_buffers 0
+set ties [lmap inst [$block getInsts] { expr {[string match sg13g2_tie* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+foreach tie $ties {
+    set root [[lindex [lmap iterm [$tie getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
+    set nets [list $root]
+    set buffers {}
+    set loads {}
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set output [lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![llength [[$output getNet] getBTerms]]} {
+                lappend buffers $inst
+                lappend nets [$output getNet]
+            } elseif {$net ne $root} {
+                lappend loads $iterm
+            }
+        }
+    }
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $root
+        $inst setDoNotTouch $kept
+    }
+    foreach inst $buffers {
+        set output [lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
+        set net [$output getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    incr constant_buffers [llength $buffers]
+}
+repair_tie_fanout -separation $tie_separation
+detailed_placement
+puts "cts: $constant_buffers buffers of constants removed"
+
+# Hang the DAC port registers on a branch of their own
+# The branch buffer is kept through the tree and repair, so that the tree balances the branch as one sink group
+# against the mean arrival and the port registers never follow the latest tile.
+set dac_registers [get_cells $dac_register_pattern]
+set dac_clock_pins [get_pins -of_objects $dac_registers -filter "name == CLK"]
+set xs {}
+set ys {}
+foreach cell $dac_registers {
+    lassign [[$block findInst [get_full_name $cell]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+}
+set branch_location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]]
+set dac_branch [insert_buffer -buffer_cell $dac_branch_cell -net clk -load_pins $dac_clock_pins \
+    -location $branch_location -buffer_name dac_clock_branch -net_name dac_clock]
+set_dont_touch $dac_branch
+puts "cts: [llength $dac_clock_pins] DAC port registers on [get_full_name $dac_branch]"
+
+# Take the memories' clock pins off the clock
+# The tree builder would give the memories a tree of their own, clocked apart from the registers that read them.
+set memory_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {A_CLK B_CLK} && [[$iterm getNet] getName] eq "clk"} {
+            lappend memory_clock_pins $iterm
+            $iterm disconnect
+        }
+    }
+}
+
+# Build the tree
+# The tiles' clock pins are served earlier by the insertion delay that their timing views give.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -distance_between_buffers $clock_buffer_distance
+
+# Hang each memory on the register tree, one stage ahead of its registers
+# A copy of the leaf buffer nearest to the memory's clock pins is driven from the net one stage above that leaf.
+# Clocked with the registers, a memory's read path (5.3 ns from clock to data at the slow corner) missed by the
+# delay that the routed clock wires add. Only a net with a load to spare serves.
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+proc leaf_buffers {} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![string match clknet_leaf_* [$net getName]]} continue
+        set leaf [$net getFirstOutput]
+        if {$leaf eq "NULL"} continue
+        set leaf [$leaf getInst]
+        set driver [[input_net $leaf] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set above [input_net [$driver getInst]]
+        if {$above eq "NULL" || [llength [$above getITerms]] > $::clock_cluster_size} continue
+        lappend leaves [list $leaf $above]
+    }
+    return $leaves
+}
+set memory_clock_buffers 0
+foreach inst [lsort -unique [lmap iterm $memory_clock_pins { $iterm getInst }]] {
+    set pins [lmap iterm $memory_clock_pins { expr {[$iterm getInst] eq $inst ? $iterm : [continue]} }]
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    set best ""
+    set distance 1e18
+    foreach leaf [leaf_buffers] {
+        lassign [[lindex $leaf 0] getLocation] leaf_x leaf_y
+        set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$gap < $distance} { set distance $gap; set best $leaf }
+    }
+    lassign $best leaf parent
+    set copy [odb::dbInst_create $block [$leaf getMaster] memory_clock_buffer_$memory_clock_buffers]
+    set net [odb::dbNet_create $block memory_clock_$memory_clock_buffers]
+    $net setSigType CLOCK
+    foreach iterm [$copy getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $parent }
+        if {[$iterm isOutputSignal]} { $iterm connect $net }
+    }
+    foreach iterm $pins { $iterm connect $net }
+    $inst setDoNotTouch 1
+    $copy setLocation $x [expr {$y + round(4.0 * $dbu)}]
+    $copy setPlacementStatus PLACED
+    incr memory_clock_buffers
+}
+global_connect
+detailed_placement
+puts "cts: [llength $memory_clock_pins] memory clock pins on $memory_clock_buffers copies of leaf buffers"
+report_clock_skew
+
+# Time the ports against the built tree
+# The port budgets count from the mean clock arrival at the registers, which the constraints read only once the
+# tree stands, so they are read again here.
+set ::clock_tree_built 1
+read_constraints
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+# Buffer the tile chains' outputs next to the tiles
+# Each drives a scan output port across the die, and repair does not buffer the wire behind a block's pin.
+foreach chain $tile_chain_outputs {
+    lassign $chain instance pin port
+    set iterm [[$block findInst $instance] findITerm $pin]
+    lassign [$iterm getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y - round(10.0 * $dbu)}]]]
+    set name [string map {[ _ ] {}} $port]
+    [$iterm getInst] setDoNotTouch 0
+    insert_buffer -buffer_cell $tile_output_buffer -net [[$iterm getNet] getName] -location $location \
+        -buffer_name ${name}_tile_buffer -net_name ${name}_tile
+    [$iterm getInst] setDoNotTouch 1
+}
+
+# Repair limits, setup and hold
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Put a diode beside each tile input and beside each gate that a tile drives
+# The tile's abstract does not show the gates and drivers behind its pins as the chip's layout has them, so the
+# antenna check cannot judge the nets across its edge.
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diodes 0
+proc add_diode {net x y} {
+    global block diode_master diodes
+    set diode [odb::dbInst_create $block $diode_master tile_diode_$diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr diodes
+}
+foreach tile [get_cells -filter "ref_name == rte_tile" *] {
+    set inst [$block findInst [get_full_name $tile]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            add_diode $net $x [expr {$y - round(10.0 * $dbu)}]
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {$load eq $iterm || ![$load isInputSignal]} continue
+                set gate [$load getInst]
+                if {[[$gate getMaster] isBlock] || [[$gate getMaster] getName] eq $antenna_cell} continue
+                lassign [$gate getLocation] x y
+                add_diode $net $x $y
+            }
+        }
+    }
+}
+global_connect
+puts "cts: $diodes diodes at the tiles' pins"
+
+# Legalize the new cells
+detailed_placement
+check_placement -verbose
+check_flow 1
+
+# Report the clock arrival of the port registers, memories and tiles against the mean of all registers
+# The DAC branch must stay within its window at every corner.
+proc clock_arrival {pin corner} {
+    tee -variable text -quiet [list report_arrival -scene $corner -digits 4 $pin]
+    if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} { return [expr {($early + $late) / 2}] }
+    return ""
+}
+proc mean_arrival {pins corner} {
+    set times [lsearch -all -inline -not [lmap pin $pins { clock_arrival $pin $corner }] {}]
+    return [list [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+set registers {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match sg13g2_* [get_property [$pin instance] ref_name]]} { lappend registers $pin }
+}
+set groups [list registers $registers dac_port $dac_clock_pins \
+    memories [get_pins -of_objects [get_cells *.u_macro] -filter "name =~ ?_CLK"] tiles [get_pins u_tile*/clk]]
+foreach corner $repair_corners {
+    set mean [lindex [mean_arrival $registers $corner] 1]
+    foreach {name pins} $groups {
+        lassign [mean_arrival $pins $corner] count average low high
+        puts [format "cts: %-5s %-10s %5d pins, mean %.3f ns (%+.3f), %.3f to %.3f" $corner $name $count $average \
+            [expr {$average - $mean}] $low $high]
+        if {$name eq "dac_port" && abs($average - $mean) > $dac_branch_window} {
+            error "cts: the DAC port registers are [format %.3f [expr {$average - $mean}]] ns off the mean at $corner"
+        }
+    }
+}
+
+report_stage
+save_stage
