@@ -63,7 +63,19 @@ given once a run reaches global and detailed routing.
      - not routed
      - 5,983,548
      - 81.5% (tiles counted as macros)
+   * - r02
+     - ``daeed80``
+     - ``rte_tile``
+     - sign-off, PASS
+     - +0.635
+     - 0.000
+     - +0.056
+     - 0
+     - 0
+     - 830,529
+     - 64.1%
 
 Records of the runs that decided something:
 
 - ``r00_r01_trial_placement.rst``: first placement of both levels, and the split of the window base minimum.
+- ``r02_rte_tile_signoff.rst``: the tile routed to GDS and signed off.
