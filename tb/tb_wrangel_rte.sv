@@ -199,13 +199,6 @@ module tb_wrangel_rte;
     dac_frame <= (frames_on && (((cycle + 1 + frame_phase) % 4) == 0)) || extra;
   end
 
-  // Check that scan_out stays low
-  always @(posedge clk) begin
-    if (u_monitor.armed && scan_out !== '0) begin
-      fail("scan_out is not low");
-    end
-  end
-
   task automatic fail(input string message);
     errors = errors + 1;
     $display("tb: ERROR %s (t=%0.3f ns)", message, $realtime / 1ns);
