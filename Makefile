@@ -261,8 +261,9 @@ check-layers-fails:
 	    scripts/check_layers.tcl
 	echo "check-layers-fails: the Metal5 wire and the missing database failed as expected"
 
-# Time the macro flat with its tiles, from the netlists and parasitics of both sign-off runs
 .PHONY: check-flat-timing check-flat-timing-fails check-ir-share check-ir-share-fails
+
+# Time the macro flat with its tiles, from the netlists and parasitics of both sign-off runs
 FLAT_CORNERS := slow typ fast
 FLAT_MODES := func shift capture
 
@@ -300,21 +301,23 @@ MACRO_REPORT := build/signoff/wrangel_rte/report.json
 check-ir-share:
 	scripts/check_ir_share --tile $(TILE_REPORT) --macro $(MACRO_REPORT) --out $(CHECKS)/ir_share
 
-# Show that the share check fails on a tile over its share, on a sum over the limit, and on a figure that is
+# Show that the share check fails on a tile report over its share, on a sum over the limit, and on a figure that is
 # unreadable or missing
+IR_BAD := tests/cases/ir_share_bad
+
 check-ir-share-fails:
 	mkdir -p $(CHECKS)/ir_share_bad
-	tests/cases/ir_share_bad/set_drop.py $(TILE_REPORT) VSS 2.4 $(CHECKS)/ir_share_bad/tile_over.json
-	! scripts/check_ir_share --tile $(CHECKS)/ir_share_bad/tile_over.json --macro $(MACRO_REPORT) \
+	! scripts/check_ir_share --tile $(IR_BAD)/rte_tile.json --macro $(IR_BAD)/wrangel_rte.json \
 	    --out $(CHECKS)/ir_share_bad | tee $(CHECKS)/ir_share_bad/tile_over.log
 	grep -q '^FAIL  VSS: the tile drops 2.400%' $(CHECKS)/ir_share_bad/tile_over.log
-	tests/cases/ir_share_bad/set_drop.py $(TILE_REPORT) VDD 1.9 $(CHECKS)/ir_share_bad/tile_high.json
-	tests/cases/ir_share_bad/set_drop.py $(MACRO_REPORT) VDD 1.3 $(CHECKS)/ir_share_bad/macro_over.json
+	$(IR_BAD)/set_drop.py $(IR_BAD)/rte_tile.json VSS 1.9 $(CHECKS)/ir_share_bad/tile_high.json
+	$(IR_BAD)/set_drop.py $(IR_BAD)/wrangel_rte.json VSS 1.3 $(CHECKS)/ir_share_bad/macro_over.json
 	! scripts/check_ir_share --tile $(CHECKS)/ir_share_bad/tile_high.json --macro $(CHECKS)/ir_share_bad/macro_over.json \
 	    --out $(CHECKS)/ir_share_bad | tee $(CHECKS)/ir_share_bad/sum_over.log
-	grep -q '^FAIL  VDD: tile and macro drop 3.200% together' $(CHECKS)/ir_share_bad/sum_over.log
-	tests/cases/ir_share_bad/set_drop.py $(TILE_REPORT) VSS none $(CHECKS)/ir_share_bad/tile_unreadable.json
-	! scripts/check_ir_share --tile $(CHECKS)/ir_share_bad/tile_unreadable.json --macro $(MACRO_REPORT) \
+	grep -q '^FAIL  VSS: tile and macro drop 3.200% together' $(CHECKS)/ir_share_bad/sum_over.log
+	$(IR_BAD)/set_drop.py $(IR_BAD)/rte_tile.json VDD none $(CHECKS)/ir_share_bad/tile_unreadable.json
+	! scripts/check_ir_share --tile $(CHECKS)/ir_share_bad/tile_unreadable.json --macro $(IR_BAD)/wrangel_rte.json \
 	    --out $(CHECKS)/ir_share_bad
-	! scripts/check_ir_share --tile $(CHECKS)/ir_share_bad/missing.json --macro $(MACRO_REPORT) --out $(CHECKS)/ir_share_bad
+	! scripts/check_ir_share --tile $(CHECKS)/ir_share_bad/missing.json --macro $(IR_BAD)/wrangel_rte.json \
+	    --out $(CHECKS)/ir_share_bad
 	echo "check-ir-share-fails: the drops over their shares and the unreadable and missing figures failed as expected"

@@ -25,8 +25,13 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 set scan_inputs [get_ports {scan_in[*] scan_en}]
 set_input_delay {*}$clk_edge -max 0.0 $scan_inputs
 set_input_delay {*}$clk_edge -min 0.0 $scan_inputs
-set_output_delay {*}$clk_edge -max 0.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_edge -min 0.0 [get_ports {scan_out[*]}]
+set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+    scan_out[7] scan_out[8] scan_out[9]}]
+set_output_delay {*}$clk_edge -max 0.0 $clk_scan_outputs
+set_output_delay {*}$clk_edge -min 0.0 $clk_scan_outputs
+# The last chain shifts on pclk, so its end is timed from pclk
+set_output_delay {*}$pclk_edge -max 0.0 [get_ports {scan_out[10]}]
+set_output_delay {*}$pclk_edge -min 0.0 [get_ports {scan_out[10]}]
 
 # Give scan_en five clk periods
 # It changes only between shift and capture, on the 40 ns shift clock, and is constant while capturing at speed.

@@ -22,8 +22,13 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # The chip ties the scan inputs low in functional use. The scan outputs carry a register that nothing
 # reads in this mode, so they keep only their hold check, with the shift budget as delay.
 set_case_analysis 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$clk_edge -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_edge -min 0.0 [get_ports {scan_out[*]}]
+set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+    scan_out[7] scan_out[8] scan_out[9]}]
+set_output_delay {*}$clk_edge -max 10.0 $clk_scan_outputs
+set_output_delay {*}$clk_edge -min 0.0 $clk_scan_outputs
+# The last chain shifts on pclk, so its end is timed from pclk
+set_output_delay {*}$pclk_edge -max 10.0 [get_ports {scan_out[10]}]
+set_output_delay {*}$pclk_edge -min 0.0 [get_ports {scan_out[10]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 source constraints/wrangel_rte_crossings.sdc
