@@ -321,3 +321,37 @@ check-ir-share-fails:
 	! scripts/check_ir_share --tile $(CHECKS)/ir_share_bad/missing.json --macro $(IR_BAD)/wrangel_rte.json \
 	    --out $(CHECKS)/ir_share_bad
 	echo "check-ir-share-fails: the drops over their shares and the unreadable and missing figures failed as expected"
+
+# Hand-off views
+# Each corner's timing view is written in a session of its own, from the finished macro and its parasitics.
+build/wrangel_rte/wrangel_rte_%.lib: build/wrangel_rte/13_finish.odb flow/abstract.tcl
+	LEVEL=wrangel_rte CORNER=$* PREVIOUS_STAGE=13_finish $(PNR_RUN) -log build/wrangel_rte/logs/abstract_$*.log \
+	    flow/abstract.tcl
+
+build/wrangel_rte/wrangel_rte.lef: build/wrangel_rte/wrangel_rte_slow.lib
+
+MACRO_VIEWS := build/wrangel_rte/wrangel_rte.lef build/wrangel_rte/wrangel_rte_slow.lib \
+    build/wrangel_rte/wrangel_rte_fast.lib build/wrangel_rte/wrangel_rte_typ.lib
+HANDOFF := build/handoff
+
+# Collect GDS, LEF, Liberty, netlist, SPEF and the constraints of each mode for both levels
+handoff: build/wrangel_rte/final.gds build/rte_tile/final.gds $(MACRO_VIEWS) $(TILE_VIEWS)
+	mkdir -p $(HANDOFF)
+	for level in $(LEVELS); do \
+	    cp build/$$level/final.gds $(HANDOFF)/$$level.gds; \
+	    cp build/$$level/$$level.lef build/$$level/$${level}_slow.lib build/$$level/$${level}_fast.lib \
+	        build/$$level/$${level}_typ.lib build/$$level/$$level.spef $(HANDOFF)/; \
+	    cp build/$$level/13_finish.v $(HANDOFF)/$$level.v; \
+	    cp constraints/$${level}_*.sdc $(HANDOFF)/; \
+	done
+	ls -l $(HANDOFF)
+
+# Sign-off of every level from the layouts, then the project's own checks
+OWN_CHECKS := check-floorplan check-scan-shift check-reset-xcheck check-slices check-clock-tree check-layers \
+    check-flat-timing check-ir-share
+signoff: handoff
+	signoff run signoff/rte_tile.toml
+	signoff run signoff/wrangel_rte.toml
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+.PHONY: handoff signoff

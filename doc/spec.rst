@@ -412,8 +412,9 @@ stays at 2, the only value that gives the eight elements of the function with fo
 Floorplan
 ---------
 
-The outline is derived by ``flow/plan.tcl`` from the synthesized areas, with flip-flops counted as their scan
-versions and synthesis buffers left out.
+The RTL was frozen at commit ``d92a96d``, and the outline below was fixed with it. The outline is derived by
+``flow/plan.tcl`` from the synthesized areas, with flip-flops counted as their scan versions and synthesis buffers
+left out.
 
 - The tile core is its cell area (481,631 um2) over 58%. Its margins are 3.84 um (whole sites) and 3.78 um (whole
   rows).
