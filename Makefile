@@ -70,6 +70,12 @@ $(eval $(call stage_rule,wrangel_rte,11_global_route,10_cts.odb,global_route_wra
 $(eval $(call stage_rule,wrangel_rte,12_detail_route,11_global_route.odb,detail_route_wrangel_rte))
 $(eval $(call stage_rule,wrangel_rte,13_finish,12_detail_route.odb,finish,flow/checks.tcl))
 
+# The finishing stage's parasitics, kept for the ECO, which writes the level's own
+build/wrangel_rte/13_finish.spef: build/wrangel_rte/13_finish.odb
+	cp build/wrangel_rte/wrangel_rte.spef $@
+
+$(eval $(call stage_rule,wrangel_rte,14_eco,13_finish.odb,eco_wrangel_rte,flow/checks.tcl build/wrangel_rte/13_finish.spef))
+
 # Reports and pictures of the placed levels
 build/%/reports/place_summary.txt: build/%/9_detail_place.odb flow/report_place.tcl
 	LEVEL=$* PREVIOUS_STAGE=9_detail_place $(PNR_RUN) -log build/$*/logs/report_place.log flow/report_place.tcl
@@ -93,8 +99,8 @@ sram_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2).$(1) $(PDK_ROOT)/ih
 SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(call sram_view,lef,$(master)))
 SRAM_GDS := $(foreach master,$(SRAM_MASTERS),$(call sram_view,gds,$(master)))
 MACRO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS) build/rte_tile/rte_tile.lef
-build/wrangel_rte/final.gds: build/wrangel_rte/13_finish.odb build/rte_tile/final.gds flow/stream_gds.py
-	klayout -zz -rd def_file=build/wrangel_rte/13_finish.def -rd out=$@ -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
+build/wrangel_rte/final.gds: build/wrangel_rte/14_eco.odb build/rte_tile/final.gds flow/stream_gds.py
+	klayout -zz -rd def_file=build/wrangel_rte/14_eco.def -rd out=$@ -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
 	    -rd lefs="$(MACRO_LEFS)" -rd cells="$(CELL_GDS) $(SRAM_GDS) build/rte_tile/final.gds" \
 	    -r flow/stream_gds.py 2>&1 | tee build/wrangel_rte/logs/stream_gds.log
 
@@ -324,8 +330,8 @@ check-ir-share-fails:
 
 # Hand-off views
 # Each corner's timing view is written in a session of its own, from the finished macro and its parasitics.
-build/wrangel_rte/wrangel_rte_%.lib: build/wrangel_rte/13_finish.odb flow/abstract.tcl
-	LEVEL=wrangel_rte CORNER=$* PREVIOUS_STAGE=13_finish $(PNR_RUN) -log build/wrangel_rte/logs/abstract_$*.log \
+build/wrangel_rte/wrangel_rte_%.lib: build/wrangel_rte/14_eco.odb flow/abstract.tcl
+	LEVEL=wrangel_rte CORNER=$* PREVIOUS_STAGE=14_eco $(PNR_RUN) -log build/wrangel_rte/logs/abstract_$*.log \
 	    flow/abstract.tcl
 
 build/wrangel_rte/wrangel_rte.lef: build/wrangel_rte/wrangel_rte_slow.lib
@@ -341,7 +347,7 @@ handoff: build/wrangel_rte/final.gds build/rte_tile/final.gds $(MACRO_VIEWS) $(T
 	    cp build/$$level/final.gds $(HANDOFF)/$$level.gds; \
 	    cp build/$$level/$$level.lef build/$$level/$${level}_slow.lib build/$$level/$${level}_fast.lib \
 	        build/$$level/$${level}_typ.lib build/$$level/$$level.spef $(HANDOFF)/; \
-	    cp build/$$level/13_finish.v $(HANDOFF)/$$level.v; \
+	    cp $$(ls build/$$level/1[34]_*.v | tail -n 1) $(HANDOFF)/$$level.v; \
 	    cp constraints/$${level}_*.sdc $(HANDOFF)/; \
 	done
 	ls -l $(HANDOFF)

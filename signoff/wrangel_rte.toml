@@ -7,7 +7,7 @@ patience = 3
 
 [files]
 synth = "build/wrangel_rte/1_synth.v"
-def = "build/wrangel_rte/13_finish.def"
+def = "build/wrangel_rte/14_eco.def"
 gds = "build/wrangel_rte/final.gds"
 
 # The macro has over 10,000 cells, so the kit's extra rules are left out as at a release

@@ -1,0 +1,65 @@
+# Setup ECO on the finished macro
+
+source flow/common.tcl
+source flow/checks.tcl
+set ::clock_tree_built 1
+open_stage
+set_routing_layers -signal [join $signal_layers -]
+
+# Time on the wires extracted at the last stage
+read_spef $build_dir/13_finish.spef
+report_checks -path_delay max -group_path_count 5 -digits 3
+
+# Note each cell's master and place, to find what the repair touches
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair setup with margin
+# Sign-off extracts the slow corner with 12% more capacitance than the flow's rules, so the margin covers it.
+set eco_setup_margin 0.2
+remove_fillers
+global_route -start_incremental
+set_dont_use $decap_cells
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+# Unroute every net whose cells were added, resized or moved
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+}
+puts "eco: [dict size $touched] nets rerouted"
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
+# Route the changed nets again
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers end] -verbose 1
+
+# Fill the rows again and check the result
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_antennas
+check_flow 1
+save_stage
+
+# Extract and time
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/$level.spef
+read_spef $build_dir/$level.spef
+report_stage
