@@ -1,9 +1,10 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build folder. Timing is at the slow corner (1.08 V, 125 C) with 5%
-derates and the specification's uncertainty, before the clock tree with ideal clocks. Overflow and DRC counts are
-given once a run reaches global and detailed routing.
+Each row is one run of the flow. Setup is at the slow corner (1.08 V, 125 C) with 5% derates and the specification's
+uncertainty. Runs r00 and r01 stopped at placement, with ideal clocks. From r02 on, the figures are the sign-off
+command's, extracted, in every mode, with hold at the fast corner. Overflow is the final global route's, and DRC the
+sign-off deck's markers.
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +75,42 @@ given once a run reaches global and detailed routing.
      - 0
      - 830,529
      - 64.1%
+   * - r03
+     - ``daeed80``, uncommitted macro stages
+     - ``wrangel_rte``
+     - sign-off, FAIL (5 checks)
+     - +0.320
+     - 0.000
+     - +0.068
+     - 0
+     - 0
+     - 5,983,548
+     - 80.3% (tiles counted as macros)
+   * - r04
+     - ``7a1b0f5``
+     - ``wrangel_rte``
+     - sign-off, FAIL (slack)
+     - -0.088
+     - -0.088
+     - +0.064
+     - 0
+     - 0
+     - 5,983,548
+     - 80.3% (tiles counted as macros)
+   * - r05
+     - ``c697046``
+     - ``wrangel_rte``
+     - sign-off, PASS
+     - +0.011
+     - 0.000
+     - +0.064
+     - 0
+     - 0
+     - 5,983,548
+     - 80.3% (tiles counted as macros)
 
 Records of the runs that decided something:
 
 - ``r00_r01_trial_placement.rst``: first placement of both levels, and the split of the window base minimum.
 - ``r02_rte_tile_signoff.rst``: the tile routed to GDS and signed off.
+- ``r03_r05_macro_signoff.rst``: the macro routed to GDS, the fixes after its first sign-off, and the setup ECO.
