@@ -85,6 +85,23 @@ proc report_stage {{stage ""}} {
     puts "$stage: $summary"
 }
 
+# Fill the rows, check, save and extract a finished layout
+# The fill cells carry only the Metal1 rails, so they go in after the route without touching its wires. Extraction
+# drops the router's patches from the database, so the database and DEF that sign-off reads are written first.
+proc finish_layout {} {
+    global fill_cells build_dir level
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    check_antennas
+    check_flow 1
+    save_stage
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $build_dir/$level.spef
+    read_spef $build_dir/$level.spef
+    report_stage
+}
+
 # Count the cells' area without macros
 proc std_cell_area {} {
     set area 0.0

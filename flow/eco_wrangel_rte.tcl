@@ -50,16 +50,5 @@ global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
     -top_routing_layer [lindex $signal_layers end] -verbose 1
 
-# Fill the rows again and check the result
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-check_antennas
-check_flow 1
-save_stage
-
-# Extract and time
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/$level.spef
-read_spef $build_dir/$level.spef
-report_stage
+# Fill the rows again, check, save and extract
+finish_layout
