@@ -21,3 +21,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline fixed at RTL freeze: 762.72 x 1107.54 um, the synthesized cell area at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 844800

@@ -68,3 +68,8 @@ max = 34
 [[goal]]
 figure = "bench_samples_per_clock"
 min = 2.0
+
+# Outline fixed at RTL freeze: 3150.24 x 1969.38 um (1.6:1), the band below the tiles at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6204500
