@@ -13,16 +13,35 @@ RTL_FILES = $(shell python3 scripts/design_files design.json)
 .PHONY: all synth plan place tile top model cases isqrt-bench ci check-floorplan check-floorplan-fails equiv-tile early clean
 all: place
 
+# Content stamps
+# A target is remade when the content of its inputs changes, not their dates. Each rule's inputs are hashed into a
+# stamp under build/stamps, which is rewritten only when the hash changes, and the target depends on the stamp.
+STAMP := python3 scripts/stamp
+STAMPS := build/stamps
+.PHONY: FORCE
+FORCE:
+
 # Synthesis of both levels in one run
-build/synth/wrangel_rte.v: $(RTL_FILES) tools/synth.tcl flow/settings/common.tcl $(wildcard constraints/wrangel_rte_*.sdc)
+$(STAMPS)/synth: FORCE
+	@$(STAMP) $@ design.json $(RTL_FILES) tools/synth.tcl tools/tools.mk flow/settings/common.tcl \
+	    $(wildcard constraints/wrangel_rte_*.sdc)
+
+build/synth/wrangel_rte.v: $(STAMPS)/synth
 	mkdir -p build/synth
 	python3 scripts/design_files design.json --lines > build/synth/files.txt
 	$(SYNTH_RUN) wrangel_rte build/synth/files.txt constraints/wrangel_rte_flow.sdc build/synth $(THREADS) 2>&1 | tee build/synth/synth.log
 
-build/rte_tile/1_synth.v build/wrangel_rte/1_synth.v &: build/synth/wrangel_rte.v flow/split_netlist.tcl
-	tclsh flow/split_netlist.tcl $< rte_tile build/rte_tile/1_synth.v build/wrangel_rte/1_synth.v
+$(STAMPS)/split: build/synth/wrangel_rte.v FORCE
+	@$(STAMP) $@ build/synth/wrangel_rte.v flow/split_netlist.tcl
 
-build/plan.tcl: build/synth/wrangel_rte.v flow/plan.tcl flow/settings/common.tcl flow/settings/rte_tile.tcl flow/settings/wrangel_rte.tcl
+build/rte_tile/1_synth.v build/wrangel_rte/1_synth.v &: $(STAMPS)/split
+	tclsh flow/split_netlist.tcl build/synth/wrangel_rte.v rte_tile build/rte_tile/1_synth.v build/wrangel_rte/1_synth.v
+
+$(STAMPS)/plan: build/synth/wrangel_rte.v FORCE
+	@$(STAMP) $@ build/synth/wrangel_rte.v flow/plan.tcl flow/settings/common.tcl flow/settings/rte_tile.tcl \
+	    flow/settings/wrangel_rte.tcl
+
+build/plan.tcl: $(STAMPS)/plan
 	mkdir -p build/logs
 	$(PNR_RUN) -log build/logs/plan.log flow/plan.tcl
 
@@ -36,8 +55,11 @@ TILE_VIEWS := build/rte_tile/rte_tile.lef build/rte_tile/rte_tile_slow.lib build
 # Stage rules: each stage starts from the database of the one before
 # Arguments: level, stage, input, script, further inputs
 define stage_rule
-build/$(1)/$(2).odb: build/$(1)/$(3) flow/$(4).tcl flow/common.tcl flow/settings/common.tcl flow/settings/$(1).tcl \
-    $(wildcard constraints/$(1)_*.sdc) $(5)
+$(STAMPS)/$(1)/$(2): build/$(1)/$(3) $(filter build/%,$(5)) FORCE
+	@$$(STAMP) $$@ build/$(1)/$(3) flow/$(4).tcl flow/common.tcl flow/settings/common.tcl flow/settings/$(1).tcl \
+	    $(wildcard constraints/$(1)_*.sdc) $(5)
+
+build/$(1)/$(2).odb: $(STAMPS)/$(1)/$(2)
 	mkdir -p build/$(1)/logs
 	LEVEL=$(1) STAGE=$(2) PREVIOUS_STAGE=$(basename $(3)) $$(PNR_RUN) -log build/$(1)/logs/$(2).log flow/$(4).tcl
 $(1)-$(2): build/$(1)/$(2).odb
@@ -56,10 +78,11 @@ $(eval $(call stage_rule,rte_tile,10_cts,9_detail_place.odb,cts,flow/checks.tcl)
 $(eval $(call stage_rule,rte_tile,11_global_route,10_cts.odb,global_route,flow/checks.tcl))
 $(eval $(call stage_rule,rte_tile,12_detail_route,11_global_route.odb,detail_route))
 $(eval $(call stage_rule,rte_tile,13_finish,12_detail_route.odb,finish,flow/checks.tcl))
+$(eval $(call stage_rule,rte_tile,14_eco,13_finish.odb,eco,flow/checks.tcl build/rte_tile/13_finish.spef))
 
 $(eval $(call stage_rule,wrangel_rte,2_floorplan,1_synth.v,floorplan,build/plan.tcl $(TILE_VIEWS)))
 $(eval $(call stage_rule,wrangel_rte,3_scan_swap,2_floorplan.odb,scan_swap))
-$(eval $(call stage_rule,wrangel_rte,4_macros,3_scan_swap.odb,macros_wrangel_rte))
+$(eval $(call stage_rule,wrangel_rte,4_macros,3_scan_swap.odb,macros_wrangel_rte,flow/memory_registers.tcl))
 $(eval $(call stage_rule,wrangel_rte,5_pins,4_macros.odb,pins_wrangel_rte))
 $(eval $(call stage_rule,wrangel_rte,6_pdn,5_pins.odb,pdn_wrangel_rte))
 $(eval $(call stage_rule,wrangel_rte,7_global_place,6_pdn.odb,global_place))
@@ -69,26 +92,34 @@ $(eval $(call stage_rule,wrangel_rte,10_cts,9_detail_place.odb,cts_wrangel_rte,f
 $(eval $(call stage_rule,wrangel_rte,11_global_route,10_cts.odb,global_route_wrangel_rte,flow/checks.tcl))
 $(eval $(call stage_rule,wrangel_rte,12_detail_route,11_global_route.odb,detail_route_wrangel_rte))
 $(eval $(call stage_rule,wrangel_rte,13_finish,12_detail_route.odb,finish,flow/checks.tcl))
+$(eval $(call stage_rule,wrangel_rte,14_eco,13_finish.odb,eco,flow/checks.tcl build/wrangel_rte/13_finish.spef))
 
 # The finishing stage's parasitics, kept for the ECO, which writes the level's own
-build/wrangel_rte/13_finish.spef: build/wrangel_rte/13_finish.odb
-	cp build/wrangel_rte/wrangel_rte.spef $@
-
-$(eval $(call stage_rule,wrangel_rte,14_eco,13_finish.odb,eco_wrangel_rte,flow/checks.tcl build/wrangel_rte/13_finish.spef))
+build/%/13_finish.spef: build/%/13_finish.odb
+	cp build/$*/$*.spef $@
 
 # Reports and pictures of the placed levels
-build/%/reports/place_summary.txt: build/%/9_detail_place.odb flow/report_place.tcl
+$(STAMPS)/%/report_place: build/%/9_detail_place.odb FORCE
+	@$(STAMP) $@ $< flow/report_place.tcl flow/common.tcl
+
+build/%/reports/place_summary.txt: $(STAMPS)/%/report_place
 	LEVEL=$* PREVIOUS_STAGE=9_detail_place $(PNR_RUN) -log build/$*/logs/report_place.log flow/report_place.tcl
 
-build/%/reports/9_detail_place.png: build/%/9_detail_place.odb flow/save_image.tcl
+$(STAMPS)/%/image: build/%/9_detail_place.odb FORCE
+	@$(STAMP) $@ $< flow/save_image.tcl
+
+build/%/reports/9_detail_place.png: $(STAMPS)/%/image
 	LEVEL=$* STAGE=9_detail_place QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) \
 	    -log build/$*/logs/save_image.log flow/save_image.tcl
 
 # GDS of the finished tile, with the kit's cell layouts in place of their abstracts
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
-build/rte_tile/final.gds: build/rte_tile/13_finish.odb flow/stream_gds.py
-	klayout -zz -rd def_file=build/rte_tile/13_finish.def -rd out=$@ -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
+$(STAMPS)/rte_tile/gds: build/rte_tile/14_eco.odb FORCE
+	@$(STAMP) $@ build/rte_tile/14_eco.def flow/stream_gds.py
+
+build/rte_tile/final.gds: $(STAMPS)/rte_tile/gds
+	klayout -zz -rd def_file=build/rte_tile/14_eco.def -rd out=$@ -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
 	    -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef" -rd cells=$(CELL_GDS) \
 	    -r flow/stream_gds.py 2>&1 | tee build/rte_tile/logs/stream_gds.log
 
@@ -99,17 +130,28 @@ sram_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2).$(1) $(PDK_ROOT)/ih
 SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(call sram_view,lef,$(master)))
 SRAM_GDS := $(foreach master,$(SRAM_MASTERS),$(call sram_view,gds,$(master)))
 MACRO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS) build/rte_tile/rte_tile.lef
-build/wrangel_rte/final.gds: build/wrangel_rte/14_eco.odb build/rte_tile/final.gds flow/stream_gds.py
+$(STAMPS)/wrangel_rte/gds: build/wrangel_rte/14_eco.odb build/rte_tile/final.gds FORCE
+	@$(STAMP) $@ build/wrangel_rte/14_eco.def build/rte_tile/final.gds build/rte_tile/rte_tile.lef flow/stream_gds.py
+
+build/wrangel_rte/final.gds: $(STAMPS)/wrangel_rte/gds
 	klayout -zz -rd def_file=build/wrangel_rte/14_eco.def -rd out=$@ -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
 	    -rd lefs="$(MACRO_LEFS)" -rd cells="$(CELL_GDS) $(SRAM_GDS) build/rte_tile/final.gds" \
 	    -r flow/stream_gds.py 2>&1 | tee build/wrangel_rte/logs/stream_gds.log
 
-# Tile views for the macro's layout, one session a corner, from the finished tile and its parasitics
-build/rte_tile/rte_tile_%.lib: build/rte_tile/13_finish.odb flow/abstract.tcl
-	LEVEL=rte_tile CORNER=$* PREVIOUS_STAGE=13_finish $(PNR_RUN) -log build/rte_tile/logs/abstract_$*.log \
-	    flow/abstract.tcl
+# Timing views and abstract of each level, one session a corner, from the finished level and its parasitics
+# The tile's are the views that the macro's layout reads.
+define view_rule
+$(STAMPS)/$(1)/views: build/$(1)/14_eco.odb FORCE
+	@$$(STAMP) $$@ build/$(1)/14_eco.odb build/$(1)/$(1).spef flow/abstract.tcl flow/common.tcl \
+	    flow/settings/common.tcl flow/settings/$(1).tcl $(wildcard constraints/$(1)_*.sdc)
 
-build/rte_tile/rte_tile.lef: build/rte_tile/rte_tile_slow.lib
+build/$(1)/$(1)_slow.lib build/$(1)/$(1)_fast.lib build/$(1)/$(1)_typ.lib build/$(1)/$(1).lef &: $(STAMPS)/$(1)/views
+	for corner in slow fast typ; do \
+	    LEVEL=$(1) CORNER=$$$$corner PREVIOUS_STAGE=14_eco $$(PNR_RUN) -log build/$(1)/logs/abstract_$$$$corner.log \
+	        flow/abstract.tcl; \
+	done
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_rule,$(level))))
 
 tile: build/rte_tile/reports/place_summary.txt build/rte_tile/reports/9_detail_place.png build/rte_tile/final.gds \
     $(TILE_VIEWS)
@@ -329,13 +371,6 @@ check-ir-share-fails:
 	echo "check-ir-share-fails: the drops over their shares and the unreadable and missing figures failed as expected"
 
 # Hand-off views
-# Each corner's timing view is written in a session of its own, from the finished macro and its parasitics.
-build/wrangel_rte/wrangel_rte_%.lib: build/wrangel_rte/14_eco.odb flow/abstract.tcl
-	LEVEL=wrangel_rte CORNER=$* PREVIOUS_STAGE=14_eco $(PNR_RUN) -log build/wrangel_rte/logs/abstract_$*.log \
-	    flow/abstract.tcl
-
-build/wrangel_rte/wrangel_rte.lef: build/wrangel_rte/wrangel_rte_slow.lib
-
 MACRO_VIEWS := build/wrangel_rte/wrangel_rte.lef build/wrangel_rte/wrangel_rte_slow.lib \
     build/wrangel_rte/wrangel_rte_fast.lib build/wrangel_rte/wrangel_rte_typ.lib
 HANDOFF := build/handoff
@@ -361,3 +396,16 @@ signoff: handoff
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
 .PHONY: handoff signoff
+
+# Worst 20 endpoints of each level, mode and corner, on the sign-off runs' parasitics
+.PHONY: report-paths
+report-paths:
+	mkdir -p build/reports/paths/logs
+	for level in $(LEVELS); do \
+	    for mode in func shift capture; do \
+	        for corner in slow fast; do \
+	            LEVEL=$$level MODE=$$mode CORNER=$$corner $(PNR_RUN) \
+	                -log build/reports/paths/logs/$${level}_$${mode}_$$corner.log scripts/report_paths.tcl; \
+	        done; \
+	    done; \
+	done

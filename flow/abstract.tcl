@@ -6,8 +6,8 @@ set ::clock_tree_built 1
 open_stage
 set corner $::env(CORNER)
 
-# Time the finished level on the wires extracted at its last stage
-read_spef $build_dir/$level.spef
+# Time the finished level on the wires extracted at its last stage, at the corner's RC as sign-off reads it
+read_corner_spefs $build_dir/$level.spef [list $corner]
 
 # Write the timing view of this corner
 # Each corner has a session of its own, since with several loaded every view gets the slow clock-to-output.

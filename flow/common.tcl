@@ -36,6 +36,7 @@ proc open_stage {{stage ""} {corners ""}} {
     if {$corners eq ""} {
         set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
     }
+    set ::stage_corners $corners
     read_views $corners
     if {$stage eq "1_synth"} {
         read_verilog $build_dir/1_synth.v
@@ -98,8 +99,28 @@ proc finish_layout {} {
     save_stage
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $build_dir/$level.spef
-    read_spef $build_dir/$level.spef
+    read_corner_spefs $build_dir/$level.spef $::stage_corners
     report_stage
+}
+
+# Read extracted parasitics at the RC of each corner
+# A copy of the file for each corner scales its capacitance unit, so that the flow times as sign-off does.
+proc read_corner_spefs {spef corners} {
+    global rc_scale
+    set handle [open $spef]
+    set text [read $handle]
+    close $handle
+    foreach corner $corners {
+        set scaled [file rootname $spef]_$corner.spef
+        if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $rc_scale($corner) PF" copy] != 1} {
+            error "read_corner_spefs: $spef has no capacitance unit of 1 PF"
+        }
+        set handle [open $scaled w]
+        puts -nonewline $handle $copy
+        close $handle
+        set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        read_spef {*}$scope $scaled
+    }
 }
 
 # Count the cells' area without macros

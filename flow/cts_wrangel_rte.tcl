@@ -95,59 +95,39 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -distance_between_buffers $clock_buffer_distance
 
-# Hang each memory on the register tree, one stage ahead of its registers
-# A copy of the leaf buffer nearest to the memory's clock pins is driven from the net one stage above that leaf.
-# Clocked with the registers, a memory's read path (5.3 ns from clock to data at the slow corner) missed by the
-# delay that the routed clock wires add. Only a net with a load to spare serves.
-proc input_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} { return [$iterm getNet] }
-    }
-    return NULL
+# Hang each memory on the leaf of the register tree nearest its clock pins
+# The memory then shares its clock with the registers beside it, its read-capture registers among them, so that
+# neither its read nor its address and data inputs lose time to skew. Only a leaf with loads to spare under the
+# kit's fanout limit serves.
+set leaves {}
+foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lappend leaves [list $net [$driver getInst]]
 }
-proc leaf_buffers {} {
-    set leaves {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {![string match clknet_leaf_* [$net getName]]} continue
-        set leaf [$net getFirstOutput]
-        if {$leaf eq "NULL"} continue
-        set leaf [$leaf getInst]
-        set driver [[input_net $leaf] getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set above [input_net [$driver getInst]]
-        if {$above eq "NULL" || [llength [$above getITerms]] > $::clock_cluster_size} continue
-        lappend leaves [list $leaf $above]
-    }
-    return $leaves
-}
-set memory_clock_buffers 0
+set memory_leaves 0
 foreach inst [lsort -unique [lmap iterm $memory_clock_pins { $iterm getInst }]] {
     set pins [lmap iterm $memory_clock_pins { expr {[$iterm getInst] eq $inst ? $iterm : [continue]} }]
     lassign [[lindex $pins 0] getAvgXY] found x y
     set best ""
     set distance 1e18
-    foreach leaf [leaf_buffers] {
-        lassign [[lindex $leaf 0] getLocation] leaf_x leaf_y
+    foreach leaf $leaves {
+        lassign $leaf net buffer
+        set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
+        if {$loads + [llength $pins] > $clock_cluster_size} continue
+        lassign [$buffer getLocation] leaf_x leaf_y
         set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$gap < $distance} { set distance $gap; set best $leaf }
+        if {$gap < $distance} { set distance $gap; set best $net }
     }
-    lassign $best leaf parent
-    set copy [odb::dbInst_create $block [$leaf getMaster] memory_clock_buffer_$memory_clock_buffers]
-    set net [odb::dbNet_create $block memory_clock_$memory_clock_buffers]
-    $net setSigType CLOCK
-    foreach iterm [$copy getITerms] {
-        if {[$iterm isInputSignal]} { $iterm connect $parent }
-        if {[$iterm isOutputSignal]} { $iterm connect $net }
-    }
-    foreach iterm $pins { $iterm connect $net }
+    if {$best eq ""} { error "cts: no leaf of the tree has room for the clock of [$inst getName]" }
+    foreach iterm $pins { $iterm connect $best }
     $inst setDoNotTouch 1
-    $copy setLocation $x [expr {$y + round(4.0 * $dbu)}]
-    $copy setPlacementStatus PLACED
-    incr memory_clock_buffers
+    puts [format "cts: %s on %s, %.1f um from its leaf buffer" [$inst getName] [$best getName] \
+        [ord::dbu_to_microns $distance]]
+    incr memory_leaves
 }
-global_connect
-detailed_placement
-puts "cts: [llength $memory_clock_pins] memory clock pins on $memory_clock_buffers copies of leaf buffers"
+puts "cts: [llength $memory_clock_pins] memory clock pins on $memory_leaves leaves of the tree"
 report_clock_skew
 
 # Time the ports against the built tree

@@ -1,14 +1,14 @@
-# Setup ECO on the finished macro
+# Timing ECO on a finished level
 
 source flow/common.tcl
 source flow/checks.tcl
 set ::clock_tree_built 1
-open_stage
+open_stage "" $repair_corners
 set_routing_layers -signal [join $signal_layers -]
 
-# Time on the wires extracted at the last stage
-read_spef $build_dir/13_finish.spef
-report_checks -path_delay max -group_path_count 5 -digits 3
+# Time on the wires extracted at the last stage, at the RC of each corner
+read_corner_spefs $build_dir/13_finish.spef $repair_corners
+report_stage 14_eco_before
 
 # Note each cell's master and place, to find what the repair touches
 set block [ord::get_db_block]
@@ -17,13 +17,13 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair setup with margin
-# Sign-off extracts the slow corner with 12% more capacitance than the flow's rules, so the margin covers it.
-set eco_setup_margin 0.2
+# Repair setup, then hold, with margin
+# The parasitics are sign-off's own corners here, so the margins stand for the router's changes alone.
 remove_fillers
 global_route -start_incremental
-set_dont_use $decap_cells
+set_dont_use [concat $dont_use_cells $decap_cells]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -41,11 +41,13 @@ repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-# Strengthen the buffers behind the memories' outputs
+# Size the buffers behind the memories' outputs for their wires
 # The memories' Liberty limits each output to 6.4e-14 pF, which repair meets with the smallest buffer right at
-# the pin. That buffer then drives the wire to the wrapper's register too slowly for the read path.
+# the pin. Where that buffer's wire runs farther than the read-capture register above the pin, it is too slow for
+# the read path, and a stronger one takes its place.
 set stronger [[ord::get_db] findMaster $memory_output_buffer]
 set strengthened 0
+set kept 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ni $sram_masters} continue
     foreach iterm [$inst getITerms] {
@@ -53,12 +55,23 @@ foreach inst [[ord::get_db_block] getInsts] {
         foreach load [[$iterm getNet] getITerms] {
             set buffer [$load getInst]
             if {![$load isInputSignal] || [[$buffer getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} continue
+            set output [lindex [lmap pin [$buffer getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
+            set span 0
+            lassign [$output getAvgXY] found x0 y0
+            foreach sink [[$output getNet] getITerms] {
+                lassign [$sink getAvgXY] found x y
+                set span [expr {max($span, abs($x - $x0) + abs($y - $y0))}]
+            }
+            if {$span <= round($memory_output_reach * [[ord::get_db_tech] getDbUnitsPerMicron])} {
+                incr kept
+                continue
+            }
             $buffer swapMaster $stronger
             incr strengthened
         }
     }
 }
-puts "global_route: $strengthened buffers at the memories' outputs strengthened"
+puts "global_route: $strengthened buffers at the memories' outputs strengthened, $kept left as repair sized them"
 detailed_placement
 global_route -end_incremental
 

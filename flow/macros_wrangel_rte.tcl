@@ -100,4 +100,7 @@ set band [expr {$tile_bottom - $y}]
 if {$band < round(100.0 * $dbu)} { error "macros: only [ord::dbu_to_microns $band] um left for the logic band" }
 puts [format "macros: 4 tiles with %.2f um channels, %d memory strips, logic band %.1f um high" \
     [ord::dbu_to_microns $channel] [llength $strips] [ord::dbu_to_microns $band]]
+
+# Fix the memories' read-capture registers in the channels
+source flow/memory_registers.tcl
 save_stage

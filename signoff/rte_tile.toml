@@ -4,7 +4,7 @@ design = "designs/rte_tile.json"
 
 [files]
 synth = "build/rte_tile/1_synth.v"
-def = "build/rte_tile/13_finish.def"
+def = "build/rte_tile/14_eco.def"
 gds = "build/rte_tile/final.gds"
 
 [[mode]]

@@ -24,6 +24,12 @@ set sram_corner_suffix(slow) slow_1p08V_125C
 set sram_corner_suffix(fast) fast_1p32V_m55C
 set sram_corner_suffix(typ) typ_1p20V_25C
 
+# Wire capacitance of each corner against the extraction rules
+# Sign-off times the slow corner at maximum RC and the fast one at minimum, with the capacitance 12% off nominal.
+set rc_scale(slow) 1.12
+set rc_scale(fast) 0.88
+set rc_scale(typ) 1.0
+
 # Cells kept out of synthesis and repair
 # Latches, three-state drivers and the plain clock gate have no place in this design, and the second size of
 # the resettable flop has no scan twin of its own footprint.

@@ -46,5 +46,10 @@ set clock_buffer_distance 160
 set setup_margin 0.05
 set hold_margin 0.06
 
+# Timing ECO on the finished level, on sign-off's corner parasitics
+# Both keep 0.1 ns in hand, so that the spread between rebuilds cannot bring a path to zero.
+set eco_setup_margin 0.1
+set eco_hold_margin 0.1
+
 # Antenna repair, with a margin below the kit's ratios
 set antenna_margin 10

@@ -66,6 +66,12 @@ set hold_margin 0.1
 # Buffers behind each tile chain's output and each memory output
 set tile_output_buffer sg13g2_buf_4
 set memory_output_buffer sg13g2_buf_4
+set memory_output_reach 20.0
+
+# Timing ECO on the finished level, on sign-off's corner parasitics
+# Both keep 0.1 ns in hand, so that the spread between rebuilds cannot bring a path to zero.
+set eco_setup_margin 0.1
+set eco_hold_margin 0.1
 
 # Antenna repair, with a margin below the kit's ratios
 set antenna_margin 10
