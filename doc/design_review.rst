@@ -80,7 +80,7 @@ Review of the plan
      - Medium
      - A 27-bit root and a 29-bit remainder, one result bit a clock, 27 clocks a path.
      - Unit bench ``rte_isqrt_tb`` at the range limits; the path schedule is asserted to finish within an update at
-       ``ELEMENTS`` 2 and 3.
+       ``ELEMENTS`` 2. The assertion was also run at 3 before row C8 stopped that size from elaborating.
 
 Second reading of the plan
 --------------------------
@@ -132,7 +132,8 @@ Review of the specification's changes
 -------------------------------------
 
 The specification settles number formats, the step timeline, the DAC framing and the reset rules that the plan left
-open. These changes were reviewed in the same way, and the findings below were fixed in the specification.
+open. These changes were reviewed in the same way, and the findings below were fixed in the specification. Row C8 was
+found after the RTL freeze and is fixed in the RTL as well.
 
 .. list-table::
    :header-rows: 1
@@ -183,6 +184,16 @@ open. These changes were reviewed in the same way, and the findings below were f
      - Low
      - A ``dac_frame`` during beats 1 to 3 of a frame is ignored and sets ``FRAME_EARLY``.
      - Bench run ``test=frames``.
+   * - C8
+     - A derivative is built with ``ELEMENTS`` 1 or 3, which the requirements accept, and every tool elaborates it
+       without a message. The DAC framing and the tile's output framing assume two elements a tile, and with three
+       ``ref_valid`` can come about 250 clocks into the 256-clock update.
+     - Medium
+     - ``rte_tile`` stops elaboration at any ``ELEMENTS`` but 2, with an error that names the value and the supported
+       value. It adds no logic.
+     - Elaboration trials at 1 and 3 in synthesis, Verilator, the simulator and ``read_slang``, each stopped by the
+       error. Synthesis at 2 gives a netlist byte for byte equal to the frozen one, and the equivalence checker proves
+       the frozen tile netlist equal to the changed RTL.
 
 The review also raised the loading of the phase accumulator, position overflow, the width of ``PHASE_SCALE`` and the
 sign of the gain. The specification already defined each of them (the phase restarts from ``64 * PH_start`` in every

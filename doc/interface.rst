@@ -285,7 +285,7 @@ Tile bus timing
 
 - A window is valid for one clock. Each sample brings four windows on consecutive clocks, slots 0 to 3, for the
   (element, scatterer) pairs (0, 0), (0, 1), (1, 0) and (1, 1); slots 0 and 2 carry scatterer 0, slots 1 and 3
-  scatterer 1. With ``ELEMENTS`` = 3 the second lane takes element 2 in slots 0 and 1.
+  scatterer 1.
 - ``scn_update`` is high with the slot 0 window of sample ``64u``. On it the tile moves its computed ends into the
   interpolators.
 - The eight words of the step made at boundary ``u`` follow ``scn_update`` of that boundary, starting 1 to 16 clocks

@@ -409,6 +409,15 @@ same synthesis gave 26,436 cells for a tile with ``ELEMENTS`` = 1 and 46,169 wit
 tile would come nearest the planned size, but four tiles would then drive four elements, not eight. ``ELEMENTS``
 stays at 2, the only value that gives the eight elements of the function with four tiles.
 
+Only ``ELEMENTS`` = 2 is built and verified. At any other value ``rte_tile`` stops elaboration with an error that names
+the value and the supported value, in synthesis, in simulation and in the sign-off reads of the RTL. Two parts of the
+design assume two elements a tile. The DAC framing (the beat table above) and the tile's output framing, which sends
+element 0 first and element 1 two clocks later, have no place for one element a tile or for three. With three elements
+the path unit also has more paths to compute in each step, and ``ref_valid`` can come about 250 clocks into the
+256-clock update, later than the 16 clocks before the next boundary that *Wrangel-RTE interface* (Tile bus timing)
+allows. The counts for one and three elements above come from before this guard. The finding is row C8 of *Design
+review* (Review of the specification's changes).
+
 Floorplan
 ---------
 
@@ -444,3 +453,25 @@ Tile port budgets
 Every tile port is registered on both sides of the boundary. The macro's part of a path is a register in the logic
 band and up to 1.1 mm of buffered wire to the farthest pin of an outer tile, and gets 4.5 ns. The tile keeps
 7.518 - 0.226 - 4.5 = 2.79 ns for its port buffer, local wire and register setup. In ``shift`` each side has 20 ns.
+
+Changes after the RTL freeze
+----------------------------
+
+The RTL was frozen at commit ``d92a96d``. Every later change to it is listed here, with the logic that it adds and the
+proof of that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 14 46
+
+   * - Change
+     - Reason
+     - Logic added
+     - Proof
+   * - ``rte_tile`` stops elaboration at any ``ELEMENTS`` but 2 (a constant function with ``$fatal``)
+     - *Design review*, Review of the specification's changes, row C8
+     - None
+     - Synthesis of the changed RTL at ``ELEMENTS`` = 2, with the project's script and 4 threads, gives a netlist
+       byte for byte equal to that of the frozen RTL (SHA-256 ``443c0538...``). The equivalence checker proves the
+       frozen netlist's ``rte_tile`` equal to the changed RTL in 11 s (86 compare points, scan held off). At 1 and 3,
+       synthesis, Verilator, the simulator and ``read_slang`` each stop with the message.

@@ -1,7 +1,7 @@
 // Wrangel-RTE sizing
 package rte_pkg;
 
-  // Elements per tile, 1 to 3
+  // Elements per tile, built at 2 only
   localparam int ELEMENTS = 2;
 
 endpackage

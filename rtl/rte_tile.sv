@@ -43,6 +43,19 @@ module rte_tile #(
 
   localparam int LANES = (ELEMENTS + 1) / 2;
 
+  // Stop elaboration at any size but two elements
+  // The DAC framing takes two elements a tile, and with three the step's ref_valid comes too late for the next update.
+  // The check is a constant function because Verilator only warns on a $fatal in a generate block when its warnings
+  // are not fatal, as in the bench, but stops on a constant that it cannot evaluate.
+  function automatic int checked_elements(int elements);
+    if (elements != 2) begin
+      $fatal(1, "rte_tile: ELEMENTS = %0d is not supported, the only supported value is ELEMENTS = 2", elements);
+    end
+    return elements;
+  endfunction
+
+  localparam int CHECKED_ELEMENTS = checked_elements(ELEMENTS);
+
   // Lane outputs stay masked this many clocks after the lane clock restarts, to flush the 13 stages that stood
   // still while it was off.
   localparam logic [3:0] LANE_SETTLE = 4'd15;
