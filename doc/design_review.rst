@@ -80,7 +80,7 @@ Review of the plan
      - Medium
      - A 27-bit root and a 29-bit remainder, one result bit a clock, 27 clocks a path.
      - Unit bench ``rte_isqrt_tb`` at the range limits; the path schedule is asserted to finish within an update at
-       ``ELEMENTS`` 2. The assertion was also run at 3 before row C8 stopped that size from elaborating.
+       ``ELEMENTS`` 2, the only size that elaborates (row C8).
 
 Second reading of the plan
 --------------------------
