@@ -1,0 +1,73 @@
+# Macro sign-off configuration shared by the full run and the run with the kit's extra rules
+include = "signoff/wrangel_rte.limits.toml"
+design = "design.json"
+
+# The die is about 6 mm2, so every tool gets three times its usual time
+patience = 3
+
+[files]
+synth = "build/wrangel_rte/1_synth.v"
+def = "build/wrangel_rte/14_eco.def"
+gds = "build/wrangel_rte/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wrangel_rte_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wrangel_rte_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/wrangel_rte_capture.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "rte_tile"
+lef = "build/rte_tile/rte_tile.lef"
+gds = "build/rte_tile/final.gds"
+lib = { slow = "build/rte_tile/rte_tile_slow.lib", typical = "build/rte_tile/rte_tile_typ.lib", fast = "build/rte_tile/rte_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the APB byte address ignores bits 1:0, as the interface gives it"
+
+# The ready is cleared by the presetn port itself, as the APB slave's RTL explains, so that a transfer is refused
+# at once. Its input is low, its reset value, while the synchronized reset still holds the slave, so its release
+# needs no synchronizer.
+[[crossing]]
+scheme = "other"
+from = ["presetn"]
+to = ["u_apb_slave.apb_pready"]
+modes = ["func"]
+reason = "reset by the port so that a transfer is refused at once, and released while its input equals its reset value"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request", "u_regs.acknowledge"]
+reason = "four-phase APB handshake through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_address", "u_apb_slave.request_write", "u_apb_slave.request_wdata",
+        "u_regs.response_rdata", "u_regs.response_error"]
+reason = "held stable from before the request or acknowledge rises until the other side has seen it"
