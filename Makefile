@@ -20,6 +20,7 @@ STAMP := python3 scripts/stamp
 STAMPS := build/stamps
 .PHONY: FORCE
 FORCE:
+.SECONDARY:
 
 # Synthesis of both levels in one run
 $(STAMPS)/synth: FORCE
