@@ -376,16 +376,83 @@ MACRO_VIEWS := build/wrangel_rte/wrangel_rte.lef build/wrangel_rte/wrangel_rte_s
     build/wrangel_rte/wrangel_rte_fast.lib build/wrangel_rte/wrangel_rte_typ.lib
 HANDOFF := build/handoff
 
-# Collect GDS, LEF, Liberty, netlist, SPEF and the constraints of each mode for both levels
-handoff: build/wrangel_rte/final.gds build/rte_tile/final.gds $(MACRO_VIEWS) $(TILE_VIEWS)
-	mkdir -p $(HANDOFF)
+# Constraints for chip integration, one file for each level and mode that sources nothing, resolved on the finished
+# level with its parasitics
+# The project's own files source each other and the sign-off command's helper, so they stay out of the hand-off.
+HANDOFF_MODES := func shift capture
+
+define handoff_sdc_rule
+$(STAMPS)/$(1)/handoff_sdc: build/$(1)/14_eco.odb $(2) FORCE
+	@$$(STAMP) $$@ build/$(1)/14_eco.odb build/$(1)/$(1).spef $(2) scripts/handoff_sdc.tcl scripts/check_common.tcl \
+	    flow/common.tcl flow/settings/common.tcl flow/settings/$(1).tcl $(wildcard constraints/$(1)_*.sdc)
+
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)_$(mode).sdc) &: $(STAMPS)/$(1)/handoff_sdc
+	mkdir -p $(HANDOFF) build/$(1)/logs
+	for mode in $(HANDOFF_MODES); do \
+	    LEVEL=$(1) MODE=$$$$mode HANDOFF_DIR=$(HANDOFF) $$(PNR_RUN) -log build/$(1)/logs/handoff_sdc_$$$$mode.log \
+	        scripts/handoff_sdc.tcl; \
+	done
+endef
+$(eval $(call handoff_sdc_rule,rte_tile))
+$(eval $(call handoff_sdc_rule,wrangel_rte,$(TILE_VIEWS)))
+HANDOFF_SDC := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc))
+
+handoff-sdc: $(HANDOFF_SDC)
+
+# Read each hand-off constraint file alone on its level's netlist and parasitics, and compare its slacks with those
+# of the project's constraints read in the same way
+check-handoff-sdc: $(HANDOFF_SDC)
+	mkdir -p $(CHECKS)/handoff_sdc/logs
+	rm -f $(CHECKS)/handoff_sdc/*.row $(CHECKS)/handoff_sdc/*.reference
+	failed=0; \
+	for level in $(LEVELS); do \
+	    for mode in $(HANDOFF_MODES); do \
+	        LEVEL=$$level MODE=$$mode REFERENCE=1 REPORT_DIR=$(CHECKS)/handoff_sdc $(PNR_RUN) \
+	            -log $(CHECKS)/handoff_sdc/logs/$${level}_$${mode}_project.log scripts/check_handoff_sdc.tcl || failed=1; \
+	        LEVEL=$$level MODE=$$mode HANDOFF_DIR=$(HANDOFF) REPORT_DIR=$(CHECKS)/handoff_sdc $(PNR_RUN) \
+	            -log $(CHECKS)/handoff_sdc/logs/$${level}_$$mode.log scripts/check_handoff_sdc.tcl || failed=1; \
+	    done; \
+	done; \
+	awk 'FNR == 1 && NR > 1 { next } 1' $(CHECKS)/handoff_sdc/*.row | tee $(CHECKS)/handoff_sdc/summary.txt; \
+	exit $$failed
+
+# Show that the read-back fails on a tile file with one port name misspelled, on one with a longer clock period, and
+# on a missing one
+HANDOFF_SDC_BAD := $(CHECKS)/handoff_sdc_bad
+
+check-handoff-sdc-fails: $(HANDOFF)/rte_tile_func.sdc
+	mkdir -p $(HANDOFF_SDC_BAD)/logs
+	tclsh tests/cases/handoff_sdc_bad/break_sdc.tcl $< port win_valid $(HANDOFF_SDC_BAD)/misspelled_port.sdc
+	tclsh tests/cases/handoff_sdc_bad/break_sdc.tcl $< period clk $(HANDOFF_SDC_BAD)/longer_period.sdc
+	LEVEL=rte_tile MODE=func REFERENCE=1 REPORT_DIR=$(HANDOFF_SDC_BAD) $(PNR_RUN) \
+	    -log $(HANDOFF_SDC_BAD)/logs/project.log scripts/check_handoff_sdc.tcl
+	! LEVEL=rte_tile MODE=func SDC=$(HANDOFF_SDC_BAD)/misspelled_port.sdc REPORT_DIR=$(HANDOFF_SDC_BAD) $(PNR_RUN) \
+	    -log $(HANDOFF_SDC_BAD)/logs/misspelled_port.log scripts/check_handoff_sdc.tcl
+	grep -q '^FAIL  read: .*win_valdi' $(HANDOFF_SDC_BAD)/logs/misspelled_port.log
+	! LEVEL=rte_tile MODE=func SDC=$(HANDOFF_SDC_BAD)/longer_period.sdc REPORT_DIR=$(HANDOFF_SDC_BAD) $(PNR_RUN) \
+	    -log $(HANDOFF_SDC_BAD)/logs/longer_period.log scripts/check_handoff_sdc.tcl
+	grep -q '^FAIL  setup: worst slack' $(HANDOFF_SDC_BAD)/logs/longer_period.log
+	! LEVEL=rte_tile MODE=func SDC=$(HANDOFF_SDC_BAD)/missing.sdc REPORT_DIR=$(HANDOFF_SDC_BAD) $(PNR_RUN) \
+	    -log $(HANDOFF_SDC_BAD)/logs/missing.log scripts/check_handoff_sdc.tcl
+	grep -q "cannot read '$(HANDOFF_SDC_BAD)/missing.sdc'" $(HANDOFF_SDC_BAD)/logs/missing.log
+	echo "check-handoff-sdc-fails: the misspelled port, the longer period and the missing file failed as expected"
+
+.PHONY: handoff-sdc check-handoff-sdc check-handoff-sdc-fails
+
+# Collect GDS, LEF, Liberty, netlist, parasitics and constraints of both levels, with the scripted placements and
+# the run records, and read the constraints back
+handoff: build/wrangel_rte/final.gds build/rte_tile/final.gds $(MACRO_VIEWS) $(TILE_VIEWS) $(HANDOFF_SDC)
+	mkdir -p $(HANDOFF)/scripts $(HANDOFF)/runs
 	for level in $(LEVELS); do \
 	    cp build/$$level/final.gds $(HANDOFF)/$$level.gds; \
 	    cp build/$$level/$$level.lef build/$$level/$${level}_slow.lib build/$$level/$${level}_fast.lib \
-	        build/$$level/$${level}_typ.lib build/$$level/$$level.spef $(HANDOFF)/; \
-	    cp $$(ls build/$$level/1[34]_*.v | tail -n 1) $(HANDOFF)/$$level.v; \
-	    cp constraints/$${level}_*.sdc $(HANDOFF)/; \
+	        build/$$level/$${level}_typ.lib $(HANDOFF)/; \
+	    cp build/$$level/$$level.spef build/$$level/$${level}_slow.spef build/$$level/$${level}_fast.spef $(HANDOFF)/; \
+	    cp build/$$level/14_eco.v $(HANDOFF)/$$level.v; \
 	done
+	cp flow/bit_slices.tcl flow/memory_registers.tcl $(HANDOFF)/scripts/
+	cp runs/*.rst runs/*.txt runs/*.csv $(HANDOFF)/runs/
+	$(MAKE) --no-print-directory check-handoff-sdc
 	ls -l $(HANDOFF)
 
 # Sign-off of every level from the layouts, then the project's own checks
