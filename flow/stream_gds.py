@@ -50,9 +50,10 @@ for number in (19, 29, 49, 66):
 if vias == 0:
     sys.exit("stream_gds: the layout has no vias")
 
-# Write the top cell and the cells under it
+# Write the top cell and the cells under it, without dates, so that the same layout gives the same file
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(out, save)
 print(f"stream_gds: wrote {out} with top cell {top.name}, {len(list(top.each_child_cell()))} cell masters, {vias} cuts")
