@@ -17,11 +17,12 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair setup, then hold, with margin
+# Repair limits, setup and hold, with margin
 # The parasitics are sign-off's own corners here, so the margins stand for the router's changes alone.
 remove_fillers
 global_route -start_incremental
 set_dont_use [concat $dont_use_cells $decap_cells]
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement

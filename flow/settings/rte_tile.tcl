@@ -42,6 +42,9 @@ set tile_chain_outputs {}
 set clock_cluster_size 8
 set clock_buffer_distance 160
 
+# Keep the bit-sliced lane registers fixed and at their size from detailed placement on
+set hold_scripted_registers 1
+
 # Timing repair after the clock tree and at global route
 set setup_margin 0.05
 set hold_margin 0.06

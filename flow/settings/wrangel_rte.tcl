@@ -56,6 +56,9 @@ set dac_register_pattern {u_dac_out.dac_port_*}
 set dac_branch_cell sg13g2_buf_8
 set dac_branch_window 0.2
 
+# Release the read-capture registers to the legalizer and to repair from detailed placement on
+set hold_scripted_registers 0
+
 # Timing repair after the clock tree and at global route
 # Hold into the memories needs the wider margin. At global route setup keeps more in hand, because sign-off reads
 # the slow corner's wires with 12% more capacitance than the extraction rules that the flow uses.
