@@ -45,6 +45,16 @@ puts $out "$level, mode $mode, corner $corner: netlist $netlist, parasitics $spe
 foreach kind {max min} {
     foreach line [endpoint_lines $kind] { puts $out $line }
 }
+
+# List each memory's worst read path and worst input path
+foreach memory [get_cells -quiet -hierarchical *.u_macro] {
+    foreach {class direction} {read -from input -to} {
+        set path [lindex [find_timing_paths $direction $memory -path_delay max -group_path_count 1] 0]
+        if {$path eq ""} continue
+        puts $out [format "memory %-20s %-5s %8.3f  %s" [get_full_name $memory] $class [expr {[$path slack] * 1e9}] \
+            [get_full_name [$path pin]]]
+    }
+}
 close $out
 tee -file $report_dir/$level/${mode}_$corner.txt -append -quiet \
     {report_checks -path_delay max -fields {slew cap fanout} -digits 3}
