@@ -86,6 +86,32 @@ proc report_stage {{stage ""}} {
     puts "$stage: $summary"
 }
 
+# Set the cut layers' resistance back to the technology LEF's
+# The platform's RC script, which the stages source for their estimates, writes a tenth of the LEF's via resistance
+# into the database, and extraction takes the database's values.
+proc restore_cut_resistances {} {
+    global tech_lef
+    set handle [open $tech_lef]
+    set layer ""
+    set cut 0
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            lappend restored $layer $ohms
+        }
+    }
+    close $handle
+    if {![info exists restored]} { error "restore_cut_resistances: $tech_lef gives no cut resistance" }
+    puts "restore_cut_resistances: $restored"
+}
+
 # Fill the rows, check, save and extract a finished layout
 # The fill cells carry only the Metal1 rails, so they go in after the route without touching its wires. Extraction
 # drops the router's patches from the database, so the database and DEF that sign-off reads are written first.
@@ -97,6 +123,7 @@ proc finish_layout {} {
     check_antennas
     check_flow 1
     save_stage
+    restore_cut_resistances
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $build_dir/$level.spef
     read_corner_spefs $build_dir/$level.spef $::stage_corners

@@ -17,6 +17,7 @@ detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_laye
 # Repair slew and load on the extracted wires, and route the changes
 # Wires that detailed routing leads round the memory strips can leave a memory input or a small driver over its
 # limit, which global routing did not foresee. The margins are those of global routing.
+restore_cut_resistances
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/${level}_routed.spef
 foreach corner $repair_corners {
