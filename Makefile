@@ -381,6 +381,43 @@ check-ir-share-fails:
 	    --out $(CHECKS)/ir_share_bad
 	echo "check-ir-share-fails: the drops over their shares and the unreadable and missing figures failed as expected"
 
+.PHONY: check-views check-views-fails
+
+# Compare the timing views of each level and corner with the level's own netlist on sign-off's parasitics
+VIEW_CORNERS := slow typ fast
+
+check-views:
+	mkdir -p $(CHECKS)/views/logs
+	rm -f $(CHECKS)/views/*.row
+	failed=0; \
+	for level in $(LEVELS); do \
+	    for corner in $(VIEW_CORNERS); do \
+	        LEVEL=$$level CORNER=$$corner SIDE=view $(PNR_RUN) -log $(CHECKS)/views/logs/$${level}_$${corner}_view.log \
+	            scripts/check_views.tcl && \
+	        LEVEL=$$level CORNER=$$corner SIDE=netlist $(PNR_RUN) -log $(CHECKS)/views/logs/$${level}_$$corner.log \
+	            scripts/check_views.tcl || failed=1; \
+	    done; \
+	done; \
+	awk 'FNR == 1 && NR > 1 { next } 1' $(CHECKS)/views/*.row | tee $(CHECKS)/views/summary.txt; \
+	exit $$failed
+
+# Show that the view check fails on a tile view with one clock-to-output arc 50 ps late, and on a missing view
+# Both are timed on the tile's own extraction, from which its views were written, so that only the shifted arc differs.
+check-views-fails:
+	mkdir -p $(CHECKS)/views_bad/logs
+	tclsh tests/cases/views_bad/shift_arc.tcl build/rte_tile/rte_tile_slow.lib 'out_i[0]' 0.05 \
+	    $(CHECKS)/views_bad/rte_tile_slow.lib
+	LEVEL=rte_tile CORNER=slow SIDE=view VIEW=$(CHECKS)/views_bad/rte_tile_slow.lib REPORT_DIR=$(CHECKS)/views_bad \
+	    $(PNR_RUN) -log $(CHECKS)/views_bad/logs/shifted_view.log scripts/check_views.tcl
+	! LEVEL=rte_tile CORNER=slow SIDE=netlist VIEW=$(CHECKS)/views_bad/rte_tile_slow.lib SPEF=build/rte_tile/rte_tile_slow.spef \
+	    REPORT_DIR=$(CHECKS)/views_bad $(PNR_RUN) -log $(CHECKS)/views_bad/logs/shifted.log scripts/check_views.tcl
+	test "$$(grep -c '^FAIL  ' $(CHECKS)/views_bad/logs/shifted.log)" -eq 1
+	grep -q '^FAIL  output late of out_i\[0\] (rise)' $(CHECKS)/views_bad/logs/shifted.log
+	! LEVEL=rte_tile CORNER=slow SIDE=view VIEW=$(CHECKS)/views_bad/missing.lib REPORT_DIR=$(CHECKS)/views_bad \
+	    $(PNR_RUN) -log $(CHECKS)/views_bad/logs/missing.log scripts/check_views.tcl
+	grep -q "cannot read '$(CHECKS)/views_bad/missing.lib'" $(CHECKS)/views_bad/logs/missing.log
+	echo "check-views-fails: the shifted arc and the missing view failed as expected"
+
 # Hand-off views
 MACRO_VIEWS := build/wrangel_rte/wrangel_rte.lef build/wrangel_rte/wrangel_rte_slow.lib \
     build/wrangel_rte/wrangel_rte_fast.lib build/wrangel_rte/wrangel_rte_typ.lib
@@ -467,7 +504,7 @@ handoff: build/wrangel_rte/final.gds build/rte_tile/final.gds $(MACRO_VIEWS) $(T
 
 # Sign-off of every level from the layouts, then the project's own checks
 OWN_CHECKS := check-floorplan check-scan-shift check-reset-xcheck check-slices check-clock-tree check-layers \
-    check-flat-timing check-ir-share
+    check-flat-timing check-ir-share check-views
 signoff: handoff
 	signoff run signoff/rte_tile.toml
 	signoff run signoff/wrangel_rte.toml

@@ -1,36 +1,355 @@
 Integration notes
 =================
 
-This page is for you if you place Wrangel-RTE in the tester ASIC and bring it up. The function, ports and registers
-are in *Wrangel-RTE specification* and *Wrangel-RTE interface*.
+Wrangel-RTE is delivered as one hard macro, ``wrangel_rte``, in IHP SG13G2. It holds four hardened tiles
+(``rte_tile``), eleven SRAMs and its own logic, and runs on two clocks, ``clk`` at 133 MHz and ``pclk`` at 50 MHz.
+This page is for you if you place the macro in the tester ASIC and bring it up. The function, ports and registers are
+given in *Wrangel-RTE specification* and *Wrangel-RTE interface*.
 
-Macro
+Every figure below comes from run r06, a complete build of commit ``092ec75`` with its sign-off runs, unless the text
+names another run. Corners are named as the kit's Liberty files: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C).
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Area (um2)
+     - Specification's goal (um2)
+   * - ``wrangel_rte``
+     - 3150.24 x 1969.38 (1.6:1)
+     - 6,204,020
+     - 6,204,500
+   * - ``rte_tile``, inside the macro
+     - 762.72 x 1107.54
+     - 844,743
+     - 844,800
+
+The macro uses Metal1 to TopMetal1. Its LEF obstructs Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1 over the
+whole outline, so your router may cross the macro on TopMetal2 alone, and no cell of yours may be placed inside the
+outline. TopMetal2 is left to the chip for its grid and for wires across the macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use in the macro
+   * - Metal1
+     - Cell rails and short signal wires
+   * - Metal2 to Metal4
+     - Signals
+   * - Metal5
+     - Signals, straps across the memories' supply pins, and the tiles' supply grid
+   * - TopMetal1
+     - Signals and the macro's supply straps, which are its supply pins
+   * - TopMetal2
+     - Not used, free for the chip
+
+Pins
+~~~~
+
+All signal pins are on Metal3, at the west and east edges, within the logic band between the memory strips and the
+tile row. Each pin is 0.20 um wide along the edge and 0.72 um deep. Keep the two pin bands free of your own
+blockages on Metal3 so that your router can reach every pin from outside the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Centres, from south (y, um)
+     - Pitch (um)
+     - Order from south to north
+   * - West
+     - 139
+     - 494.76 to 836.64
+     - 2.52, and 2.10 between some groups
+     - ``sweep_trigger``, ``stream_valid``, ``stream_i``, ``stream_q``, ``clk`` (559.02), ``rst_n``, ``scan_en``,
+       ``scan_mode``, ``scan_in``, ``scan_out``, ``pclk`` (623.70), ``presetn``, ``apb_psel``, ``apb_penable``,
+       ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+   * - East
+     - 58
+     - 522.06 to 809.34
+     - 5.04
+     - ``dac_frame``, ``dac_mute``, ``dac_strobe``, ``dac_data``
+
+Every input budget assumes a driver no weaker than ``sg13g2_buf_2`` at the pin, and every output budget a load of
+20 fF. The DAC port registers are held within 80 um of the east edge.
+
+Supply
+------
+
+The macro's supply pins are its TopMetal1 straps. They run north to south, 2.2 um wide, from y = 22.46 um to
+1946.92 um. VDD and VSS alternate every 37.8 um, so each net repeats at 75.6 um. There are 41 full-height straps of
+each net, the first VSS strap from x = 56.86 um and the first VDD strap from x = 94.66 um, and a few shorter pieces
+that the LEF lists as well.
+
+Join the straps from TopMetal2. Run your TopMetal2 straps east to west across the macro and drop TopVia2 arrays
+wherever they cross a strap of their own net. Inside the macro the grid reaches the cells through Metal1 rails, the
+memories through Metal5 straps across their Metal4 supply pins, and the tiles through their Metal5 straps.
+
+The static drop limit of the specification (3% a rail) is shared as 2% in the tiles and 1% in the macro, counted from
+the TopMetal1 straps. The drop of your own grid up to the straps comes on top of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Limit
+   * - ``rte_tile``
+     - 0.251%
+     - 0.180%
+     - 2%
+   * - ``wrangel_rte``, its own grid
+     - 0.227%
+     - 0.220%
+     - 1%
+
+Clocks
+------
+
+``clk`` and ``pclk`` are asynchronous to each other. Each is buffered inside the macro from its port to every register,
+and the macro's clock tree is balanced to the tiles' own insertion delay. The table gives the insertion delay from
+the edge at the port to the clock pins, measured on the r06 database with propagated clocks, the sign-off runs'
+parasitics of both levels and the tiles' netlists in place of their views. The figures are without on-chip variation.
+The mean is the figure that sign-off reports as the clock arrival (``clock_arrival_*`` in the macro's report), and
+the port budgets count from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Count
+     - Slow: min, mean, max (ns)
+     - Fast: min, mean, max (ns)
+   * - ``clk``
+     - The macro's own registers
+     - 3,232
+     - 3.097, **3.244**, 3.346
+     - 1.310, **1.364**, 1.402
+   * - ``clk``
+     - DAC port registers (``u_dac_out.dac_port_*``)
+     - 58
+     - 3.145, 3.155, 3.161
+     - 1.330, 1.334, 1.336
+   * - ``clk``
+     - The tiles' registers
+     - 15,588
+     - 3.084, 3.172, 3.235
+     - 1.322, 1.359, 1.398
+   * - ``clk``
+     - Memory clock pins
+     - 19
+     - 3.158, 3.271, 3.347
+     - 1.333, 1.361, 1.392
+   * - ``pclk``
+     - APB slave registers
+     - 89
+     - 0.487, **0.491**, 0.494
+     - 0.217, **0.220**, 0.223
+
+At the typical corner the mean arrival is 2.028 ns for ``clk`` and 0.315 ns for ``pclk``. With the 5% derates of
+sign-off, the earliest and latest ``clk`` arrivals at the macro's own registers are 2.942 ns and 3.513 ns at the slow
+corner, and 1.244 ns and 1.472 ns at the fast corner.
+
+Balancing for the DAC interface
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The DAC budgets (4.9 ns in and out) count from the mean ``clk`` arrival at the macro's own registers, not from the
+``clk`` pin. Balance your clock tree so that the registers of the DAC serializer receive the clock at that time. In
+other words, treat the macro's ``clk`` pin as a sink with an insertion delay of 3.244 ns at the slow corner, 2.028 ns
+at the typical corner and 1.364 ns at the fast corner, and check the balance at each corner, since the macro's
+insertion delay changes by 1.88 ns between them.
+
+Do not balance to the insertion delay in the Liberty views. Their clock tree path tables give the latest and the
+earliest register of the whole macro, tiles included (3.336 ns and 3.032 ns at the slow corner in r06), and not the
+mean.
+
+The DAC port registers sit on their own branch, 99 ps before the mean at the slow corner and 34 ps before it at the
+fast corner (sign-off's port skew). Inside its own share of the period the macro leaves this slack on the DAC ports
+in r06, which is the room you have for skew between the serializer's clock and the mean arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - DAC ports
+     - Check
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+     - Used up by a serializer clock that is
+   * - ``dac_frame``, ``dac_mute``
+     - Setup
+     - 0.554
+     - 1.255
+     - 1.652
+     - late
+   * - ``dac_frame``, ``dac_mute``
+     - Hold
+     - 0.666
+     - 0.383
+     - 0.223
+     - early
+   * - ``dac_data``, ``dac_strobe``
+     - Setup
+     - 1.190
+     - 1.653
+     - 1.901
+     - early
+   * - ``dac_data``, ``dac_strobe``
+     - Hold
+     - 0.807
+     - 0.482
+     - 0.304
+     - late
+
+The serializer's clock may therefore arrive up to 0.22 ns before or 0.30 ns after the mean arrival, both bound at the
+fast corner, before your side of the interface has less than its 4.9 ns. The APB ports have 10 ns in and out from the
+mean ``pclk`` arrival, and need no balance beyond that.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both are active low, may be asserted
+asynchronously, and are released through a two-flop synchronizer in their own domain. Both clocks must run while
+either reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - After release
+   * - ``rst_n``
+     - 8 ``clk`` and 4 ``pclk`` cycles (80 ns)
+     - The first ``stream_valid`` that can be accepted is the one sampled at the third rising ``clk`` edge.
+   * - ``presetn``
+     - 4 ``pclk`` and 8 ``clk`` cycles (80 ns)
+     - The APB slave leaves reset at the second rising ``pclk`` edge. A transfer that starts earlier ends with
+       ``apb_pslverr``.
+
+The order is free. Either reset may be asserted alone, in mid-traffic, or both together, and the outcome of each
+case is given in *Wrangel-RTE interface* (Requests that meet). While ``scan_mode`` is high the synchronizers are
+bypassed, so the resets act directly from the ports.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. Chains are built per clock and stitched by placement. The counts below were
+traced from ``scan_in`` to ``scan_out`` through the final netlists of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains (``scan_in[k]`` to ``scan_out[k]``)
+     - Clock
+     - Flip-flops in each
+     - Registers
+   * - 0, 2, 4, 6
+     - ``clk``
+     - 1,949
+     - Chain 0 of tiles 0 to 3
+   * - 1, 3, 5, 7
+     - ``clk``
+     - 1,948
+     - Chain 1 of tiles 0 to 3
+   * - 8
+     - ``clk``
+     - 1,616
+     - The macro's own ``clk`` registers, west half
+   * - 9
+     - ``clk``
+     - 1,616
+     - The macro's own ``clk`` registers, east half
+   * - 10
+     - ``pclk``
+     - 89
+     - The APB slave
+
+The eleven chains hold all 18,909 flip-flops. Shift with ``scan_mode`` and ``scan_en`` high and both clocks at
+25 MHz (40 ns), chain 10 on ``pclk`` and the others on ``clk``. The longest chain takes 1,949 shift cycles
+(78.0 us). Capture with ``scan_mode`` high and ``scan_en`` low, at the functional clock rates. In functional use, tie
+``scan_mode``, ``scan_en`` and every ``scan_in`` low.
+
+Power
 -----
 
-The macro is 3150.24 x 1969.38 um (the outline of *Wrangel-RTE specification*, section Floorplan). It uses Metal1 to
-TopMetal1, and TopMetal2 is free for the chip's own grid and wiring over it. Its supply grid ends on TopMetal1 straps,
-which you join from TopMetal2. The static drop share of the macro is 1% of the supply, and the tiles inside take 2%,
-so that the chip's grid must keep its own drop to the macro's straps within the rest of its budget.
+On the testbench's sustained workload (``test=workload``, 119.8 us with all eight elements running) the whole macro
+takes 214.5 mW at the typical corner in ``func`` mode. Both sign-off runs of r06 give the figures below. The activity
+comes from a simulation without cell delays, so glitch power is not included.
 
-The stream, sweep trigger, APB, clocks, resets and scan ports are on the west edge. The DAC ports are on the east edge,
-and the DAC serializer is expected beside the converters, across the die. Every input budget assumes a driver no
-weaker than ``sg13g2_buf_2``, and every output budget a load of 20 fF.
+.. list-table::
+   :header-rows: 1
 
-Clocks and resets
------------------
+   * - Part
+     - Power (mW)
+     - Source
+   * - The macro's own cells
+     - 37.6
+     - Sign-off of ``wrangel_rte``
+   * - The eleven memories
+     - 13.1, estimate
+     - Sign-off of ``wrangel_rte``, from the kit's Liberty models of the memories
+   * - Four tiles
+     - 163.8, estimate (4 x 41.0)
+     - Sign-off of ``rte_tile``, on tile 0's activity in the macro's workload
+   * - Whole macro
+     - 214.5, estimate
+     - Sign-off of ``wrangel_rte`` (``power_mw``, of which ``macro_power_mw`` gives 176.9 to the tiles and memories)
 
-``clk`` (133 MHz) and ``pclk`` (50 MHz) are asynchronous to each other. The DAC port registers hang on their own
-branch of the macro's clock tree, balanced to the mean clock arrival at the macro's registers, and the DAC budgets
-(4.9 ns in and out) count from that arrival. Hold each reset low for at least 80 ns. The resets may be released in
-either order.
+The tiles' share is an estimate because each tile counts with tile 0's figure. Clock power is 9.4 mW of the macro's
+own and 10.1 mW of each tile's.
 
 Views
 -----
 
-``make`` builds the hand-off views of the macro and of the tile into ``build/``: GDS, LEF, the netlist, SPEF,
-Liberty for the slow and fast corners, and the SDC of each mode (``constraints/wrangel_rte_func.sdc``,
-``_shift.sdc``, ``_capture.sdc``). The flow reaches detailed placement today, so only the placed databases and the
-tile's placed views exist yet.
+``make handoff`` builds both levels if needed, collects their views in ``build/handoff/`` and reads the constraints
+back. The tile's views are included for reference, since the macro's GDS, LEF and timing views already contain the
+tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``wrangel_rte.gds``, ``rte_tile.gds``
+     - Layout, with the kit's cell and memory layouts and, in the macro, the tile's layout merged in
+   * - ``wrangel_rte.lef``, ``rte_tile.lef``
+     - Abstract: outline, signal pins, supply straps, and an obstruction over every layer that the level uses
+   * - ``wrangel_rte_slow.lib``, ``_typ.lib``, ``_fast.lib`` (and the tile's)
+     - Timing view of each corner, written from the finished layout
+   * - ``wrangel_rte.v``, ``rte_tile.v``
+     - Final netlists, with the scan chains stitched. The macro's netlist instantiates ``rte_tile``, so a gate-level
+       simulation needs both
+   * - ``wrangel_rte.spef``, ``_slow.spef``, ``_fast.spef`` (and the tile's)
+     - Parasitics from the layout tool's extraction, nominal and with the capacitance scaled by 1.12 and 0.88 as
+       sign-off reads the slow and fast corners
+   * - ``wrangel_rte_func.sdc``, ``_shift.sdc``, ``_capture.sdc`` (and the tile's)
+     - Constraints of each mode, one self-contained file per level and mode
+   * - ``scripts/``, ``runs/``
+     - The scripted placements of the tile's lane registers and the macro's memory read registers, and the run
+       records
+
+The hand-off constraints are written by ``scripts/handoff_sdc.tcl`` from each mode's constraints on the finished
+layout. Every query and every value is written out, so a file sources nothing and needs no helper procedure. The
+budgets count from the clock pin of the register nearest the mean arrival, named in the file with the mean of each
+corner. ``make handoff`` reads each file back on its level's netlist and parasitics and compares its slacks with
+those of the project's own constraints.
+
+The timing views carry setup and hold arcs that already contain the 5% derate of the paths inside the macro, and
+clock-to-output arcs without it, so that your own derate applies to them. ``make check-views`` compares a few arcs of
+each view with the level's own netlist on sign-off's parasitics, in the ``func`` constraints. In r06 the views differ
+from sign-off's timing by up to 66 ps at the macro and 36 ps at the tile. The views see the macro's clock tree up to
+65 ps faster than sign-off does, so they give hold arcs into the macro that are too small and clock-to-output arcs
+that are too early. Until the views are rebuilt, time the DAC interface from the figures on this page, and keep 70 ps
+of margin on hold into the macro and on setup from its outputs where you time it by the views.
 
 Bring-up
 --------
@@ -47,3 +366,30 @@ Bring-up
 
 ``STATUS`` at the macro and in each tile holds sticky flags for stream spacing errors, missed or early frames, and
 clamped delays and taps. Read them after a run, and clear them by writing ones.
+
+Open items
+----------
+
+The tile's sign-off of r06 ended ``SIGNOFF PASS``. The macro's ended ``SIGNOFF FAIL`` on three checks:
+
+.. code-block:: text
+
+   electrical  capacitance/func/slow_1p08V_125C: 6 pins over; worst load_slew15100/X 358.9 fF (at most 300),
+               u_waypoint2.read_data[8]$_DFF_P_/Q 348.8 fF (at most 300)
+   electrical  port_buffers: 2 ports meet logic with no buffer or pad between: scan_out[8], scan_out[9]
+   record      setup_slack_ns: 0.20054, recorded as 0.011029 (within 0.15)
+
+The first two are faults of the layout and are open. The third finds the setup slack of r06 more than 0.15 ns away
+from the figure that the run table records for r05. Every other check passed, with setup slack +0.201 ns and hold slack
++0.124 ns.
+
+These were not run or not judged in r06:
+
+- The kit's extra DRC rules at the macro, which its sign-off leaves out above 10,000 cells, are being run on their
+  own. Density was not checked at either level.
+- The stricter antenna deck of the sign-off command's notes is being run on the macro's GDS.
+- The timing views differ from sign-off's timing as described under Views, and ``make check-views`` fails on them.
+  Their parasitics come from the layout tool's extraction, in which the database carries via resistances of a tenth
+  of the kit's (2 ohm against 20 ohm for Via1 to Via4), and which gives 2 to 3% more wire capacitance than sign-off's
+  extraction on the same rules. The hand-off SPEF files come from the same extraction. Sign-off's own parasitics are
+  in ``build/signoff/LEVEL/parasitics/``.
