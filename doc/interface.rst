@@ -436,8 +436,10 @@ Requests that meet
      - Never meet at one row: the reads use rows that the write of the next sample does not touch.
    * - ``COMMIT`` and update boundary
      - A commit whose APB transfer ends more than 32 clocks before a boundary valid is used from the step made at that
-       boundary. One that ends within 32 clocks before it, or within 16 clocks after it, may take effect at that step
-       or the next. Writes to shadow registers never change a step by themselves.
+       boundary, and one that ends more than 32 clocks after it from the next step. One that ends within 32 clocks
+       before or after it may take effect at either step. A shadow write that ends in that window while a commit
+       waits may be taken with the commit or left for the next one. Writes to shadow registers never change a step
+       by themselves.
    * - Mute and lane clock gate
      - ``elem_mute`` carries the mutes as sampled at the last frame start, and the tile's gate follows it one clock
        later. A mute pulse between two frame starts therefore never stops a lane. Output samples of an element are

@@ -4,6 +4,10 @@ module tb_wrangel_rte;
 
   localparam int COMMANDS = 8192;
 
+  // Clocks that an ordered access stays clear of a boundary valid, the interface's 32 and a margin for the count
+  // in whole clocks
+  localparam int BOUNDARY_GUARD = 36;
+
   // Command opcodes of tests/cases/RUN/commands.hex
   localparam logic [7:0] OP_END         = 8'h00;
   localparam logic [7:0] OP_WAIT_CLOCKS = 8'h01;
@@ -188,6 +192,17 @@ module tb_wrangel_rte;
     cycle = 0;
   end
 
+  // Power up with both resets falling before the first clock edge
+  // A reset that is low from time zero has no falling edge, so the simulator would leave the random start state of
+  // the asynchronously reset registers, the reset synchronizers' among them, in place until a clock edge.
+  initial begin
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #(100ps);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+  end
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
@@ -239,7 +254,7 @@ module tb_wrangel_rte;
       return;
     end
     boundary_distance(until_next, since_last);
-    if (until_next <= 36 || since_last <= 20) begin
+    if (until_next <= BOUNDARY_GUARD || since_last <= BOUNDARY_GUARD) begin
       fail($sformatf("bench timing: %s ends %0d clocks before a boundary, %0d after one", what, until_next,
                      since_last));
     end
@@ -491,8 +506,6 @@ module tb_wrangel_rte;
     wait_offset = 0;
     wait_reads = 0;
     wait_values = '0;
-    rst_n = 1'b0;
-    presetn = 1'b0;
     sweep_trigger = 1'b0;
     dac_mute = '0;
     dac_frame = 1'b0;
