@@ -95,39 +95,70 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -distance_between_buffers $clock_buffer_distance
 
-# Hang each memory on the leaf of the register tree nearest its clock pins
+# Hang each memory on a leaf of the register tree near its clock pins
 # The memory then shares its clock with the registers beside it, its read-capture registers among them, so that
-# neither its read nor its address and data inputs lose time to skew. Only a leaf with loads to spare under the
-# kit's fanout limit serves.
+# neither its read nor its address and data inputs lose time to skew. Only a leaf of clk within the tree's buffer
+# distance, with loads to spare under the kit's fanout limit, serves. A memory with none in reach gets a copy of the
+# nearest leaf buffer, driven from the net above that leaf and placed at its pins, which clocks it a little early.
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
 set leaves {}
 foreach net [$block getNets] {
-    if {![string match clknet_leaf_* [$net getName]]} continue
+    if {![string match clknet_leaf_*_clk [$net getName]]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     lappend leaves [list $net [$driver getInst]]
 }
+set reach [expr {round($clock_buffer_distance * $dbu)}]
 set memory_leaves 0
+set memory_copies 0
 foreach inst [lsort -unique [lmap iterm $memory_clock_pins { $iterm getInst }]] {
     set pins [lmap iterm $memory_clock_pins { expr {[$iterm getInst] eq $inst ? $iterm : [continue]} }]
     lassign [[lindex $pins 0] getAvgXY] found x y
     set best ""
     set distance 1e18
+    set nearest ""
+    set nearest_distance 1e18
     foreach leaf $leaves {
         lassign $leaf net buffer
-        set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
-        if {$loads + [llength $pins] > $clock_cluster_size} continue
         lassign [$buffer getLocation] leaf_x leaf_y
         set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$gap < $nearest_distance} { set nearest_distance $gap; set nearest $leaf }
+        set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
+        if {$loads + [llength $pins] > $clock_cluster_size || $gap > $reach} continue
         if {$gap < $distance} { set distance $gap; set best $net }
     }
-    if {$best eq ""} { error "cts: no leaf of the tree has room for the clock of [$inst getName]" }
-    foreach iterm $pins { $iterm connect $best }
+    if {$best ne ""} {
+        foreach iterm $pins { $iterm connect $best }
+        puts [format "cts: %s on %s, %.1f um from its leaf buffer" [$inst getName] [$best getName] \
+            [ord::dbu_to_microns $distance]]
+        incr memory_leaves
+    } else {
+        lassign $nearest net buffer
+        set copy [odb::dbInst_create $block [$buffer getMaster] memory_clock_buffer_$memory_copies]
+        set copy_net [odb::dbNet_create $block memory_clock_$memory_copies]
+        $copy_net setSigType CLOCK
+        foreach iterm [$copy getITerms] {
+            if {[$iterm isInputSignal]} { $iterm connect [input_net $buffer] }
+            if {[$iterm isOutputSignal]} { $iterm connect $copy_net }
+        }
+        foreach iterm $pins { $iterm connect $copy_net }
+        $copy setLocation $x [expr {$y + round(4.0 * $dbu)}]
+        $copy setPlacementStatus PLACED
+        puts [format "cts: %s on a copy of %s, whose nearest leaf is %.1f um away" [$inst getName] [$buffer getName] \
+            [ord::dbu_to_microns $nearest_distance]]
+        incr memory_copies
+    }
     $inst setDoNotTouch 1
-    puts [format "cts: %s on %s, %.1f um from its leaf buffer" [$inst getName] [$best getName] \
-        [ord::dbu_to_microns $distance]]
-    incr memory_leaves
 }
-puts "cts: [llength $memory_clock_pins] memory clock pins on $memory_leaves leaves of the tree"
+global_connect
+detailed_placement
+puts "cts: [llength $memory_clock_pins] memory clock pins, $memory_leaves memories on leaves of the tree, $memory_copies on\
+      copies of leaf buffers"
 report_clock_skew
 
 # Time the ports against the built tree
