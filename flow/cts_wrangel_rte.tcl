@@ -99,7 +99,7 @@ clock_tree_synthesis -sink_clustering_size $clock_cluster_size -distance_between
 # The memory then shares its clock with the registers beside it, its read-capture registers among them, so that
 # neither its read nor its address and data inputs lose time to skew. Only a leaf of clk within the tree's buffer
 # distance, with loads to spare under the kit's fanout limit, serves. A memory with none in reach gets a copy of the
-# nearest leaf buffer, driven from the net above that leaf and placed at its pins, which clocks it a little early.
+# nearest leaf buffer, driven from the net above that leaf and placed at its pins, at the same depth of the tree.
 proc input_net {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} { return [$iterm getNet] }
