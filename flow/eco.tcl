@@ -5,51 +5,66 @@ source flow/checks.tcl
 set ::clock_tree_built 1
 open_stage "" $repair_corners
 set_routing_layers -signal [join $signal_layers -]
+set block [ord::get_db_block]
 
 # Time on the wires extracted at the last stage, at the RC of each corner
 read_corner_spefs $build_dir/13_finish.spef $repair_corners
 report_stage 14_eco_before
 
-# Note each cell's master and place, to find what the repair touches
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Repair limits, setup and hold, with margin
+# Repair limits, setup and hold with margin, and route the changes
 # The parasitics are sign-off's own corners here, so the margins stand for the router's changes alone.
-remove_fillers
-global_route -start_incremental
-set_dont_use [concat $dont_use_cells $decap_cells]
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $eco_hold_margin
-detailed_placement
-check_placement -verbose
+proc eco_round {} {
+    global block dont_use_cells decap_cells eco_setup_margin eco_hold_margin build_dir signal_layers
 
-# Unroute every net whose cells were added, resized or moved
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    # Note each cell's master and place, to find what the repair touches
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    # Repair on the extracted wires
+    remove_fillers
+    global_route -start_incremental
+    set_dont_use [concat $dont_use_cells $decap_cells]
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+    repair_timing -hold -hold_margin $eco_hold_margin
+    detailed_placement
+    check_placement -verbose
+
+    # Unroute every net whose cells were added, resized or moved
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+            }
         }
     }
-}
-puts "eco: [dict size $touched] nets rerouted"
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
+    puts "eco: [dict size $touched] nets rerouted"
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
 
-# Route the changed nets again
-global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers end] -verbose 1
+    # Route the changed nets again
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+        -top_routing_layer [lindex $signal_layers end] -verbose 1
 
-# Fill the rows again, check, save and extract
-finish_layout
+    # Fill the rows again, check, save and extract
+    finish_layout
+}
+eco_round
+
+# Repeat the round once where the routed wires left hold under its margin
+# The repair times new buffers on estimated wires, and a rerouted net can come out shorter than estimated: in run r08
+# two waypoint memory inputs ended at 0.069 ns after the first round.
+set hold_after [sta::worst_slack -min]
+if {$hold_after < $eco_hold_margin} {
+    puts [format "eco: hold %.3f ns after the first round, repairing again" $hold_after]
+    eco_round
+}
