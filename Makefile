@@ -418,6 +418,22 @@ check-views-fails:
 	grep -q "cannot read '$(CHECKS)/views_bad/missing.lib'" $(CHECKS)/views_bad/logs/missing.log
 	echo "check-views-fails: the shifted arc and the missing view failed as expected"
 
+.PHONY: check-antenna-strict check-antenna-strict-fails
+
+# Run the kit's antenna deck, read strictly, on the macro's GDS (about 40 minutes)
+check-antenna-strict: build/wrangel_rte/final.gds
+	scripts/antenna_strict build/wrangel_rte/final.gds wrangel_rte $(CHECKS)/antenna_strict
+
+# Show that the strict antenna check fails on an inverter whose input takes a 600 um wire, and on a missing GDS
+check-antenna-strict-fails:
+	mkdir -p $(CHECKS)/antenna_strict_bad
+	klayout -zz -rd cells=$(CELL_GDS) -rd out=$(CHECKS)/antenna_strict_bad/long_wire.gds -r tests/cases/antenna_bad/long_wire.py
+	! scripts/antenna_strict $(CHECKS)/antenna_strict_bad/long_wire.gds antenna_bad $(CHECKS)/antenna_strict_bad/run \
+	    | tee $(CHECKS)/antenna_strict_bad/run.log
+	grep -q '^antenna_strict: Ant.b_Metal1: [1-9]' $(CHECKS)/antenna_strict_bad/run.log
+	! scripts/antenna_strict $(CHECKS)/antenna_strict_bad/missing.gds antenna_bad $(CHECKS)/antenna_strict_bad/missing
+	echo "check-antenna-strict-fails: the long input wire and the missing GDS failed as expected"
+
 # Hand-off views
 MACRO_VIEWS := build/wrangel_rte/wrangel_rte.lef build/wrangel_rte/wrangel_rte_slow.lib \
     build/wrangel_rte/wrangel_rte_fast.lib build/wrangel_rte/wrangel_rte_typ.lib
@@ -504,7 +520,7 @@ handoff: build/wrangel_rte/final.gds build/rte_tile/final.gds $(MACRO_VIEWS) $(T
 
 # Sign-off of every level from the layouts, then the project's own checks
 OWN_CHECKS := check-floorplan check-scan-shift check-reset-xcheck check-slices check-clock-tree check-layers \
-    check-flat-timing check-ir-share check-views
+    check-flat-timing check-ir-share check-views check-antenna-strict
 signoff: handoff
 	signoff run signoff/rte_tile.toml
 	signoff run signoff/wrangel_rte.toml
