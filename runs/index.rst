@@ -3,8 +3,10 @@ Runs
 
 Each row is one run of the flow. Setup is at the slow corner (1.08 V, 125 C) with 5% derates and the specification's
 uncertainty. Runs r00 and r01 stopped at placement, with ideal clocks. From r02 on, the figures are the sign-off
-command's, extracted, in every mode, with hold at the fast corner. Overflow is the final global route's, and DRC the
-sign-off deck's markers.
+command's, extracted, in every mode, with hold at the fast corner. Overflow is the total congestion of the final
+global route's report, and DRC the sign-off deck's markers. At the macro the detailed router closed that overflow with
+no violation in every run. The 0 given for r03 and r04 came from another figure, and their logs were not kept; r05's
+log, read again, gives 632.
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +106,62 @@ sign-off deck's markers.
      - +0.011
      - 0.000
      - +0.064
+     - 632
      - 0
+     - 5,983,548
+     - 80.3% (tiles counted as macros)
+   * - r06
+     - ``092ec75``
+     - ``rte_tile``
+     - sign-off, PASS
+     - +0.635
+     - 0.000
+     - +0.106
+     - 0
+     - 0
+     - 830,529
+     - 64.5%
+   * - r06
+     - ``092ec75``
+     - ``wrangel_rte``
+     - sign-off, FAIL (electrical, record)
+     - +0.201
+     - 0.000
+     - +0.124
+     - 509
+     - 0
+     - 5,983,548
+     - 80.3% (tiles counted as macros)
+   * - r07
+     - ``85846fb``
+     - ``rte_tile``
+     - sign-off, PASS
+     - +0.635
+     - 0.000
+     - +0.114
+     - 0
+     - 0
+     - 830,529
+     - 64.5%
+   * - r07
+     - ``85846fb``
+     - ``wrangel_rte``
+     - sign-off, stopped after 4 failed checks
+     - passed, not kept
+     - not kept
+     - not kept
+     - 351
+     - not run
+     - 5,983,548
+     - not kept
+   * - r08
+     - ``9b19f9b``
+     - ``wrangel_rte``
+     - sign-off, PASS
+     - +0.645
+     - 0.000
+     - +0.064
+     - 473
      - 0
      - 5,983,548
      - 80.3% (tiles counted as macros)
@@ -114,3 +171,5 @@ Records of the runs that decided something:
 - ``r00_r01_trial_placement.rst``: first placement of both levels, and the split of the window base minimum.
 - ``r02_rte_tile_signoff.rst``: the tile routed to GDS and signed off.
 - ``r03_r05_macro_signoff.rst``: the macro routed to GDS, the fixes after its first sign-off, and the setup ECO.
+- ``r06_r08_closure.rst``: the path classes mended at their causes, repeatable builds and content stamps, and the
+  checks that were not run before.
