@@ -140,10 +140,18 @@ build/wrangel_rte/final.gds: $(STAMPS)/wrangel_rte/gds
 	    -r flow/stream_gds.py 2>&1 | tee build/wrangel_rte/logs/stream_gds.log
 
 # Timing views and abstract of each level, one session a corner, from the finished level and its parasitics
-# The tile's are the views that the macro's layout reads.
+# The tile's are the views that the macro's layout reads. The parasitics come from OpenROAD's extraction of the final
+# DEF, since the layout tool's own reads 1.6% more wire capacitance than sign-off's on the same rules.
 define view_rule
-$(STAMPS)/$(1)/views: build/$(1)/14_eco.odb FORCE
-	@$$(STAMP) $$@ build/$(1)/14_eco.odb build/$(1)/$(1).spef flow/abstract.tcl flow/common.tcl \
+$(STAMPS)/$(1)/extract: build/$(1)/14_eco.odb FORCE
+	@$$(STAMP) $$@ build/$(1)/14_eco.def flow/extract.tcl flow/settings/common.tcl $(if $(filter wrangel_rte,$(1)),build/rte_tile/rte_tile.lef)
+
+build/$(1)/$(1)_extracted.spef: $(STAMPS)/$(1)/extract
+	LEVEL=$(1) STAGE=14_eco openroad -no_init -no_splash -exit -threads $(THREADS) -log build/$(1)/logs/extract.log \
+	    flow/extract.tcl
+
+$(STAMPS)/$(1)/views: build/$(1)/14_eco.odb build/$(1)/$(1)_extracted.spef FORCE
+	@$$(STAMP) $$@ build/$(1)/14_eco.odb build/$(1)/$(1)_extracted.spef flow/abstract.tcl flow/common.tcl \
 	    flow/settings/common.tcl flow/settings/$(1).tcl $(wildcard constraints/$(1)_*.sdc)
 
 build/$(1)/$(1)_slow.lib build/$(1)/$(1)_fast.lib build/$(1)/$(1)_typ.lib build/$(1)/$(1).lef &: $(STAMPS)/$(1)/views
@@ -445,8 +453,8 @@ HANDOFF := build/handoff
 HANDOFF_MODES := func shift capture
 
 define handoff_sdc_rule
-$(STAMPS)/$(1)/handoff_sdc: build/$(1)/14_eco.odb $(2) FORCE
-	@$$(STAMP) $$@ build/$(1)/14_eco.odb build/$(1)/$(1).spef $(2) scripts/handoff_sdc.tcl scripts/check_common.tcl \
+$(STAMPS)/$(1)/handoff_sdc: build/$(1)/14_eco.odb build/$(1)/$(1)_extracted.spef $(2) FORCE
+	@$$(STAMP) $$@ build/$(1)/14_eco.odb build/$(1)/$(1)_extracted.spef $(2) scripts/handoff_sdc.tcl scripts/check_common.tcl \
 	    flow/common.tcl flow/settings/common.tcl flow/settings/$(1).tcl $(wildcard constraints/$(1)_*.sdc)
 
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)_$(mode).sdc) &: $(STAMPS)/$(1)/handoff_sdc
@@ -510,7 +518,9 @@ handoff: build/wrangel_rte/final.gds build/rte_tile/final.gds $(MACRO_VIEWS) $(T
 	    cp build/$$level/final.gds $(HANDOFF)/$$level.gds; \
 	    cp build/$$level/$$level.lef build/$$level/$${level}_slow.lib build/$$level/$${level}_fast.lib \
 	        build/$$level/$${level}_typ.lib $(HANDOFF)/; \
-	    cp build/$$level/$$level.spef build/$$level/$${level}_slow.spef build/$$level/$${level}_fast.spef $(HANDOFF)/; \
+	    cp build/$$level/$${level}_extracted.spef $(HANDOFF)/$$level.spef; \
+	    cp build/$$level/$${level}_extracted_slow.spef $(HANDOFF)/$${level}_slow.spef; \
+	    cp build/$$level/$${level}_extracted_fast.spef $(HANDOFF)/$${level}_fast.spef; \
 	    cp build/$$level/14_eco.v $(HANDOFF)/$$level.v; \
 	done
 	cp flow/bit_slices.tcl flow/memory_registers.tcl $(HANDOFF)/scripts/

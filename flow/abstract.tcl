@@ -6,8 +6,10 @@ set ::clock_tree_built 1
 open_stage
 set corner $::env(CORNER)
 
-# Time the finished level on the wires extracted at its last stage, at the corner's RC as sign-off reads it
-read_corner_spefs $build_dir/$level.spef [list $corner]
+# Time the finished level on the wires extracted as sign-off extracts them, at the corner's RC
+# The layout tool's own extraction reads 1.6% more wire capacitance than sign-off's on the same rules (run r09), so
+# these parasitics come from OpenROAD's extraction of the final DEF.
+read_corner_spefs $build_dir/${level}_extracted.spef [list $corner]
 
 # Write the timing view of this corner
 # Each corner has a session of its own, since with several loaded every view gets the slow clock-to-output.

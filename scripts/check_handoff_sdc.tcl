@@ -22,7 +22,7 @@ if {$reference} {
 }
 set database [last_database $level]
 set netlist [need_file [file rootname $database].v]
-set spef [need_file $build_dir/$level.spef]
+set spef [need_file $build_dir/${level}_extracted.spef]
 set role [expr {$reference ? "the project's constraints" : "hand-off constraints"}]
 puts "check_handoff_sdc: $level in $mode with $role $sdc"
 puts "check_handoff_sdc: netlist $netlist, parasitics $spef, corners [join $corner_names {, }]"

@@ -8,7 +8,7 @@ set handoff_dir build/handoff
 if {[info exists ::env(HANDOFF_DIR)] && $::env(HANDOFF_DIR) ne ""} { set handoff_dir $::env(HANDOFF_DIR) }
 set sdc [need_file constraints/${level}_$mode.sdc]
 set database [last_database $level]
-set spef [need_file $build_dir/$level.spef]
+set spef [need_file $build_dir/${level}_extracted.spef]
 set output $handoff_dir/${level}_$mode.sdc
 puts "handoff_sdc: $level in $mode from $sdc on $database with $spef"
 
