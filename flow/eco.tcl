@@ -26,9 +26,13 @@ proc eco_round {} {
     remove_fillers
     global_route -start_incremental
     set_dont_use [concat $dont_use_cells $decap_cells]
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
     repair_timing -hold -hold_margin $eco_hold_margin
+
+    # Repair limits again behind the hold repair's delay cells
+    # In run r10 a memory data input ended at 0.391 ns of slew at the fast corner, over the memory's 0.38 ns.
+    repair_design -slew_margin 20 -cap_margin 10
     detailed_placement
     check_placement -verbose
 
