@@ -8,8 +8,10 @@ set_routing_layers -signal [join $signal_layers -]
 set block [ord::get_db_block]
 
 # Time on the wires extracted at the last stage, at the RC of each corner
-read_corner_spefs $build_dir/13_finish.spef $repair_corners
-report_stage 14_eco_before
+# The check pass reads the ECO's own database and parasitics in a session of its own.
+set check_pass [expr {$::env(PREVIOUS_STAGE) eq $::env(STAGE)}]
+read_corner_spefs [expr {$check_pass ? "$build_dir/$level.spef" : "$build_dir/13_finish.spef"}] $repair_corners
+report_stage [expr {$check_pass ? "14_eco_check" : "14_eco_before"}]
 
 # Repair limits, setup and hold with margin, and route the changes
 # The parasitics are sign-off's own corners here, so the margins stand for the router's changes alone.
@@ -62,6 +64,27 @@ proc eco_round {} {
     # Fill the rows again, check, save and extract
     finish_layout
 }
+
+# Count the pins over their slew or load limit
+proc limit_violations {} {
+    tee -variable report -quiet {report_check_types -max_slew -max_capacitance -violators}
+    return [regexp -all {VIOLATED} $report]
+}
+
+# Check the finished ECO in a fresh session, and repair once more there if it is short
+# A session that has repaired and routed keeps estimates for the nets that it changed, and in run r11 it missed a
+# memory input at 0.39 ns of slew at the fast corner (limit 0.38) that a fresh session on the same parasitics reports.
+if {$check_pass} {
+    set violations [limit_violations]
+    set hold [sta::worst_slack -min]
+    if {$violations == 0 && $hold >= $eco_hold_margin / 2} {
+        puts [format "eco: check pass found no limit violation and hold %.3f ns, nothing to repair" $hold]
+        exit 0
+    }
+    puts [format "eco: check pass found %d limit violations and hold %.3f ns, repairing" $violations $hold]
+    eco_round
+    exit 0
+}
 eco_round
 
 # Repeat the round once where the routed wires left hold under its margin
@@ -72,3 +95,8 @@ if {$hold_after < $eco_hold_margin} {
     puts [format "eco: hold %.3f ns after the first round, repairing again" $hold_after]
     eco_round
 }
+
+# Check the result in a session of its own
+set ::env(PREVIOUS_STAGE) $::env(STAGE)
+exec [info nameofexecutable] -exit -no_splash -no_init -threads $::env(THREADS) -log $build_dir/logs/14_eco_check.log \
+    flow/eco.tcl >@ stdout 2>@ stderr
