@@ -66,13 +66,17 @@ proc eco_round {} {
 }
 
 # Count the pins over their slew or load limit
-# The memories' outputs are left out: their Liberty limits each to 6.4e-14 pF, which no wire meets, and a buffer at
+# The memories' outputs are left out of the load count: their Liberty limits each to 6.4e-14 pF, which no wire meets, and a buffer at
 # each pin already takes the load.
 proc limit_violations {} {
     tee -variable report -quiet {report_check_types -max_slew -max_capacitance -violators}
     set count 0
+    set section ""
     foreach line [split $report \n] {
-        if {[regexp {^(\S+)\s.*VIOLATED} $line -> pin] && ![string match *.u_macro/* $pin]} { incr count }
+        if {[regexp {^max (slew|capacitance)} $line -> section]} continue
+        if {![regexp {^(\S+)\s.*VIOLATED} $line -> pin]} continue
+        if {$section eq "capacitance" && [string match *.u_macro/* $pin]} continue
+        incr count
     }
     return $count
 }
