@@ -6,9 +6,9 @@ Wrangel-RTE is delivered as one hard macro, ``wrangel_rte``, in IHP SG13G2. It h
 This page is for you if you place the macro in the tester ASIC and bring it up. The function, ports and registers are
 given in *Wrangel-RTE specification* and *Wrangel-RTE interface*.
 
-Every figure below comes from run r06, a complete build of commit ``092ec75`` with its sign-off runs, unless the text
-names another run. Corners are named as the kit's Liberty files: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V, -40 C).
+Every figure below comes from release run r11, a complete build of commit ``5b502a7`` from a clean clone with the
+sign-off runs of both levels, unless the text names another run. Corners are named as the kit's Liberty files: slow
+(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 Outline and layers
 ------------------
@@ -39,7 +39,7 @@ outline. TopMetal2 is left to the chip for its grid and for wires across the mac
    * - Layer
      - Use in the macro
    * - Metal1
-     - Cell rails and short signal wires
+     - Cell rails and the cells' own wiring, no routed signal
    * - Metal2 to Metal4
      - Signals
    * - Metal5
@@ -67,7 +67,7 @@ blockages on Metal3 so that your router can reach every pin from outside the out
    * - West
      - 139
      - 494.76 to 836.64
-     - 2.52, and 2.10 between some groups
+     - 2.52, and 2.10 at about every tenth pin
      - ``sweep_trigger``, ``stream_valid``, ``stream_i``, ``stream_q``, ``clk`` (559.02), ``rst_n``, ``scan_en``,
        ``scan_mode``, ``scan_in``, ``scan_out``, ``pclk`` (623.70), ``presetn``, ``apb_psel``, ``apb_penable``,
        ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
@@ -77,8 +77,13 @@ blockages on Metal3 so that your router can reach every pin from outside the out
      - 5.04
      - ``dac_frame``, ``dac_mute``, ``dac_strobe``, ``dac_data``
 
+The west pins are spread evenly over the band and rounded to the 0.42 um track grid, which gives the shorter steps.
+Within a bus the bits follow their names sorted as text (``dac_data[0]``, ``dac_data[10]`` to ``dac_data[19]``,
+``dac_data[1]``, ``dac_data[20]`` and so on), not their index, so take the place of each bit from the LEF.
+
 Every input budget assumes a driver no weaker than ``sg13g2_buf_2`` at the pin, and every output budget a load of
-20 fF. The DAC port registers are held within 80 um of the east edge.
+20 fF. The DAC port registers are held in a region that reaches 80 um into the core from its east edge, so they lie
+within 100 um of the macro's east edge.
 
 Supply
 ------
@@ -103,8 +108,8 @@ the TopMetal1 straps. The drop of your own grid up to the straps comes on top of
      - VSS
      - Limit
    * - ``rte_tile``
-     - 0.251%
-     - 0.180%
+     - 0.252%
+     - 0.179%
      - 2%
    * - ``wrangel_rte``, its own grid
      - 0.227%
@@ -116,7 +121,7 @@ Clocks
 
 ``clk`` and ``pclk`` are asynchronous to each other. Each is buffered inside the macro from its port to every register,
 and the macro's clock tree is balanced to the tiles' own insertion delay. The table gives the insertion delay from
-the edge at the port to the clock pins, measured on the r06 database with propagated clocks, the sign-off runs'
+the edge at the port to the clock pins, measured on the r11 database with propagated clocks, the sign-off runs'
 parasitics of both levels and the tiles' netlists in place of their views. The figures are without on-chip variation.
 The mean is the figure that sign-off reports as the clock arrival (``clock_arrival_*`` in the macro's report), and
 the port budgets count from it.
@@ -132,49 +137,49 @@ the port budgets count from it.
    * - ``clk``
      - The macro's own registers
      - 3,232
-     - 3.097, **3.244**, 3.346
-     - 1.310, **1.364**, 1.402
+     - 2.985, **3.082**, 3.327
+     - 1.292, **1.347**, 1.425
    * - ``clk``
      - DAC port registers (``u_dac_out.dac_port_*``)
      - 58
-     - 3.145, 3.155, 3.161
-     - 1.330, 1.334, 1.336
+     - 2.991, 2.997, 3.013
+     - 1.312, 1.314, 1.321
    * - ``clk``
      - The tiles' registers
      - 15,588
-     - 3.084, 3.172, 3.235
-     - 1.322, 1.359, 1.398
+     - 2.949, 3.073, 3.167
+     - 1.328, 1.366, 1.403
    * - ``clk``
      - Memory clock pins
      - 19
-     - 3.158, 3.271, 3.347
-     - 1.333, 1.361, 1.392
+     - 3.007, 3.125, 3.300
+     - 1.306, 1.349, 1.415
    * - ``pclk``
      - APB slave registers
      - 89
-     - 0.487, **0.491**, 0.494
-     - 0.217, **0.220**, 0.223
+     - 0.478, **0.483**, 0.486
+     - 0.212, **0.217**, 0.221
 
-At the typical corner the mean arrival is 2.028 ns for ``clk`` and 0.315 ns for ``pclk``. With the 5% derates of
-sign-off, the earliest and latest ``clk`` arrivals at the macro's own registers are 2.942 ns and 3.513 ns at the slow
-corner, and 1.244 ns and 1.472 ns at the fast corner.
+At the typical corner the mean arrival is 1.958 ns for ``clk`` and 0.310 ns for ``pclk``. With the 5% derates of
+sign-off, the earliest and latest ``clk`` arrivals at the macro's own registers are 2.835 ns and 3.493 ns at the slow
+corner, and 1.228 ns and 1.497 ns at the fast corner.
 
 Balancing for the DAC interface
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The DAC budgets (4.9 ns in and out) count from the mean ``clk`` arrival at the macro's own registers, not from the
 ``clk`` pin. Balance your clock tree so that the registers of the DAC serializer receive the clock at that time. In
-other words, treat the macro's ``clk`` pin as a sink with an insertion delay of 3.244 ns at the slow corner, 2.028 ns
-at the typical corner and 1.364 ns at the fast corner, and check the balance at each corner, since the macro's
-insertion delay changes by 1.88 ns between them.
+other words, treat the macro's ``clk`` pin as a sink with an insertion delay of 3.082 ns at the slow corner, 1.958 ns
+at the typical corner and 1.347 ns at the fast corner, and check the balance at each corner, since the macro's
+insertion delay changes by 1.74 ns between them.
 
 Do not balance to the insertion delay in the Liberty views. Their clock tree path tables give the latest and the
-earliest register of the whole macro, tiles included (3.336 ns and 3.032 ns at the slow corner in r06), and not the
+earliest register of the whole macro, tiles included (3.329 ns and 2.952 ns at the slow corner in r11), and not the
 mean.
 
-The DAC port registers sit on their own branch, 99 ps before the mean at the slow corner and 34 ps before it at the
-fast corner (sign-off's port skew). Inside its own share of the period the macro leaves this slack on the DAC ports
-in r06, which is the room you have for skew between the serializer's clock and the mean arrival:
+The DAC port registers sit on their own branch, 85 ps before the mean at the slow corner and 33 ps before it at the
+fast corner. Inside its own share of the period the macro leaves this slack on the DAC ports in r11, as sign-off
+timed them, which is the room you have for skew between the serializer's clock and the mean arrival:
 
 .. list-table::
    :header-rows: 1
@@ -187,30 +192,30 @@ in r06, which is the room you have for skew between the serializer's clock and t
      - Used up by a serializer clock that is
    * - ``dac_frame``, ``dac_mute``
      - Setup
-     - 0.554
-     - 1.255
-     - 1.652
+     - 0.718
+     - 1.365
+     - 1.721
      - late
    * - ``dac_frame``, ``dac_mute``
      - Hold
-     - 0.666
-     - 0.383
-     - 0.223
+     - 0.603
+     - 0.340
+     - 0.194
      - early
    * - ``dac_data``, ``dac_strobe``
      - Setup
-     - 1.190
-     - 1.653
-     - 1.901
+     - 1.094
+     - 1.595
+     - 1.864
      - early
    * - ``dac_data``, ``dac_strobe``
      - Hold
-     - 0.807
-     - 0.482
-     - 0.304
+     - 0.960
+     - 0.578
+     - 0.366
      - late
 
-The serializer's clock may therefore arrive up to 0.22 ns before or 0.30 ns after the mean arrival, both bound at the
+The serializer's clock may therefore arrive up to 0.19 ns before or 0.36 ns after the mean arrival, both bound at the
 fast corner, before your side of the interface has less than its 4.9 ns. The APB ports have 10 ns in and out from the
 mean ``pclk`` arrival, and need no balance beyond that.
 
@@ -282,8 +287,8 @@ Power
 -----
 
 On the testbench's sustained workload (``test=workload``, 119.8 us with all eight elements running) the whole macro
-takes 214.5 mW at the typical corner in ``func`` mode. Both sign-off runs of r06 give the figures below. The activity
-comes from a simulation without cell delays, so glitch power is not included.
+takes an estimated 215.3 mW at the typical corner in ``func`` mode. Both sign-off runs of r11 give the figures below.
+The activity comes from a simulation without cell delays, so glitch power is not included.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +297,7 @@ comes from a simulation without cell delays, so glitch power is not included.
      - Power (mW)
      - Source
    * - The macro's own cells
-     - 37.6
+     - 38.4
      - Sign-off of ``wrangel_rte``
    * - The eleven memories
      - 13.1, estimate
@@ -301,10 +306,10 @@ comes from a simulation without cell delays, so glitch power is not included.
      - 163.8, estimate (4 x 41.0)
      - Sign-off of ``rte_tile``, on tile 0's activity in the macro's workload
    * - Whole macro
-     - 214.5, estimate
+     - 215.3, estimate
      - Sign-off of ``wrangel_rte`` (``power_mw``, of which ``macro_power_mw`` gives 176.9 to the tiles and memories)
 
-The tiles' share is an estimate because each tile counts with tile 0's figure. Clock power is 9.4 mW of the macro's
+The tiles' share is an estimate because each tile counts with tile 0's figure. Clock power is 10.0 mW of the macro's
 own and 10.1 mW of each tile's.
 
 Views
@@ -329,8 +334,8 @@ tiles.
      - Final netlists, with the scan chains stitched. The macro's netlist instantiates ``rte_tile``, so a gate-level
        simulation needs both
    * - ``wrangel_rte.spef``, ``_slow.spef``, ``_fast.spef`` (and the tile's)
-     - Parasitics from the layout tool's extraction, nominal and with the capacitance scaled by 1.12 and 0.88 as
-       sign-off reads the slow and fast corners
+     - Parasitics from OpenROAD's extraction of the final DEF with the kit's rules, nominal and with the capacitance
+       scaled by 1.12 and 0.88 as sign-off reads the slow and fast corners
    * - ``wrangel_rte_func.sdc``, ``_shift.sdc``, ``_capture.sdc`` (and the tile's)
      - Constraints of each mode, one self-contained file per level and mode
    * - ``scripts/``, ``runs/``
@@ -340,16 +345,70 @@ tiles.
 The hand-off constraints are written by ``scripts/handoff_sdc.tcl`` from each mode's constraints on the finished
 layout. Every query and every value is written out, so a file sources nothing and needs no helper procedure. The
 budgets count from the clock pin of the register nearest the mean arrival, named in the file with the mean of each
-corner. ``make handoff`` reads each file back on its level's netlist and parasitics and compares its slacks with
-those of the project's own constraints.
+corner. Those means are timed on the hand-off SPEF, which gives the same wire capacitance as sign-off's extraction
+(553.524 pF at the macro and 218.769 pF at the tile, nominal), so they equal the means under Clocks to the
+picosecond: 3.082, 1.958 and 1.347 ns for ``clk`` and 0.483, 0.310 and 0.217 ns for ``pclk`` at the slow, typical and
+fast corners.
+``make handoff`` reads each file back on its level's netlist and parasitics and compares its slacks with those of the
+project's own constraints.
 
 The timing views carry setup and hold arcs that already contain the 5% derate of the paths inside the macro, and
 clock-to-output arcs without it, so that your own derate applies to them. ``make check-views`` compares a few arcs of
-each view with the level's own netlist on sign-off's parasitics, in the ``func`` constraints. In r06 the views differ
-from sign-off's timing by up to 66 ps at the macro and 36 ps at the tile. The views see the macro's clock tree up to
-65 ps faster than sign-off does, so they give hold arcs into the macro that are too small and clock-to-output arcs
-that are too early. Until the views are rebuilt, time the DAC interface from the figures on this page, and keep 70 ps
-of margin on hold into the macro and on setup from its outputs where you time it by the views.
+each view with the level's own netlist on sign-off's parasitics, in the ``func`` constraints, and allows 10 ps. Since
+r10 the views are written on OpenROAD's extraction of the final DEF, which gives sign-off's nominal wire capacitance.
+In r11 ``make signoff`` stopped before its own checks (see Open items), so the check was run on its own on the r11
+build with the same script, and it passed on every view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Figures over 10 ps
+     - Largest difference (ps)
+     - Result
+   * - ``rte_tile``, slow
+     - 0 of 26
+     - 3.3
+     - PASS
+   * - ``rte_tile``, typical
+     - 0 of 26
+     - 2.6
+     - PASS
+   * - ``rte_tile``, fast
+     - 0 of 26
+     - 1.9
+     - PASS
+   * - ``wrangel_rte``, slow
+     - 0 of 28
+     - 5.7
+     - PASS
+   * - ``wrangel_rte``, typical
+     - 0 of 28
+     - 3.1
+     - PASS
+   * - ``wrangel_rte``, fast
+     - 0 of 28
+     - 2.5
+     - PASS
+
+These lines of its summary show the largest differences of the macro in each direction (view minus netlist, in ps):
+
+.. code-block:: text
+
+   level       corner kind      port           arc   edge      view   netlist    diff  status
+   wrangel_rte slow   input     apb_pwdata[0]  setup fall     523.0     525.4    -2.4  PASS
+   wrangel_rte slow   output    dac_strobe     late  rise    4444.8    4439.0     5.7  PASS
+   wrangel_rte slow   output    dac_strobe     early fall    4023.8    4026.4    -2.7  PASS
+   wrangel_rte slow   output    apb_prdata[0]  early fall    1510.3    1507.6     2.8  PASS
+
+At the chip level, two of the remaining differences lean to the optimistic side. The setup arcs into the macro are 0.1
+ps to 2.4 ps smaller than the netlist's, so your setup slack into the macro can come out up to 2.4 ps too large, and
+the early clock-to-output arcs of the APB outputs are 1.6 ps to 2.8 ps late, so your hold slack on ``apb_prdata`` can
+come out up to 2.8 ps too large. The others are on the safe side: the hold arcs into the macro are 0.4 ps to 2.7 ps
+larger, the late clock-to-output arcs are 0.6 ps to 5.7 ps late (setup), and the early ones of the DAC outputs are 0.4
+ps to 2.7 ps early (hold). The views' insertion delays lie 0.6 ps to 1.4 ps (``clk``) and 1.9 ps to 2.9 ps (``pclk``)
+after the netlist's. You can therefore time the DAC interface by the views, and keep 3 ps of margin on setup into the
+macro and on hold from ``apb_prdata`` where you time by them.
 
 Bring-up
 --------
@@ -370,26 +429,47 @@ clamped delays and taps. Read them after a run, and clear them by writing ones.
 Open items
 ----------
 
-The tile's sign-off of r06 ended ``SIGNOFF PASS``. The macro's ended ``SIGNOFF FAIL`` on three checks:
+The tile's sign-off of r11 ended ``SIGNOFF PASS`` and the macro's ``SIGNOFF FAIL``, on one memory input's slew at
+the fast corner:
 
 .. code-block:: text
 
-   electrical  capacitance/func/slow_1p08V_125C: 6 pins over; worst load_slew15100/X 358.9 fF (at most 300),
-               u_waypoint2.read_data[8]$_DFF_P_/Q 348.8 fF (at most 300)
-   electrical  port_buffers: 2 ports meet logic with no buffer or pad between: scan_out[8], scan_out[9]
-   record      setup_slack_ns: 0.20054, recorded as 0.011029 (within 0.15)
+   SIGNOFF PASS rte_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   FAIL  electrical   25 of 28 items passed, 158 s
+           fail slew/func/fast_1p32V_m40C: 1 pins over; worst u_bank2.u_macro/A_DIN[20] 0.3903 ns (at most 0.38)
+           fail slew/shift/fast_1p32V_m40C: 1 pins over; worst u_bank2.u_macro/A_DIN[20] 0.3903 ns (at most 0.38)
+           fail slew/capture/fast_1p32V_m40C: 1 pins over; worst u_bank2.u_macro/A_DIN[20] 0.3903 ns (at most 0.38)
+   SIGNOFF FAIL wrangel_rte (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, faults
 
-The first two are faults of the layout and are open. The third finds the setup slack of r06 more than 0.15 ns away
-from the figure that the run table records for r05. Every other check passed, with setup slack +0.201 ns and hold slack
-+0.124 ns.
+The same pin was at 0.391 ns in r10. The ECO of r11 repairs slew with a 20% margin, and left the pin within about a
+picosecond of that, so the macro is not signed off. Every other check of both levels passed. The macro has setup slack
++0.625 ns and hold slack +0.104 ns, the tile +0.635 ns and +0.114 ns. The faults that the macro's sign-off found in
+r06 (six pins over 300 fF, and ``scan_out[8]`` and ``scan_out[9]`` without a port buffer) are mended, as the run
+record *Closure at the causes (r06 to r08)* describes. The macro's sign-off times the tiles by their Liberty views.
 
-These were not run or not judged in r06:
+``make signoff`` stops at the first sign-off run that fails, so in r11 it ran none of the project's own checks. Two of
+them were run on their own on the r11 build, with the same scripts and inputs:
 
-- The kit's extra DRC rules at the macro, which its sign-off leaves out above 10,000 cells, are being run on their
-  own. Density was not checked at either level.
-- The stricter antenna deck of the sign-off command's notes is being run on the macro's GDS.
-- The timing views differ from sign-off's timing as described under Views, and ``make check-views`` fails on them.
-  Their parasitics come from the layout tool's extraction, in which the database carries via resistances of a tenth
-  of the kit's (2 ohm against 20 ohm for Via1 to Via4), and which gives 2 to 3% more wire capacitance than sign-off's
-  extraction on the same rules. The hand-off SPEF files come from the same extraction. Sign-off's own parasitics are
-  in ``build/signoff/LEVEL/parasitics/``.
+- ``make check-flat-timing`` times the macro flat with the tiles' netlists, and passed in every mode and corner, with
+  worst setup slack +0.625 ns (slow) and worst hold slack +0.104 ns (``shift`` at fast).
+- ``make check-views`` passed, as described under Views.
+
+The other checks (``check-floorplan``, ``check-scan-shift``, ``check-reset-xcheck``, ``check-slices``,
+``check-clock-tree``, ``check-layers``, ``check-ir-share`` and ``check-antenna-strict``) were not run on r11. In r09
+``check-floorplan`` failed its chain test on the macro, because repair had buffered the tiles' scan outputs a stage
+early. Since r10 the macro's detailed placement keeps the tiles fixed and untouched, and the check has not been run
+since. The scan chains were traced whole through the final netlists of r11 (see Scan). The sign-off runs with
+``--release`` are recorded in ``runs/``.
+
+These were not run or not judged in r11:
+
+- The kit's extra DRC rules at the macro, which its sign-off leaves out above 10,000 cells, are run on their own on
+  the same GDS, and their outcome is recorded in ``runs/``. Density was not checked at either level.
+- The stricter antenna deck of the sign-off command's notes is run on its own on the macro's GDS, and its outcome is
+  recorded in ``runs/``.
+- The tile's sign-off proves its netlist equal to the RTL except for 470 of 11,774 compare points, which rest on
+  20,000 random cycles.
+- The timing views, the hand-off SPEF and the hand-off SDC rest on OpenROAD's extraction of the final DEF, which uses
+  the technology LEF's via resistances and gives the same total wire capacitance as sign-off's extraction (553.524 pF
+  at the macro and 218.769 pF at the tile, nominal). Sign-off's own parasitics are in
+  ``build/signoff/LEVEL/parasitics/``.
