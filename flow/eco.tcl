@@ -94,7 +94,7 @@ if {$check_pass} {
     puts [format "eco: check pass found %d limit violations and hold %.3f ns, repairing" $violations $hold]
 
     # Put a buffer right at each memory input over its slew limit
-    # Repair leaves such a pin as it is in this session (run r12: u_bank2.u_macro/A_DIN[20] at 0.39 ns of slew at the
+    # Repair leaves such a pin as it is, since the memory is dont-touch (run r12: u_bank2.u_macro/A_DIN[20] at 0.39 ns of slew at the
     # fast corner, limit 0.38), so a buffer in the channel above the pin drives its last few microns.
     tee -variable report -quiet {report_check_types -max_slew -violators}
     set buffered 0
@@ -105,9 +105,12 @@ if {$check_pass} {
         set iterm [$block findITerm $name]
         lassign [$iterm getAvgXY] found x y
         set location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 4.0}]]
+        set memory [$iterm getInst]
+        $memory setDoNotTouch 0
         insert_buffer -buffer_cell $memory_input_buffer -net [get_full_name [get_nets -of_objects $pin]] \
             -load_pins $pin -location $location -buffer_name memory_input_buffer_$buffered \
             -net_name memory_input_$buffered
+        $memory setDoNotTouch 1
         incr buffered
     }
     puts "eco: $buffered memory inputs buffered at their pins"
