@@ -6,8 +6,10 @@ Wrangel-RTE is delivered as one hard macro, ``wrangel_rte``, in IHP SG13G2. It h
 This page is for you if you place the macro in the tester ASIC and bring it up. The function, ports and registers are
 given in *Wrangel-RTE specification* and *Wrangel-RTE interface*.
 
-Every figure below comes from release run r11, a complete build of commit ``5b502a7`` from a clean clone with the
-sign-off runs of both levels, unless the text names another run. Corners are named as the kit's Liberty files: slow
+The figures below come from run r12, a complete build of commit ``6b27b27`` from a clean clone with the sign-off runs
+of both levels, unless the text names another run. Release 1.0 is run r13 (commit ``e9564f3``). Its layout differs
+from r12's only by one buffer that the ECO puts at ``u_bank2.u_macro/A_DIN[20]`` and the wires that it rerouted for it;
+its sign-off figures are given under Open items, and the clock, DAC and power figures were not measured again on it. Corners are named as the kit's Liberty files: slow
 (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 Outline and layers
@@ -121,7 +123,7 @@ Clocks
 
 ``clk`` and ``pclk`` are asynchronous to each other. Each is buffered inside the macro from its port to every register,
 and the macro's clock tree is balanced to the tiles' own insertion delay. The table gives the insertion delay from
-the edge at the port to the clock pins, measured on the r11 database with propagated clocks, the sign-off runs'
+the edge at the port to the clock pins, measured on the r12 database with propagated clocks, the sign-off runs'
 parasitics of both levels and the tiles' netlists in place of their views. The figures are without on-chip variation.
 The mean is the figure that sign-off reports as the clock arrival (``clock_arrival_*`` in the macro's report), and
 the port budgets count from it.
@@ -137,8 +139,8 @@ the port budgets count from it.
    * - ``clk``
      - The macro's own registers
      - 3,232
-     - 2.985, **3.082**, 3.327
-     - 1.292, **1.347**, 1.425
+     - 2.985, **3.085**, 3.327
+     - 1.292, **1.348**, 1.425
    * - ``clk``
      - DAC port registers (``u_dac_out.dac_port_*``)
      - 58
@@ -152,7 +154,7 @@ the port budgets count from it.
    * - ``clk``
      - Memory clock pins
      - 19
-     - 3.007, 3.125, 3.300
+     - 3.007, 3.127, 3.300
      - 1.306, 1.349, 1.415
    * - ``pclk``
      - APB slave registers
@@ -160,7 +162,7 @@ the port budgets count from it.
      - 0.478, **0.483**, 0.486
      - 0.212, **0.217**, 0.221
 
-At the typical corner the mean arrival is 1.958 ns for ``clk`` and 0.310 ns for ``pclk``. With the 5% derates of
+At the typical corner the mean arrival is 1.960 ns for ``clk`` and 0.310 ns for ``pclk``. With the 5% derates of
 sign-off, the earliest and latest ``clk`` arrivals at the macro's own registers are 2.835 ns and 3.493 ns at the slow
 corner, and 1.228 ns and 1.497 ns at the fast corner.
 
@@ -169,16 +171,16 @@ Balancing for the DAC interface
 
 The DAC budgets (4.9 ns in and out) count from the mean ``clk`` arrival at the macro's own registers, not from the
 ``clk`` pin. Balance your clock tree so that the registers of the DAC serializer receive the clock at that time. In
-other words, treat the macro's ``clk`` pin as a sink with an insertion delay of 3.082 ns at the slow corner, 1.958 ns
-at the typical corner and 1.347 ns at the fast corner, and check the balance at each corner, since the macro's
+other words, treat the macro's ``clk`` pin as a sink with an insertion delay of 3.085 ns at the slow corner, 1.960 ns
+at the typical corner and 1.348 ns at the fast corner, and check the balance at each corner, since the macro's
 insertion delay changes by 1.74 ns between them.
 
 Do not balance to the insertion delay in the Liberty views. Their clock tree path tables give the latest and the
-earliest register of the whole macro, tiles included (3.329 ns and 2.952 ns at the slow corner in r11), and not the
+earliest register of the whole macro, tiles included (3.329 ns and 2.952 ns at the slow corner in r12), and not the
 mean.
 
-The DAC port registers sit on their own branch, 85 ps before the mean at the slow corner and 33 ps before it at the
-fast corner. Inside its own share of the period the macro leaves this slack on the DAC ports in r11, as sign-off
+The DAC port registers sit on their own branch, 88 ps before the mean at the slow corner and 34 ps before it at the
+fast corner. Inside its own share of the period the macro leaves this slack on the DAC ports in r12, as sign-off
 timed them, which is the room you have for skew between the serializer's clock and the mean arrival:
 
 .. list-table::
@@ -192,27 +194,27 @@ timed them, which is the room you have for skew between the serializer's clock a
      - Used up by a serializer clock that is
    * - ``dac_frame``, ``dac_mute``
      - Setup
-     - 0.718
-     - 1.365
-     - 1.721
+     - 0.715
+     - 1.363
+     - 1.720
      - late
    * - ``dac_frame``, ``dac_mute``
      - Hold
-     - 0.603
-     - 0.340
-     - 0.194
+     - 0.606
+     - 0.342
+     - 0.195
      - early
    * - ``dac_data``, ``dac_strobe``
      - Setup
-     - 1.094
-     - 1.595
-     - 1.864
+     - 1.098
+     - 1.597
+     - 1.865
      - early
    * - ``dac_data``, ``dac_strobe``
      - Hold
-     - 0.960
-     - 0.578
-     - 0.366
+     - 0.957
+     - 0.576
+     - 0.365
      - late
 
 The serializer's clock may therefore arrive up to 0.19 ns before or 0.36 ns after the mean arrival, both bound at the
@@ -287,7 +289,7 @@ Power
 -----
 
 On the testbench's sustained workload (``test=workload``, 119.8 us with all eight elements running) the whole macro
-takes an estimated 215.3 mW at the typical corner in ``func`` mode. Both sign-off runs of r11 give the figures below.
+takes an estimated 215.3 mW at the typical corner in ``func`` mode. Both sign-off runs of r12 give the figures below.
 The activity comes from a simulation without cell delays, so glitch power is not included.
 
 .. list-table::
@@ -345,19 +347,19 @@ tiles.
 The hand-off constraints are written by ``scripts/handoff_sdc.tcl`` from each mode's constraints on the finished
 layout. Every query and every value is written out, so a file sources nothing and needs no helper procedure. The
 budgets count from the clock pin of the register nearest the mean arrival, named in the file with the mean of each
-corner. Those means are timed on the hand-off SPEF, which gives the same wire capacitance as sign-off's extraction
-(553.524 pF at the macro and 218.769 pF at the tile, nominal), so they equal the means under Clocks to the
-picosecond: 3.082, 1.958 and 1.347 ns for ``clk`` and 0.483, 0.310 and 0.217 ns for ``pclk`` at the slow, typical and
-fast corners.
-``make handoff`` reads each file back on its level's netlist and parasitics and compares its slacks with those of the
-project's own constraints.
+corner. Those means are timed on the hand-off SPEF. In r12 its files differ from sign-off's own parasitics of the
+same level and corner only in their date line (553.502 pF of wire capacitance at the macro and 218.769 pF at the
+tile, nominal), so the means equal those under Clocks to the picosecond: 3.085, 1.960 and 1.348 ns for ``clk`` and
+0.483, 0.310 and 0.217 ns for ``pclk`` at the slow, typical and fast corners. ``make handoff`` reads each file back on
+its level's netlist and parasitics and compares its slacks with those of the project's own constraints. In r12 every
+file of both levels gave the same worst setup and hold slack as the project's constraints.
 
 The timing views carry setup and hold arcs that already contain the 5% derate of the paths inside the macro, and
 clock-to-output arcs without it, so that your own derate applies to them. ``make check-views`` compares a few arcs of
 each view with the level's own netlist on sign-off's parasitics, in the ``func`` constraints, and allows 10 ps. Since
 r10 the views are written on OpenROAD's extraction of the final DEF, which gives sign-off's nominal wire capacitance.
-In r11 ``make signoff`` stopped before its own checks (see Open items), so the check was run on its own on the r11
-build with the same script, and it passed on every view:
+In r12 ``make signoff`` again stopped before its own checks (see Open items), so the check was run on its own on the
+r12 build with the same script, and it passed on every view:
 
 .. list-table::
    :header-rows: 1
@@ -429,47 +431,29 @@ clamped delays and taps. Read them after a run, and clear them by writing ones.
 Open items
 ----------
 
-The tile's sign-off of r11 ended ``SIGNOFF PASS`` and the macro's ``SIGNOFF FAIL``, on one memory input's slew at
-the fast corner:
+Release run r13 signed off both levels, in ``make signoff`` and again with ``signoff run --release``:
 
 .. code-block:: text
 
    SIGNOFF PASS rte_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
-   FAIL  electrical   25 of 28 items passed, 158 s
-           fail slew/func/fast_1p32V_m40C: 1 pins over; worst u_bank2.u_macro/A_DIN[20] 0.3903 ns (at most 0.38)
-           fail slew/shift/fast_1p32V_m40C: 1 pins over; worst u_bank2.u_macro/A_DIN[20] 0.3903 ns (at most 0.38)
-           fail slew/capture/fast_1p32V_m40C: 1 pins over; worst u_bank2.u_macro/A_DIN[20] 0.3903 ns (at most 0.38)
-   SIGNOFF FAIL wrangel_rte (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS wrangel_rte: 31 passed; not applicable: frozen, rebuilt, faults
 
-The same pin was at 0.391 ns in r10. The ECO of r11 repairs slew with a 20% margin, and left the pin within about a
-picosecond of that, so the macro is not signed off. Every other check of both levels passed. The macro has setup slack
-+0.625 ns and hold slack +0.104 ns, the tile +0.635 ns and +0.114 ns. The faults that the macro's sign-off found in
-r06 (six pins over 300 fF, and ``scan_out[8]`` and ``scan_out[9]`` without a port buffer) are mended, as the run
-record *Closure at the causes (r06 to r08)* describes. The macro's sign-off times the tiles by their Liberty views.
+The macro has setup slack +0.636 ns at the slow corner and hold slack +0.104 ns at the fast one, the tile +0.635 ns and
++0.114 ns. Runs r10 to r12 had failed on the slew of ``u_bank2.u_macro/A_DIN[20]`` at the fast corner (0.390 ns
+against 0.38); in r13 the ECO's check pass buffers that pin (the run record *Release runs (r09 to r13)* gives the
+history). The project's own checks of r13 passed, flat timing among them (worst setup +0.634 ns, worst hold
++0.104 ns), and so did the timing view check.
 
-``make signoff`` stops at the first sign-off run that fails, so in r11 it ran none of the project's own checks. Two of
-them were run on their own on the r11 build, with the same scripts and inputs:
+These were not run or not judged in r13:
 
-- ``make check-flat-timing`` times the macro flat with the tiles' netlists, and passed in every mode and corner, with
-  worst setup slack +0.625 ns (slow) and worst hold slack +0.104 ns (``shift`` at fast).
-- ``make check-views`` passed, as described under Views.
-
-The other checks (``check-floorplan``, ``check-scan-shift``, ``check-reset-xcheck``, ``check-slices``,
-``check-clock-tree``, ``check-layers``, ``check-ir-share`` and ``check-antenna-strict``) were not run on r11. In r09
-``check-floorplan`` failed its chain test on the macro, because repair had buffered the tiles' scan outputs a stage
-early. Since r10 the macro's detailed placement keeps the tiles fixed and untouched, and the check has not been run
-since. The scan chains were traced whole through the final netlists of r11 (see Scan). The sign-off runs with
-``--release`` are recorded in ``runs/``.
-
-These were not run or not judged in r11:
-
-- The kit's extra DRC rules at the macro, which its sign-off leaves out above 10,000 cells, are run on their own on
-  the same GDS, and their outcome is recorded in ``runs/``. Density was not checked at either level.
-- The stricter antenna deck of the sign-off command's notes is run on its own on the macro's GDS, and its outcome is
-  recorded in ``runs/``.
+- The kit's extra DRC rules at the macro, which its sign-off leaves out above 10,000 cells, were started on r13's GDS
+  and had not finished when the release was recorded; ``signoff/pending`` lists them. Density was not checked at
+  either level.
+- The stricter antenna deck of the sign-off command's notes gave no marker on r13's macro GDS, run on its own on the
+  same file from a second build of the commit.
 - The tile's sign-off proves its netlist equal to the RTL except for 470 of 11,774 compare points, which rest on
   20,000 random cycles.
 - The timing views, the hand-off SPEF and the hand-off SDC rest on OpenROAD's extraction of the final DEF, which uses
-  the technology LEF's via resistances and gives the same total wire capacitance as sign-off's extraction (553.524 pF
-  at the macro and 218.769 pF at the tile, nominal). Sign-off's own parasitics are in
-  ``build/signoff/LEVEL/parasitics/``.
+  the technology LEF's via resistances. In r12 the hand-off SPEF files equal sign-off's own parasitics in
+  ``build/signoff/LEVEL/parasitics/`` but for their date line (553.502 pF of wire at the macro and 218.769 pF at the
+  tile, nominal).

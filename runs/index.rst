@@ -165,6 +165,83 @@ log, read again, gives 632.
      - 0
      - 5,983,548
      - 80.3% (tiles counted as macros)
+   * - r09
+     - ``cbf5a6b``
+     - ``rte_tile``
+     - release, sign-off PASS
+     - +0.635
+     - 0.000
+     - +0.114
+     - 0
+     - 0
+     - 830,529
+     - 64.5%
+   * - r09
+     - ``cbf5a6b``
+     - ``wrangel_rte``
+     - release, sign-off PASS, 2 own checks failed
+     - +0.645
+     - 0.000
+     - +0.103
+     - 473
+     - 0
+     - 5,983,548
+     - 80.4% (tiles counted as macros)
+   * - r10
+     - ``03528e5``
+     - ``wrangel_rte``
+     - release, FAIL (electrical)
+     - +0.624
+     - 0.000
+     - +0.104
+     - 506
+     - 0
+     - 5,983,548
+     - 80.3% (tiles counted as macros)
+   * - r11
+     - ``5b502a7``
+     - ``wrangel_rte``
+     - release, FAIL (electrical)
+     - +0.625
+     - 0.000
+     - +0.104
+     - 506
+     - 0
+     - 5,983,548
+     - 80.3% (tiles counted as macros)
+   * - r12
+     - ``6b27b27``
+     - ``wrangel_rte``
+     - release, FAIL (electrical)
+     - +0.624
+     - 0.000
+     - +0.104
+     - 506
+     - 0
+     - 5,983,548
+     - 80.3% (tiles counted as macros)
+   * - r13
+     - ``e9564f3``
+     - ``rte_tile``
+     - release 1.0, sign-off PASS
+     - +0.635
+     - 0.000
+     - +0.114
+     - 0
+     - 0
+     - 830,529
+     - 64.5%
+   * - r13
+     - ``e9564f3``
+     - ``wrangel_rte``
+     - release 1.0, sign-off PASS
+     - +0.636
+     - 0.000
+     - +0.104
+     - 506
+     - 0
+     - 5,983,548
+     - 80.3% (tiles counted as macros)
 
 Records of the runs that decided something:
 
@@ -173,3 +250,5 @@ Records of the runs that decided something:
 - ``r03_r05_macro_signoff.rst``: the macro routed to GDS, the fixes after its first sign-off, and the setup ECO.
 - ``r06_r08_closure.rst``: the path classes mended at their causes, repeatable builds and content stamps, and the
   checks that were not run before.
+- ``r09_r13_release.rst``: the release runs from fresh clones, what each missed and how it was mended, and release
+  run r13.

@@ -150,8 +150,18 @@ the same:
    aa2a99b5f7907162e21bbd325fce533105a7e9f5eb2b2535e977555191fe17de  rte_tile/rte_tile_slow.lib
    c0836dbaad3a0b623b8ffdbcc18af480c7e7295cddf390e9a521d56dbeb192ff  wrangel_rte/wrangel_rte_slow.lib
 
-The GDS files differed only in their dates, which the stream step now leaves out. The release run's record compares
-its DEFs with a second clean build of the same commit.
+The GDS files differed only in their dates, which the stream step now leaves out. Later pairs agreed too:
+
+- Release run r09 and a second clean clone of ``cbf5a6b`` gave the same DEF and GDS at both levels (macro DEF
+  ``d8f87408...``, macro GDS ``44e1834b...``, tile GDS ``668dd0bc...``).
+- The tile's final DEF (``da04d167...``) and GDS (``668dd0bc...``) came out the same in the clean clones of runs r07
+  and r09 to r13, and its sign-off figures were the same in each (setup +0.634921 ns, hold +0.114125 ns, 40.958 mW,
+  IR drop 0.2518%, 1,395,103 um of wire).
+- Release run r13 and a second build of ``e9564f3``, which remade every layout stage, gave the same macro DEF and GDS
+  (``69ed08f9...``).
+
+The macro's sign-off was run once on each layout, so its figures were not compared between two runs of one layout;
+its inputs were byte for byte the same where two builds were made.
 
 make now decides by content. Each rule hashes its inputs into a stamp under ``build/stamps``, which is rewritten only
 when the hash changes. Both cases were shown once:
@@ -167,6 +177,7 @@ Checks that were not run before
 
 - The strict reading of the kit's antenna deck (``scripts/antenna_strict``, from the sign-off notes for a top with
   hardened blocks) ran on r07's macro GDS in 37 minutes and gave no marker. ``make check-antenna-strict-fails``
-  shows it failing on an inverter with a 600 um input wire. It runs again on the release GDS.
-- The kit's DRC with its extra rules (``signoff/wrangel_rte_drc.toml``) runs on r08's macro GDS; see the release record
-  for its outcome.
+  shows it failing on an inverter with a 600 um input wire. It gave no marker on r09's GDS either (38 minutes), and
+  its run on the release GDS is in the release record.
+- The kit's DRC with its extra rules (``signoff/wrangel_rte_drc.toml``) was started on the GDS of r08 and of each
+  release run, and stopped each time the layout changed; its run on the release GDS is in the release record.
