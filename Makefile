@@ -108,7 +108,7 @@ build/%/reports/place_summary.txt: $(STAMPS)/%/report_place
 	LEVEL=$* PREVIOUS_STAGE=9_detail_place $(PNR_RUN) -log build/$*/logs/report_place.log flow/report_place.tcl
 
 $(STAMPS)/%/image: build/%/9_detail_place.odb FORCE
-	@$(STAMP) $@ $< flow/save_image.tcl
+	@$(STAMP) $@ $< flow/save_image.tcl flow/read_layout.tcl
 
 build/%/reports/9_detail_place.png: $(STAMPS)/%/image
 	LEVEL=$* STAGE=9_detail_place QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) \
@@ -145,7 +145,7 @@ build/wrangel_rte/final.gds: $(STAMPS)/wrangel_rte/gds
 # DEF, since the layout tool's own reads 1.6% more wire capacitance than sign-off's on the same rules.
 define view_rule
 $(STAMPS)/$(1)/extract: build/$(1)/14_eco.odb FORCE
-	@$$(STAMP) $$@ build/$(1)/14_eco.def flow/extract.tcl flow/settings/common.tcl $(if $(filter wrangel_rte,$(1)),build/rte_tile/rte_tile.lef)
+	@$$(STAMP) $$@ build/$(1)/14_eco.def flow/extract.tcl flow/read_layout.tcl flow/settings/common.tcl $(if $(filter wrangel_rte,$(1)),build/rte_tile/rte_tile.lef)
 
 build/$(1)/$(1)_extracted.spef: $(STAMPS)/$(1)/extract
 	LEVEL=$(1) STAGE=14_eco openroad -no_init -no_splash -exit -threads $(THREADS) -log build/$(1)/logs/extract.log \

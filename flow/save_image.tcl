@@ -1,13 +1,6 @@
 # Picture of a placed layout
 
-source flow/settings/common.tcl
-set level $::env(LEVEL)
-set stage $::env(STAGE)
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef [sram_lefs] { read_lef $lef }
-if {$level eq "wrangel_rte"} { read_lef build/rte_tile/rte_tile.lef }
-read_def build/$level/$stage.def
+source flow/read_layout.tcl
 
 # Draw cells, macros and the upper grid layers
 proc draw_layout {path resolution} {
