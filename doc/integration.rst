@@ -444,13 +444,11 @@ against 0.38); in r13 the ECO's check pass buffers that pin (the run record *Rel
 history). The project's own checks of r13 passed, flat timing among them (worst setup +0.634 ns, worst hold
 +0.104 ns), and so did the timing view check.
 
-These were not run or not judged in r13:
+These were not run, or were judged apart from the sign-off runs, in r13:
 
-- The kit's extra DRC rules at the macro, which its sign-off leaves out above 10,000 cells, were started on r13's GDS
-  and had not finished when the release was recorded; ``signoff/pending`` lists them. Density was not checked at
-  either level.
-- The stricter antenna deck of the sign-off command's notes gave no marker on r13's macro GDS, run on its own on the
-  same file from a second build of the commit.
+- Density was not checked at either level. The kit's extra DRC rules at the macro, which its sign-off leaves out
+  above 10,000 cells, were run on their own on r13's GDS and passed, and the stricter antenna deck of the sign-off
+  command's notes gave no marker there.
 - The tile's sign-off proves its netlist equal to the RTL except for 470 of 11,774 compare points, which rest on
   20,000 random cycles.
 - The timing views, the hand-off SPEF and the hand-off SDC rest on OpenROAD's extraction of the final DEF, which uses

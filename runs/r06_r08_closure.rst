@@ -180,4 +180,4 @@ Checks that were not run before
   shows it failing on an inverter with a 600 um input wire. It gave no marker on r09's GDS either (38 minutes), and
   its run on the release GDS is in the release record.
 - The kit's DRC with its extra rules (``signoff/wrangel_rte_drc.toml``) was started on the GDS of r08 and of each
-  release run, and stopped each time the layout changed; its run on the release GDS is in the release record.
+  release run, and stopped each time the layout changed; on the release GDS it passed with no marker (release record).

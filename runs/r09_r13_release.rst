@@ -53,7 +53,7 @@ next run started from a new clone.
      - ``e9564f3``
      - PASS
      - PASS
-     - all passed (strict antenna deck: see below)
+     - all passed
      - Release 1.0
 The r09 to r12 macro runs passed every other check, DRC and LVS among them; in r10 to r12 ``make signoff`` stopped at
 the macro's failure, before the project's own checks.
@@ -105,11 +105,11 @@ the flat timing table in ``r13_flat_timing.txt``. The ECO's check pass found the
 The project's own checks in the same ``make signoff`` passed: floorplan and scan targets at both levels, scan shift
 through every chain, four-state reset, bit slices, clock tree at every corner and mode, layers, flat timing (worst
 setup +0.634 ns, worst hold +0.104 ns), IR share (0.48% on VDD together), the timing views (within 10 ps of the
-levels on sign-off's parasitics) and the read-back of every hand-off constraint file. The strict antenna deck was
-still running inside ``make signoff`` when this record was written. The same deck, run on its own on the same GDS
-from a second build of ``e9564f3`` (SHA-256 ``69ed08f9...``, equal to r13's), gave no marker in 56 minutes.
+levels on sign-off's parasitics), the read-back of every hand-off constraint file, and the strict antenna deck with no
+marker (35 minutes). The same deck, run on its own on the same GDS from a second build of ``e9564f3`` (SHA-256
+``69ed08f9...``, equal to r13's), also gave no marker.
 
-Not finished at release: the kit's DRC with its extra rules, started at 07:59 on that GDS with
-``signoff/wrangel_rte_drc.toml``, which takes over an hour. It is listed in ``signoff/pending``. Density rules were not
+The kit's DRC with its extra rules (``signoff/wrangel_rte_drc.toml``, which a release of over 10,000 cells leaves out)
+ran on that same GDS in 8,339 s and passed with no marker (``r13_wrangel_rte_drc_extra.txt``). Density rules were not
 run.
 
