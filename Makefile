@@ -263,6 +263,27 @@ check-reset-xcheck-fails: $(RTL_FILES)
 	    $(call FOURSTATE_SIM,$(CHECKS)/reset_xcheck_bad/files.f,reset_xcheck_tb)
 	echo "check-reset-xcheck-fails: the missing reset and the missing file failed as expected"
 
+# Show that the testbench's read data check fails on a staging decode that reads past the six staging words
+# The read gives x only in a four-state simulation, so the bench runs there. The prelude gives the bench's files
+# their time unit.
+BENCH_GUARD_BAD := $(CHECKS)/bench_guard_bad
+BENCH_FILES = $(shell python3 -c "import json; print(*json.load(open('design.json'))['bench']['files'])")
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_MODELS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+    RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
+    $(addprefix $(KIT_REF)/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v)
+
+.PHONY: check-bench-guard-fails
+check-bench-guard-fails: $(RTL_FILES)
+	mkdir -p $(BENCH_GUARD_BAD)
+	patch -s -o - rtl/rte_regs.sv tests/cases/bench_guard_bad/rte_regs.patch > $(BENCH_GUARD_BAD)/rte_regs.sv
+	printf '%s\n' tests/cases/bench_guard_bad/timescale.sv $(BENCH_FILES) \
+	    $(patsubst rtl/rte_regs.sv,$(BENCH_GUARD_BAD)/rte_regs.sv,$(RTL_FILES)) $(BENCH_MODELS) > $(BENCH_GUARD_BAD)/files.f
+	! $(call FOURSTATE_SIM,$(BENCH_GUARD_BAD)/files.f,tb_wrangel_rte) +test=registers | tee $(BENCH_GUARD_BAD)/sim.log
+	grep -q 'apb_prdata .* unknown at the end of a transfer to 0x011c' $(BENCH_GUARD_BAD)/sim.log
+	echo "check-bench-guard-fails: the staging decode that reaches words 6 and 7 failed as expected"
+
 # Measure the scripted lane registers against their sites in the tile's last stage
 check-slices:
 	mkdir -p $(CHECKS)/logs

@@ -467,6 +467,13 @@ module tb_wrangel_rte;
     $finish;
   endtask
 
+  // Check that a transfer that ends without an error returns known read data
+  // A register read past the end of its array gives x in a four-state simulation. The sign-off command keeps the
+  // bench out of the design, so such a read is caught here, at the port.
+  known_read_data: assert property (@(posedge pclk) apb_pready && !apb_pslverr |-> !$isunknown(apb_prdata))
+    else $error("apb_prdata 0x%08h unknown at the end of a transfer to 0x%04h", $sampled(apb_prdata),
+                $sampled(apb_paddr));
+
   // Watchdog
   initial begin
     watchdog_us = 1000;

@@ -1,0 +1,2 @@
+// Time unit of the bench
+`timescale 1ns/1ps
