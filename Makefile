@@ -163,14 +163,13 @@ build/$(1)/$(1)_slow.lib build/$(1)/$(1)_fast.lib build/$(1)/$(1)_typ.lib build/
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rule,$(level))))
 
-# Picture of each level's merged GDS, in the kit's layer colours
+# Floorplan picture of each level's merged GDS
 $(STAMPS)/%/gds_image: build/%/final.gds FORCE
 	@$(STAMP) $@ build/$*/final.gds flow/gds_image.py
 
 build/%/reports/final.png: $(STAMPS)/%/gds_image
 	mkdir -p build/$*/reports
-	klayout -zz -rd gds=build/$*/final.gds -rd layers=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
-	    -rd out=$@ -rd width=800 -r flow/gds_image.py
+	klayout -zz -rd gds=build/$*/final.gds -rd out=$@ -rd width=800 -r flow/gds_image.py
 
 tile: build/rte_tile/reports/place_summary.txt build/rte_tile/reports/9_detail_place.png build/rte_tile/final.gds \
     build/rte_tile/reports/final.png $(TILE_VIEWS)
