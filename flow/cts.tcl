@@ -13,6 +13,8 @@ detailed_placement
 
 # Build the tree
 estimate_parasitics -placement
+# The buffer distance holds for every wire of the tree, not only the root's, so long branches become chains of
+# single-fanout repeaters about 150 um apart (run record "Clock tree of the tile").
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -distance_between_buffers $clock_buffer_distance
 report_clock_skew
 
