@@ -65,20 +65,20 @@ proc eco_round {} {
     finish_layout
 }
 
-# Count the pins over their slew or load limit
+# List the pins over their slew or load limit, each with its limit's kind
 # The memories' outputs are left out of the load count: their Liberty limits each to 6.4e-14 pF, which no wire meets, and a buffer at
 # each pin already takes the load.
 proc limit_violations {} {
     tee -variable report -quiet {report_check_types -max_slew -max_capacitance -violators}
-    set count 0
+    set violations {}
     set section ""
     foreach line [split $report \n] {
         if {[regexp {^max (slew|capacitance)} $line -> section]} continue
         if {![regexp {^(\S+)\s.*VIOLATED} $line -> pin]} continue
         if {$section eq "capacitance" && [string match *.u_macro/* $pin]} continue
-        incr count
+        lappend violations [list $section $pin]
     }
-    return $count
+    return $violations
 }
 
 # Check the finished ECO in a fresh session, and repair once more there if it is short
@@ -87,19 +87,19 @@ proc limit_violations {} {
 if {$check_pass} {
     set violations [limit_violations]
     set hold [sta::worst_slack -min]
-    if {$violations == 0 && $hold >= $eco_hold_margin / 2} {
+    if {[llength $violations] == 0 && $hold >= $eco_hold_margin / 2} {
         puts [format "eco: check pass found no limit violation and hold %.3f ns, nothing to repair" $hold]
         exit 0
     }
-    puts [format "eco: check pass found %d limit violations and hold %.3f ns, repairing" $violations $hold]
+    puts [format "eco: check pass found %d limit violations and hold %.3f ns, repairing" [llength $violations] $hold]
 
     # Put a buffer right at each memory input over its slew limit
     # Repair leaves such a pin as it is, since the memory is dont-touch (run r12: u_bank2.u_macro/A_DIN[20] at 0.39 ns of slew at the
     # fast corner, limit 0.38), so a buffer in the channel above the pin drives its last few microns.
-    tee -variable report -quiet {report_check_types -max_slew -violators}
     set buffered 0
-    foreach line [split $report \n] {
-        if {![regexp {^(\S+\.u_macro/\S+)\s.*VIOLATED} $line -> name]} continue
+    foreach violation $violations {
+        lassign $violation section name
+        if {$section ne "slew" || ![string match *.u_macro/* $name]} continue
         set pin [get_pins $name]
         if {[get_property $pin direction] ne "input"} continue
         set iterm [$block findITerm $name]

@@ -7,3 +7,15 @@ source flow/read_layout.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef build/$level/${level}_extracted.spef
+
+# Blank the date in the header, so that the same layout gives the same file
+set spef_file build/$level/${level}_extracted.spef
+set channel [open $spef_file r]
+set spef [read $channel]
+close $channel
+if {![regsub {\*DATE "[^"]*"} $spef {*DATE ""} spef]} {
+    error "extract: no date line in $spef_file"
+}
+set channel [open $spef_file w]
+puts -nonewline $channel $spef
+close $channel

@@ -54,8 +54,5 @@ set hold_margin 0.06
 set eco_setup_margin 0.1
 set eco_hold_margin 0.1
 
-# Buffer that the ECO's check pass puts right at a memory input over its slew limit
-set memory_input_buffer sg13g2_buf_4
-
 # Antenna repair, with a margin below the kit's ratios
 set antenna_margin 10
