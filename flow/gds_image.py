@@ -1,8 +1,6 @@
 # Floorplan picture of a merged GDS
 # Run as: klayout -zz -rd gds=GDS -rd out=PNG -rd width=PIXELS -r gds_image.py
 
-import sys
-
 import pya
 
 # Open the layout
@@ -15,7 +13,7 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 layout = view.active_cellview().layout()
 if layout.top_cells() == []:
-    sys.exit(f"gds_image: {gds} holds no cell")
+    raise RuntimeError(f"gds_image: {gds} holds no cell")
 top = layout.top_cells()[0]
 
 # Box the tiles and the memories on layers of their own

@@ -2,7 +2,6 @@
 # Run as: klayout -zz -rd def_file=DEF -rd out=GDS -rd tech=LYT -rd lefs="LEF ..." -rd cells="GDS ..." -r stream_gds.py
 
 import os
-import sys
 
 import pya
 
@@ -29,13 +28,13 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cells()
 if len(top) != 1:
-    sys.exit(f"stream_gds: expected one top cell, found {[cell.name for cell in top]}")
+    raise RuntimeError(f"stream_gds: expected one top cell, found {[cell.name for cell in top]}")
 top = top[0]
 
 # Fail on cells that came without a layout
 empty = sorted({layout.cell(index).name for index in top.each_child_cell() if layout.cell(index).is_empty()})
 if empty:
-    sys.exit(f"stream_gds: cells without a layout: {' '.join(empty)}")
+    raise RuntimeError(f"stream_gds: cells without a layout: {' '.join(empty)}")
 
 # Count the cut layers, which the LEFs' vias must have filled
 vias = 0
@@ -48,7 +47,7 @@ for number in (19, 29, 49, 66):
         vias += 1
         shapes.next()
 if vias == 0:
-    sys.exit("stream_gds: the layout has no vias")
+    raise RuntimeError("stream_gds: the layout has no vias")
 
 # Write the top cell and the cells under it, without dates, so that the same layout gives the same file
 save = pya.SaveLayoutOptions()
