@@ -120,10 +120,27 @@ CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gd
 $(STAMPS)/rte_tile/gds: build/rte_tile/14_eco.odb FORCE
 	@$(STAMP) $@ build/rte_tile/14_eco.def flow/stream_gds.py
 
-build/rte_tile/final.gds: $(STAMPS)/rte_tile/gds
+build/rte_tile/14_eco.gds: $(STAMPS)/rte_tile/gds
 	klayout -zz -rd def_file=build/rte_tile/14_eco.def -rd out=$@ -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
 	    -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef" -rd cells=$(CELL_GDS) \
 	    -r flow/stream_gds.py 2>&1 | tee build/rte_tile/logs/stream_gds.log
+
+# Fill of each level, drawn by the kit's fill scripts and a denser pass at its minimum rules, in the level's top cell
+# The tile fills the device layers and Metal1 to Metal5 inside its outline. The macro fills the same layers outside
+# the tiles and memories, and TopMetal1 everywhere. TopMetal2 is left to the chip.
+FILL_STEPS_rte_tile := ActGatP Metal Dense
+FILL_STEPS_wrangel_rte := ActGatP Metal Dense TopMetal
+FILL_BLOCKS_wrangel_rte := rte_tile
+FILL_MEMORIES := RM_IHPSG13_*
+FILL_INSET := 1.5
+
+$(STAMPS)/%/fill: build/%/14_eco.gds FORCE
+	@$(STAMP) $@ build/$*/14_eco.gds flow/fill.py flow/fill_dense.drc \
+	    $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/macros/sg13g2_filler_*.lym)
+
+build/%/final.gds: $(STAMPS)/%/fill
+	klayout -zz -rd out=$@ -rd steps="$(FILL_STEPS_$*)" -rd inset=$(FILL_INSET) -rd blocks="$(FILL_BLOCKS_$*)" \
+	    -rd memories="$(FILL_MEMORIES)" -r flow/fill.py build/$*/14_eco.gds 2>&1 | tee build/$*/logs/fill.log
 
 # GDS of the finished macro, with the layouts of the kit's cells, the memories and the tile in place of their abstracts
 # Each memory's views come from the flow's platform where it has them, as the layout reads them, and else from the kit.
@@ -135,7 +152,7 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_std
 $(STAMPS)/wrangel_rte/gds: build/wrangel_rte/14_eco.odb build/rte_tile/final.gds FORCE
 	@$(STAMP) $@ build/wrangel_rte/14_eco.def build/rte_tile/final.gds build/rte_tile/rte_tile.lef flow/stream_gds.py
 
-build/wrangel_rte/final.gds: $(STAMPS)/wrangel_rte/gds
+build/wrangel_rte/14_eco.gds: $(STAMPS)/wrangel_rte/gds
 	klayout -zz -rd def_file=build/wrangel_rte/14_eco.def -rd out=$@ -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
 	    -rd lefs="$(MACRO_LEFS)" -rd cells="$(CELL_GDS) $(SRAM_GDS) build/rte_tile/final.gds" \
 	    -r flow/stream_gds.py 2>&1 | tee build/wrangel_rte/logs/stream_gds.log
@@ -447,6 +464,7 @@ check-views-fails:
 	grep -q "cannot read '$(CHECKS)/views_bad/missing.lib'" $(CHECKS)/views_bad/logs/missing.log
 	echo "check-views-fails: the shifted arc and the missing view failed as expected"
 
+
 .PHONY: check-antenna-strict check-antenna-strict-fails
 
 # Run the kit's antenna deck, read strictly, on the macro's GDS (about 40 minutes)
@@ -558,6 +576,20 @@ signoff: handoff
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
 .PHONY: handoff signoff
+
+# The kit's density rules on each filled level, in a sign-off run of its own, and the figures of every layer
+# The macro's run reads the tile's sign-off run for its DRC and LVS, so it follows make signoff.
+DENSITY := build/signoff_density
+
+.PHONY: density
+density: build/rte_tile/final.gds build/wrangel_rte/final.gds
+	failed=0; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$${level}_density.toml --only drc --out $(DENSITY)/$$level || failed=1; \
+	    klayout -zz -rd gds=build/$$level/final.gds -rd out=$(DENSITY)/$$level/figures.txt \
+	        -r scripts/density_figures.py || failed=1; \
+	done; \
+	exit $$failed
 
 # Worst 20 endpoints of each level, mode and corner, on the sign-off runs' parasitics
 .PHONY: report-paths

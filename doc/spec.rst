@@ -447,6 +447,50 @@ adds Metal5 and TopMetal1 for signals and its grid (2.2 um TopMetal1 straps at 7
 the memories' Metal4 supply pins. TopMetal2 is left for the chip. The static drop limit of 3% per rail is shared as 2%
 in the tile and 1% in the macro.
 
+Fill
+~~~~
+
+Each level fills the layers that it owns, so that a chip team can take the macro without filling inside it. Fill is
+drawn on the kit's filler datatype in the level's own top cell, after the layout is finished, and the database holds
+none of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layers filled
+     - Where
+   * - ``rte_tile``
+     - Activ, GatPoly, Metal1 to Metal5
+     - Inside its outline
+   * - ``wrangel_rte``
+     - Activ, GatPoly, Metal1 to Metal5
+     - Outside the tiles and, below Metal5, outside the memories
+   * - ``wrangel_rte``
+     - TopMetal1
+     - Everywhere, over the tiles and memories too
+   * - The chip
+     - TopMetal2
+     - Over the macro, with the chip's own grid
+
+The tile owns Metal5 because its grid is there. TopMetal1 carries the macro's straps, so the macro fills it over the
+tiles as well. TopMetal2 stays empty in the macro, since the chip routes and fills it.
+
+The fill is drawn by the kit's own fill scripts, read in place, with these keep-outs marked on the kit's nofill
+layers for the run:
+
+- Fill stays 1.5 um inside the level's outline, so that fill on both sides of an edge keeps the kit's fill spacing.
+- Activ and GatPoly fill stay 1.1 um off every cell, memory and tile, which is the kit's largest spacing of device
+  fill to wells, diffusion and poly. No device layer is drawn over a cell.
+- Metal1 to Metal4 fill stays 1.0 um off the memories, whose own wiring uses those layers. Metal5 and TopMetal1
+  fill may pass over them, as the macro's straps do.
+- In the macro, fill below TopMetal1 stays 1.5 um off the tiles, which carry their own.
+- Spacing to wires, pins and vias is the kit's: at least 0.42 um from metal of the same layer.
+
+The kit's metal fill keeps its squares 1.5 to 2 um apart. A second pass then fills what it leaves on Metal1 to
+Metal5 with squares of 3 um and 1 um at the kit's minimum fill spacing and width (0.42 um and 1 um). Where the
+density rules are still missed, the density record gives the figure and the cause.
+
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
 
