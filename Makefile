@@ -464,6 +464,36 @@ check-views-fails:
 	grep -q "cannot read '$(CHECKS)/views_bad/missing.lib'" $(CHECKS)/views_bad/logs/missing.log
 	echo "check-views-fails: the shifted arc and the missing view failed as expected"
 
+.PHONY: fill-timing fill-timing-fails
+
+# Time each level in the func mode on its extraction with the metal fill of its GDS and without, the fill taken as
+# grounded metal, setup and hold at the slow and the fast corner
+FILL_TIMING := $(CHECKS)/fill_timing
+FILL_CORNERS := slow fast
+
+fill-timing: build/rte_tile/final.gds build/wrangel_rte/final.gds $(TILE_VIEWS)
+	mkdir -p $(FILL_TIMING)/logs
+	rm -f $(FILL_TIMING)/*/*.row
+	failed=0; \
+	for level in $(LEVELS); do \
+	    for corner in $(FILL_CORNERS); do \
+	        LEVEL=$$level CORNER=$$corner REPORT_DIR=$(FILL_TIMING) openroad -no_init -no_splash -exit -threads $(THREADS) \
+	            -log $(FILL_TIMING)/logs/$${level}_$$corner.log flow/fill_timing.tcl || failed=1; \
+	    done; \
+	done; \
+	awk 'FNR == 1 && NR > 1 { next } 1' $(FILL_TIMING)/*/*.row | tee $(FILL_TIMING)/summary.txt; \
+	exit $$failed
+
+# Show that the fill measurement fails on a missing GDS, and on the tile's GDS from before the fill
+fill-timing-fails: build/rte_tile/14_eco.gds
+	mkdir -p $(FILL_TIMING)_bad/logs
+	! LEVEL=rte_tile CORNER=slow GDS=$(FILL_TIMING)_bad/missing.gds REPORT_DIR=$(FILL_TIMING)_bad openroad -no_init \
+	    -no_splash -exit -threads $(THREADS) -log $(FILL_TIMING)_bad/logs/missing.log flow/fill_timing.tcl
+	grep -q "cannot read '$(FILL_TIMING)_bad/missing.gds'" $(FILL_TIMING)_bad/logs/missing.log
+	! LEVEL=rte_tile CORNER=slow GDS=build/rte_tile/14_eco.gds REPORT_DIR=$(FILL_TIMING)_bad openroad -no_init \
+	    -no_splash -exit -threads $(THREADS) -log $(FILL_TIMING)_bad/logs/unfilled.log flow/fill_timing.tcl
+	grep -q 'fill_def: build/rte_tile/14_eco.gds holds no metal fill' $(FILL_TIMING)_bad/logs/unfilled.log
+	echo "fill-timing-fails: the missing GDS and the GDS without fill failed as expected"
 
 .PHONY: check-antenna-strict check-antenna-strict-fails
 
@@ -569,7 +599,7 @@ handoff: build/wrangel_rte/final.gds build/rte_tile/final.gds $(MACRO_VIEWS) $(T
 
 # Sign-off of every level from the layouts, then the project's own checks
 OWN_CHECKS := check-floorplan check-scan-shift check-reset-xcheck check-slices check-clock-tree check-layers \
-    check-flat-timing check-ir-share check-views check-antenna-strict
+    check-flat-timing check-ir-share check-views check-antenna-strict fill-timing
 signoff: handoff
 	signoff run signoff/rte_tile.toml
 	signoff run signoff/wrangel_rte.toml
