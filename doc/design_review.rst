@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each row
 below is a fault that was shown with a failing case, the fix that the specification now carries, and the test or run
 that covers it. Rows P1 to P9 come from the review of the plan, rows S1 to S5 from a second reading of the plan, and
-rows C1 onwards from the review of the specification's changes to the plan.
+rows C1 onwards from the review of the specification's changes to the plan, and rows F1 to F6 from the review of the
+fill plan of release 1.1.
 
 Review of the plan
 ------------------
@@ -198,3 +199,70 @@ found after the RTL freeze and is fixed in the RTL as well.
 The review also raised the loading of the phase accumulator, position overflow, the width of ``PHASE_SCALE`` and the
 sign of the gain. The specification already defined each of them (the phase restarts from ``64 * PH_start`` in every
 update, the position saturates, ``PHASE_SCALE`` has 32 bits and the gain is unsigned), so they needed no change.
+
+Review of the fill plan
+-----------------------
+
+The fill plan of release 1.1 (*Wrangel-RTE specification*, Fill) was reviewed against the requirements, the plan
+and the kit's fill scripts and rules, with cases worked on the filled GDS of both levels. Rows F1 and F2 were found
+while the release run was under way and are left open in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The chip fills nothing inside the macro, so its density windows there see only the macro's metal. Metal2 to
+       Metal4 miss the kit's global minimum of 35% at both levels, and at the macro 19 of 28 Metal2 windows lie
+       under the window minimum of 25% (lowest 15.8%).
+     - High
+     - None in release 1.1. The misses are listed with their figures in the density runs' open items, and the
+       integration notes tell the chip how much to add in windows that reach into the macro. A denser fill (F2, and
+       rectangular pieces of 1 to 5 um) is left for the next release.
+     - Density runs of release run r14.
+   * - F2
+     - The dense pass grows the metal by 0.42 um and gives its squares a margin of 0.42 um as well, so they stand
+       0.84 um from wires and other fill, not the kit's 0.42 um. On a 200 x 200 um clip, one clearance with several
+       origins for each polygon placed 1,227 squares of 3 um where the pass places 20.
+     - Medium
+     - None in release 1.1. The specification states the 0.84 um that is drawn. A scratch fill of the tile with one
+       clearance and several origins gave Metal1 35.93%, Metal2 21.82%, Metal3 25.11% and Metal4 29.15%, against
+       34.90%, 17.10%, 21.08% and 23.91% in release 1.1. No DRC was run on it, and Metal2 to Metal4 stay under the
+       global minimum.
+     - Density runs of release run r14.
+   * - F3
+     - The tile has no TopMetal1 or TopMetal2 and the macro no TopMetal2, yet the kit's global minimum of 25% applies
+       to each level's run, so the density runs can never pass.
+     - Medium
+     - The specification holds each level to the rules of the layers that it fills. The others are listed as open
+       with their figures.
+     - Density runs of release run r14.
+   * - F4
+     - The integration notes said nothing about fill. A chip cell without a nofill layer over the macro got 1,180
+       TopMetal1 fill squares inside the macro's outline from the kit's fill script, which does not read the LEF.
+     - Medium
+     - The integration notes' Fill section says which layers the macro fills and that the chip must keep its fill
+       out of the outline on every layer up to TopMetal1, and gives the macro's density figures.
+     - Integration notes.
+   * - F5
+     - The fill's own width and spacing rules are only in the kit's extra rules, which the macro's sign-off leaves
+       out, and no make target ran them.
+     - Medium
+     - ``make drc-extra`` runs them on the macro. The tile's own sign-off runs them.
+     - Extra-rules DRC of release run r14 on the filled macro; the tile's sign-off runs.
+   * - F6
+     - The kit wants 3 um between TopMetal1 fill shapes, and the macro keeps its fill only 1.5 um inside its outline.
+     - Low
+     - The integration notes ask the chip to keep its TopMetal1 fill 1.5 um outside the outline. In r14 the
+       macro's TopMetal1 fill lies 5.74 um or more inside it.
+     - Integration notes.
+
+The review found no fault in these cases: the tile's pins and the macro's wires to them against both levels' fill,
+the TopVia1 pads on the tiles' Metal5 straps, fill over the memories on Metal5 and TopMetal1, device fill near cells
+(none within 1.1 um of a cell, memory or tile), temporary layers left in the output (none), the macro's Metal3 pins
+(fill at least 1.0 um away), antennas and LVS (the fill floats and touches no wire), and the density maximums.

@@ -488,8 +488,13 @@ layers for the run:
 - Spacing to wires, pins and vias is the kit's: at least 0.42 um from metal of the same layer.
 
 The kit's metal fill keeps its squares 1.5 to 2 um apart. A second pass then fills what it leaves on Metal1 to
-Metal5 with squares of 3 um and 1 um at the kit's minimum fill spacing and width (0.42 um and 1 um). Where the
-density rules are still missed, the density record gives the figure and the cause.
+Metal5 with squares of 3 um and 1 um, the kit's minimum fill width. It keeps them 0.84 um from wires and other fill,
+twice the kit's minimum spacing of 0.42 um, because both its keep-out around the metal and its pattern's margin
+apply. Where the density rules are still missed, the density record gives the figure and the cause.
+
+The density rules hold a whole die to global minimums. Each level is held to those of the layers that it fills, and
+a global rule on a layer that the level leaves to the level above (TopMetal1 and TopMetal2 in the tile, TopMetal2 in
+the macro) is listed with its figure as open in the level's density run.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~

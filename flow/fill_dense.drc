@@ -1,6 +1,7 @@
-# Dense metal fill at the kit's minimum fill rules
+# Dense metal fill
 # Fills what the kit's own metal fill leaves, inside the same seal ring hole and keep-outs: squares of 3 um, then two
-# rounds of 1 um, 0.42 um from metal, pins and other fill (MFil.b, MFil.c), with each polygon's own origin.
+# rounds of 1 um, with each polygon's own origin. The keep-out of 0.42 um around metal, pins and other fill (MFil.b,
+# MFil.c) and the patterns' margin of 0.42 um both apply, so the squares stand 0.84 um from them.
 
 edge_seal = input(39, 0)
 no_metal_fill = input(160, 0)
