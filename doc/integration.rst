@@ -7,10 +7,12 @@ This page is for you if you place the macro in the tester ASIC and bring it up. 
 given in *Wrangel-RTE specification* and *Wrangel-RTE interface*.
 
 The figures below come from run r12, a complete build of commit ``6b27b27`` from a clean clone with the sign-off runs
-of both levels, unless the text names another run. Release 1.0 is run r13 (commit ``e9564f3``). Its layout differs
-from r12's only by one buffer that the ECO puts at ``u_bank2.u_macro/A_DIN[20]`` and the wires that it rerouted for it;
-its sign-off figures are given under Open items, and the clock, DAC and power figures were not measured again on it. Corners are named as the kit's Liberty files: slow
-(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
+of both levels, unless the text names another run. Release 1.1 is run r14 (commit ``77093ed``). Its layout database
+is r13's, byte for byte, and its GDS adds the fill described under Fill. Release 1.0 is run r13 (commit ``e9564f3``).
+Its layout differs from r12's only by one buffer that the ECO puts at ``u_bank2.u_macro/A_DIN[20]`` and the wires
+that it rerouted for it. Its sign-off figures are given under Open items, and the clock, DAC and power figures were
+not measured again on it. Corners are named as the kit's Liberty files: slow (1.08 V, 125 C), typical (1.20 V, 25 C)
+and fast (1.32 V, -40 C).
 
 Outline and layers
 ------------------
@@ -117,6 +119,95 @@ the TopMetal1 straps. The drop of your own grid up to the straps comes on top of
      - 0.227%
      - 0.220%
      - 1%
+
+Fill
+----
+
+The macro's GDS carries its own metal and device fill, on the kit's filler datatype in its top cell and in the tile
+cell. The tiles fill Activ, GatPoly and Metal1 to Metal5 inside their outlines. The macro fills the same layers
+around the tiles and memories, and TopMetal1 over its whole area, tiles and memories included. Below Metal5 the
+memories hold no fill. TopMetal2 holds no shape of the macro's, fill included. All fill stays at least 1.5 um inside
+the macro's outline. The fill is drawn by the kit's own fill scripts, followed by a pass at the kit's minimum fill
+width and spacing (*Wrangel-RTE specification*, Fill).
+
+You must:
+
+- Keep your fill out of the macro's outline on every layer up to TopMetal1, device layers included. The LEF
+  obstructs Metal1 to TopMetal1 over the whole outline. A fill tool that reads only the LEF must also be told to
+  keep Activ and GatPoly fill out of it.
+- Fill TopMetal2 over the macro, together with your TopMetal2 straps. The macro leaves that layer empty, and the
+  kit's global TopMetal2 minimum is 25%.
+- Keep your own fill at least 1.5 um outside the outline on TopMetal1 (the kit's 3 um spacing of TopMetal1 fill,
+  with the macro's 1.5 um inside), and at least 0.42 um outside on the other layers.
+- Make up the density of every window that reaches into the macro. The table gives the macro's own figures. Its
+  Metal2 to Metal4 lie under the kit's window minimum of 25%, so a window of 800 x 800 um that covers part of the
+  macro needs more than 25% on those layers in the part outside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Global
+     - Lowest window
+     - Highest window
+     - Kit's limits, global and window
+   * - Activ
+     - 35.32%
+     - 33.24%
+     - 36.72%
+     - 35% to 55%, 25% to 65%
+   * - GatPoly
+     - 22.57%
+     - 20.14%
+     - 27.45%
+     - at least 15%
+   * - Metal1
+     - 34.32%
+     - 32.60%
+     - 35.57%
+     - 35% to 60%, 25% to 75%
+   * - Metal2
+     - 24.03%
+     - 15.81%
+     - 37.50%
+     - 35% to 60%, 25% to 75%
+   * - Metal3
+     - 26.22%
+     - 21.07%
+     - 33.44%
+     - 35% to 60%, 25% to 75%
+   * - Metal4
+     - 28.15%
+     - 21.05%
+     - 36.22%
+     - 35% to 60%, 25% to 75%
+   * - Metal5
+     - 36.40%
+     - 30.19%
+     - 40.20%
+     - 35% to 60%, 25% to 75%
+   * - TopMetal1
+     - 30.38%
+     - 26.42%
+     - 32.91%
+     - 25% to 70%
+   * - TopMetal2
+     - 0%
+     - 0%
+     - 0%
+     - 25% to 70%, filled by you
+
+The figures come from release run r14 (``make density``): the global ones from the kit's density deck, the window ones
+from ``scripts/density_figures.py``, whose windows are 800 x 800 um, stepped by 400 um from the macro's lower left
+corner and clipped to its outline. Metal1 to Metal4 stay under the kit's global minimum, and Metal2 to Metal4 under its
+window minimum in 47 windows, because the routed wires leave few gaps wide enough for a fill square of 1 um with its
+spacing on each side. The run record *Release 1.1 (r14)* lists each rule of the kit's density deck with its result.
+
+The fill changes no timing figure of these notes, which, like sign-off's, are taken without it. Measured with the
+fill taken as grounded metal, an upper bound, the macro's worst setup slack at the slow corner falls from +0.636 ns to
++0.428 ns, on the address inputs of bank 3's read port, and its hold slack at the fast corner moves by 1 ps at most.
+These figures are of the ``func`` mode. Keep this in mind if you time the macro's boundary on the hand-off SPEF,
+which has no fill either.
 
 Clocks
 ------
@@ -431,7 +522,8 @@ clamped delays and taps. Read them after a run, and clear them by writing ones.
 Open items
 ----------
 
-Release run r13 signed off both levels, in ``make signoff`` and again with ``signoff run --release``:
+Release run r14 signed off both levels on their filled GDS, in ``make signoff`` and again with ``signoff run
+--release``, as release run r13 had signed off the same layout database without fill:
 
 .. code-block:: text
 
@@ -440,15 +532,15 @@ Release run r13 signed off both levels, in ``make signoff`` and again with ``sig
 
 The macro has setup slack +0.636 ns at the slow corner and hold slack +0.104 ns at the fast one, the tile +0.635 ns and
 +0.114 ns. Runs r10 to r12 had failed on the slew of ``u_bank2.u_macro/A_DIN[20]`` at the fast corner (0.390 ns
-against 0.38); in r13 the ECO's check pass buffers that pin (the run record *Release runs (r09 to r13)* gives the
-history). The project's own checks of r13 passed, flat timing among them (worst setup +0.634 ns, worst hold
+against 0.38); since r13 the ECO's check pass buffers that pin (the run record *Release runs (r09 to r13)* gives the
+history). The project's own checks of r14 passed, flat timing among them (worst setup +0.634 ns, worst hold
 +0.104 ns), and so did the timing view check.
 
-These were not run, or were judged apart from the sign-off runs, in r13:
+These are open, or were judged apart from the sign-off runs:
 
-- Density was not checked at either level. The kit's extra DRC rules at the macro, which its sign-off leaves out
-  above 10,000 cells, were run on their own on r13's GDS and passed, and the stricter antenna deck of the sign-off
-  command's notes gave no marker there.
+- The kit's density rules miss on Metal1 to Metal4, as given under Fill. The kit's extra DRC rules, which hold the
+  fill's own rules and which the macro's sign-off leaves out above 10,000 cells, passed on r14's filled macro GDS,
+  and the stricter antenna deck of the sign-off command's notes gave no marker there.
 - The tile's sign-off proves its netlist equal to the RTL except for 470 of 11,774 compare points, which rest on
   20,000 random cycles.
 - The timing views, the hand-off SPEF and the hand-off SDC rest on OpenROAD's extraction of the final DEF, which uses

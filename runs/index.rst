@@ -242,6 +242,28 @@ log, read again, gives 632.
      - 0
      - 5,983,548
      - 80.3% (tiles counted as macros)
+   * - r14
+     - ``77093ed``
+     - ``rte_tile``
+     - release 1.1 with fill, sign-off PASS
+     - +0.635
+     - 0.000
+     - +0.114
+     - 0
+     - 0
+     - 830,529
+     - 64.5%
+   * - r14
+     - ``77093ed``
+     - ``wrangel_rte``
+     - release 1.1 with fill, sign-off PASS
+     - +0.636
+     - 0.000
+     - +0.104
+     - 506
+     - 0
+     - 5,983,548
+     - 80.3% (tiles counted as macros)
 
 Records of the runs that decided something:
 
@@ -252,3 +274,5 @@ Records of the runs that decided something:
   checks that were not run before.
 - ``r09_r13_release.rst``: the release runs from fresh clones, what each missed and how it was mended, and release
   run r13.
+- ``clock_tree_tile.rst``: where the tile's clock tree stages come from, read from r13's database.
+- ``r14_release_1_1.rst``: release 1.1, the fill of both levels, the kit's density rules and the fill's timing.
