@@ -466,19 +466,23 @@ check-views-fails:
 
 .PHONY: fill-timing fill-timing-fails
 
-# Time each level in the func mode on its extraction with the metal fill of its GDS and without, the fill taken as
+# Time each level in every mode on its extraction with the metal fill of its GDS and without, the fill taken as
 # grounded metal, setup and hold at the slow and the fast corner
 FILL_TIMING := $(CHECKS)/fill_timing
 FILL_CORNERS := slow fast
+FILL_MODES := func shift capture
 
 fill-timing: build/rte_tile/final.gds build/wrangel_rte/final.gds $(TILE_VIEWS)
 	mkdir -p $(FILL_TIMING)/logs
 	rm -f $(FILL_TIMING)/*/*.row
 	failed=0; \
 	for level in $(LEVELS); do \
-	    for corner in $(FILL_CORNERS); do \
-	        LEVEL=$$level CORNER=$$corner REPORT_DIR=$(FILL_TIMING) openroad -no_init -no_splash -exit -threads $(THREADS) \
-	            -log $(FILL_TIMING)/logs/$${level}_$$corner.log flow/fill_timing.tcl || failed=1; \
+	    for mode in $(FILL_MODES); do \
+	        for corner in $(FILL_CORNERS); do \
+	            LEVEL=$$level MODE=$$mode CORNER=$$corner REPORT_DIR=$(FILL_TIMING) openroad -no_init -no_splash -exit \
+	                -threads $(THREADS) -log $(FILL_TIMING)/logs/$${level}_$${mode}_$$corner.log flow/fill_timing.tcl \
+	                || failed=1; \
+	        done; \
 	    done; \
 	done; \
 	awk 'FNR == 1 && NR > 1 { next } 1' $(FILL_TIMING)/*/*.row | tee $(FILL_TIMING)/summary.txt; \

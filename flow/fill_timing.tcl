@@ -35,15 +35,16 @@ if {[info exists ::env(EXTRACT_DEF)]} {
 set corner $::env(CORNER)
 if {$corner ni $corner_names} { fail "unknown corner '$corner'" }
 set count [setting COUNT 20]
+set mode [setting MODE func]
 set def [setting DEF build/$level/14_eco.def]
 set gds [setting GDS build/$level/final.gds]
 set netlist [setting NETLIST build/$level/14_eco.v]
 set report_dir [setting REPORT_DIR build/checks/fill_timing]
-set work_dir $report_dir/$level/$corner
-set sdc constraints/${level}_func.sdc
-set table_file $report_dir/$level/$corner.txt
-set row_file $report_dir/$level/$corner.row
-set header [format "%-11s %-6s %-5s %9s %9s %9s %9s %9s %8s  %s" level corner check without with change \
+set work_dir $report_dir/$level/${mode}_$corner
+set sdc constraints/${level}_$mode.sdc
+set table_file $report_dir/$level/${mode}_$corner.txt
+set row_file $report_dir/$level/${mode}_$corner.row
+set header [format "%-11s %-7s %-6s %-5s %9s %9s %9s %9s %9s %8s  %s" level mode corner check without with change \
     worst_change cap_pF cap_pct status]
 set began [clock seconds]
 proc elapsed {} { return "[expr {[clock seconds] - $::began}] s" }
@@ -51,7 +52,7 @@ proc elapsed {} { return "[expr {[clock seconds] - $::began}] s" }
 # Leave a row that says the measurement stopped, until the table replaces it
 file mkdir $work_dir
 set handle [open $row_file w]
-puts $handle "$header\n[format "%-11s %-6s the measurement stopped before its figures, see its log" $level $corner]"
+puts $handle "$header\n[format "%-11s %-7s %-6s the measurement stopped before its figures, see its log" $level $mode $corner]"
 close $handle
 
 # Check every input before the long steps
@@ -60,7 +61,7 @@ if {$level eq "wrangel_rte"} {
     need_file $tile_dir/rte_tile.lef
     need_file $tile_dir/rte_tile_$corner.lib
 }
-puts "fill_timing: $level at $corner, $def with the fill of $gds"
+puts "fill_timing: $level in $mode at $corner, $def with the fill of $gds"
 
 # Write a copy of the DEF with the GDS's metal fill as wiring of the ground net
 # Extraction passes over fill held as DEF FILLS, so the fill goes in as ground wiring, which it does see. That
@@ -137,7 +138,7 @@ set cap_percent [expr {100.0 * ($with_cap - $without_cap) / $without_cap}]
 puts [format "fill_timing: net capacitance at %s RC %.2f pF without fill, %.2f pF with it (%+.2f%%)" $corner \
     [expr {$rc_scale($corner) * $without_cap}] [expr {$rc_scale($corner) * $with_cap}] $cap_percent]
 
-# Time the netlist in the func mode on both sets of parasitics, one scene for each
+# Time the netlist in its mode on both sets of parasitics, one scene for each
 # Each scene reads the corner's libraries for itself, and the timer's warning that they were read before is muted.
 set scenes {without_fill with_fill}
 define_corners {*}$scenes
@@ -205,7 +206,7 @@ foreach {kind check} {max setup min hold} {
     set status [expr {$worst_slack(with_fill) < 0 ? "violated" : "met"}]
     if {$status eq "violated"} { lappend negative $check }
     set change [expr {$worst_slack(with_fill) - $worst_slack(without_fill)}]
-    lappend rows [format "%-11s %-6s %-5s %9.3f %9.3f %9.3f %9.3f %9.2f %8.2f  %s" $level $corner $check \
+    lappend rows [format "%-11s %-7s %-6s %-5s %9.3f %9.3f %9.3f %9.3f %9.2f %8.2f  %s" $level $mode $corner $check \
         $worst_slack(without_fill) $worst_slack(with_fill) $change $worst_change $cap_change $cap_percent $status]
     lappend lines "" [format "%s at %s: %d endpoints, the worst %d of each side, slack in ns" $check $corner \
         [llength $table] $count]
@@ -219,7 +220,7 @@ foreach {kind check} {max setup min hold} {
 
 # Report
 set handle [open $table_file w]
-puts $handle "$level, func mode, $corner corner: $netlist on the extraction of $def, without fill and with the"
+puts $handle "$level, $mode mode, $corner corner: $netlist on the extraction of $def, without fill and with the"
 puts $handle "$fill_shapes metal fill shapes of $gds taken as grounded metal (an upper bound for floating fill)"
 puts $handle [format "net capacitance at %s RC: %.2f pF without fill, %.2f pF with it (%+.2f%%)" $corner \
     [expr {$rc_scale($corner) * $without_cap}] [expr {$rc_scale($corner) * $with_cap}] $cap_percent]
@@ -230,5 +231,5 @@ puts $handle [join [concat [list $header] $rows] \n]
 close $handle
 puts [join [concat [list $header] $rows] \n]
 puts "fill_timing: endpoints in $table_file, after [elapsed]"
-if {[llength $negative]} { fail "$level misses [join $negative { and }] at $corner with fill" }
-puts "fill_timing: PASS, $level at $corner"
+if {[llength $negative]} { fail "$level misses [join $negative { and }] in $mode at $corner with fill" }
+puts "fill_timing: PASS, $level in $mode at $corner"
