@@ -203,11 +203,11 @@ corner and clipped to its outline. Metal1 to Metal4 stay under the kit's global 
 window minimum in 47 windows, because the routed wires leave few gaps wide enough for a fill square of 1 um with its
 spacing on each side. The run record *Release 1.1 (r14)* lists each rule of the kit's density deck with its result.
 
-The fill changes no timing figure of these notes, which, like sign-off's, are taken without it. Measured with the
-fill taken as grounded metal, an upper bound, the macro's worst setup slack at the slow corner falls from +0.636 ns to
-+0.428 ns, on the address inputs of bank 3's read port, and its hold slack at the fast corner moves by 1 ps at most.
-These figures are of the ``func`` mode. Keep this in mind if you time the macro's boundary on the hand-off SPEF,
-which has no fill either.
+The fill changes no timing figure of these notes, which, like sign-off's, are taken without it. Measured with the fill
+taken as grounded metal, an upper bound, the macro's worst setup slack at the slow corner falls from +0.636 ns to +0.428
+ns, on the address inputs of bank 3's read port, and its hold slack at the fast corner moves by 1 ps at most. The
+``capture`` mode gives the same figures, and in ``shift`` the macro's worst hold rises from +0.104 ns to +0.112 ns with
+fill. Keep this in mind if you time the macro's boundary on the hand-off SPEF, which has no fill either.
 
 Clocks
 ------

@@ -7,10 +7,10 @@ macro), so every timing, power and drop figure of sign-off equals r13's. The fil
 the kit's own fill scripts, followed by a pass at the kit's minimum fill width (*Wrangel-RTE specification*, Fill).
 
 Run r14 is commit ``77093ed``, cloned beside the locked limits with an empty build folder. ``make signoff`` ran at 8
-threads from 15:54, and ``signoff run --release`` then ran on both levels with output folders of their own, beside
-the project's own checks. ``make density`` and the kit's extra DRC rules on the macro started once the tile's sign-off
-had passed, in the same build folder. The fill's timing was measured with ``make fill-timing`` of commit ``671ea78``
-on another build whose DEF and GDS are byte-identical to r14's, since the target came after the release commit.
+threads from 15:54, and ``signoff run --release`` then ran on both levels with output folders of their own, beside the
+project's own checks. ``make density`` and the kit's extra DRC rules on the macro started once the tile's sign-off had
+passed, in the same build folder. The fill's timing was measured with ``make fill-timing`` of a later commit, on another
+build whose DEF and GDS are byte-identical to r14's, since the target came after the release commit.
 
 Sign-off
 --------
@@ -107,8 +107,8 @@ kit's density deck, and ``scripts/density_figures.py`` for the window figures, w
 
 The density runs gave ``SIGNOFF FAIL`` at both levels, since commit ``77093ed`` had no open items for them. Every
 failed rule is now listed in ``signoff/pending``. A rerun of the tile's density configuration with that list, on
-another build whose GDS is byte-identical to r14's, gave ``SIGNOFF PARTIAL rte_tile-density: open: drc``. The same rerun of the macro's had not finished when this
-record was written.
+another build whose GDS is byte-identical to r14's, gave ``SIGNOFF PARTIAL rte_tile-density: open: drc``, and the macro's gave ``SIGNOFF PARTIAL
+wrangel_rte-density: open: drc``.
 
 Each level's main DRC inside these runs passed. The global figures below are the deck's, the window figures the
 project's (800 x 800 um windows stepped by 400 um from the lower left corner, clipped to the outline). The tile is
@@ -214,11 +214,11 @@ Fill timing
 The extraction ignores fill held in the database: a DEF with the tile's fill as a FILLS section gave a SPEF equal to
 the one without, but for its date line. Sign-off extracts the same way, so neither its parasitics nor the hand-off
 SPEF include the fill. ``make fill-timing`` therefore adds each level's metal fill to a scratch copy of its DEF as
-wiring of VSS, extracts both at sign-off's corner RC and times the worst 20 setup and hold endpoints of the func mode
+wiring of VSS, extracts both at sign-off's corner RC and times the worst 20 setup and hold endpoints of each mode
 at the slow and the fast corner. The fill is taken as grounded metal, which is an upper bound: floating fill adds
 less. Activ and GatPoly fill have no routing layer in the technology LEF and are left out.
 
-.. list-table:: Worst slack of the func mode without and with fill (ns), from ``build/checks/fill_timing/summary.txt``
+.. list-table:: Worst slack of the func mode without and with fill (ns), from ``runs/r14_fill_timing.txt``
    :header-rows: 1
 
    * - Level
@@ -257,13 +257,15 @@ less. Activ and GatPoly fill have no routing layer in the technology LEF and are
      - -0.001
      - 13.96 pF (+2.87%)
 
-The slack without fill equals sign-off's func-mode figures on both levels. The tile's fill costs at most 67 ps of
-setup, spread over its path unit and lanes. The macro's worst change sits on the address inputs of bank 3's read port
-(``u_bank3.u_macro/B_ADDR[0]``, ``[1]``, ``[4]`` and ``[6]``, 115 to 208 ps). These nets are driven by
-``sg13g2_inv_1`` and ``sg13g2_buf_1`` cells over about 0.2 pF and switch in 1.1 to 1.3 ns at the slow corner, so a
-small added capacitance moves their arrival and the memory's setup time together. On ``B_ADDR[0]`` the net grows from
-0.203 to 0.233 pF, and the data arrives 252 ps later while the clock arrives 44 ps later. The rest of the macro's
-worst endpoints lose under 60 ps. Hold changes by 2 ps at most at either level.
+The slack without fill equals sign-off's figures of each mode on both levels. The capture mode gives the func mode's
+figures at the slow corner. In the shift mode the macro's worst hold, sign-off's +0.104 ns at the fast corner, rises to
++0.112 ns with fill, and the tile's worst shift setup falls by 66 ps from +17.238 ns. The tile's fill costs at most 67
+ps of setup, spread over its path unit and lanes. The macro's worst change sits on the address inputs of bank 3's read
+port (``u_bank3.u_macro/B_ADDR[0]``, ``[1]``, ``[4]`` and ``[6]``, 115 to 208 ps). These nets are driven by
+``sg13g2_inv_1`` and ``sg13g2_buf_1`` cells over about 0.2 pF and switch in 1.1 to 1.3 ns at the slow corner, so a small
+added capacitance moves their arrival and the memory's setup time together. On ``B_ADDR[0]`` the net grows from 0.203 to
+0.233 pF, and the data arrives 252 ps later while the clock arrives 44 ps later. The rest of the macro's worst endpoints
+lose under 60 ps. Hold changes by 2 ps at most at either level.
 
 Sign-off's setup slack (+0.636 ns) covers the largest change (0.208 ns), and no path class falls under 0.1 ns with
 fill, so nothing was mended. The macro's timing views and the hand-off SPEF are without fill, as sign-off is.
@@ -271,6 +273,8 @@ fill, so nothing was mended. The macro's timing views and the hand-off SPEF are 
 Not run or open
 ---------------
 
-- The typical corner and the shift and capture modes were not timed with fill.
+- The typical corner was not timed with fill, and the fill was not modelled as floating metal.
+- The fill's timing was measured with ``make fill-timing`` of a commit after the release, which times all three
+  modes; r14's commit has no such target.
 - The dense pass keeps 0.84 um from metal where the kit allows 0.42 um (design review, row F2), which leaves density
   on the table. The misses on Metal1 to Metal4 are listed in ``signoff/pending``.
