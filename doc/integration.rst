@@ -418,7 +418,8 @@ tiles.
    * - File
      - Content
    * - ``wrangel_rte.gds``, ``rte_tile.gds``
-     - Layout, with the kit's cell and memory layouts and, in the macro, the tile's layout merged in
+     - Layout, with the kit's cell and memory layouts and, in the macro, the tile's layout merged in, and the fill
+       described under Fill
    * - ``wrangel_rte.lef``, ``rte_tile.lef``
      - Abstract: outline, signal pins, supply straps, and an obstruction over every layer that the level uses
    * - ``wrangel_rte_slow.lib``, ``_typ.lib``, ``_fast.lib`` (and the tile's)

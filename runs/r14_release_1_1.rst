@@ -38,10 +38,11 @@ Sign-off
      - PASS (main rules), PASS, PASS
 
 ``make signoff`` ended at 17:35, 1 hour 41 minutes after it started, and every project check passed: floorplan, scan
-shift, four-state reset, bit slices, clock tree, layers, flat timing (worst setup +0.634 ns, worst hold +0.104 ns),
-IR share, timing views, the hand-off constraints' read-back and the strict antenna deck, with no marker on the
-filled macro. The release runs took 14 and 19 minutes (``runs/r14_rte_tile_release.txt``,
-``runs/r14_wrangel_rte_release.txt``).
+shift, four-state reset, bit slices, clock tree, layers, flat timing (worst setup +0.634 ns, worst hold +0.104 ns), IR
+share, timing views, the hand-off constraints' read-back and the strict antenna deck, with no marker on the filled
+macro. ``make handoff`` within it delivered the filled GDS of both levels (``build/handoff/wrangel_rte.gds`` has the MD5
+of the macro's ``final.gds``, ``34660405...``). The release runs took 14 and 19 minutes
+(``runs/r14_rte_tile_release.txt``, ``runs/r14_wrangel_rte_release.txt``).
 
 The kit's extra DRC rules, which hold the fill's own width and spacing rules, ran on the filled macro in 69 minutes
 and passed (``runs/r14_wrangel_rte_drc_extra.txt``). The tile's own sign-off runs them, so the tile was a black box
