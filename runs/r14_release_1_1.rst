@@ -44,13 +44,13 @@ macro. ``make handoff`` within it delivered the filled GDS of both levels (``bui
 of the macro's ``final.gds``, ``34660405...``). The release runs took 14 and 19 minutes
 (``runs/r14_rte_tile_release.txt``, ``runs/r14_wrangel_rte_release.txt``).
 
-The kit's extra DRC rules, which hold the fill's own width and spacing rules, ran on the filled macro in 69 minutes
-and passed (``runs/r14_wrangel_rte_drc_extra.txt``). The tile's own sign-off runs them, so the tile was a black box
-in that run. Its report still holds two M3.d markers (Metal3 area under 0.144 um2), both inside the tile's outline
-at its south edge: the Metal3 pads of two of the macro's vias that land on tile wires, cut from those wires by the
-black box. The run counts neither. A second run with the tile checked inside, as release run r13's was, started at 17:13 on
-a copy of r14's GDS, LEF and views in a folder without the tile's sign-off run. It had not finished when this record
-was written.
+The kit's extra DRC rules, which hold the fill's own width and spacing rules, ran on the filled macro in 69 minutes and
+passed (``runs/r14_wrangel_rte_drc_extra.txt``). The tile's own sign-off runs them, so the tile was a black box in that
+run. Its report still holds two M3.d markers (Metal3 area under 0.144 um2), both inside the tile's outline at its south
+edge: the Metal3 pads of two of the macro's vias that land on tile wires, cut from those wires by the black box. The run
+counts neither. A second run with the tile checked inside, as release run r13's was, ran from 17:13 on a copy of r14's
+GDS, LEF and views in a folder without the tile's sign-off run. It passed in 7,938 s, with no M3.d marker, since the
+pads then merge with the tile's wires.
 
 Fill
 ----
