@@ -611,15 +611,15 @@ signoff: handoff
 
 .PHONY: handoff signoff
 
-# The kit's density rules on each filled level, in a sign-off run of its own, and the figures of every layer
-# The macro's run reads the tile's sign-off run for its DRC and LVS, so it follows make signoff.
-DENSITY := build/signoff_density
-
 # The kit's DRC with its extra rules on the macro, which its sign-off leaves out, as a release does above 10,000 cells
 # They hold the fill's own width and spacing rules. The run takes over two hours and follows make signoff.
 .PHONY: drc-extra
 drc-extra: build/wrangel_rte/final.gds
 	signoff run signoff/wrangel_rte_drc.toml --only drc --out build/signoff_drc_extra/wrangel_rte
+
+# The kit's density rules on each filled level, in a sign-off run of its own, and the figures of every layer
+# The macro's run reads the tile's sign-off run for its DRC and LVS, so it follows make signoff.
+DENSITY := build/signoff_density
 
 .PHONY: density
 density: build/rte_tile/final.gds build/wrangel_rte/final.gds
