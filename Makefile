@@ -125,22 +125,26 @@ build/rte_tile/14_eco.gds: $(STAMPS)/rte_tile/gds
 	    -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef" -rd cells=$(CELL_GDS) \
 	    -r flow/stream_gds.py 2>&1 | tee build/rte_tile/logs/stream_gds.log
 
-# Fill of each level, drawn by the kit's fill scripts and a denser pass at its minimum rules, in the level's top cell
+# Fill of each level in its top cell
 # The tile fills the device layers and Metal1 to Metal5 inside its outline. The macro fills the same layers outside
-# the tiles and memories, and TopMetal1 everywhere. TopMetal2 is left to the chip.
-FILL_STEPS_rte_tile := ActGatP Metal Dense
-FILL_STEPS_wrangel_rte := ActGatP Metal Dense TopMetal
+# the tiles and memories, and TopMetal1 everywhere. TopMetal2 is left to the chip. The kit's scripts draw the device
+# and TopMetal1 fill, and the metal fill is cut from each layer's free space at the rules of the kit's deck.
+FILL_STEPS_rte_tile := ActGatP Metal
+FILL_STEPS_wrangel_rte := ActGatP Metal TopMetal
 FILL_BLOCKS_wrangel_rte := rte_tile
 FILL_MEMORIES := RM_IHPSG13_*
 FILL_INSET := 1.5
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 
 $(STAMPS)/%/fill: build/%/14_eco.gds FORCE
-	@$(STAMP) $@ build/$*/14_eco.gds flow/fill.py flow/fill_dense.drc \
-	    $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/macros/sg13g2_filler_*.lym)
+	@$(STAMP) $@ build/$*/14_eco.gds flow/fill.py flow/gds_common.py $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    $(KIT_KLAYOUT)/drc/rule_decks/sg13g2_tech_default.json $(KIT_KLAYOUT)/drc/rule_decks/sg13g2_maximal.drc \
+	    $(wildcard $(KIT_KLAYOUT)/macros/sg13g2_filler_*.lym)
 
 build/%/final.gds: $(STAMPS)/%/fill
 	klayout -zz -rd out=$@ -rd steps="$(FILL_STEPS_$*)" -rd inset=$(FILL_INSET) -rd blocks="$(FILL_BLOCKS_$*)" \
-	    -rd memories="$(FILL_MEMORIES)" -r flow/fill.py build/$*/14_eco.gds 2>&1 | tee build/$*/logs/fill.log
+	    -rd memories="$(FILL_MEMORIES)" -rd lef=$(PLATFORM_DIR)/lef/sg13g2_tech.lef -r flow/fill.py \
+	    build/$*/14_eco.gds 2>&1 | tee build/$*/logs/fill.log
 
 # GDS of the finished macro, with the layouts of the kit's cells, the memories and the tile in place of their abstracts
 # Each memory's views come from the flow's platform where it has them, as the layout reads them, and else from the kit.

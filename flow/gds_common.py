@@ -1,0 +1,7 @@
+# Shared layout reading
+
+def only_top(layout, caller):
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise RuntimeError(f"{caller}: expected one top cell, found {[cell.name for cell in tops]}")
+    return tops[0]
