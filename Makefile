@@ -472,36 +472,47 @@ check-views-fails:
 
 # Time each level in every mode on its extraction with the metal fill of its GDS and without, the fill taken as
 # grounded metal, setup and hold at the slow and the fast corner
-FILL_TIMING := $(CHECKS)/fill_timing
+# Each level is extracted once without fill and once with it, and every mode and corner is timed on those two files.
+FILL_TIMING ?= $(CHECKS)/fill_timing
 FILL_CORNERS := slow fast
 FILL_MODES := func shift capture
+FILL_RUN = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 fill-timing: build/rte_tile/final.gds build/wrangel_rte/final.gds $(TILE_VIEWS)
 	mkdir -p $(FILL_TIMING)/logs
-	rm -f $(FILL_TIMING)/*/*.row
+	rm -f $(FILL_TIMING)/*/*.row $(FILL_TIMING)/*/*.spef $(FILL_TIMING)/*/extraction_*.txt
 	failed=0; \
 	for level in $(LEVELS); do \
+	    for extraction in without_fill with_fill; do \
+	        LEVEL=$$level EXTRACT=$$extraction REPORT_DIR=$(FILL_TIMING) $(FILL_RUN) \
+	            -log $(FILL_TIMING)/logs/$${level}_$$extraction.log flow/fill_timing.tcl || failed=1; \
+	    done; \
 	    for mode in $(FILL_MODES); do \
 	        for corner in $(FILL_CORNERS); do \
-	            LEVEL=$$level MODE=$$mode CORNER=$$corner REPORT_DIR=$(FILL_TIMING) openroad -no_init -no_splash -exit \
-	                -threads $(THREADS) -log $(FILL_TIMING)/logs/$${level}_$${mode}_$$corner.log flow/fill_timing.tcl \
-	                || failed=1; \
+	            LEVEL=$$level MODE=$$mode CORNER=$$corner REPORT_DIR=$(FILL_TIMING) $(FILL_RUN) \
+	                -log $(FILL_TIMING)/logs/$${level}_$${mode}_$$corner.log flow/fill_timing.tcl || failed=1; \
 	        done; \
 	    done; \
 	done; \
 	awk 'FNR == 1 && NR > 1 { next } 1' $(FILL_TIMING)/*/*.row | tee $(FILL_TIMING)/summary.txt; \
 	exit $$failed
 
-# Show that the fill measurement fails on a missing GDS, and on the tile's GDS from before the fill
+# Show that the fill's extraction fails on a missing GDS and on the tile's GDS from before the fill, and that the
+# timing fails without the extractions
 fill-timing-fails: build/rte_tile/14_eco.gds
 	mkdir -p $(FILL_TIMING)_bad/logs
-	! LEVEL=rte_tile CORNER=slow GDS=$(FILL_TIMING)_bad/missing.gds REPORT_DIR=$(FILL_TIMING)_bad openroad -no_init \
-	    -no_splash -exit -threads $(THREADS) -log $(FILL_TIMING)_bad/logs/missing.log flow/fill_timing.tcl
+	rm -f $(FILL_TIMING)_bad/*/*.spef $(FILL_TIMING)_bad/*/extraction_*.txt
+	! LEVEL=rte_tile EXTRACT=with_fill GDS=$(FILL_TIMING)_bad/missing.gds REPORT_DIR=$(FILL_TIMING)_bad $(FILL_RUN) \
+	    -log $(FILL_TIMING)_bad/logs/missing.log flow/fill_timing.tcl
 	grep -q "cannot read '$(FILL_TIMING)_bad/missing.gds'" $(FILL_TIMING)_bad/logs/missing.log
-	! LEVEL=rte_tile CORNER=slow GDS=build/rte_tile/14_eco.gds REPORT_DIR=$(FILL_TIMING)_bad openroad -no_init \
-	    -no_splash -exit -threads $(THREADS) -log $(FILL_TIMING)_bad/logs/unfilled.log flow/fill_timing.tcl
+	! LEVEL=rte_tile EXTRACT=with_fill GDS=build/rte_tile/14_eco.gds REPORT_DIR=$(FILL_TIMING)_bad $(FILL_RUN) \
+	    -log $(FILL_TIMING)_bad/logs/unfilled.log flow/fill_timing.tcl
 	grep -q 'fill_def: build/rte_tile/14_eco.gds holds no metal fill' $(FILL_TIMING)_bad/logs/unfilled.log
-	echo "fill-timing-fails: the missing GDS and the GDS without fill failed as expected"
+	! LEVEL=rte_tile MODE=func CORNER=slow REPORT_DIR=$(FILL_TIMING)_bad $(FILL_RUN) \
+	    -log $(FILL_TIMING)_bad/logs/unextracted.log flow/fill_timing.tcl
+	grep -q "cannot read '$(FILL_TIMING)_bad/rte_tile/without_fill.spef'" $(FILL_TIMING)_bad/logs/unextracted.log
+	grep -q 'the measurement stopped' $(FILL_TIMING)_bad/rte_tile/func_slow.row
+	echo "fill-timing-fails: the missing GDS, the GDS without fill and the missing extraction failed as expected"
 
 .PHONY: check-antenna-strict check-antenna-strict-fails
 

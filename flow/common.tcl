@@ -130,23 +130,28 @@ proc finish_layout {} {
     report_stage
 }
 
-# Read extracted parasitics at the RC of each corner
-# A copy of the file for each corner scales its capacitance unit, so that the flow times as sign-off does.
-proc read_corner_spefs {spef corners} {
+# Write a copy of extracted parasitics at the RC of a corner, beside the file unless a path is given
+# The copy scales the capacitance unit, so that the flow times as sign-off does.
+proc corner_spef {spef corner {scaled ""}} {
     global rc_scale
+    if {$scaled eq ""} { set scaled [file rootname $spef]_$corner.spef }
     set handle [open $spef]
     set text [read $handle]
     close $handle
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $rc_scale($corner) PF" text] != 1} {
+        error "corner_spef: $spef has no capacitance unit of 1 PF"
+    }
+    set handle [open $scaled w]
+    puts -nonewline $handle $text
+    close $handle
+    return $scaled
+}
+
+# Read extracted parasitics at the RC of each corner
+proc read_corner_spefs {spef corners} {
     foreach corner $corners {
-        set scaled [file rootname $spef]_$corner.spef
-        if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $rc_scale($corner) PF" copy] != 1} {
-            error "read_corner_spefs: $spef has no capacitance unit of 1 PF"
-        }
-        set handle [open $scaled w]
-        puts -nonewline $handle $copy
-        close $handle
         set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-        read_spef {*}$scope $scaled
+        read_spef {*}$scope [corner_spef $spef $corner]
     }
 }
 

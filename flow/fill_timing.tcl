@@ -2,16 +2,17 @@
 
 set check_name fill_timing
 source scripts/check_common.tcl
-source flow/settings/common.tcl
-set level $::env(LEVEL)
-set script [info script]
+source flow/common.tcl
 
 # Take a setting from the environment, else its default
 proc setting {name default} {
     expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
 }
-set threads [setting THREADS 8]
 set tile_dir [setting TILE_DIR build/rte_tile]
+set report_dir [setting REPORT_DIR build/checks/fill_timing]
+set level_dir $report_dir/$level
+set began [clock seconds]
+proc elapsed {} { return "[expr {[clock seconds] - $::began}] s" }
 
 # Read the kit's and the tile's abstracts
 proc read_abstracts {} {
@@ -22,13 +23,59 @@ proc read_abstracts {} {
     if {$level eq "wrangel_rte"} { read_lef [need_file $tile_dir/rte_tile.lef] }
 }
 
-# Extract one DEF in a session of its own, as the flow's extraction does
-if {[info exists ::env(EXTRACT_DEF)]} {
+# Extract the level without fill or with it, in a session of its own
+# Every mode and corner is then timed on the two files. Each session records the nets and wires that extraction
+# took, since both must take the same nets, and the filled one exactly one wire more for each fill shape.
+if {[info exists ::env(EXTRACT)]} {
+    set name $::env(EXTRACT)
+    if {$name ni {without_fill with_fill}} { fail "EXTRACT is '$name', not without_fill or with_fill" }
+    set def [setting DEF $build_dir/14_eco.def]
+    set spef $level_dir/$name.spef
+    set record $level_dir/extraction_$name.txt
+    file mkdir $level_dir
+    file delete $spef $record
+    need_file $def
+    set gds ""
+    set fill_shapes 0
+    set extracted_def $def
+
+    # Write a copy of the DEF with the GDS's metal fill as wiring of the ground net
+    # Extraction passes over fill held as DEF FILLS, so the fill goes in as ground wiring, which it does see. That
+    # takes the fill as grounded metal, an upper bound on what floating fill adds.
+    if {$name eq "with_fill"} {
+        set gds [need_file [setting GDS $build_dir/final.gds]]
+        puts "fill_timing: extracting $level, $def with the fill of $gds"
+        set extracted_def $level_dir/filled.def
+        file delete $extracted_def
+        if {[catch {exec klayout -zz -rd gds=$gds -rd def_in=$def -rd out=$extracted_def -rd kind=ground -rd net=VSS \
+                -r flow/fill_def.py 2>@1} output]} {
+            puts $output
+            fail "the fill could not be written into a copy of $def"
+        }
+        puts $output
+        if {![regexp {fill_def: wrote \S+, (\d+) fill shapes as VSS wiring} $output -> fill_shapes]} {
+            fail "no count of fill shapes in the output of flow/fill_def.py"
+        }
+        need_file $extracted_def
+        puts "fill_timing: $fill_shapes fill shapes in $extracted_def after [elapsed]"
+    } else {
+        puts "fill_timing: extracting $level, $def without fill"
+    }
+
+    # Extract at nominal RC, as the flow's extraction does
     read_abstracts
-    read_def [need_file $::env(EXTRACT_DEF)]
+    read_def $extracted_def
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $::env(EXTRACT_SPEF)
+    tee -variable messages [list extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules]
+    if {![regexp {Extract (\d+) nets} $messages -> nets] || ![regexp {of (\d+) wires extracted} $messages -> wires]} {
+        fail "extraction of $extracted_def gave no count of nets and wires"
+    }
+    write_spef $spef
+    need_file $spef
+    set handle [open $record w]
+    puts $handle [dict create def $def gds $gds fill_shapes $fill_shapes nets $nets wires $wires]
+    close $handle
+    puts "fill_timing: extracted $nets nets and $wires wires of $extracted_def into $spef after [elapsed]"
     exit 0
 }
 
@@ -36,18 +83,13 @@ set corner $::env(CORNER)
 if {$corner ni $corner_names} { fail "unknown corner '$corner'" }
 set count [setting COUNT 20]
 set mode [setting MODE func]
-set def [setting DEF build/$level/14_eco.def]
-set gds [setting GDS build/$level/final.gds]
-set netlist [setting NETLIST build/$level/14_eco.v]
-set report_dir [setting REPORT_DIR build/checks/fill_timing]
-set work_dir $report_dir/$level/${mode}_$corner
+set netlist [setting NETLIST $build_dir/14_eco.v]
+set work_dir $level_dir/${mode}_$corner
 set sdc constraints/${level}_$mode.sdc
-set table_file $report_dir/$level/${mode}_$corner.txt
-set row_file $report_dir/$level/${mode}_$corner.row
+set table_file $level_dir/${mode}_$corner.txt
+set row_file $level_dir/${mode}_$corner.row
 set header [format "%-11s %-7s %-6s %-5s %9s %9s %9s %9s %9s %8s  %s" level mode corner check without with change \
     worst_change cap_pF cap_pct status]
-set began [clock seconds]
-proc elapsed {} { return "[expr {[clock seconds] - $::began}] s" }
 
 # Leave a row that says the measurement stopped, until the table replaces it
 file mkdir $work_dir
@@ -56,64 +98,38 @@ puts $handle "$header\n[format "%-11s %-7s %-6s the measurement stopped before i
 close $handle
 
 # Check every input before the long steps
-foreach path [list $def $gds $netlist $sdc [cell_lib $corner] {*}[sram_libs $corner]] { need_file $path }
+foreach path [list $netlist $sdc [cell_lib $corner] {*}[sram_libs $corner]] { need_file $path }
 if {$level eq "wrangel_rte"} {
     need_file $tile_dir/rte_tile.lef
     need_file $tile_dir/rte_tile_$corner.lib
 }
-puts "fill_timing: $level in $mode at $corner, $def with the fill of $gds"
 
-# Write a copy of the DEF with the GDS's metal fill as wiring of the ground net
-# Extraction passes over fill held as DEF FILLS, so the fill goes in as ground wiring, which it does see. That
-# takes the fill as grounded metal, an upper bound on what floating fill adds.
-set filled_def $work_dir/filled.def
-file delete $filled_def
-if {[catch {exec klayout -zz -rd gds=$gds -rd def_in=$def -rd out=$filled_def -rd kind=ground -rd net=VSS \
-        -r flow/fill_def.py 2>@1} output]} {
-    puts $output
-    fail "the fill could not be written into a copy of $def"
-}
-puts $output
-if {![regexp {fill_def: wrote \S+, (\d+) fill shapes as VSS wiring} $output -> fill_shapes]} {
-    fail "no count of fill shapes in the output of flow/fill_def.py"
-}
-need_file $filled_def
-puts "fill_timing: $fill_shapes fill shapes in $filled_def after [elapsed]"
-
-# Extract the level without and with fill
-# Each extraction reports how many nets and wires it took. Both must take the same nets, and the filled one exactly
-# one wire more for each fill shape.
-proc extract {name def} {
-    global work_dir threads script
-    set spef $work_dir/$name.spef
-    set log $work_dir/extract_$name.log
-    file delete $spef
-    set ::env(EXTRACT_DEF) $def
-    set ::env(EXTRACT_SPEF) $spef
-    set failed [catch {exec openroad -no_init -no_splash -exit -threads $threads -log $log $script \
-        >/dev/null 2>@ stderr} error]
-    unset ::env(EXTRACT_DEF) ::env(EXTRACT_SPEF)
-    if {$failed} { fail "extraction of $def failed ($error), see $log" }
-    set handle [open [need_file $log]]
-    set text [read $handle]
+# Read the file of an extraction session and the figures that it recorded
+proc extraction {name keys} {
+    global level_dir
+    set spef [need_file $level_dir/$name.spef]
+    set record [need_file $level_dir/extraction_$name.txt]
+    set handle [open $record]
+    set figures [read $handle]
     close $handle
-    if {![regexp {Extract (\d+) nets} $text -> nets] || ![regexp {of (\d+) wires extracted} $text -> wires]} {
-        fail "$log gives no count of extracted nets and wires"
+    set values {}
+    foreach key $keys {
+        if {[catch {dict get $figures $key} value]} { fail "$record gives no $key" }
+        lappend values $value
     }
-    puts "fill_timing: extracted $nets nets and $wires wires of $def after [elapsed]"
-    return [list [need_file $spef] $nets $wires]
+    return [list $spef {*}$values]
 }
-lassign [extract without_fill $def] without_spef without_nets without_wires
-lassign [extract with_fill $filled_def] with_spef with_nets with_wires
+lassign [extraction without_fill {def nets wires}] without_spef without_def without_nets without_wires
+lassign [extraction with_fill {def gds fill_shapes nets wires}] with_spef def gds fill_shapes with_nets with_wires
+if {$without_def ne $def} { fail "the extractions are of $without_def and of $def" }
+puts "fill_timing: $level in $mode at $corner, $def with the fill of $gds"
 if {$with_nets != $without_nets} { fail "extraction took $without_nets nets without fill and $with_nets with it" }
 if {$with_wires - $without_wires != $fill_shapes} {
     fail "extraction took [expr {$with_wires - $without_wires}] more wires with fill, for $fill_shapes fill shapes"
 }
 
-# Add up the capacitance of every net, and write a copy of the file at the corner's RC
-# The copy scales the capacitance unit, as the flow does to time at sign-off's corners.
-proc corner_spef {spef} {
-    global corner rc_scale
+# Add up the capacitance of every net
+proc net_capacitance {spef} {
     set handle [open $spef]
     set text [read $handle]
     close $handle
@@ -121,22 +137,27 @@ proc corner_spef {spef} {
     if {![llength $caps]} { fail "$spef holds no net" }
     set total 0.0
     foreach {line cap} $caps { set total [expr {$total + $cap}] }
-    set scaled [file rootname $spef]_$corner.spef
-    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $rc_scale($corner) PF" text] != 1} {
-        fail "$spef has no capacitance unit of 1 PF"
-    }
-    set handle [open $scaled w]
-    puts -nonewline $handle $text
-    close $handle
-    return [list $scaled [expr {[llength $caps] / 2}] $total]
+    return [list [expr {[llength $caps] / 2}] $total]
 }
-lassign [corner_spef $without_spef] without_scaled without_count without_cap
-lassign [corner_spef $with_spef] with_scaled with_count with_cap
+lassign [net_capacitance $without_spef] without_count without_cap
+lassign [net_capacitance $with_spef] with_count with_cap
 if {$with_count != $without_count} { fail "$without_spef holds $without_count nets and $with_spef $with_count" }
 set cap_change [expr {$rc_scale($corner) * ($with_cap - $without_cap)}]
 set cap_percent [expr {100.0 * ($with_cap - $without_cap) / $without_cap}]
 puts [format "fill_timing: net capacitance at %s RC %.2f pF without fill, %.2f pF with it (%+.2f%%)" $corner \
     [expr {$rc_scale($corner) * $without_cap}] [expr {$rc_scale($corner) * $with_cap}] $cap_percent]
+
+# Write a copy of each file at the corner's RC
+# The copies go in the session's own folder, so that the sessions of one level and corner can run side by side.
+proc scaled_spef {spef} {
+    global corner work_dir
+    if {[catch {corner_spef $spef $corner $work_dir/[file rootname [file tail $spef]]_$corner.spef} scaled]} {
+        fail $scaled
+    }
+    return $scaled
+}
+set without_scaled [scaled_spef $without_spef]
+set with_scaled [scaled_spef $with_spef]
 
 # Time the netlist in its mode on both sets of parasitics, one scene for each
 # Each scene reads the corner's libraries for itself, and the timer's warning that they were read before is muted.
