@@ -13,6 +13,34 @@ set check_pass [expr {$::env(PREVIOUS_STAGE) eq $::env(STAGE)}]
 read_corner_spefs [expr {$check_pass ? "$build_dir/$level.spef" : "$build_dir/13_finish.spef"}] $repair_corners
 report_stage [expr {$check_pass ? "14_eco_check" : "14_eco_before"}]
 
+# Strengthen the weak drivers of long wires on the memory inputs' critical paths
+# Fill adds most where a size-1 cell drives a long wire. In release run r14 it took 0.208 ns from bank 3's B_ADDR[0],
+# whose path has three wires of 0.15 to 0.21 pF on size-1 cells.
+proc strengthen_weak_drivers {} {
+    global eco_weak_driver_cap eco_weak_driver_slack
+    set corner [sta::find_corner slow]
+    set memory_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
+    set resized 0
+    set kept {}
+    foreach path_end [find_timing_paths -to $memory_inputs -path_delay max -slack_max $eco_weak_driver_slack \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output"} continue
+            set inst [get_cells -of_objects $pin]
+            if {![regexp {^(.*)_1$} [get_property $inst ref_name] -> base]} continue
+            if {[[get_nets -of_objects $pin] capacitance $corner max] < $eco_weak_driver_cap * 1e-12} continue
+            set stronger [lsearch -inline -not [lmap size {4 2} { get_lib_cells -quiet */${base}_$size }] {}]
+            if {$stronger eq ""} {
+                lappend kept [get_full_name $inst]
+                continue
+            }
+            replace_cell $inst [get_name [lindex $stronger 0]]
+            incr resized
+        }
+    }
+    puts "eco: $resized weak drivers strengthened, [llength $kept] without a stronger cell: $kept"
+}
+
 # Repair limits, setup and hold with margin, and route the changes
 # The parasitics are sign-off's own corners here, so the margins stand for the router's changes alone.
 proc eco_round {} {
@@ -22,6 +50,10 @@ proc eco_round {} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    if {[info exists ::eco_weak_driver_cap] && !$::check_pass && ![info exists ::strengthened]} {
+        strengthen_weak_drivers
+        set ::strengthened 1
     }
 
     # Repair on the extracted wires

@@ -76,6 +76,10 @@ set memory_output_reach 20.0
 set eco_setup_margin 0.1
 set eco_hold_margin 0.1
 
+# Drivers that the ECO strengthens first: size-1 cells on over 0.1 pF in a memory input's path within 1.5 ns of failing
+set eco_weak_driver_cap 0.1
+set eco_weak_driver_slack 1.5
+
 # Buffer that the ECO's check pass puts right at a memory input over its slew limit
 set memory_input_buffer sg13g2_buf_4
 
