@@ -58,7 +58,7 @@ if view is None or not view.is_valid():
     raise RuntimeError("fill: no layout was loaded")
 layout = view.layout()
 source_file = view.filename()
-top = only_top(layout, "fill")
+top = only_top(layout, "fill", source_file)
 dbu = layout.dbu
 outline = top.bbox()
 print(f"fill: {top.name}, outline {top.dbbox()}, steps {' '.join(steps_asked)}")
@@ -192,57 +192,80 @@ def streets(extent, pitch, street, across_x):
 def fitted_fill(name, free, horizontal, width, space, longest, open_gap):
     """Cut the free space into strips along the routing direction, at the filler rules"""
 
+    # Sizing leaves overlapping pieces, which the deck merges, so every step merges its result
     def opened(region):
-        return region.sized(-(width // 2)).sized(width // 2)
+        return region.sized(-(width // 2)).sized(width // 2).merged()
 
     def across(box):
         return box.height() if horizontal else box.width()
+
+    def along(box):
+        return box.width() if horizontal else box.height()
+
+    def on_grid(value):
+        return value // grid * grid
+
+    # The checks' edge pairs can end off the grid, so every cut is widened out to it
+    def gridded(left, bottom, right, top):
+        return pya.Box(on_grid(left), on_grid(bottom), -on_grid(-right), -on_grid(-top))
+
+    def cut_across(box, at):
+        at = on_grid(at)
+        if horizontal:
+            return gridded(at - half, box.bottom - longest, at + half, box.top + longest)
+        return gridded(box.left - longest, at - half, box.right + longest, at + half)
+
+    def cut_along(box, at):
+        at = on_grid(at)
+        if horizontal:
+            return gridded(box.left - space, at - half, box.right + space, at + half)
+        return gridded(at - half, box.bottom - space, at + half, box.top + space)
 
     # Cut strips of the longest length along the routing direction, then split the wide pieces across it
     extent = free.bbox()
     pieces = opened(free - streets(extent, longest + space, space, horizontal))
     wide = pya.Region([piece for piece in pieces.each() if across(piece.bbox()) > longest])
-    shapes = (pieces - wide) + opened(wide - streets(extent, longest + open_gap, open_gap, not horizontal))
+    shapes = ((pieces - wide) + opened(wide - streets(extent, longest + open_gap, open_gap, not horizontal))).merged()
 
-    # Cut necks and close gaps that the Euclidean width and space checks would flag
-    half = space // 2 + 1
+    # Cut necks, gaps and oversize shapes that the deck's Euclidean width, space and size checks would flag
+    # The cuts are a grid step wider than the fill spacing and centred on the grid, so that the fill stays on it.
+    half = (space + grid) // 2 // grid * grid + grid
     for round_number in range(8):
         width_errors = shapes.width_check(width)
         space_errors = shapes.space_check(space)
-        count = width_errors.count() + space_errors.count()
-        print(f"fill: {name} round {round_number}, {count} width and space errors")
+        oversize = [shape.bbox() for shape in shapes.each() if max(shape.bbox().width(), shape.bbox().height()) > longest]
+        count = width_errors.count() + space_errors.count() + len(oversize)
+        print(f"fill: {name} round {round_number}, {count} width, space and size errors")
         if count == 0:
             break
         cuts = pya.Region()
-        for pair, is_space in [(pair, False) for pair in width_errors.each()] + [(pair, True) for pair in
-                                                                                  space_errors.each()]:
+        for pair in width_errors.each():
+            box = pair.bbox()
+            cuts.insert(cut_across(box, along(box) // 2 + (box.left if horizontal else box.bottom)))
+        for pair in space_errors.each():
             box = pair.bbox()
             facing_across = (pair.first.dx() == 0) != horizontal
-            if is_space and facing_across:
-                if horizontal:
-                    middle = box.center().y
-                    cuts.insert(pya.Box(box.left - space, middle - half, box.right + space, middle + half))
-                else:
-                    middle = box.center().x
-                    cuts.insert(pya.Box(middle - half, box.bottom - space, middle + half, box.top + space))
-            elif horizontal:
-                middle = box.center().x
-                cuts.insert(pya.Box(middle - half, box.bottom - longest, middle + half, box.top + longest))
+            if facing_across:
+                cuts.insert(cut_along(box, (box.bottom + box.top) // 2 if horizontal else (box.left + box.right) // 2))
             else:
-                middle = box.center().y
-                cuts.insert(pya.Box(box.left - longest, middle - half, box.right + longest, middle + half))
+                cuts.insert(cut_across(box, (box.left + box.right) // 2 if horizontal else (box.bottom + box.top) // 2))
+        for box in oversize:
+            if along(box) > longest:
+                cuts.insert(cut_across(box, (box.left + box.right) // 2 if horizontal else (box.bottom + box.top) // 2))
+            if across(box) > longest:
+                cuts.insert(cut_along(box, (box.bottom + box.top) // 2 if horizontal else (box.left + box.right) // 2))
         shapes = opened(shapes - cuts)
     else:
         raise RuntimeError(f"fill: {name} still breaks the filler rules after 8 rounds")
 
-    oversize = [shape for shape in shapes.each() if max(shape.bbox().width(), shape.bbox().height()) > longest]
-    if oversize or not (shapes - free).is_empty():
-        raise RuntimeError(f"fill: {name} has {len(oversize)} shapes over {longest * dbu} um or fill outside its area")
+    if not shapes.grid_check(grid, grid).is_empty() or not (shapes - free).is_empty():
+        raise RuntimeError(f"fill: {name} has fill off the {grid * dbu} um grid or outside its area")
     return shapes
 
 
 # Fill Metal1 to Metal5 in their free space
 if "Metal" in steps_asked:
+    grid = units(kit_rule("grid"))
     to_metal = units(kit_rule("MFil_c"))
     longest = units(kit_rule("MFil_a2"))
     trans = layer_region(TRANS[0], [TRANS[1]])
@@ -253,7 +276,8 @@ if "Metal" in steps_asked:
         space = units(filler_rule(level, "ext_space("))
         to_trans = units(filler_rule(level, "ext_separation(TRANS, "))
         maximum = kit_rule("M1_k" if level == 1 else "Mn_k")
-        open_gap = int(round(longest * longest / ((longest + space) * (maximum - OPEN_AREA_MARGIN)))) - longest
+        open_gap = -(-(longest * longest / ((longest + space) * (maximum - OPEN_AREA_MARGIN)) - longest) // grid) * grid
+        open_gap = int(open_gap)
         horizontal = directions.get(name) == "HORIZONTAL"
         if name not in directions:
             raise RuntimeError(f"fill: {lef} gives no direction for {name}")
@@ -285,7 +309,7 @@ if "ActGatP" in steps_asked:
 # Copy them into the level's top cell, in a fresh copy of its layout
 final = pya.Layout()
 final.read(source_file)
-final_top = only_top(final, "fill")
+final_top = only_top(final, "fill", source_file)
 if final_top.name != top.name:
     raise RuntimeError(f"fill: {source_file} changed while it was filled")
 area = outline.area() * dbu * dbu
