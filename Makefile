@@ -634,6 +634,8 @@ drc-extra: build/wrangel_rte/final.gds
 
 # The kit's density rules on each filled level, in a sign-off run of its own, and the figures of every layer
 # The macro's run reads the tile's sign-off run for its DRC and LVS, so it follows make signoff.
+# The figures go to figures.txt and windows.txt, and the map of the metal layer with the lowest window to
+# density_map.png. The map's text needs KLayout's GUI fonts, so it runs with -z on an offscreen display.
 DENSITY := build/signoff_density
 
 .PHONY: density
@@ -641,8 +643,10 @@ density: build/rte_tile/final.gds build/wrangel_rte/final.gds
 	failed=0; \
 	for level in $(LEVELS); do \
 	    signoff run signoff/$${level}_density.toml --only drc --out $(DENSITY)/$$level || failed=1; \
-	    klayout -zz -rd gds=build/$$level/final.gds -rd out=$(DENSITY)/$$level/figures.txt \
-	        -r scripts/density_figures.py || failed=1; \
+	    klayout -zz -rd gds=build/$$level/final.gds -rd out=$(DENSITY)/$$level -rd threads=$(THREADS) \
+	        -r scripts/density_figures.py \
+	    && QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd data=$(DENSITY)/$$level/density_map.txt \
+	        -rd out=$(DENSITY)/$$level/density_map.png -r scripts/density_map.py || failed=1; \
 	done; \
 	exit $$failed
 
