@@ -24,8 +24,9 @@ proc read_abstracts {} {
 }
 
 # Extract the level without fill or with it, in a session of its own
-# Every mode and corner is then timed on the two files. Each session records the nets and wires that extraction
-# took, since both must take the same nets, and the filled one exactly one wire more for each fill shape.
+# Every mode and corner is then timed on the two files. Each session records the nets that extraction took, which
+# must be the same, and the ground net's boxes, of which the filled database must hold one more for each fill
+# rectangle. Extraction joins the abutting rectangles of a fill polygon, so it takes at most that many more wires.
 if {[info exists ::env(EXTRACT)]} {
     set name $::env(EXTRACT)
     if {$name ni {without_fill with_fill}} { fail "EXTRACT is '$name', not without_fill or with_fill" }
@@ -65,6 +66,10 @@ if {[info exists ::env(EXTRACT)]} {
     # Extract at nominal RC, as the flow's extraction does
     read_abstracts
     read_def $extracted_def
+    set ground [[ord::get_db_block] findNet VSS]
+    if {$ground eq "NULL"} { fail "$extracted_def has no net VSS" }
+    set ground_boxes 0
+    foreach wire [$ground getSWires] { incr ground_boxes [llength [$wire getWires]] }
     define_process_corner -ext_model_index 0 X
     tee -variable messages [list extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules]
     if {![regexp {Extract (\d+) nets} $messages -> nets] || ![regexp {of (\d+) wires extracted} $messages -> wires]} {
@@ -73,7 +78,8 @@ if {[info exists ::env(EXTRACT)]} {
     write_spef $spef
     need_file $spef
     set handle [open $record w]
-    puts $handle [dict create def $def gds $gds fill_shapes $fill_shapes nets $nets wires $wires]
+    puts $handle [dict create def $def gds $gds fill_shapes $fill_shapes nets $nets wires $wires \
+        ground_boxes $ground_boxes]
     close $handle
     puts "fill_timing: extracted $nets nets and $wires wires of $extracted_def into $spef after [elapsed]"
     exit 0
@@ -119,13 +125,19 @@ proc extraction {name keys} {
     }
     return [list $spef {*}$values]
 }
-lassign [extraction without_fill {def nets wires}] without_spef without_def without_nets without_wires
-lassign [extraction with_fill {def gds fill_shapes nets wires}] with_spef def gds fill_shapes with_nets with_wires
+lassign [extraction without_fill {def nets wires ground_boxes}] without_spef without_def without_nets without_wires \
+    without_boxes
+lassign [extraction with_fill {def gds fill_shapes nets wires ground_boxes}] with_spef def gds fill_shapes with_nets \
+    with_wires with_boxes
 if {$without_def ne $def} { fail "the extractions are of $without_def and of $def" }
 puts "fill_timing: $level in $mode at $corner, $def with the fill of $gds"
 if {$with_nets != $without_nets} { fail "extraction took $without_nets nets without fill and $with_nets with it" }
-if {$with_wires - $without_wires != $fill_shapes} {
-    fail "extraction took [expr {$with_wires - $without_wires}] more wires with fill, for $fill_shapes fill shapes"
+if {$with_boxes - $without_boxes != $fill_shapes} {
+    fail "the filled database holds [expr {$with_boxes - $without_boxes}] more ground boxes, for $fill_shapes fill rectangles"
+}
+set more_wires [expr {$with_wires - $without_wires}]
+if {$more_wires <= 0 || $more_wires > $fill_shapes} {
+    fail "extraction took $more_wires more wires with fill, for $fill_shapes fill rectangles"
 }
 
 # Add up the capacitance of every net
@@ -242,7 +254,7 @@ foreach {kind check} {max setup min hold} {
 # Report
 set handle [open $table_file w]
 puts $handle "$level, $mode mode, $corner corner: $netlist on the extraction of $def, without fill and with the"
-puts $handle "$fill_shapes metal fill shapes of $gds taken as grounded metal (an upper bound for floating fill)"
+puts $handle "$fill_shapes metal fill rectangles of $gds taken as grounded metal (an upper bound for floating fill)"
 puts $handle [format "net capacitance at %s RC: %.2f pF without fill, %.2f pF with it (%+.2f%%)" $corner \
     [expr {$rc_scale($corner) * $without_cap}] [expr {$rc_scale($corner) * $with_cap}] $cap_percent]
 puts $handle [join $lines \n]
