@@ -59,6 +59,8 @@ top = tops[0]
 scale = layout.dbu * def_units
 
 
+# The DEF reader drops a rectangle of special wiring with an odd side in DEF units (ODB-0465), so such a side is made
+# one unit longer, which keeps the grounded fill an upper bound
 def fill_boxes(number):
     index = layout.find_layer(number, FILL_DATATYPE)
     if index is None:
@@ -71,8 +73,9 @@ def fill_boxes(number):
                 raise RuntimeError(f"fill_def: a fill shape on {number}/{FILL_DATATYPE} at {part.bbox()} is not "
                                    "Manhattan")
             box = part.bbox()
-            boxes.append(pya.Box(round(box.left * scale), round(box.bottom * scale), round(box.right * scale),
-                                 round(box.top * scale)))
+            left, bottom, right, top_edge = (round(value * scale)
+                                             for value in (box.left, box.bottom, box.right, box.top))
+            boxes.append(pya.Box(left, bottom, right + (right - left) % 2, top_edge + (top_edge - bottom) % 2))
     return boxes
 
 
