@@ -205,7 +205,10 @@ Review of the fill plan
 
 The fill plan of release 1.1 (*Wrangel-RTE specification*, Fill) was reviewed against the requirements, the plan
 and the kit's fill scripts and rules, with cases worked on the filled GDS of both levels. Rows F1 and F2 were found
-while the release run was under way and are left open in release 1.1.
+while the release run was under way and were left open in release 1.1. Release 1.2 replaced the fixed squares with a
+fill cut from each layer's free space (*Wrangel-RTE specification*, Fill). That change was reviewed in the same way,
+against the requirements and the kit's deck, on the cut fill of both levels, and rows F7 to F9 come from that review
+and from release run r15, whose tile DRC failed on the first version of the cut fill.
 
 .. list-table::
    :header-rows: 1
@@ -218,23 +221,20 @@ while the release run was under way and are left open in release 1.1.
      - Covered by
    * - F1
      - The chip fills nothing inside the macro, so its density windows there see only the macro's metal. Metal2 to
-       Metal4 miss the kit's global minimum of 35% at both levels, and at the macro 19 of 28 Metal2 windows lie
-       under the window minimum of 25% (lowest 15.8%).
+       Metal4 missed the kit's global minimum of 35% at both levels, and at the macro 19 of 28 Metal2 windows lay
+       under the window minimum of 25% (lowest 15.8%, release run r14).
      - High
-     - None in release 1.1. The misses are listed with their figures in the density runs' open items, and the
-       integration notes tell the chip how much to add in windows that reach into the macro. A denser fill (F2, and
-       rectangular pieces of 1 to 5 um) is left for the next release.
-     - Density runs of release run r14.
+     - Closed in release 1.2. The metal fill is cut from each layer's free space as strips of up to 5 um at the kit's
+       0.42 um spacings. Every layer that each level fills meets the global minimum of 35%, and every window of
+       the macro lies between 25% and 75%.
+     - Density runs of release run r16.
    * - F2
-     - The dense pass grows the metal by 0.42 um and gives its squares a margin of 0.42 um as well, so they stand
-       0.84 um from wires and other fill, not the kit's 0.42 um. On a 200 x 200 um clip, one clearance with several
-       origins for each polygon placed 1,227 squares of 3 um where the pass places 20.
+     - The dense pass grew the metal by 0.42 um and gave its squares a margin of 0.42 um as well, so they stood
+       0.84 um from wires and other fill, not the kit's 0.42 um.
      - Medium
-     - None in release 1.1. The specification states the 0.84 um that is drawn. A scratch fill of the tile with one
-       clearance and several origins gave Metal1 35.93%, Metal2 21.82%, Metal3 25.11% and Metal4 29.15%, against
-       34.90%, 17.10%, 21.08% and 23.91% in release 1.1. No DRC was run on it, and Metal2 to Metal4 stay under the
-       global minimum.
-     - Density runs of release run r14.
+     - Closed in release 1.2. The cut fill keeps exactly 0.42 um from metal and between strips along the routing
+       direction.
+     - Density runs and extra-rules DRC of release run r16.
    * - F3
      - The tile has no TopMetal1 or TopMetal2 and the macro no TopMetal2, yet the kit's global minimum of 25% applies
        to each level's run, so the density runs can never pass.
@@ -262,7 +262,37 @@ while the release run was under way and are left open in release 1.1.
        macro's TopMetal1 fill lies 5.74 um or more inside it.
      - Integration notes.
 
+   * - F7
+     - KLayout's sizing left overlapping pieces, which the stage's size guard checked one by one and the kit's deck
+       merges. In release run r15 the tile's DRC found 96 merged fill shapes over the 5 um maximum on Metal2 to
+       Metal4 (largest 8.56 um), and the review found 466 more at the macro.
+     - High
+     - Every step of the stage merges its result, oversize merged shapes are cut in the same rounds as necks and
+       gaps, and the stage fails on any shape left over 5 um.
+     - Tile DRC of release run r16, and the macro's extra-rules DRC with the tile checked inside.
+   * - F8
+     - About a third of the cut fill was off the kit's 5 nm grid (release run r15, tile: 98,747 off-grid markers on
+       Metal1 to Metal5). The open-area gap was 3.386 um and the cuts were centred between grid points.
+     - High
+     - The open-area gap is 3.39 um, every cut is widened out to the grid, and the stage fails on fill off it.
+     - Tile DRC of release run r16, and the macro's extra-rules DRC.
+   * - F9
+     - Where the free space is 5 um wide or less, strips fill it solid, so the 55% of an open area does not bound
+       the density there. Metal5 over the memories, between the macro's 2.0 um straps, reaches 77.4% over their
+       1.05 mm2 and 79.9% in the densest 100 um square, above the 60% and 75% of the kit's maximums.
+     - Low
+     - None. The kit's maximums hold the whole level and its 800 um windows, which the memory strips, at most
+       137 um tall between rows of logic, cannot fill. The highest window on Metal5 is 60.0%. The specification
+       states the local figure.
+     - Density runs of release run r16.
+
 The review found no fault in these cases: the tile's pins and the macro's wires to them against both levels' fill,
 the TopVia1 pads on the tiles' Metal5 straps, fill over the memories on Metal5 and TopMetal1, device fill near cells
 (none within 1.1 um of a cell, memory or tile), temporary layers left in the output (none), the macro's Metal3 pins
 (fill at least 1.0 um away), antennas and LVS (the fill floats and touches no wire), and the density maximums.
+
+The review of the cut fill found no fault in these cases: spacing to metal (no MnFil.c marker at either level), the
+fill's width and spacing (at least 1.0 um and 0.42 um, Euclidean, notches included), fill shapes touching at a corner
+(none), fill on the two sides of a tile's edge (at least 3.0 um apart), the macro's pin stubs and via pads inside the
+tiles' outlines (at least 0.42 um from tile fill), the TopMetal1 fill rules, the TRANS layer (none drawn), slits (none
+needed), and every 800 um window of the macro at 10 um offsets (33.27% to 60.20%).

@@ -476,8 +476,9 @@ none of it.
 The tile owns Metal5 because its grid is there. TopMetal1 carries the macro's straps, so the macro fills it over the
 tiles as well. TopMetal2 stays empty in the macro, since the chip routes and fills it.
 
-The fill is drawn by the kit's own fill scripts, read in place, with these keep-outs marked on the kit's nofill
-layers for the run:
+The kit's own fill scripts, read in place, draw the Activ, GatPoly and TopMetal1 fill. The fill stage cuts the fill
+of Metal1 to Metal5 itself from each layer's free space, at the rules that it reads from the kit's deck. These
+keep-outs apply to both:
 
 - Fill stays 1.5 um inside the level's outline, so that fill on both sides of an edge keeps the kit's fill spacing.
 - Activ and GatPoly fill stay 1.1 um off every cell, memory and tile, which is the kit's largest spacing of device
@@ -485,12 +486,48 @@ layers for the run:
 - Metal1 to Metal4 fill stays 1.0 um off the memories, whose own wiring uses those layers. Metal5 and TopMetal1
   fill may pass over them, as the macro's straps do.
 - In the macro, fill below TopMetal1 stays 1.5 um off the tiles, which carry their own.
-- Spacing to wires, pins and vias is the kit's: at least 0.42 um from metal of the same layer.
 
-The kit's metal fill keeps its squares 1.5 to 2 um apart. A second pass then fills what it leaves on Metal1 to
-Metal5 with squares of 3 um and 1 um, the kit's minimum fill width. It keeps them 0.84 um from wires and other fill,
-twice the kit's minimum spacing of 0.42 um, because both its keep-out around the metal and its pattern's margin
-apply. Where the density rules are still missed, the density record gives the figure and the cause.
+A layer's free space is the fill area less the keep-outs and less the layer's wires, pins and vias grown by 0.42 um.
+The stage cuts it into strips along the layer's routing direction (Metal1, Metal3 and Metal5 horizontal, Metal2 and
+Metal4 vertical). A strip is at most 5 um long, and consecutive strips are 0.42 um apart. Free space over 5 um wide
+is split across the routing direction into strips 3.39 um apart, so that an open area fills to 55%. Each strip is then
+trimmed to the 1 um minimum width. Where a trimmed strip still has a neck or a gap that the kit's Euclidean width and
+space checks would flag, the stage cuts it across at that point and trims again. It fails if any remain after eight
+rounds, or if a shape is over 5 um, off the kit's 5 nm grid or outside the free space.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule of the kit's deck
+     - Kit's limit
+     - Drawn
+   * - Filler width (MnFil.a1)
+     - At least 1.0 um
+     - 1.0 to 5.0 um
+   * - Filler size (MnFil.a2)
+     - Bounding box at most 5.0 um
+     - Strips of up to 5.0 x 5.0 um
+   * - Filler to filler (MnFil.b)
+     - At least 0.42 um
+     - 0.42 um along the routing direction (0.43 um where a neck or gap is cut), 3.39 um across it in open areas
+   * - Filler to metal (MnFil.c)
+     - At least 0.42 um
+     - 0.42 um, grown as a square, so at least 0.42 um in every direction
+   * - Filler to TRANS (MnFil.d)
+     - At least 1.0 um
+     - 1.0 um
+   * - Global density (Mn.j, Mn.k)
+     - 35% to 60%
+     - Open areas at 55%
+   * - Window density in 800 um windows (MnFil.h, MnFil.k)
+     - 25% to 75%
+     - Open areas at 55%
+
+The open area's 55% is the global maximum of 60% less 5 points of margin, and it sets the spacing across the routing
+direction: 5 / 5.42 x 5 / (5 + 3.39) = 0.55. Free space up to 5 um wide is filled solid, so the density can be higher
+locally. Metal5 over the memories, between the macro's straps, reaches 77% over their area, while its highest window
+stays at 60%. Every layer of both levels meets the global and window rules, and the integration notes give each
+layer's density with its run.
 
 The density rules hold a whole die to global minimums. Each level is held to those of the layers that it fills, and
 a global rule on a layer that the level leaves to the level above (TopMetal1 and TopMetal2 in the tile, TopMetal2 in
