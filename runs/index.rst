@@ -264,6 +264,50 @@ log, read again, gives 632.
      - 0
      - 5,983,548
      - 80.3% (tiles counted as macros)
+   * - r15
+     - ``bcd6d88``
+     - ``rte_tile``
+     - release 1.2 attempt, sign-off FAIL on the fill's DRC
+     - +0.635
+     - 0.000
+     - +0.114
+     - 0
+     - 96 oversize fill, 98,747 fill off grid
+     - 830,529
+     - 64.5%
+   * - r15
+     - ``bcd6d88``
+     - ``wrangel_rte``
+     - filled GDS, not signed off
+     - +0.682 (flow)
+     - 0.000
+     - +0.139 (flow)
+     - 506
+     - not run
+     - 5,983,548
+     - 80.3% (tiles counted as macros)
+   * - r16
+     - ``8d5ba5d``
+     - ``rte_tile``
+     - release 1.2 with the cut fill, sign-off PASS
+     - +0.635
+     - 0.000
+     - +0.114
+     - 0
+     - 0
+     - 830,529
+     - 64.5%
+   * - r16
+     - ``8d5ba5d``
+     - ``wrangel_rte``
+     - release 1.2 with the cut fill, sign-off PASS
+     - +0.737
+     - 0.000
+     - +0.104
+     - 506
+     - 0
+     - 5,983,548
+     - 80.3% (tiles counted as macros)
 
 Records of the runs that decided something:
 
@@ -276,3 +320,6 @@ Records of the runs that decided something:
   run r13.
 - ``clock_tree_tile.rst``: where the tile's clock tree stages come from, read from r13's database.
 - ``r14_release_1_1.rst``: release 1.1, the fill of both levels, the kit's density rules and the fill's timing.
+- ``r15_fill_drc.rst``: the first release run of the cut fill, whose tile DRC found fill off the grid and over 5 um.
+- ``r16_release_1_2.rst``: release 1.2, the cut fill, the ECO on the memory inputs, the density runs and the fill's
+  timing.
