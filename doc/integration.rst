@@ -7,12 +7,13 @@ This page is for you if you place the macro in the tester ASIC and bring it up. 
 given in *Wrangel-RTE specification* and *Wrangel-RTE interface*.
 
 The figures below come from run r12, a complete build of commit ``6b27b27`` from a clean clone with the sign-off runs
-of both levels, unless the text names another run. Release 1.1 is run r14 (commit ``77093ed``). Its layout database
-is r13's, byte for byte, and its GDS adds the fill described under Fill. Release 1.0 is run r13 (commit ``e9564f3``).
-Its layout differs from r12's only by one buffer that the ECO puts at ``u_bank2.u_macro/A_DIN[20]`` and the wires
-that it rerouted for it. Its sign-off figures are given under Open items, and the clock, DAC and power figures were
-not measured again on it. Corners are named as the kit's Liberty files: slow (1.08 V, 125 C), typical (1.20 V, 25 C)
-and fast (1.32 V, -40 C).
+of both levels, unless the text names another run. Release 1.2 is run r16 (commit ``8d5ba5d``). Its tile is r13's,
+byte for byte. Its macro differs from r13's by the ECO's stronger drivers on the memory inputs' paths and the hold
+buffers of its second round, and its GDS carries the fill described under Fill. Release 1.0 is run r13 (commit
+``e9564f3``). Its layout differs from r12's only by one buffer that the ECO puts at ``u_bank2.u_macro/A_DIN[20]`` and
+the wires that it rerouted for it. The sign-off figures of r16 are given under Open items, and the clock, DAC and
+power figures were not measured again on r13 or r16. Corners are named as the kit's Liberty files: slow (1.08 V,
+125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 Outline and layers
 ------------------
@@ -127,8 +128,8 @@ The macro's GDS carries its own metal and device fill, on the kit's filler datat
 cell. The tiles fill Activ, GatPoly and Metal1 to Metal5 inside their outlines. The macro fills the same layers
 around the tiles and memories, and TopMetal1 over its whole area, tiles and memories included. Below Metal5 the
 memories hold no fill. TopMetal2 holds no shape of the macro's, fill included. All fill stays at least 1.5 um inside
-the macro's outline. The fill is drawn by the kit's own fill scripts, followed by a pass at the kit's minimum fill
-width and spacing (*Wrangel-RTE specification*, Fill).
+the macro's outline. The metal fill is cut from each layer's free space as strips of up to 5 um at the kit's spacings,
+and the kit's own scripts draw the device and TopMetal1 fill (*Wrangel-RTE specification*, Fill).
 
 You must:
 
@@ -139,9 +140,9 @@ You must:
   kit's global TopMetal2 minimum is 25%.
 - Keep your own fill at least 1.5 um outside the outline on TopMetal1 (the kit's 3 um spacing of TopMetal1 fill,
   with the macro's 1.5 um inside), and at least 0.42 um outside on the other layers.
-- Make up the density of every window that reaches into the macro. The table gives the macro's own figures. Its
-  Metal2 to Metal4 lie under the kit's window minimum of 25%, so a window of 800 x 800 um that covers part of the
-  macro needs more than 25% on those layers in the part outside it.
+
+The macro meets the kit's global and window density rules on every layer that it fills, so a window that reaches
+into it needs no more than the rules' own figures in the part outside it. The table gives the macro's figures.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +155,7 @@ You must:
    * - Activ
      - 35.32%
      - 33.24%
-     - 36.72%
+     - 36.73%
      - 35% to 55%, 25% to 65%
    * - GatPoly
      - 22.57%
@@ -162,29 +163,29 @@ You must:
      - 27.45%
      - at least 15%
    * - Metal1
-     - 34.32%
-     - 32.60%
-     - 35.57%
+     - 51.06%
+     - 47.21%
+     - 57.10%
      - 35% to 60%, 25% to 75%
    * - Metal2
-     - 24.03%
-     - 15.81%
-     - 37.50%
+     - 41.80%
+     - 39.07%
+     - 47.23%
      - 35% to 60%, 25% to 75%
    * - Metal3
-     - 26.22%
-     - 21.07%
-     - 33.44%
+     - 39.86%
+     - 34.04%
+     - 48.19%
      - 35% to 60%, 25% to 75%
    * - Metal4
-     - 28.15%
-     - 21.05%
-     - 36.22%
+     - 45.64%
+     - 41.86%
+     - 49.40%
      - 35% to 60%, 25% to 75%
    * - Metal5
-     - 36.40%
-     - 30.19%
-     - 40.20%
+     - 52.82%
+     - 45.60%
+     - 59.95%
      - 35% to 60%, 25% to 75%
    * - TopMetal1
      - 30.38%
@@ -197,17 +198,20 @@ You must:
      - 0%
      - 25% to 70%, filled by you
 
-The figures come from release run r14 (``make density``): the global ones from the kit's density deck, the window ones
-from ``scripts/density_figures.py``, whose windows are 800 x 800 um, stepped by 400 um from the macro's lower left
-corner and clipped to its outline. Metal1 to Metal4 stay under the kit's global minimum, and Metal2 to Metal4 under its
-window minimum in 47 windows, because the routed wires leave few gaps wide enough for a fill square of 1 um with its
-spacing on each side. The run record *Release 1.1 (r14)* lists each rule of the kit's density deck with its result.
+The figures come from release run r16 (``make density``): the global ones from the kit's density deck, the window
+ones from ``scripts/density_figures.py``, which places the 28 windows of 800 x 800 um as the deck does. Activ stands
+just over its global minimum, from the cells' own diffusion, since device fill needs 1.1 um around every cell.
+The lowest windows lie over the tiles' cores, whose Metal3 is 35.8%. Locally the density can be higher than a
+window's: Metal5 over the memories is 77% (*Wrangel-RTE specification*, Fill). The run record *Release 1.2 (r16)*
+lists each rule of the kit's density deck with its result, and ``runs/pictures/r16_density_metal3.png`` maps Metal3,
+the layer with the lowest window, with each window's figure.
 
 The fill changes no timing figure of these notes, which, like sign-off's, are taken without it. Measured with the fill
-taken as grounded metal, an upper bound, the macro's worst setup slack at the slow corner falls from +0.636 ns to +0.428
-ns, on the address inputs of bank 3's read port, and its hold slack at the fast corner moves by 1 ps at most. The
-``capture`` mode gives the same figures, and in ``shift`` the macro's worst hold rises from +0.104 ns to +0.112 ns with
-fill. Keep this in mind if you time the macro's boundary on the hand-off SPEF, which has no fill either.
+taken as grounded metal, an upper bound, the macro's worst setup slack at the slow corner falls from +0.737 ns to
++0.567 ns, on a register of the window unit, and its hold slack at the fast corner moves by 2 ps at most. The
+``capture`` mode gives the same figures, and in ``shift`` the macro's worst hold rises from +0.104 ns to +0.135 ns
+with fill. Keep this in mind if you time the macro's boundary on the
+hand-off SPEF, which has no fill either.
 
 Clocks
 ------
@@ -523,25 +527,26 @@ clamped delays and taps. Read them after a run, and clear them by writing ones.
 Open items
 ----------
 
-Release run r14 signed off both levels on their filled GDS, in ``make signoff`` and again with ``signoff run
---release``, as release run r13 had signed off the same layout database without fill:
+Release run r16 signed off both levels on their filled GDS, in ``make signoff`` and again with ``signoff run
+--release``:
 
 .. code-block:: text
 
    SIGNOFF PASS rte_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
    SIGNOFF PASS wrangel_rte: 31 passed; not applicable: frozen, rebuilt, faults
 
-The macro has setup slack +0.636 ns at the slow corner and hold slack +0.104 ns at the fast one, the tile +0.635 ns and
+The macro has setup slack +0.737 ns at the slow corner and hold slack +0.104 ns at the fast one, the tile +0.635 ns and
 +0.114 ns. Runs r10 to r12 had failed on the slew of ``u_bank2.u_macro/A_DIN[20]`` at the fast corner (0.390 ns
 against 0.38); since r13 the ECO's check pass buffers that pin (the run record *Release runs (r09 to r13)* gives the
-history). The project's own checks of r14 passed, flat timing among them (worst setup +0.634 ns, worst hold
+history). The project's own checks of r16 passed, flat timing among them (worst setup +0.634 ns, worst hold
 +0.104 ns), and so did the timing view check.
 
 These are open, or were judged apart from the sign-off runs:
 
-- The kit's density rules miss on Metal1 to Metal4, as given under Fill. The kit's extra DRC rules, which hold the
-  fill's own rules and which the macro's sign-off leaves out above 10,000 cells, passed on r14's filled macro GDS,
-  and the stricter antenna deck of the sign-off command's notes gave no marker there.
+- The kit's density rules pass on every layer that the macro fills, as given under Fill. The kit's extra DRC rules,
+  which hold the fill's own rules and which the macro's sign-off leaves out above 10,000 cells, passed on r16's
+  filled macro GDS with the tile checked inside (see the run record *Release 1.2 (r16)*), and the stricter antenna
+  deck of the sign-off command's notes gave no marker there.
 - The tile's sign-off proves its netlist equal to the RTL except for 470 of 11,774 compare points, which rest on
   20,000 random cycles.
 - The timing views, the hand-off SPEF and the hand-off SDC rest on OpenROAD's extraction of the final DEF, which uses

@@ -492,7 +492,8 @@ The stage cuts it into strips along the layer's routing direction (Metal1, Metal
 Metal4 vertical). A strip is at most 5 um long, and consecutive strips are 0.42 um apart. Free space over 5 um wide
 is split across the routing direction into strips 3.39 um apart, so that an open area fills to 55%. Each strip is then
 trimmed to the 1 um minimum width. Where a trimmed strip still has a neck or a gap that the kit's Euclidean width and
-space checks would flag, the stage cuts it across at that point and trims again. It fails if any remain after eight
+space checks would flag, or merges with another into a shape over 5 um, the stage cuts it at that point and trims
+again. It fails if any remain after eight
 rounds, or if a shape is over 5 um, off the kit's 5 nm grid or outside the free space.
 
 .. list-table::

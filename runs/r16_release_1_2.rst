@@ -44,7 +44,9 @@ run of the same layout, r15. The macro's static drop is 0.23% and its power 215.
 their Liberty model: estimate), as in r14. Every other own check of ``make signoff`` passed: floorplan, scan shift,
 four-state reset, bit slices, clock tree, layers, flat timing (worst setup +0.634 ns, worst hold +0.104 ns), IR
 share, timing views, the hand-off constraints' read-back and the strict antenna deck, with no marker on the filled
-macro (``runs/r16_rte_tile_release.txt``, ``runs/r16_wrangel_rte_release.txt``).
+macro (``runs/r16_rte_tile_release.txt``, ``runs/r16_wrangel_rte_release.txt``). ``make handoff`` within it
+delivered the filled GDS of both levels (``build/handoff/wrangel_rte.gds`` has the MD5 of the macro's ``final.gds``,
+``de0ad042...``).
 
 ECO on the memory inputs
 ------------------------
@@ -106,7 +108,10 @@ the kit's Euclidean checks would flag, ended within four rounds on every layer.
 
 Run r15 (``runs/r15_fill_drc.rst``) had found the first version of the cut fill off the kit's grid and, once merged,
 over its 5 um maximum. In r16 the tile's sign-off DRC, with the kit's extra rules, passed, and so did the macro's
-main rules in its sign-off and the extra rules with the tile checked inside (``runs/r16_wrangel_rte_drc_extra.txt``).
+main rules in its sign-off and the extra rules with the tile checked inside, in 8,003 s from 22:25 on a copy of
+r16's GDS, LEF and views in a folder without the tile's sign-off run (``runs/r16_wrangel_rte_drc_extra.txt``). The
+extra rules hold the fill's own minimum width, spacing and spacing to TRANS (MnFil.a1, b, d), and none of them gave a
+marker.
 
 Density
 -------
