@@ -9,6 +9,7 @@
 
 import fnmatch
 import json
+import math
 import os
 import re
 import sys
@@ -189,7 +190,7 @@ def streets(extent, pitch, street, across_x):
     return region
 
 
-def fitted_fill(name, free, horizontal, width, space, longest, open_gap):
+def fitted_fill(name, free, horizontal, grid, width, space, longest, open_gap):
     """Cut the free space into strips along the routing direction, at the filler rules"""
 
     # Sizing leaves overlapping pieces, which the deck merges, so every step merges its result
@@ -202,6 +203,12 @@ def fitted_fill(name, free, horizontal, width, space, longest, open_gap):
     def along(box):
         return box.width() if horizontal else box.height()
 
+    def middle_along(box):
+        return (box.left + box.right) // 2 if horizontal else (box.bottom + box.top) // 2
+
+    def middle_across(box):
+        return (box.bottom + box.top) // 2 if horizontal else (box.left + box.right) // 2
+
     def on_grid(value):
         return value // grid * grid
 
@@ -209,14 +216,15 @@ def fitted_fill(name, free, horizontal, width, space, longest, open_gap):
     def gridded(left, bottom, right, top):
         return pya.Box(on_grid(left), on_grid(bottom), -on_grid(-right), -on_grid(-top))
 
-    def cut_across(box, at):
-        at = on_grid(at)
+    # Cut a shape across the routing direction, or along it, through the middle of a flagged place
+    def cut_across(box):
+        at = on_grid(middle_along(box))
         if horizontal:
             return gridded(at - half, box.bottom - longest, at + half, box.top + longest)
         return gridded(box.left - longest, at - half, box.right + longest, at + half)
 
-    def cut_along(box, at):
-        at = on_grid(at)
+    def cut_along(box):
+        at = on_grid(middle_across(box))
         if horizontal:
             return gridded(box.left - space, at - half, box.right + space, at + half)
         return gridded(at - half, box.bottom - space, at + half, box.top + space)
@@ -233,27 +241,26 @@ def fitted_fill(name, free, horizontal, width, space, longest, open_gap):
     for round_number in range(8):
         width_errors = shapes.width_check(width)
         space_errors = shapes.space_check(space)
-        oversize = [shape.bbox() for shape in shapes.each() if max(shape.bbox().width(), shape.bbox().height()) > longest]
+        oversize = [shape.bbox() for shape in shapes.each() if max(along(shape.bbox()), across(shape.bbox())) > longest]
         count = width_errors.count() + space_errors.count() + len(oversize)
         print(f"fill: {name} round {round_number}, {count} width, space and size errors")
         if count == 0:
             break
         cuts = pya.Region()
         for pair in width_errors.each():
-            box = pair.bbox()
-            cuts.insert(cut_across(box, along(box) // 2 + (box.left if horizontal else box.bottom)))
+            cuts.insert(cut_across(pair.bbox()))
         for pair in space_errors.each():
             box = pair.bbox()
             facing_across = (pair.first.dx() == 0) != horizontal
             if facing_across:
-                cuts.insert(cut_along(box, (box.bottom + box.top) // 2 if horizontal else (box.left + box.right) // 2))
+                cuts.insert(cut_along(box))
             else:
-                cuts.insert(cut_across(box, (box.left + box.right) // 2 if horizontal else (box.bottom + box.top) // 2))
+                cuts.insert(cut_across(box))
         for box in oversize:
             if along(box) > longest:
-                cuts.insert(cut_across(box, (box.left + box.right) // 2 if horizontal else (box.bottom + box.top) // 2))
+                cuts.insert(cut_across(box))
             if across(box) > longest:
-                cuts.insert(cut_along(box, (box.bottom + box.top) // 2 if horizontal else (box.left + box.right) // 2))
+                cuts.insert(cut_along(box))
         shapes = opened(shapes - cuts)
     else:
         raise RuntimeError(f"fill: {name} still breaks the filler rules after 8 rounds")
@@ -276,16 +283,16 @@ if "Metal" in steps_asked:
         space = units(filler_rule(level, "ext_space("))
         to_trans = units(filler_rule(level, "ext_separation(TRANS, "))
         maximum = kit_rule("M1_k" if level == 1 else "Mn_k")
-        open_gap = -(-(longest * longest / ((longest + space) * (maximum - OPEN_AREA_MARGIN)) - longest) // grid) * grid
-        open_gap = int(open_gap)
-        horizontal = directions.get(name) == "HORIZONTAL"
+        open_pitch = longest * longest / ((longest + space) * (maximum - OPEN_AREA_MARGIN))
+        open_gap = math.ceil((open_pitch - longest) / grid) * grid
         if name not in directions:
             raise RuntimeError(f"fill: {lef} gives no direction for {name}")
+        horizontal = directions[name] == "HORIZONTAL"
 
         free = fill_area - block_keepout - (memory_keepout if name in MEMORY_METALS else pya.Region())
         free -= layer_region(number, METAL_DATATYPES).sized(to_metal)
         free -= trans.sized(to_trans)
-        fill[(name, number)] = fitted_fill(name, free, horizontal, width, space, longest, open_gap)
+        fill[(name, number)] = fitted_fill(name, free, horizontal, grid, width, space, longest, open_gap)
         print(f"fill: {name} took {time.time() - began:.0f} s")
 
 # Fill TopMetal1 over the blocks too, and leave TopMetal2 to the chip
