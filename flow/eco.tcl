@@ -43,7 +43,7 @@ proc strengthen_weak_drivers {} {
 
 # Repair limits, setup and hold with margin, and route the changes
 # The parasitics are sign-off's own corners here, so the margins stand for the router's changes alone.
-proc eco_round {} {
+proc eco_round {{strengthen 0}} {
     global block dont_use_cells decap_cells eco_setup_margin eco_hold_margin build_dir signal_layers
 
     # Note each cell's master and place, to find what the repair touches
@@ -51,9 +51,8 @@ proc eco_round {} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
-    if {[info exists ::eco_weak_driver_cap] && !$::check_pass && ![info exists ::strengthened]} {
+    if {$strengthen && [info exists ::eco_weak_driver_cap]} {
         strengthen_weak_drivers
-        set ::strengthened 1
     }
 
     # Repair on the extracted wires
@@ -149,7 +148,9 @@ if {$check_pass} {
     eco_round
     exit 0
 }
-eco_round
+
+# Repair, with the weak drivers strengthened first
+eco_round 1
 
 # Repeat the round once where the routed wires left hold under its margin
 # The repair times new buffers on estimated wires, and a rerouted net can come out shorter than estimated: in run r08
