@@ -302,6 +302,7 @@ bins_x = math.ceil(outline.width() / bin_size)
 bins_y = math.ceil(outline.height() / bin_size)
 thread_count = int(globals().get("threads", 4))
 results = {}
+map_pieces = {}
 for name, number, datatypes in LAYERS:
     layer_start = time.time()
     pieces = merged_layer(number, datatypes)
@@ -336,23 +337,13 @@ for name, number, datatypes in LAYERS:
         if part_area:
             split.append((region_name, part_area / clipped.area(), area_in(lookup, parts) / part_area))
 
-    # Bin the metal layers for the map
-    bins = None
+    # Keep the metal layers for the map, which bins only the one with the lowest window
     if name in MAP_LAYERS:
-        raster = pieces.rasterize(pya.Point(outline.left, outline.bottom), pya.Vector(bin_size, bin_size),
-                                  bins_x, bins_y)
-        bins = []
-        for row in range(bins_y):
-            values = []
-            for column in range(bins_x):
-                cell = pya.Box(outline.left + column * bin_size, outline.bottom + row * bin_size,
-                               outline.left + (column + 1) * bin_size, outline.bottom + (row + 1) * bin_size)
-                values.append(100.0 * raster[row][column] / (cell & outline).area())
-            bins.append(values)
+        map_pieces[name] = pieces
 
     results[name] = {"total": 100.0 * total / outline.area(),
                      "regions": {key: 100.0 * value / region_area[key] for key, value in by_region.items()},
-                     "windows": by_window, "lowest": lowest, "split": split, "bins": bins}
+                     "windows": by_window, "lowest": lowest, "split": split}
     print(f"density_figures: {name} {results[name]['total']:.2f}%, lowest window {by_window[lowest]:.2f}%, "
           f"{time.time() - layer_start:.0f} s")
 
@@ -426,8 +417,20 @@ with open(figure_file, "w") as handle:
             handle.write(f"  {region_name:18s} {100 * share:6.2f}% {100 * part:6.2f}% "
                          f"{share * (minimum - 100 * part):+7.2f}\n")
 
-# Write the map of the metal layer with the lowest window
+# Bin the metal layer with the lowest window for the map
 worst = min(MAP_LAYERS, key=lambda name: results[name]["windows"][results[name]["lowest"]])
+raster = map_pieces[worst].rasterize(pya.Point(outline.left, outline.bottom), pya.Vector(bin_size, bin_size),
+                                     bins_x, bins_y)
+bins = []
+for row in range(bins_y):
+    values = []
+    for column in range(bins_x):
+        cell = pya.Box(outline.left + column * bin_size, outline.bottom + row * bin_size,
+                       outline.left + (column + 1) * bin_size, outline.bottom + (row + 1) * bin_size)
+        values.append(100.0 * raster[row][column] / (cell & outline).area())
+    bins.append(values)
+
+# Write the map
 map_file = os.path.join(out, "density_map.txt")
 with open(map_file, "w") as handle:
     handle.write(f"level {top.name}\n")
@@ -435,7 +438,7 @@ with open(map_file, "w") as handle:
     handle.write(f"limits {WINDOW_LIMITS[worst][0]:g} {WINDOW_LIMITS[worst][1]:g}\n")
     handle.write(f"outline {box_text(outline)}\n")
     handle.write(f"bins {BIN:g} {bins_x} {bins_y}\n")
-    for row in results[worst]["bins"]:
+    for row in bins:
         handle.write("row " + " ".join(f"{value:.1f}" for value in row) + "\n")
     for kind, boxes in drawn.items():
         for box in boxes:
