@@ -34,4 +34,5 @@ metal-filler table none at the macro.
 The macro's layout of r15 was built and filled but not signed off. Its ECO strengthened 20 drivers (one more,
 ``remap13741``, a ``sg13g2_a22oi_1``, has no stronger size) and ended at +0.682 ns of setup and +0.139 ns of hold in
 the flow's own timing. The tile's release run, the macro's sign-off and the macro's extra-rules DRC were stopped, and
-run r16 followed from a fresh clone.
+run r16 followed from a fresh clone. Its layout databases are byte-identical to r16's, whose
+record holds the pictures of the fill and of the macro's density.
