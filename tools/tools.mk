@@ -17,6 +17,10 @@ SIM := poppy
 # Arguments: file list, top module
 FOURSTATE_SIM = $(SIM) sim -nospecify -DFUNCTIONAL --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2)
 
+# The same run with a seed, dumping arrays too into the waveform that the bench's wrapper opens
+# Arguments: file list, top module, seed
+WAVEFORM_SIM = $(call FOURSTATE_SIM,$(1),$(2)) --seed $(3) +vcd_arrays
+
 # Equivalence
 EQUIV := eqcheck
 EQUIV_REFERENCE = $(SYNTH) ref --threads $(THREADS)
