@@ -662,3 +662,19 @@ report-paths:
 	        done; \
 	    done; \
 	done
+
+# Register activity of the bench's workload run, from a waveform of the whole design
+# The RTL's registers are listed from an elaboration with the memories as boxes, and each group's changes are
+# counted at its clock's edges after reset and in the bench's throughput window.
+ACTIVITY := build/activity
+ACTIVITY_BOXES = $(filter $(KIT_REF)/sg13g2_sram/%,$(BENCH_MODELS))
+
+.PHONY: register-activity
+register-activity: $(RTL_FILES) scripts/register_activity_dump.sv scripts/register_activity.py
+	mkdir -p $(ACTIVITY)
+	printf '%s\n' scripts/register_activity_dump.sv $(BENCH_FILES) $(RTL_FILES) $(BENCH_MODELS) > $(ACTIVITY)/files.f
+	$(call WAVEFORM_SIM,$(ACTIVITY)/files.f,register_activity_dump,1) +test=workload +period_ns=7.518 \
+	    +vcd=$(ACTIVITY)/workload.vcd | tee $(ACTIVITY)/sim.log
+	python3 scripts/register_activity.py --design design.json --boxes $(ACTIVITY_BOXES) --vcd $(ACTIVITY)/workload.vcd \
+	    --log $(ACTIVITY)/sim.log --work $(ACTIVITY) --output $(ACTIVITY)/register_activity.tsv \
+	    --memories $(ACTIVITY)/memory_enables.tsv
