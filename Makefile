@@ -678,3 +678,14 @@ register-activity: $(RTL_FILES) scripts/register_activity_dump.sv scripts/regist
 	python3 scripts/register_activity.py --design design.json --boxes $(ACTIVITY_BOXES) --vcd $(ACTIVITY)/workload.vcd \
 	    --log $(ACTIVITY)/sim.log --work $(ACTIVITY) --output $(ACTIVITY)/register_activity.tsv \
 	    --memories $(ACTIVITY)/memory_enables.tsv
+
+# Sign-off power of each level by class, unit and register group, into build/attribution
+# ATTRIBUTION_BUILD names another build folder to read, and REGISTER_ACTIVITY a table of the share of cycles in
+# which each register group loads, whose groups then get their expected saving from gating.
+ATTRIBUTION_BUILD ?= build
+REGISTER_ACTIVITY ?=
+
+.PHONY: power-attribution
+power-attribution:
+	python3 scripts/power_attribution.py --build $(ATTRIBUTION_BUILD) --out build/attribution \
+	    $(if $(REGISTER_ACTIVITY),--activity $(REGISTER_ACTIVITY))
