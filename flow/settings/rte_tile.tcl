@@ -37,10 +37,18 @@ set synchronizer_stages {}
 set tile_chain_outputs {}
 
 # Clock tree
-# The kit's fanout limit of 8 holds on clock nets too, so a leaf buffer drives at most eight registers, and the
-# root's wire from the south edge is buffered at least every 160 um.
+# No buffer distance is given, so that the builder repeats a wire only where slew calls for it. Leaves aim at
+# four fifths of the 150 ps that registers' clock pins may see at the slow corner, and span at most 100 um.
+set clock_root_cell sg13g2_buf_16
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_slew_aim 0.120
 set clock_cluster_size 8
-set clock_buffer_distance 160
+set clock_cluster_diameter 100
+
+# Limits of the clock tree report
+# A cell's reach is the longest wire to one sg13g2_buf_8 that it drives within the slew aim at the slow corner.
+set clock_insertion_limit 1.50
+set clock_reach {sg13g2_buf_1 52 sg13g2_buf_2 146 sg13g2_buf_4 293 sg13g2_buf_8 487 sg13g2_buf_16 579 sg13g2_slgcp_1 55}
 
 # Keep the bit-sliced lane registers fixed and at their size from detailed placement on
 set hold_scripted_registers 1
