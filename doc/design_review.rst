@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each row
 below is a fault that was shown with a failing case, the fix that the specification now carries, and the test or run
 that covers it. Rows P1 to P9 come from the review of the plan, rows S1 to S5 from a second reading of the plan, and
-rows C1 onwards from the review of the specification's changes to the plan, and rows F1 to F6 from the review of the
-fill plan of release 1.1.
+rows C1 onwards from the review of the specification's changes to the plan, rows F1 to F6 from the review of the
+fill plan of release 1.1, and rows G1 onwards from the review of the clock gating plan of release 1.3.
 
 Review of the plan
 ------------------
@@ -296,3 +296,56 @@ fill's width and spacing (at least 1.0 um and 0.42 um, Euclidean, notches includ
 (none), fill on the two sides of a tile's edge (at least 3.0 um apart), the macro's pin stubs and via pads inside the
 tiles' outlines (at least 0.42 um from tile fill), the TopMetal1 fill rules, the TRANS layer (none drawn), slits (none
 needed), and every 800 um window of the macro at 10 um offsets (33.27% to 60.20%).
+
+Review of the clock gating plan
+-------------------------------
+
+The clock gating plan of release 1.3 (run record *Power attribution and clock gating plan of release 1.3*, Clock
+gates) was reviewed against the requirements and the RTL that it changes. The review put all of the plan's gates
+into a copy of the RTL with a latch-and-AND model of the kit's gate, counted every enable with a probe, and ran the
+bench in the four-state simulator and in Verilator, as sign-off runs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The enables are low during reset, so the gates are closed. A two-state simulator can start the reset
+       synchronizer's output low, and the bench's ``rst_n`` at time zero then gives no falling edge. Gated registers
+       with an asynchronous reset get neither a reset edge nor a clock edge and keep their start values:
+       ``u_path.end_min`` stays 0 instead of 1, ``ref_base0`` and ``ref_base1`` come out as 2047, the window base
+       moves, and the bank's same-row assertion fires at 61,734,057 ps in ``test=registers``. ``test=scenario`` fails
+       the same way, also from a random start.
+     - High
+     - Each unit with gates has a register ``resetting``, set while its ``rst_n`` is low and cleared at the next
+       clock, ORed into every gate's enable. The ``rst_n`` port itself stays out of the enables, because the tile's
+       worst recovery path starts there.
+     - Sign-off's bench and gate-level runs on both levels; ``test=registers`` and ``test=scenario`` from random
+       starts.
+   * - G2
+     - The plan took each gate's open share from its registers' changes, but a gate opens whenever its enable is
+       high. Measured on the workload, the square root's and the products' gates are open in 0.43 of the clocks (plan
+       0.35), the DAC hold gate in 0.44 (0.32) and the register writes gate in 0.011 (0.003). The saving falls from
+       9.66 to 9.56 mW a tile and from 5.43 to 5.34 mW in the macro.
+     - Low
+     - The shares are measured from the gates' enables on the workload. The targets are met without any clock
+       buffer saving.
+     - ``make register-activity`` with the gates' enables; sign-off power of release 1.3.
+   * - G3
+     - The plan's enable budget placed the gate clock at 1.0 ns and the enable at 2.5 ns, but the tile's mean
+       insertion delay is 1.78 ns at the slow corner (1.87 ns with the derates), the macro's about 3.26 ns, and the
+       gate adds 0.18 ns of its own.
+     - Low
+     - The budget is recomputed with those figures and still leaves about 5 ns.
+     - Gating checks at the clock tree stage and in sign-off timing at both corners.
+
+The review found no fault in these cases: each enable against the load conditions of every register in its group
+(in all ten bench runs no gated group changed while its enable was low), the bit counts, ``rst_n`` and ``presetn``
+in mid-traffic, an access in the first clock after reset, a mute set and cleared in mid-frame with the lane's gate,
+a restart, ``run`` cleared and set, a commit in the clock of word 7, scan shift and capture through the gates' test
+enables, hold at the gates, and the drive of a gate of size 1.
