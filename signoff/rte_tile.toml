@@ -65,3 +65,8 @@ reason = "positions are 26-bit two's complement sent sign-extended in a 32-bit w
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the tile has no reset synchronizer or clock mux to bypass; the port keeps the tile's scan ports the same as the macro's"
+
+# Workload power of release 1.3, 12% below release 1.2's 41.0 mW
+[[goal]]
+figure = "power_mw"
+max = 36.0

@@ -6,3 +6,8 @@ name = "wrangel_rte"
 # signoff/wrangel_rte_drc.toml runs them on their own.
 [decks]
 extra_rules = false
+
+# Workload power of release 1.3, 10% below release 1.2's 215.3 mW
+[[goal]]
+figure = "power_mw"
+max = 193.0
