@@ -344,6 +344,53 @@ In ``scan_mode`` the reset synchronizers are bypassed, so that the resets come f
 enabled by ``scan_en``. Every flip-flop is a scan flip-flop. Chains are built per clock domain and stitched by location;
 no chain ends on the first stage of a synchronizer.
 
+Clock tree of the tile
+~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters the tile in the middle of its south edge. An ``sg13g2_buf_16`` at the port drives one trunk of about
+490 um, 423 um north, to the point where the tree branches near the centre of the registers. The farthest register
+lies 1,403 um from the port and 1,502 um by way of the trunk, so the trunk lengthens the longest path by 7%, and the
+registers beside the port do not arrive early. From the branch point the tree builder spreads the clock in five more
+stages, so that every register is seven cells below the port. Each cell drives at most eight pins, the kit's fanout
+limit, and the leaves are mostly ``sg13g2_buf_2``.
+
+Every clock gate is found from the port by query. The tree builder places each gate and balances its branch against
+the free ones. Gates are never copied, so a stopped gate also stops every buffer below it, and the clock tree stage
+stops if a gate no longer clocks exactly the registers that it clocked before the tree was built. A gate's clock
+arrives earlier than its registers' by the tree below it, and its enable loses that much setup.
+
+The settings come from a sweep at the slow corner in which each buffer drives one ``sg13g2_buf_8`` over a growing
+wire. A cell's reach is the longest wire that it drives within the slew aim.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - Slew at the registers' clock pins
+     - 150 ps at slow, aim 120 ps
+     - The aim is four fifths of the limit, so that an ``sg13g2_buf_2`` (0.0101 pJ an edge, against 0.0184 pJ for
+       ``sg13g2_buf_4``) drives most leaves. A register's clock-pin energy does not change with slew.
+   * - Buffer distance
+     - none
+     - At 120 ps the reach is 146, 293, 487 and 579 um for sizes 2, 4, 8 and 16, longer than any wire of the tree. A
+       distance of 160 um gave 13 stages, each wire repeated about every 150 um, and one of 450 um added two stages.
+   * - Buffers
+     - ``sg13g2_buf_2`` to ``sg13g2_buf_16``, root ``sg13g2_buf_16``
+     - ``sg13g2_buf_1`` reaches only 52 um. The root drives the trunk within its reach.
+   * - Leaves
+     - 8 pins, at most 100 um across
+     - Leaves strung further along the lane's columns took larger buffers and doubled the skew. At 70 um the tree
+       needed another stage.
+
+The clock tree report holds the tile to a mean insertion delay of 1.50 ns at the slow corner, late and without
+derates, and fails on a repeater (a buffer that drives one cell) that neither slew nor balance calls for. Slew calls
+for a repeater when the wire that its chain's last kept driver would carry without it, in Manhattan distance from
+that driver through the repeater to its load, is longer than the driver's reach. Balance calls for it when its
+registers' mean arrival lies less than half its own delay after the latest arrival that any register would have
+without the repeaters that slew does not call for.
+
 Memories
 --------
 
