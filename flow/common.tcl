@@ -204,3 +204,107 @@ proc ports_matching {patterns} {
     }
     return $names
 }
+
+# Output net of a cell on a clock net
+proc clock_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    error "clock_output: [$inst getName] drives nothing"
+}
+
+# Registers, gates and macros that a clock net reaches through buffers, and the nets on the way
+proc clock_sinks {net {nets_var ""}} {
+    if {$nets_var ne ""} { upvar 1 $nets_var nets }
+    lappend nets $net
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set cell [sta::db_to_sta_inst $inst]
+        if {[get_property $cell is_clock_gate] || [$inst isBlock] || [[$inst getMaster] isSequential]} {
+            lappend sinks [$inst getName]
+        } elseif {[get_property $cell is_buffer]} {
+            lappend sinks {*}[clock_sinks [clock_output $inst] nets]
+        } elseif {![llength [lsearch -all [lmap term [$inst getITerms] { $term isOutputSignal }] 1]]} {
+            continue
+        } else {
+            error "clock_sinks: [$inst getName] ([[$inst getMaster] getName]) on a clock net is neither a buffer, a gate nor a register"
+        }
+    }
+    return [lsort $sinks]
+}
+
+# Find each clock's port net and every gate behind it, and record the cells under each gate
+# Gates are found by query, so that a gate added to the RTL needs no setting. Returns the gates and sets
+# clock_nets and gate_group.
+proc find_clock_gates {} {
+    global clock_nets gate_group
+    set block [ord::get_db_block]
+    set clock_nets {}
+    set gates {}
+    foreach clock [all_clocks] {
+        set port [$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]]
+        if {$port eq "NULL"} { error "cts: clock [get_property $clock name] does not start at a port" }
+        set pending [list [$port getNet]]
+        lappend clock_nets [$port getNet]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            foreach sink [clock_sinks $net] {
+                set inst [$block findInst $sink]
+                if {![get_property [sta::db_to_sta_inst $inst] is_clock_gate]} continue
+                lappend gates $inst
+                lappend pending [clock_output $inst]
+            }
+        }
+    }
+    foreach gate $gates {
+        set gate_group([$gate getName]) [clock_sinks [clock_output $gate]]
+        puts "cts: gate [$gate getName] clocks [llength $gate_group([$gate getName])] cells"
+    }
+    return $gates
+}
+
+# Fail unless every gate clocks exactly its own cells and no clock net drives more than limit pins
+# Returns the clock nets below the ports and the gates.
+proc check_clock_nets {gates limit} {
+    global clock_nets gate_group
+    set faults {}
+    foreach gate $gates {
+        set name [$gate getName]
+        if {[clock_sinks [clock_output $gate]] ne $gate_group($name)} {
+            lappend faults "gate $name no longer clocks exactly its own [llength $gate_group($name)] cells"
+        }
+    }
+    set tree_nets {}
+    foreach net $clock_nets { clock_sinks $net tree_nets }
+    foreach gate $gates { clock_sinks [clock_output $gate] tree_nets }
+    foreach net $tree_nets {
+        set loads [llength [lsearch -all [lmap iterm [$net getITerms] { $iterm isInputSignal }] 1]]
+        if {$loads > $limit} { lappend faults "clock net [$net getName] drives $loads pins" }
+    }
+    if {[llength $faults]} { error "cts: [llength $faults] faults\n[join $faults \n]" }
+    return $tree_nets
+}
+
+# Report where each clock port's root cell and each gate stand
+proc report_clock_roots {gates} {
+    global clock_nets gate_group
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach net $clock_nets {
+        set port [lindex [$net getBTerms] 0]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set root [$iterm getInst]
+            lassign [$root getLocation] x y
+            puts [format "cts: port %s drives %s (%s) at (%.1f, %.1f), %.1f um away" [$port getName] [$root getName] \
+                [[$root getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+                [expr {(abs($x - [[$port getBBox] xMin]) + abs($y - [[$port getBBox] yMin])) / double($dbu)}]]
+        }
+    }
+    foreach gate $gates {
+        lassign [$gate getLocation] x y
+        puts [format "cts: gate %s at (%.1f, %.1f) keeps its %d cells" [$gate getName] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $gate_group([$gate getName])]]
+    }
+}

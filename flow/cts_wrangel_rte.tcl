@@ -59,22 +59,30 @@ puts "cts: $constant_buffers buffers of constants removed"
 
 # Hang the DAC port registers on a branch of their own
 # The branch buffer is kept through the tree and repair, so that the tree balances the branch as one sink group
-# against the mean arrival and the port registers never follow the latest tile.
+# against the mean arrival and the port registers never follow the latest tile. Registers on a gated clock get a
+# branch under their gate.
 set dac_registers [get_cells $dac_register_pattern]
 set dac_clock_pins [get_pins -of_objects $dac_registers -filter "name == CLK"]
-set xs {}
-set ys {}
-foreach cell $dac_registers {
-    lassign [[$block findInst [get_full_name $cell]] getLocation] x y
-    lappend xs $x
-    lappend ys $y
+set dac_nets [lsort -unique [lmap pin $dac_clock_pins { get_full_name [get_nets -of_objects $pin] }]]
+foreach net $dac_nets {
+    set pins [lmap pin $dac_clock_pins { expr {[get_full_name [get_nets -of_objects $pin]] eq $net ? $pin : [continue]} }]
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [[$block findInst [get_full_name [get_property $pin instance]]] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set branch_location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]]
+    set dac_branch [insert_buffer -buffer_cell $dac_branch_cell -net $net -load_pins $pins \
+        -location $branch_location -buffer_name dac_clock_branch -net_name dac_clock]
+    set_dont_touch $dac_branch
+    puts "cts: [llength $pins] DAC port registers of $net on [get_full_name $dac_branch]"
 }
-set branch_location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] \
-    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]]
-set dac_branch [insert_buffer -buffer_cell $dac_branch_cell -net clk -load_pins $dac_clock_pins \
-    -location $branch_location -buffer_name dac_clock_branch -net_name dac_clock]
-set_dont_touch $dac_branch
-puts "cts: [llength $dac_clock_pins] DAC port registers on [get_full_name $dac_branch]"
+
+# Find each clock's port and every gate behind it, and record each gated group before the tree is built
+set gates [find_clock_gates]
 
 # Take the memories' clock pins off the clock
 # The tree builder would give the memories a tree of their own, clocked apart from the registers that read them.
@@ -83,82 +91,96 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $sram_masters} continue
     $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in {A_CLK B_CLK} && [[$iterm getNet] getName] eq "clk"} {
-            lappend memory_clock_pins $iterm
-            $iterm disconnect
-        }
+        if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK} || [$iterm getNet] eq "NULL"} continue
+        lappend memory_clock_pins [list $iterm [$iterm getNet]]
+        $iterm disconnect
     }
 }
 
 # Build the tree
-# The tiles' clock pins are served earlier by the insertion delay that their timing views give.
+# The tiles' clock pins are served earlier by the insertion delay that their timing views give. Gates are placed
+# by the builder and never copied, so that a stopped gate also stops every buffer below it.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -distance_between_buffers $clock_buffer_distance
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -max_slew $clock_slew_aim -no_gate_clones
 
-# Hang each memory on a leaf of the register tree near its clock pins
-# The memory then shares its clock with the registers beside it, its read-capture registers among them, so that
-# neither its read nor its address and data inputs lose time to skew. Only a leaf of clk within the tree's buffer
-# distance, with loads to spare under the kit's fanout limit, serves. A memory with none in reach gets a copy of the
-# nearest leaf buffer, driven from the net above that leaf and placed at its pins, at the same depth of the tree.
-proc input_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} { return [$iterm getNet] }
-    }
-    return NULL
-}
-set leaves {}
-foreach net [$block getNets] {
-    if {![string match clknet_leaf_*_clk [$net getName]]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lappend leaves [list $net [$driver getInst]]
-}
-set reach [expr {round($clock_buffer_distance * $dbu)}]
-set memory_leaves 0
-set memory_copies 0
-foreach inst [lsort -unique [lmap iterm $memory_clock_pins { $iterm getInst }]] {
-    set pins [lmap iterm $memory_clock_pins { expr {[$iterm getInst] eq $inst ? $iterm : [continue]} }]
+# Hang each memory on the leaf of its read-capture registers nearest its clock pins
+# The memory then shares its clock with the registers that read it, so that neither its read nor its address and
+# data inputs lose time to skew. A leaf serves only with loads to spare under the kit's fanout limit. Where no leaf
+# of its read-capture registers has room, the nearest leaf of any registers with room takes the memory.
+set memory_leaves {}
+foreach key [lsort -unique [lmap entry $memory_clock_pins { list [[lindex $entry 0] getInst] [lindex $entry 1] }]] {
+    lassign $key inst clock_net
+    set pins [lmap entry $memory_clock_pins {
+        expr {[[lindex $entry 0] getInst] eq $inst && [lindex $entry 1] eq $clock_net ? [lindex $entry 0] : [continue]} }]
     lassign [[lindex $pins 0] getAvgXY] found x y
-    set best ""
-    set distance 1e18
-    set nearest ""
-    set nearest_distance 1e18
-    foreach leaf $leaves {
-        lassign $leaf net buffer
-        lassign [$buffer getLocation] leaf_x leaf_y
-        set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$gap < $nearest_distance} { set nearest_distance $gap; set nearest $leaf }
-        set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
-        if {$loads + [llength $pins] > $clock_cluster_size || $gap > $reach} continue
-        if {$gap < $distance} { set distance $gap; set best $net }
-    }
-    if {$best ne ""} {
-        foreach iterm $pins { $iterm connect $best }
-        puts [format "cts: %s on %s, %.1f um from its leaf buffer" [$inst getName] [$best getName] \
-            [ord::dbu_to_microns $distance]]
-        incr memory_leaves
-    } else {
-        lassign $nearest net buffer
-        set copy [odb::dbInst_create $block [$buffer getMaster] memory_clock_buffer_$memory_copies]
-        set copy_net [odb::dbNet_create $block memory_clock_$memory_copies]
-        $copy_net setSigType CLOCK
-        foreach iterm [$copy getITerms] {
-            if {[$iterm isInputSignal]} { $iterm connect [input_net $buffer] }
-            if {[$iterm isOutputSignal]} { $iterm connect $copy_net }
+
+    # Find the leaves below the pins' clock net, and those of the read-capture registers
+    set below {}
+    clock_sinks $clock_net below
+    set leaves {}
+    foreach net $below {
+        foreach load [$net getITerms] {
+            set master [[$load getInst] getMaster]
+            if {[$load isInputSignal] && [$master isSequential] && ![$master isBlock]} { lappend leaves $net; break }
         }
-        foreach iterm $pins { $iterm connect $copy_net }
-        $copy setLocation $x [expr {$y + round(4.0 * $dbu)}]
-        $copy setPlacementStatus PLACED
-        puts [format "cts: %s on a copy of %s, whose nearest leaf is %.1f um away" [$inst getName] [$buffer getName] \
-            [ord::dbu_to_microns $nearest_distance]]
-        incr memory_copies
     }
+    set outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    set capture_nets [lsort -unique [lmap pin [get_fanout -from $outputs -flat -endpoints_only] {
+        set clock_pin [[sta::sta_to_db_inst [get_property $pin instance]] findITerm CLK]
+        expr {$clock_pin eq "NULL" ? [continue] : [$clock_pin getNet]} }]]
+
+    # Take the nearest leaf with room, one of the read-capture registers' first
+    set best ""
+    foreach net $leaves {
+        set loads [llength [lsearch -all [lmap load [$net getITerms] { $load isInputSignal }] 1]]
+        if {$loads + [llength $pins] > $clock_cluster_size} continue
+        lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
+        set other [expr {$net ni $capture_nets}]
+        set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $other < [lindex $best 1] || ($other == [lindex $best 1] && $gap < [lindex $best 2])} {
+            set best [list $net $other $gap $loads]
+        }
+    }
+    if {$best eq ""} { error "cts: no leaf below [$clock_net getName] has room for [$inst getName]" }
+    lassign $best net other gap loads
+    foreach iterm $pins { $iterm connect $net }
     $inst setDoNotTouch 1
+    lappend memory_leaves [list $inst $net]
+    puts [format "cts: %s on %s with %d registers%s, %.1f um from its leaf buffer" [$inst getName] [$net getName] \
+        $loads [expr {$other ? ", none of them its read-capture registers" : ", its read-capture registers among them"}] \
+        [ord::dbu_to_microns $gap]]
+}
+
+# Size each memory's leaf buffer up until the slew at the memory meets the aim
+# The builder sized the leaf for its registers alone, and the memory adds its pins and the wire to them.
+estimate_parasitics -placement
+foreach entry $memory_leaves {
+    lassign $entry inst net
+    set driver [[$net getFirstOutput] getInst]
+    set pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name =~ ?_CLK"]
+    set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+    set start [[$driver getMaster] getName]
+    while {$slew > $clock_slew_aim} {
+        set next [lindex $clock_buffers [expr {[lsearch $clock_buffers [[$driver getMaster] getName]] + 1}]]
+        if {$next eq ""} break
+        $driver swapMaster [[ord::get_db] findMaster $next]
+        estimate_parasitics -placement
+        set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+    }
+    puts [format "cts: %s's leaf buffer %s, %s from %s, slew %.3f ns at the memory" [$inst getName] [$driver getName] \
+        [[$driver getMaster] getName] $start $slew]
 }
 global_connect
 detailed_placement
-puts "cts: [llength $memory_clock_pins] memory clock pins, $memory_leaves memories on leaves of the tree, $memory_copies on\
-      copies of leaf buffers"
+
+# Keep every gated group whole under its own gate, and hold every clock net to the kit's fanout limit
+set tree_nets [check_clock_nets $gates $clock_cluster_size]
+
+# Report the roots and the gates
+report_clock_roots $gates
+puts "cts: [llength $memory_clock_pins] memory clock pins on leaves of the tree, [llength $tree_nets] clock nets within the\
+      fanout limit of $clock_cluster_size"
 report_clock_skew
 
 # Time the ports against the built tree

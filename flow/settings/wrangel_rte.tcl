@@ -47,9 +47,14 @@ foreach tile {0 1 2 3} {
 # Tie cells, one for each constant pin, this far from it
 set tie_separation 1.0
 
-# Clock tree, with leaves that drive eight pins at most, as on the tile
+# Clock tree
+# No buffer distance is given, so that the builder repeats a wire only where slew calls for it. Leaves aim at
+# four fifths of the 150 ps that registers' clock pins may see at the slow corner, and span at most 100 um.
+set clock_root_cell sg13g2_buf_16
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_slew_aim 0.120
 set clock_cluster_size 8
-set clock_buffer_distance 160
+set clock_cluster_diameter 100
 
 # DAC port registers on a branch of their own, and the most their mean arrival may differ from all registers'
 set dac_register_pattern {u_dac_out.dac_port_*}
