@@ -218,6 +218,65 @@ early: build/rte_tile/9_detail_place.odb build/wrangel_rte/9_detail_place.odb
 	signoff run signoff/rte_tile.toml --early build/rte_tile/9_detail_place.def
 	signoff run signoff/wrangel_rte.toml --early build/wrangel_rte/9_detail_place.def
 
+# Proofs of the clock gates against the RTL of release 1.2
+# Each unit with gates is synthesized from the changed RTL. Its netlist is proved equal to the changed RTL, and to the
+# frozen RTL with each gate taken as the enable of its registers, both register by register. The resetting registers
+# have no partner in the frozen RTL, so the second proof holds them at their value out of reset. The whole tile, and
+# the whole macro with the tiles and memories as boxes, are then proved against the frozen RTL with the registers
+# free, resetting included. The macro's modules are paired one by one, because the scan bypass of the reset
+# synchronizers keeps the macro's clears from counting as plain, which pairing a complemented register needs.
+# GATES_RTL may name another folder of changed RTL.
+FROZEN_RELEASE := 8d5ba5d
+GATES_RTL ?= rtl
+GATED_MODULES := rte_sequencer rte_regs rte_dac_out rte_sample_buffer
+GATES_TILE_FILES = $(shell python3 scripts/design_files designs/rte_tile.json)
+GATES_MODULE_FILES := rtl/rte_pkg.sv rtl/rte_sync.sv rtl/rte_clock_gate.sv
+
+# Prove one unit
+# Arguments: top, RTL files, held inputs of the proof against the frozen RTL, of the proof against the changed RTL,
+# and inputs that the netlist holds itself
+define prove_gated_unit
+	mkdir -p $(EQUIV_GATES_DIR)/$(1)/inputs
+	cp $(CELL_LIB) $(EQUIV_GATES_DIR)/$(1)/inputs/cells.lib
+	$(call EQUIV_GATES_REFERENCE,$(1),$(patsubst rtl/%,$(GATES_RTL)/%,$(2)),$(EQUIV_GATES_DIR)/$(1)/inputs/changed.v)
+	cd $(EQUIV_GATES_DIR)/frozen && $(call EQUIV_GATES_REFERENCE,$(1),$(2),$(EQUIV_GATES_DIR)/$(1)/inputs/frozen.v)
+	printf '%s\n' $(foreach name,$(GATES_KEEP_$(1)),'$(name)') > $(EQUIV_GATES_DIR)/$(1)/keep.txt
+	$(call EQUIV_GATES_SYNTH,$(1),$(patsubst rtl/%,$(GATES_RTL)/%,$(2)),$(EQUIV_GATES_DIR)/$(1)/inputs/netlist.v,,\
+	    $(EQUIV_GATES_DIR)/$(1)/keep.txt)
+	$(EQUIV_GATES_HOLD) $(EQUIV_GATES_DIR)/$(1)/inputs/netlist.v $(EQUIV_GATES_DIR)/$(1)/inputs/held.v \
+	    -register resetting $(addprefix -input ,$(5))
+	$(call EQUIV_GATES_JOB,tools/equiv_gates_enables.yaml,$(1),$(3)) > $(EQUIV_GATES_DIR)/$(1)/enables.yaml
+	$(call EQUIV_GATES_JOB,tools/equiv_gates_netlist.yaml,$(1),$(4)) > $(EQUIV_GATES_DIR)/$(1)/netlist.yaml
+	cd $(EQUIV_GATES_DIR)/$(1) && $(EQUIV_RUN) enables.yaml
+	cd $(EQUIV_GATES_DIR)/$(1) && $(EQUIV_RUN) netlist.yaml
+
+endef
+
+.PHONY: equiv-gates
+equiv-gates: $(RTL_FILES) tools/equiv_gates_enables.yaml tools/equiv_gates_netlist.yaml \
+    tools/equiv_gates_free_tile.yaml tools/equiv_gates_free_macro.yaml tools/hold_register.tcl
+	rm -rf $(EQUIV_GATES_DIR)
+	mkdir -p $(EQUIV_GATES_DIR)/frozen
+	git archive $(FROZEN_RELEASE) rtl | tar -x -C $(EQUIV_GATES_DIR)/frozen
+	$(call prove_gated_unit,rte_tile,$(GATES_TILE_FILES),GATES_TILE_HELD,GATES_TILE_HELD)
+	$(call EQUIV_GATES_JOB,tools/equiv_gates_free_tile.yaml,rte_tile,GATES_NONE_HELD) > $(EQUIV_GATES_DIR)/rte_tile/free.yaml
+	cd $(EQUIV_GATES_DIR)/rte_tile && $(EQUIV_RUN) free.yaml
+	$(foreach module,$(GATED_MODULES),$(call prove_gated_unit,$(module),$(GATES_MODULE_FILES) rtl/$(module).sv,\
+	    GATES_NONE_HELD,GATES_MODULE_HELD,scan_en))
+	mkdir -p $(EQUIV_GATES_DIR)/wrangel_rte/inputs
+	cp $(CELL_LIB) $(EQUIV_GATES_DIR)/wrangel_rte/inputs/cells.lib
+	cp $(word 1,$(GATES_SRAM_LIBS)) $(EQUIV_GATES_DIR)/wrangel_rte/inputs/bank.lib
+	cp $(word 2,$(GATES_SRAM_LIBS)) $(EQUIV_GATES_DIR)/wrangel_rte/inputs/waypoint.lib
+	cd $(EQUIV_GATES_DIR)/frozen && $(call EQUIV_GATES_REFERENCE,wrangel_rte,$(RTL_FILES),\
+	    $(EQUIV_GATES_DIR)/wrangel_rte/inputs/frozen.v,$(GATES_BOX_REFERENCE))
+	touch $(EQUIV_GATES_DIR)/wrangel_rte/keep.txt
+	$(call EQUIV_GATES_SYNTH,wrangel_rte,$(patsubst rtl/%,$(GATES_RTL)/%,$(RTL_FILES)),\
+	    $(EQUIV_GATES_DIR)/wrangel_rte/inputs/netlist.v,$(GATES_BOX_SYNTH),$(EQUIV_GATES_DIR)/wrangel_rte/keep.txt)
+	$(call EQUIV_GATES_JOB,tools/equiv_gates_free_macro.yaml,wrangel_rte,GATES_NONE_HELD) \
+	    > $(EQUIV_GATES_DIR)/wrangel_rte/free.yaml
+	cd $(EQUIV_GATES_DIR)/wrangel_rte && $(EQUIV_RUN) free.yaml
+	echo "equiv-gates: every proof passed"
+
 # Reference model unit tests
 model:
 	cd model && python3 -B test_model.py
@@ -229,8 +288,10 @@ cases:
 # Square root unit bench
 isqrt-bench:
 	mkdir -p build/isqrt_bench
-	verilator --binary --timing --assert -Wno-fatal --top-module rte_isqrt_tb -Mdir build/isqrt_bench \
-	    tb/rte_isqrt_tb.sv rtl/rte_isqrt.sv > build/isqrt_bench/build.log
+	verilator --binary --timing --assert -Wno-fatal -DFUNCTIONAL --top-module rte_isqrt_tb -Mdir build/isqrt_bench \
+	    tb/rte_isqrt_tb.sv rtl/rte_isqrt.sv rtl/rte_clock_gate.sv \
+	    $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v) \
+	    > build/isqrt_bench/build.log
 	build/isqrt_bench/Vrte_isqrt_tb
 
 # Checks of every landing

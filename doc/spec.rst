@@ -609,3 +609,73 @@ proof of that.
        byte for byte equal to that of the frozen RTL (SHA-256 ``443c0538...``). The equivalence checker proves the
        frozen netlist's ``rte_tile`` equal to the changed RTL in 11 s (86 compare points, scan held off). At 1 and 3,
        synthesis, Verilator, the simulator and ``read_slang`` each stop with the message.
+   * - ``rte_tile_regs`` (``u_regs`` of the tile) clocks its shadow set and its active set through the gates
+       ``u_shadow_gate`` (enable: a register write) and ``u_active_gate`` (enable: ``step_start && commit_pending``),
+       and gets a ``scan_en`` input from the tile's port
+     - *Power attribution and clock gating plan of release 1.3*, Clock gates. The unit takes 3.694 mW of the tile's
+       40.958 mW at sign-off (run r16, workload, typical corner). Its 624 shadow and active bits load in 0.3% and
+       0.1% of the workload's clocks, and their clock pins take 3.45 mW.
+     - Two clock gates, one ``resetting`` flip-flop, and an OR with it in each enable
+     - See the row of ``rte_path_unit``, whose proofs take the whole tile
+   * - ``rte_path_unit`` (``u_path``) clocks its step words, sum, products, transmit terms, computed ends, boundary
+       registers and accumulators through seven gates, whose enables are ``scn_valid``, ``square_valid``,
+       ``root_bit_valid``, ``combine_valid && combine_target == 0``, ``clamp_valid``, ``boundary`` and
+       ``boundary || advance``, and passes ``scan_en`` to ``u_isqrt``
+     - *Power attribution and clock gating plan of release 1.3*, Clock gates. The unit with its square root takes
+       9.174 mW at sign-off. The 1,222 gated bits load in 0.4% to 35% of the workload's clocks, and their clock pins
+       take 5.82 mW.
+     - Seven clock gates, one ``resetting`` flip-flop, and an OR with it in each enable. The tile's synthesis grows
+       from 29,819 to 29,884 cells (433,108 to 433,660 um2) for all three units, with 3,900 flip-flops and 11 gates.
+     - Three proofs of the tile, each scan input held at 0. The tile's netlist, with each gate taken as the enable of
+       its registers and the three ``resetting`` flip-flops held at their value out of reset, equals the frozen RTL
+       register by register (11,809 compare points, 47.6 s). The same netlist equals the changed RTL register by
+       register, gates as cells (11,818 points, 37.5 s). The unchanged netlist acts as the frozen RTL from some
+       power-up, registers free (11,818 points, 57.3 s). The checker cannot pair a ``resetting`` flip-flop, which the
+       frozen RTL lacks, so no single paired proof covers the netlist with them.
+   * - ``rte_isqrt`` (``u_path.u_isqrt``) clocks ``pending``, ``remainder`` and ``root`` through ``u_data_gate``
+       (enable: ``start || busy``), and gets a ``scan_en`` input
+     - *Power attribution and clock gating plan of release 1.3*, Clock gates. The 106 data bits load in 35% of the
+       workload's clocks, and their clock pins take 0.38 mW.
+     - One clock gate, one ``resetting`` flip-flop, and an OR with it in the enable
+     - See the row of ``rte_path_unit``
+   * - ``rte_sequencer`` (``u_sequencer``) clocks its step state through ``u_step_gate`` (enable: ``update_now``),
+       and gets a ``scan_en`` input from the macro's port
+     - *Power attribution and clock gating plan of release 1.3*, Clock gates. The unit takes 2.687 mW of the macro's
+       own 38.36 mW at sign-off. Its 440 step bits load in 0.6% of the workload's clocks, and their clock pins take
+       2.36 mW.
+     - One clock gate, one ``resetting`` flip-flop, and an OR with it in the enable
+     - The module's netlist, with the gate as an enable, ``resetting`` held out of reset and ``scan_en`` at 0, equals
+       the frozen module register by register (1,701 compare points, 1.2 s), and equals the changed module with the
+       gate as a cell (1,704 points, 6.8 s). The whole macro, tiles and memories as boxes, acts as the frozen macro
+       from some power-up, registers free (14,602 points and 15 boxes, 15.6 s). The macro is not paired whole,
+       because the scan bypass of its reset synchronizers keeps its clears from counting as plain, which pairing a
+       flip-flop that stores the complement needs.
+   * - ``rte_regs`` (``u_regs`` of the macro) clocks the access payload, the answers with the tile address and data,
+       and the written registers through ``u_access_gate`` (enable: ``start``), ``u_answer_gate`` (enable:
+       ``state == Decode || (state == WaitTile && tile_ready)``) and ``u_write_gate`` (enable:
+       ``state == Decode && access_write``), and gets a ``scan_en`` input
+     - *Power attribution and clock gating plan of release 1.3*, Clock gates. The unit takes 2.050 mW at sign-off.
+       Its 321 gated bits load in 0.3% to 1.2% of the workload's clocks, and their clock pins take 1.74 mW.
+     - Three clock gates, one ``resetting`` flip-flop, and an OR with it in each enable
+     - Paired against the frozen module, gates as enables (1,404 compare points, 0.4 s), and against the changed
+       module, gates as cells (1,407 points, 0.5 s), as for ``rte_sequencer``
+   * - ``rte_dac_out`` (``u_dac_out``) clocks each tile's set through its own gate ``g_set[t].u_set_gate`` (enable:
+       ``collect_valid[t]``), the hold register through ``u_hold_gate`` (enable: ``load_hold``) and the mutes through
+       ``u_mute_gate`` (enable: ``frame_start``), and gets a ``scan_en`` input
+     - *Power attribution and clock gating plan of release 1.3*, Clock gates. The unit takes 4.145 mW at sign-off.
+       Its 280 gated bits load in 16% to 32% of the workload's clocks, and their clock pins take 1.08 mW.
+     - Six clock gates, one ``resetting`` flip-flop, and an OR with it in each enable
+     - Paired against the frozen module, gates as enables (1,522 compare points, 1.8 s), and against the changed
+       module, gates as cells (1,525 points, 0.5 s), as for ``rte_sequencer``. Bits 0 and 2 of ``frame_zero``, which
+       synthesis drops as unread, are kept in the proof's netlist so that they pair.
+   * - ``rte_sample_buffer`` (``u_sample_buffer``) clocks the issue rows, lows and bases through ``u_issue_gate``
+       (enable: ``accept``), and gets a ``scan_en`` input
+     - *Power attribution and clock gating plan of release 1.3*, Clock gates. The unit takes 2.733 mW at sign-off.
+       Its 60 issue bits load in 16% of the workload's clocks, and their clock pins take 0.25 mW.
+     - One clock gate, one ``resetting`` flip-flop, and an OR with it in the enable. The macro's own synthesis grows
+       from 10,676 to 10,782 cells for its four units, with 3,325 flip-flops and 11 gates.
+     - Paired against the frozen module, gate as enable (1,336 compare points, 0.3 s), and against the changed
+       module, gate as a cell (1,339 points, 0.4 s), as for ``rte_sequencer``
+
+The clock gates of release 1.3 are proved by ``make equiv-gates`` against the RTL of release 1.2 (commit
+``8d5ba5d``), which it takes from the repository's history.

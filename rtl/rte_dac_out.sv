@@ -5,6 +5,7 @@ module rte_dac_out #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      set_start,
   input  logic [3:0]                out_valid,
   input  logic [3:0][1:0]           out_element,
@@ -31,7 +32,10 @@ module rte_dac_out #(
   logic [3:0]                        collect_valid;
   logic [3:0][1:0]                   collect_element;
   logic [3:0][23:0]                  collect_sample;
-  logic [3:0][ELEMENTS-1:0][23:0]    set_sample;
+  // Each tile's set is written under its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
+  logic [ELEMENTS-1:0][23:0]         set_sample [4];
+  /* verilator lint_on MULTIDRIVEN */
   logic [MARKER_STAGES-1:0]          marker;
   logic                              set_arrives;
   logic                              pending;
@@ -52,6 +56,24 @@ module rte_dac_out #(
   logic                              launch_strobe;
   logic [BEAT_BITS-1:0]              hold_data;
   logic                              load_hold;
+  logic                              resetting;
+  logic [3:0]                        set_enable;
+  logic                              hold_enable;
+  logic                              mute_enable;
+  logic [3:0]                        set_clk;
+  logic                              hold_clk;
+  logic                              mute_clk;
+
+  // Keep the gates open during reset
+  // A gated register with an asynchronous reset would otherwise miss the reset in a simulator that starts
+  // rst_n low, since it then sees neither a falling reset edge nor a clock edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resetting <= 1'b1;
+    end else begin
+      resetting <= 1'b0;
+    end
+  end
 
   // Register the DAC input ports
   always_ff @(posedge clk or negedge rst_n) begin
@@ -79,11 +101,21 @@ module rte_dac_out #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      set_sample <= '0;
-    end else begin
-      for (int t = 0; t < 4; t++) begin
+  // Clock each tile's set only when the tile delivers a sample
+  for (genvar t = 0; t < 4; t++) begin : g_set
+    assign set_enable[t] = resetting || collect_valid[t];
+
+    rte_clock_gate u_set_gate (
+      .clk         (clk),
+      .enable      (set_enable[t]),
+      .test_enable (scan_en),
+      .gated_clk   (set_clk[t])
+    );
+
+    always_ff @(posedge set_clk[t] or negedge rst_n) begin
+      if (!rst_n) begin
+        set_sample[t] <= '0;
+      end else begin
         for (int e = 0; e < ELEMENTS; e++) begin
           if (collect_valid[t] && (collect_element[t] == 2'(e))) begin
             set_sample[t][e] <= collect_sample[t];
@@ -91,6 +123,11 @@ module rte_dac_out #(
         end
       end
     end
+
+    // Check that the closed gate holds the set
+    /* verilator lint_off SYNCASYNCNET */
+    assert property (@(posedge clk) disable iff (!rst_n) !set_enable[t] |=> $stable(set_sample[t]));
+    /* verilator lint_on SYNCASYNCNET */
   end
 
   // Time each set from its own window, not from out_valid, because a tile with both elements muted stops
@@ -162,9 +199,19 @@ module rte_dac_out #(
     end
   end
 
+  // Clock the mutes only at a frame start
+  assign mute_enable = resetting || frame_start;
+
+  rte_clock_gate u_mute_gate (
+    .clk         (clk),
+    .enable      (mute_enable),
+    .test_enable (scan_en),
+    .gated_clk   (mute_clk)
+  );
+
   // Gate the lanes by the mute sampled at the frame start, so that a mute pulse between two frame starts
   // never stops a lane whose samples are still sent.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge mute_clk or negedge rst_n) begin
     if (!rst_n) begin
       mute_frames <= '0;
       elem_mute <= '0;
@@ -232,22 +279,40 @@ module rte_dac_out #(
       beat <= 2'd0;
       frame_has_set <= 1'b0;
       frame_zero <= '0;
-      beat_hold <= '0;
-    end else begin
-      if (frame_start) begin
-        frame_active <= 1'b1;
-        beat <= 2'd1;
-        frame_has_set <= take;
-        frame_zero <= start_zero;
-      end else if (frame_active) begin
-        frame_active <= (beat != 2'd3);
-        beat <= beat + 2'd1;
-      end
-      if (load_hold) begin
-        beat_hold <= hold_data;
-      end
+    end else if (frame_start) begin
+      frame_active <= 1'b1;
+      beat <= 2'd1;
+      frame_has_set <= take;
+      frame_zero <= start_zero;
+    end else if (frame_active) begin
+      frame_active <= (beat != 2'd3);
+      beat <= beat + 2'd1;
     end
   end
+
+  // Clock the hold register only in the clocks that load it
+  assign hold_enable = resetting || load_hold;
+
+  rte_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_enable),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_hold <= '0;
+    end else if (load_hold) begin
+      beat_hold <= hold_data;
+    end
+  end
+
+  // Check that the closed gates hold the mutes and the hold register
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) !mute_enable |=> $stable({mute_frames, elem_mute}));
+  assert property (@(posedge clk) disable iff (!rst_n) !hold_enable |=> $stable(beat_hold));
+  /* verilator lint_on SYNCASYNCNET */
 
   // Register the DAC output ports
   always_ff @(posedge clk or negedge rst_n) begin

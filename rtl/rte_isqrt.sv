@@ -3,6 +3,7 @@
 module rte_isqrt (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [53:0] radicand,
   output logic        busy,
@@ -23,6 +24,9 @@ module rte_isqrt (
   logic [26:0] difference;
   logic        fits;
   logic        first_fits;
+  logic        resetting;
+  logic        data_enable;
+  logic        data_clk;
 
   // Take the first step straight from the radicand
   // With root and remainder still zero the trial value is 1, so no subtractor is needed.
@@ -57,8 +61,27 @@ module rte_isqrt (
     end
   end
 
+  // Keep the gate open during reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resetting <= 1'b1;
+    end else begin
+      resetting <= 1'b0;
+    end
+  end
+
+  // Clock the data only while a root is taken
+  assign data_enable = resetting || start || busy;
+
+  rte_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
   // Shift in one root bit a step
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (start) begin
       root <= {26'd0, first_fits};
       remainder <= {25'd0, radicand[53:52] - {1'b0, first_fits}};
@@ -69,5 +92,8 @@ module rte_isqrt (
       pending <= {pending[49:0], 2'b00};
     end
   end
+
+  // Check that the closed gate holds the data
+  assert property (@(posedge clk) disable iff (!rst_n) !data_enable |=> $stable({root, remainder, pending}));
 
 endmodule

@@ -6,6 +6,7 @@ module rte_path_unit #(
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
 
   input  logic                           scn_update,
   input  logic                           scn_valid,
@@ -130,10 +131,96 @@ module rte_path_unit #(
   logic [37:0]                   phase_acc [PAIRS];
   logic [LANES-1:0]              lane_clamp;
 
+  // Clock gates
+  logic                          resetting;
+  logic                          step_enable;
+  logic                          sum_enable;
+  logic                          product_enable;
+  logic                          transmit_enable;
+  logic                          computed_enable;
+  logic                          boundary_enable;
+  logic                          accumulator_enable;
+  logic                          step_clk;
+  logic                          sum_clk;
+  logic                          product_clk;
+  logic                          transmit_clk;
+  logic                          computed_clk;
+  logic                          boundary_clk;
+  logic                          accumulator_clk;
+
+  // Keep the gates open during reset
+  // A gated register with an asynchronous reset would otherwise miss the reset in a simulator that starts
+  // rst_n low, since it then sees neither a falling reset edge nor a clock edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resetting <= 1'b1;
+    end else begin
+      resetting <= 1'b0;
+    end
+  end
+
+  // Open each gate in the clocks in which its registers load
+  assign step_enable = resetting || scn_valid;
+  assign sum_enable = resetting || square_valid;
+  assign product_enable = resetting || root_bit_valid;
+  assign transmit_enable = resetting || (combine_valid && combine_target == '0);
+  assign computed_enable = resetting || clamp_valid;
+  assign boundary_enable = resetting || boundary;
+  assign accumulator_enable = resetting || boundary || advance;
+
+  rte_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step_enable),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  rte_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  rte_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_enable),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  rte_clock_gate u_transmit_gate (
+    .clk         (clk),
+    .enable      (transmit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (transmit_clk)
+  );
+
+  rte_clock_gate u_computed_gate (
+    .clk         (clk),
+    .enable      (computed_enable),
+    .test_enable (scan_en),
+    .gated_clk   (computed_clk)
+  );
+
+  rte_clock_gate u_boundary_gate (
+    .clk         (clk),
+    .enable      (boundary_enable),
+    .test_enable (scan_en),
+    .gated_clk   (boundary_clk)
+  );
+
+  rte_clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (accumulator_enable),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
   // Capture the step words
   assign step_start = scn_valid && scn_index == 3'd7;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (scn_valid && scn_index[1:0] != 2'd3) begin
       position[scn_index[2]][scn_index[1:0]] <= scn_data;
     end
@@ -248,6 +335,9 @@ module rte_path_unit #(
     square_low <= 35'(magnitude) * 35'(magnitude[8:0]);
     square_middle <= 35'(magnitude) * 35'(magnitude[17:9]);
     square_high <= 34'(magnitude) * 34'(magnitude[25:18]);
+  end
+
+  always_ff @(posedge sum_clk) begin
     if (square_valid) begin
       sum <= (square_first ? 54'd0 : sum) + 54'(square_low) + {10'd0, square_middle, 9'd0}
            + {2'b00, square_high, 18'd0};
@@ -260,6 +350,7 @@ module rte_path_unit #(
   rte_isqrt u_isqrt (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .start     (root_start),
     .radicand  (sum),
     .busy      (root_busy),
@@ -280,7 +371,7 @@ module rte_path_unit #(
   end
 
   // Scale the root as its bits arrive, most significant first
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     if (root_bit_valid) begin
       delay_product <= (root_bit_first ? 51'd0 : {delay_product[49:0], 1'b0})
                      + (root_bit ? 51'(delay_scale) : 51'd0);
@@ -312,11 +403,14 @@ module rte_path_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge transmit_clk) begin
     if (combine_valid && combine_target == '0) begin
       transmit_delay <= delay_product;
       transmit_phase <= phase_product;
     end
+  end
+
+  always_ff @(posedge clk) begin
     delay_signed <= signed'(delay_rounded);
     path_phase <= transmit_phase + phase_product;
   end
@@ -388,57 +482,79 @@ module rte_path_unit #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_ready <= 1'b0;
+    end else if (finish) begin
+      step_ready <= 1'b1;
+    end else if (step_start || scn_update) begin
+      step_ready <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge boundary_clk or negedge rst_n) begin
+    if (!rst_n) begin
       gain <= '0;
       end_min <= {2{11'd1}};
-    end else begin
-      if (finish) begin
-        step_ready <= 1'b1;
-      end else if (step_start || scn_update) begin
-        step_ready <= 1'b0;
-      end
-      if (boundary) begin
-        gain <= step_gain;
-        end_min <= step_min;
-      end
+    end else if (boundary) begin
+      gain <= step_gain;
+      end_min <= step_min;
     end
   end
 
   // Check that every step is done before the next boundary
   assert property (@(posedge clk) disable iff (!rst_n) scn_update |-> !busy);
 
+  // Check that closed gates hold their registers
+  assert property (@(posedge clk) disable iff (!rst_n) !step_enable |=> $stable({position, step_gain}));
+  assert property (@(posedge clk) disable iff (!rst_n) !sum_enable |=> $stable(sum));
+  assert property (@(posedge clk) disable iff (!rst_n) !product_enable |=> $stable({delay_product, phase_product}));
+  assert property (@(posedge clk) disable iff (!rst_n) !transmit_enable |=> $stable({transmit_delay, transmit_phase}));
+  assert property (@(posedge clk) disable iff (!rst_n) !boundary_enable |=> $stable({gain, end_min}));
+
   // Interpolate each (element, scatterer) pair
   // The accumulators carry the rounding half of d, mu and p, and the computed ends carry the same half times
   // 1/64, so that both are read without an adder. After the 64 samples of an update the accumulators hold 64
   // times the end, so at a boundary they stand in for the old end.
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
-    always_ff @(posedge clk) begin
+    always_ff @(posedge computed_clk) begin
       if (clamp_valid && clamp_pair == PAIR_BITS'(p)) begin
         computed_delay[p] <= delay_biased;
         computed_phase[p] <= path_phase + 32'h0020_0000;
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge boundary_clk or negedge rst_n) begin
       if (!rst_n) begin
         delay_step[p] <= 28'd0;
         phase_step[p] <= 32'd0;
-        delay_acc[p] <= {START_DELAY, 6'd0};
-        phase_acc[p] <= {START_PHASE, 6'd0};
       end else if (boundary) begin
         if (zero_step) begin
           delay_step[p] <= 28'd0;
           phase_step[p] <= 32'd0;
-          delay_acc[p] <= {computed_delay[p], 6'd0};
-          phase_acc[p] <= {computed_phase[p], 6'd0};
         end else begin
           delay_step[p] <= 28'(computed_delay[p]) - 28'(delay_acc[p][32:6]);
           phase_step[p] <= computed_phase[p] - phase_acc[p][37:6];
+        end
+      end
+    end
+
+    always_ff @(posedge accumulator_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        delay_acc[p] <= {START_DELAY, 6'd0};
+        phase_acc[p] <= {START_PHASE, 6'd0};
+      end else if (boundary) begin
+        if (zero_step) begin
+          delay_acc[p] <= {computed_delay[p], 6'd0};
+          phase_acc[p] <= {computed_phase[p], 6'd0};
         end
       end else if (advance) begin
         delay_acc[p] <= delay_acc[p] + {{5{delay_step[p][27]}}, delay_step[p]};
         phase_acc[p] <= phase_acc[p] + {{6{phase_step[p][31]}}, phase_step[p]};
       end
     end
+
+    assert property (@(posedge clk) disable iff (!rst_n) !computed_enable
+      |=> $stable({computed_delay[p], computed_phase[p]}));
+    assert property (@(posedge clk) disable iff (!rst_n) !boundary_enable |=> $stable({delay_step[p], phase_step[p]}));
+    assert property (@(posedge clk) disable iff (!rst_n) !accumulator_enable |=> $stable({delay_acc[p], phase_acc[p]}));
   end
 
   // Feed each lane the terms of its slot

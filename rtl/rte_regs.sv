@@ -4,6 +4,7 @@ module rte_regs #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              apb_reset_n,
   input  logic              request,
   input  logic [13:0]       request_address,
@@ -66,6 +67,13 @@ module rte_regs #(
   logic           tile_ready;
   logic [31:0]    tile_rdata;
   logic [31:0]    local_rdata;
+  logic           resetting;
+  logic           access_enable;
+  logic           answer_enable;
+  logic           write_enable;
+  logic           access_clk;
+  logic           answer_clk;
+  logic           write_clk;
 
   // See the request across the clocks
   rte_sync u_request_sync (
@@ -78,8 +86,45 @@ module rte_regs #(
   // Start an access only while the APB side is out of reset
   assign start = (state == Idle) && request_seen && !acknowledge && apb_reset_n;
 
+  // Keep the gates open during reset
+  // A gated register with an asynchronous reset would otherwise miss the reset in a simulator that starts
+  // rst_n low, since it then sees neither a falling reset edge nor a clock edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resetting <= 1'b1;
+    end else begin
+      resetting <= 1'b0;
+    end
+  end
+
+  // Gate the payload, the answers and the register writes
+  assign access_enable = resetting || start;
+  assign answer_enable = resetting || (state == Decode) || ((state == WaitTile) && tile_ready);
+  assign write_enable = resetting || ((state == Decode) && access_write);
+
+  rte_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_enable),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  rte_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (answer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  rte_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
   // Capture the held payload once the request is seen
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (start) begin
       access_address <= request_address;
       access_write <= request_write;
@@ -159,8 +204,6 @@ module rte_regs #(
       cfg_sel <= 4'd0;
       cfg_valid <= 1'b0;
       cfg_write <= 1'b0;
-      cfg_addr <= 8'd0;
-      cfg_wdata <= 32'd0;
       commit_request <= 1'b0;
     end else begin
       cfg_valid <= 1'b0;
@@ -178,22 +221,16 @@ module rte_regs #(
             cfg_sel <= access_write ? 4'b1111 : 4'b0001;
             cfg_valid <= 1'b1;
             cfg_write <= access_write;
-            cfg_addr <= byte_address[7:0] + 8'hb0;
-            cfg_wdata <= access_wdata;
           end else if (is_commit && access_write) begin
             state <= WaitTile;
             cfg_sel <= 4'b1111;
             cfg_valid <= 1'b1;
             cfg_write <= 1'b1;
-            cfg_addr <= 8'hfc;
-            cfg_wdata <= access_wdata;
           end else if (is_tile && tile_offset_ok) begin
             state <= WaitTile;
             cfg_sel <= 4'b0001 << byte_address[9:8];
             cfg_valid <= 1'b1;
             cfg_write <= access_write;
-            cfg_addr <= tile_offset;
-            cfg_wdata <= access_wdata;
           end else if (is_staging && access_write && (staging_word == 3'd5)) begin
             state <= WaitCommit;
             commit_request <= 1'b1;
@@ -221,8 +258,27 @@ module rte_regs #(
     end
   end
 
+  // Set the tile address and data of the access
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_addr <= 8'd0;
+      cfg_wdata <= 32'd0;
+    end else if (state == Decode) begin
+      if (is_broadcast) begin
+        cfg_addr <= byte_address[7:0] + 8'hb0;
+        cfg_wdata <= access_wdata;
+      end else if (is_commit && access_write) begin
+        cfg_addr <= 8'hfc;
+        cfg_wdata <= access_wdata;
+      end else if (is_tile && tile_offset_ok) begin
+        cfg_addr <= tile_offset;
+        cfg_wdata <= access_wdata;
+      end
+    end
+  end
+
   // Hold the response without reset from before the acknowledge rises
-  always_ff @(posedge clk) begin
+  always_ff @(posedge answer_clk) begin
     if (state == Decode) begin
       response_rdata <= access_write ? 32'd0 : local_rdata;
       response_error <= !(is_ctrl || is_status || is_samples || is_commit || is_frame_wait || is_broadcast || is_staging || is_waypoint_address || (is_tile && tile_offset_ok));
@@ -237,27 +293,40 @@ module rte_regs #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run <= 1'b0;
       status <= 4'd0;
-      staging <= '0;
-      waypoint_address <= 8'd0;
     end else begin
       status <= (status & ~status_clear) | {frame_early, frame_miss, stream_late, stream_early};
-      if ((state == Decode) && access_write) begin
-        if (is_ctrl) begin
-          run <= access_wdata[0];
-        end
-        if (is_staging) begin
-          staging[staging_word] <= access_wdata;
-        end
-        if (is_waypoint_address) begin
-          waypoint_address <= access_wdata[7:0];
-        end
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run <= 1'b0;
+      staging <= '0;
+      waypoint_address <= 8'd0;
+    end else if ((state == Decode) && access_write) begin
+      if (is_ctrl) begin
+        run <= access_wdata[0];
+      end
+      if (is_staging) begin
+        staging[staging_word] <= access_wdata;
+      end
+      if (is_waypoint_address) begin
+        waypoint_address <= access_wdata[7:0];
       end
     end
   end
 
   assign commit_address = waypoint_address;
   assign commit_data = staging;
+
+  // Check that closed gates hold their registers
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) !access_enable
+    |=> $stable({access_address, access_write, access_wdata}));
+  assert property (@(posedge clk) disable iff (!rst_n) !answer_enable
+    |=> $stable({response_rdata, response_error, cfg_addr, cfg_wdata}));
+  assert property (@(posedge clk) disable iff (!rst_n) !write_enable |=> $stable({run, staging, waypoint_address}));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -2,6 +2,7 @@
 module rte_sample_buffer (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              accept,
   input  logic [10:0]       write_index,
   input  logic [23:0]       write_data,
@@ -48,6 +49,9 @@ module rte_sample_buffer (
   logic [7:0]       bank_mask;
   logic [10:0]      bank_base;
   logic             bank_update;
+  logic             resetting;
+  logic             issue_enable;
+  logic             issue_clk;
 
   // Write sample n to bank n mod 8, row (n div 8) mod 256
   always_comb begin
@@ -80,7 +84,28 @@ module rte_sample_buffer (
     end
   end
 
+  // Keep the gate open during reset
+  // A gated register with an asynchronous reset would otherwise miss the reset in a simulator that starts
+  // rst_n low, since it then sees neither a falling reset edge nor a clock edge.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resetting <= 1'b1;
+    end else begin
+      resetting <= 1'b0;
+    end
+  end
+
+  // Clock the read addresses only when a sample is accepted
+  assign issue_enable = resetting || accept;
+
+  rte_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_enable),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_row <= '0;
       issue_row_prev <= '0;
@@ -168,5 +193,11 @@ module rte_sample_buffer (
   always_ff @(posedge clk) begin
     strip_data <= bank_read_data;
   end
+
+  // Check that the closed gate holds the read addresses
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) !issue_enable
+    |=> $stable({issue_row, issue_row_prev, issue_low, issue_base}));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

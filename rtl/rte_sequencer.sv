@@ -2,6 +2,7 @@
 module rte_sequencer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         update_start,
   input  logic         run,
   input  logic         sweep_trigger,
@@ -51,6 +52,9 @@ module rte_sequencer (
   logic                   round_up;
   logic [26:0]            rounded;
   logic [25:0]            position;
+  logic                   resetting;
+  logic                   step_enable;
+  logic                   step_clk;
 
   // Register the sweep trigger port
   always_ff @(posedge clk or negedge rst_n) begin
@@ -132,7 +136,28 @@ module rte_sequencer (
   assign load_now = step_restart || ((remaining[update_scatterer] == 16'd0) && !last[update_scatterer]);
   assign advance_now = (remaining[update_scatterer] != 16'd0);
 
+  // Keep the gate open during reset
+  // A gated register with an asynchronous reset would otherwise miss the reset in a simulator that starts
+  // rst_n low, since it then sees neither a falling reset edge nor a clock edge.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resetting <= 1'b1;
+    end else begin
+      resetting <= 1'b0;
+    end
+  end
+
+  // Clock the step state only in its two update clocks
+  assign step_enable = resetting || update_now;
+
+  rte_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step_enable),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc <= '0;
       velocity <= '0;
@@ -200,5 +225,11 @@ module rte_sequencer (
       word_restart <= 1'b0;
     end
   end
+
+  // Check that the closed gate holds the step state
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) !step_enable
+    |=> $stable({acc, velocity, gain, remaining, last, index}));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -148,6 +148,7 @@ module rte_tile #(
   ) u_regs (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .request           (cfg_valid_q && cfg_sel_q),
     .write             (cfg_write_q),
     .address           (cfg_addr_q),
@@ -170,6 +171,7 @@ module rte_tile #(
   ) u_path (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .scn_update        (scn_update_q),
     .scn_valid         (scn_valid_q),
     .scn_index         (scn_index_q),

@@ -5,6 +5,7 @@ module rte_tile_regs #(
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
 
   input  logic                           request,
   input  logic                           write,
@@ -42,11 +43,45 @@ module rte_tile_regs #(
   logic                           tap_clamp_flag;
   logic                           delay_clamp_flag;
   logic [31:0]                    read_value;
+  logic                           resetting;
+  logic                           shadow_enable;
+  logic                           active_enable;
+  logic                           shadow_clk;
+  logic                           active_clk;
 
   assign write_access = request && write;
 
-  // Write the shadow registers
+  // Keep the gates open during reset
+  // A gated register with an asynchronous reset would otherwise miss the reset in a simulator that starts
+  // rst_n low, since it then sees neither a falling reset edge nor a clock edge.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resetting <= 1'b1;
+    end else begin
+      resetting <= 1'b0;
+    end
+  end
+
+  // Gate the shadow and active sets
+  assign shadow_enable = resetting || write_access;
+  assign active_enable = resetting || (step_start && commit_pending);
+
+  rte_clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (shadow_enable),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  rte_clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (active_enable),
+    .test_enable (scan_en),
+    .gated_clk   (active_clk)
+  );
+
+  // Write the shadow registers
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
       element_shadow <= '0;
       transmit_shadow <= '0;
@@ -91,7 +126,7 @@ module rte_tile_regs #(
   end
 
   // Copy the marked shadow into the active set when the step arrives
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       element_position <= '0;
       transmit_position <= '0;
@@ -106,6 +141,12 @@ module rte_tile_regs #(
       delay_offset <= delay_offset_shadow;
     end
   end
+
+  // Check that a closed gate holds its set
+  assert property (@(posedge clk) disable iff (!rst_n) !shadow_enable
+    |=> $stable({element_shadow, transmit_shadow, delay_scale_shadow, phase_scale_shadow, delay_offset_shadow}));
+  assert property (@(posedge clk) disable iff (!rst_n) !active_enable
+    |=> $stable({element_position, transmit_position, delay_scale, phase_scale, delay_offset}));
 
   // Set and clear the status flags
   // A flag raised in the clock of a clearing write stays set.

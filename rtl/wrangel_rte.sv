@@ -161,6 +161,7 @@ module wrangel_rte #(
   rte_sample_buffer u_sample_buffer (
     .clk               (clk),
     .rst_n             (clk_rst_n),
+    .scan_en           (scan_en),
     .accept            (accept),
     .write_index       (write_index),
     .write_data        (write_data),
@@ -309,6 +310,7 @@ module wrangel_rte #(
   rte_sequencer u_sequencer (
     .clk              (clk),
     .rst_n            (clk_rst_n),
+    .scan_en          (scan_en),
     .update_start     (update_start),
     .run              (run),
     .sweep_trigger    (sweep_trigger),
@@ -497,6 +499,7 @@ module wrangel_rte #(
   rte_dac_out #(.ELEMENTS(ELEMENTS)) u_dac_out (
     .clk        (clk),
     .rst_n      (clk_rst_n),
+    .scan_en    (scan_en),
     .set_start  (set_start),
     .out_valid  (out_valid),
     .out_element(out_element),
@@ -538,6 +541,7 @@ module wrangel_rte #(
   rte_regs #(.ELEMENTS(ELEMENTS)) u_regs (
     .clk            (clk),
     .rst_n          (clk_rst_n),
+    .scan_en        (scan_en),
     .apb_reset_n    (apb_reset_in_clk_n),
     .request        (request),
     .request_address(request_address),

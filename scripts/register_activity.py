@@ -181,8 +181,13 @@ def read_registers(design_file, box_files, work):
             wrapper, enables = WRAPPER_PORTS[cell["type"]]
             memories.append({"instance": ".".join(path[:-1]), "wrapper": wrapper, "enables": enables})
     memories.sort(key=lambda memory: memory["instance"])
-    progress(f"{len(result)} registers of {sum(r['bits'] for r in result)} bits, {len(memories)} memories")
-    return result, memories
+
+    # Clock gates, by the instance of the wrapper that holds each gate cell
+    gates = sorted(".".join(cell["attributes"].get("hdlname", name).split(" ")[:-1])
+                   for name, cell in module["cells"].items() if cell["type"] in GATE_CELLS)
+    progress(f"{len(result)} registers of {sum(r['bits'] for r in result)} bits, {len(memories)} memories, "
+             f"{len(gates)} clock gates")
+    return result, memories, gates
 
 
 # Waveform header
@@ -267,10 +272,13 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the register list")
     parser.add_argument("--output", required=True, help="table of register groups")
     parser.add_argument("--memories", required=True, help="table of memory enables")
+    parser.add_argument("--gates", help="table of clock gate enables (default: gate_enables.tsv beside --output)")
     args = parser.parse_args()
     started = time.time()
 
-    registers, memories = read_registers(args.design, args.boxes, args.work)
+    registers, memories, gates = read_registers(args.design, args.boxes, args.work)
+    if args.gates is None:
+        args.gates = os.path.join(os.path.dirname(os.path.abspath(args.output)), "gate_enables.tsv")
 
     # End of the run from its log
     with open(args.log) as handle:
@@ -340,6 +348,11 @@ def main():
     for tile in tiles:
         for name in ["win_valid_q", "win_slot_q", "lane_offset", "lane_enable"]:
             probes[f"u_tile{tile}.{name}"] = single(f"{args.scope}.u_tile{tile}.{name}")
+
+    # Read each gate's enable and test enable at the clk edges, before the edge, as its latch holds them then
+    for gate in gates:
+        for pin in ("enable", "test_enable"):
+            probes[f"{gate}.{pin}"] = single(f"{args.scope}.{gate}.{pin}")
 
     # The read fates below follow one lane a tile
     for tile in tiles:
@@ -587,6 +600,49 @@ def main():
                              "steady_asserted_share", "steady_reads_masked", "steady_reads_untaken"]) + "\n")
         out.write("\n".join(memory_lines) + "\n")
     progress(f"{len(memory_lines)} memory enables written to {args.memories}")
+
+    # Count the clk edges that each gate passes, the four tiles' gates together
+    gate_rows = {}
+    for gate in gates:
+        counts = {"whole": [0, 0], "steady": [0, 0]}
+        for now, windows, probe in clk_edges:
+            if not windows:
+                continue
+            enable, test = probe[f"{gate}.enable"], probe[f"{gate}.test_enable"]
+            if enable not in ("0", "1") or test != "0":
+                raise Failure(f"gate {gate} has enable {enable} and test enable {test} at the clk edge at "
+                              f"{now * timescale / 1e3:.3f} ns")
+            for window in windows:
+                counts[window][0] += 1
+                counts[window][1] += enable == "1"
+        path = gate.split(".")
+        match = TILE_INSTANCE.match(path[0])
+        if match:
+            key, tile = (TILE_LEVEL, ".".join(path[1:])), int(match.group(1))
+        else:
+            key, tile = (top, gate), None
+        gate_rows.setdefault(key, {})[tile] = counts
+    gate_lines = []
+    for (level, name), members in sorted(gate_rows.items()):
+        if level == TILE_LEVEL and sorted(members) != tiles:
+            raise Failure(f"tile gate {name} is in tiles {sorted(members)} of {tiles}")
+        first = members[tiles[0]] if level == TILE_LEVEL else members[None]
+        fields = [level, name, str(len(members))]
+        for window in ("whole", "steady"):
+            cycles, opened = first[window]
+            if cycles == 0:
+                raise Failure(f"gate {name} has no {window} cycles")
+            shares = [count[window][1] / count[window][0] for count in members.values()]
+            fields += [str(cycles), str(opened), f"{opened / cycles:.6f}", f"{min(shares):.6f}", f"{max(shares):.6f}"]
+        gate_lines.append("\t".join(fields))
+    if not gate_lines:
+        raise Failure("the design has no clock gates")
+    with open(args.gates, "w") as out:
+        out.write("\t".join(["level", "gate", "instances", "cycles", "open_cycles", "open_share",
+                             "min_share_over_tiles", "max_share_over_tiles", "steady_cycles", "steady_open_cycles",
+                             "steady_open_share", "steady_min_share_over_tiles", "steady_max_share_over_tiles"]) + "\n")
+        out.write("\n".join(gate_lines) + "\n")
+    progress(f"{len(gate_lines)} clock gates written to {args.gates}")
     progress(f"done in {time.time() - started:.0f} s")
 
 
