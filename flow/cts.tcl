@@ -20,7 +20,8 @@ estimate_parasitics -placement
 # the buffers above it running while the gate is stopped, so gates are not copied. Naming the nets to build on
 # would leave the gates' own nets without a tree.
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter -max_slew $clock_slew_aim -no_gate_clones
+    -sink_clustering_max_diameter $clock_cluster_diameter -max_slew $clock_slew_aim -sink_buffer_max_cap_derate $clock_cap_derate \
+    -no_gate_clones
 
 # Keep every gated group whole under its own gate, and hold every clock net to the kit's fanout limit
 set tree_nets [check_clock_nets $gates $clock_cluster_size]

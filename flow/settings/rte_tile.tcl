@@ -44,6 +44,10 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_slew_aim 0.120
 set clock_cluster_size 8
 set clock_cluster_diameter 100
+# Buffers are chosen for a tenth of their load limit. With the builder's own choice the branch point above the ten
+# gates was an sg13g2_buf_8 driving 1,174 um at 0.20 ns slew, and the tree came to 1.55 ns at global route; with this
+# it is an sg13g2_buf_16 and the tree comes to 1.40 ns.
+set clock_cap_derate 0.1
 
 # Limits of the clock tree report
 # A cell's reach is the longest wire to one sg13g2_buf_8 that it drives within the slew aim at the slow corner.
