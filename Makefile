@@ -750,3 +750,10 @@ REGISTER_ACTIVITY ?=
 power-attribution:
 	python3 scripts/power_attribution.py --build $(ATTRIBUTION_BUILD) --out build/attribution \
 	    $(if $(REGISTER_ACTIVITY),--activity $(REGISTER_ACTIVITY))
+
+# Power with elements muted, on the bench's mutes run, at each level
+# The macro's tiles count with their own run's power on the workload, so the tile's mutes run is given apart.
+.PHONY: power-mutes
+power-mutes:
+	signoff run signoff/rte_tile_mutes.toml --only power --out build/signoff_mutes/rte_tile
+	signoff run signoff/wrangel_rte_mutes.toml --only power --out build/signoff_mutes/wrangel_rte
