@@ -344,6 +344,38 @@ In ``scan_mode`` the reset synchronizers are bypassed, so that the resets come f
 enabled by ``scan_en``. Every flip-flop is a scan flip-flop. Chains are built per clock domain and stitched by location;
 no chain ends on the first stage of a synchronizer.
 
+Clock gates
+~~~~~~~~~~~
+
+Each group of registers that loads in only a small share of the clocks is clocked through a gate of its own, an
+``rte_clock_gate`` whose enable is the group's load condition. The registers keep that condition as well, so a gate
+changes no register's value. Every gate is open while ``scan_en`` is high, and during reset: its unit's register
+``resetting`` is set by the unit's ``rst_n`` and cleared by the first clock after ``rst_n`` is released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates (registers)
+   * - Tile ``u_regs``
+     - ``u_shadow_gate`` (shadow set, 312), ``u_active_gate`` (active set, 312)
+   * - Tile ``u_path``
+     - ``u_step_gate`` (188), ``u_computed_gate`` (236), ``u_boundary_gate`` (294), ``u_accumulator_gate`` (284),
+       ``u_transmit_gate`` (83), ``u_sum_gate`` (54), ``u_product_gate`` (83), ``u_isqrt.u_data_gate`` (106)
+   * - Tile lane
+     - ``g_lane[0].u_gate`` (1,324), closed while both of its elements are muted
+   * - ``u_sequencer``
+     - ``u_step_gate`` (440)
+   * - Macro ``u_regs``
+     - ``u_access_gate`` (47), ``u_answer_gate`` (73), ``u_write_gate`` (201)
+   * - ``u_dac_out``
+     - ``g_set[0]`` to ``g_set[3].u_set_gate`` (48 each), ``u_hold_gate`` (48), ``u_mute_gate`` (40)
+   * - ``u_sample_buffer``
+     - ``u_issue_gate`` (60)
+
+Why each group is gated, and the share of the workload's clocks in which its gate is open, is given in the run record
+*Power attribution and clock gating plan of release 1.3*.
+
 Clock tree of the tile
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -390,6 +422,17 @@ for a repeater when the wire that its chain's last kept driver would carry witho
 that driver through the repeater to its load, is longer than the driver's reach. Balance calls for it when its
 registers' mean arrival lies less than half its own delay after the latest arrival that any register would have
 without the repeaters that slew does not call for.
+
+Clock tree of the macro
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro's tree is built with the tile's settings and checks, gates and fanout included. An ``sg13g2_buf_16`` at
+the ``clk`` port on the west edge drives two trunk stages of about 760 and 650 um to a branch point near (1256, 824)
+um, which feeds one leaf buffer for each tile's ``clk`` pin and the root of the register tree. The tiles' pins are
+served earlier than the macro's registers by the insertion delay of the tile's timing views. The DAC port registers
+hang on a branch buffer of their own, kept within 0.2 ns of the registers' mean arrival at every corner. The
+memories' clock pins are taken off the clock while the tree is built, and each memory then joins the nearest leaf
+with room that drives its own read-capture registers, sized up until the slew at the memory is within the aim.
 
 Memories
 --------
