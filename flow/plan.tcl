@@ -37,11 +37,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Size the tile core for its utilization
+# The outline is sized from the cell areas of the RTL freeze, and the starting utilization follows this netlist.
 # Margins are whole sites across and whole rows up, so that the sites stay on the routing tracks.
 set site_width 0.48
 set row_height 3.78
 source flow/settings/rte_tile.tcl
-set tile_core_area [expr {$tile_cells / $utilization}]
+set tile_core_area [expr {$outline_tile_cells / $utilization}]
 set tile_margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set tile_margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 
@@ -52,7 +53,7 @@ set tile_margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 source flow/settings/wrangel_rte.tcl
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set band_needed [expr {($top_cells + $memories) / $utilization}]
+set band_needed [expr {($outline_top_cells + $memories) / $utilization}]
 proc band_area {tile_width} {
     global tile_core_area tile_margin_x tile_margin_y tile_channel margin_x margin_y aspect_ratio
     set tile_height [expr {$tile_core_area / ($tile_width - 2 * $tile_margin_x) + 2 * $tile_margin_y}]

@@ -15,6 +15,12 @@ set cell_lef [kit_view lef sg13g2_stdcell sg13g2_stdcell.lef]
 set site CoreSite
 set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
+# Cell areas that size the outline (um2)
+# The outline was fixed at the RTL freeze from what synthesis gave then for one tile's cells and the macro's own,
+# buffers left out and flops counted as their scan twins, so that later RTL changes move no edge or pin.
+set outline_tile_cells 481630.666
+set outline_top_cells 270004.493
+
 # Corners, named as the Liberty files end
 set corner_names {slow fast typ}
 set corner_suffix(slow) slow_1p08V_125C
