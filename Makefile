@@ -757,3 +757,12 @@ power-attribution:
 power-mutes:
 	signoff run signoff/rte_tile_mutes.toml --only power --out build/signoff_mutes/rte_tile
 	signoff run signoff/wrangel_rte_mutes.toml --only power --out build/signoff_mutes/wrangel_rte
+
+# Picture of each level's clock tree over the placement of the clock tree stage, by stage, with the gates named
+.PHONY: clock-tree-pictures
+clock-tree-pictures: build/rte_tile/10_cts.odb build/wrangel_rte/10_cts.odb
+	for level in $(LEVELS); do \
+	    LEVEL=$$level STAGE=10_cts IMAGE=build/$$level/reports/clock_tree.png QT_QPA_PLATFORM=offscreen \
+	        openroad -no_init -no_splash -exit -threads $(THREADS) -log build/$$level/logs/clock_tree_picture.log \
+	        scripts/clock_tree_picture.tcl || exit 1; \
+	done
