@@ -7,7 +7,9 @@ This page is for you if you place the macro in the tester ASIC and bring it up. 
 given in *Wrangel-RTE specification* and *Wrangel-RTE interface*.
 
 The figures below come from run r12, a complete build of commit ``6b27b27`` from a clean clone with the sign-off runs
-of both levels, unless the text names another run. Release 1.2 is run r16 (commit ``8d5ba5d``). Its tile is r13's,
+of both levels, unless the text names another run. Release 1.3 is run r18 (commit ``93a3544``), whose DEF and GDS
+equal those of run r17; its clock gates and new clock trees change the Clocks and Power sections, whose figures come
+from r17. Release 1.2 is run r16 (commit ``8d5ba5d``). Its tile is r13's,
 byte for byte. Its macro differs from r13's by the ECO's stronger drivers on the memory inputs' paths and the hold
 buffers of its second round, and its GDS carries the fill described under Fill. Release 1.0 is run r13 (commit
 ``e9564f3``). Its layout differs from r12's only by one buffer that the ECO puts at ``u_bank2.u_macro/A_DIN[20]`` and
@@ -217,11 +219,12 @@ Clocks
 ------
 
 ``clk`` and ``pclk`` are asynchronous to each other. Each is buffered inside the macro from its port to every register,
-and the macro's clock tree is balanced to the tiles' own insertion delay. The table gives the insertion delay from
-the edge at the port to the clock pins, measured on the r12 database with propagated clocks, the sign-off runs'
-parasitics of both levels and the tiles' netlists in place of their views. The figures are without on-chip variation.
-The mean is the figure that sign-off reports as the clock arrival (``clock_arrival_*`` in the macro's report), and
-the port budgets count from it.
+and the macro's clock tree is balanced to the tiles' own insertion delay. Since release 1.3 most registers that load
+rarely are clocked through clock gates, one for each group, with the tree of the group below its gate (*Wrangel-RTE
+specification*, Clock gates). The table gives the insertion delay from the edge at the port to the clock pins,
+measured on the database of run r17 with propagated clocks, the sign-off runs' parasitics of both levels and the
+tiles' netlists in place of their views. The figures are without on-chip variation. The mean is the figure that
+sign-off reports as the clock arrival (``clock_arrival_*`` in the macro's report), and the port budgets count from it.
 
 .. list-table::
    :header-rows: 1
@@ -233,50 +236,50 @@ the port budgets count from it.
      - Fast: min, mean, max (ns)
    * - ``clk``
      - The macro's own registers
-     - 3,232
-     - 2.985, **3.085**, 3.327
-     - 1.292, **1.348**, 1.425
+     - 3,255
+     - 2.193, **2.303**, 2.387
+     - 0.954, **1.005**, 1.041
    * - ``clk``
      - DAC port registers (``u_dac_out.dac_port_*``)
      - 58
-     - 2.991, 2.997, 3.013
-     - 1.312, 1.314, 1.321
+     - 2.193, 2.201, 2.207
+     - 0.960, 0.965, 0.967
    * - ``clk``
      - The tiles' registers
-     - 15,588
-     - 2.949, 3.073, 3.167
-     - 1.328, 1.366, 1.403
+     - 15,600
+     - 2.174, 2.310, 2.404
+     - 0.949, 1.027, 1.078
    * - ``clk``
      - Memory clock pins
      - 19
-     - 3.007, 3.127, 3.300
-     - 1.306, 1.349, 1.415
+     - 2.238, 2.301, 2.358
+     - 0.976, 1.003, 1.023
    * - ``pclk``
      - APB slave registers
      - 89
-     - 0.478, **0.483**, 0.486
-     - 0.212, **0.217**, 0.221
+     - 0.587, **0.591**, 0.598
+     - 0.261, **0.263**, 0.267
 
-At the typical corner the mean arrival is 1.960 ns for ``clk`` and 0.310 ns for ``pclk``. With the 5% derates of
-sign-off, the earliest and latest ``clk`` arrivals at the macro's own registers are 2.835 ns and 3.493 ns at the slow
-corner, and 1.228 ns and 1.497 ns at the fast corner.
+At the typical corner the mean arrival is 1.478 ns for ``clk`` and 0.380 ns for ``pclk``. Release 1.2 (run r16) had
+3.081 ns for ``clk`` at the slow corner, so the new trees bring the clock 0.78 ns earlier.
 
 Balancing for the DAC interface
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The DAC budgets (4.9 ns in and out) count from the mean ``clk`` arrival at the macro's own registers, not from the
 ``clk`` pin. Balance your clock tree so that the registers of the DAC serializer receive the clock at that time. In
-other words, treat the macro's ``clk`` pin as a sink with an insertion delay of 3.085 ns at the slow corner, 1.960 ns
-at the typical corner and 1.348 ns at the fast corner, and check the balance at each corner, since the macro's
-insertion delay changes by 1.74 ns between them.
+other words, treat the macro's ``clk`` pin as a sink with an insertion delay of 2.303 ns at the slow corner, 1.478 ns
+at the typical corner and 1.005 ns at the fast corner, and check the balance at each corner, since the macro's
+insertion delay changes by 1.30 ns between them.
 
 Do not balance to the insertion delay in the Liberty views. Their clock tree path tables give the latest and the
-earliest register of the whole macro, tiles included (3.329 ns and 2.952 ns at the slow corner in r12), and not the
-mean.
+earliest register of the whole macro, tiles included (about 2.30 ns and 2.07 ns at the slow corner for a sharp edge
+in r17), and not the mean.
 
-The DAC port registers sit on their own branch, 88 ps before the mean at the slow corner and 34 ps before it at the
-fast corner. Inside its own share of the period the macro leaves this slack on the DAC ports in r12, as sign-off
-timed them, which is the room you have for skew between the serializer's clock and the mean arrival:
+The DAC port registers sit on their own branch, 102 ps before the mean at the slow corner and 40 ps before it at the
+fast corner. Inside its own share of the period the macro leaves this slack on the DAC ports in r17, timed flat on
+the sign-off runs' netlists and parasitics with the functional constraints and their derates, which is the room you
+have for skew between the serializer's clock and the mean arrival:
 
 .. list-table::
    :header-rows: 1
@@ -289,30 +292,30 @@ timed them, which is the room you have for skew between the serializer's clock a
      - Used up by a serializer clock that is
    * - ``dac_frame``, ``dac_mute``
      - Setup
-     - 0.715
-     - 1.363
-     - 1.720
+     - 1.123
+     - 1.591
+     - 1.870
      - late
    * - ``dac_frame``, ``dac_mute``
      - Hold
-     - 0.606
-     - 0.342
-     - 0.195
+     - 0.491
+     - 0.291
+     - 0.167
      - early
    * - ``dac_data``, ``dac_strobe``
      - Setup
-     - 1.098
-     - 1.597
-     - 1.865
+     - 1.506
+     - 1.873
+     - 2.064
      - early
    * - ``dac_data``, ``dac_strobe``
      - Hold
-     - 0.957
-     - 0.576
-     - 0.365
+     - 0.588
+     - 0.329
+     - 0.194
      - late
 
-The serializer's clock may therefore arrive up to 0.19 ns before or 0.36 ns after the mean arrival, both bound at the
+The serializer's clock may therefore arrive up to 0.16 ns before or 0.19 ns after the mean arrival, both bound at the
 fast corner, before your side of the interface has less than its 4.9 ns. The APB ports have 10 ns in and out from the
 mean ``pclk`` arrival, and need no balance beyond that.
 
@@ -384,30 +387,44 @@ Power
 -----
 
 On the testbench's sustained workload (``test=workload``, 119.8 us with all eight elements running) the whole macro
-takes an estimated 215.3 mW at the typical corner in ``func`` mode. Both sign-off runs of r12 give the figures below.
-The activity comes from a simulation without cell delays, so glitch power is not included.
+takes an estimated 146.7 mW at the typical corner in ``func`` mode, against 215.3 mW in release 1.2. Both sign-off runs
+of r17 give the figures below. The activity comes from a simulation without cell delays, so glitch power is not
+included.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Power (mW)
+     - Release 1.2 (mW)
      - Source
    * - The macro's own cells
+     - 28.5
      - 38.4
      - Sign-off of ``wrangel_rte``
    * - The eleven memories
      - 13.1, estimate
+     - 13.1, estimate
      - Sign-off of ``wrangel_rte``, from the kit's Liberty models of the memories
    * - Four tiles
-     - 163.8, estimate (4 x 41.0)
+     - 105.1, estimate (4 x 26.28)
+     - 163.8, estimate (4 x 40.96)
      - Sign-off of ``rte_tile``, on tile 0's activity in the macro's workload
    * - Whole macro
+     - 146.7, estimate
      - 215.3, estimate
-     - Sign-off of ``wrangel_rte`` (``power_mw``, of which ``macro_power_mw`` gives 176.9 to the tiles and memories)
+     - Sign-off of ``wrangel_rte`` (``power_mw``, of which ``macro_power_mw`` gives 118.2 to the tiles and memories)
 
-The tiles' share is an estimate because each tile counts with tile 0's figure. Clock power is 10.0 mW of the macro's
-own and 10.1 mW of each tile's.
+The tiles' share is an estimate because each tile counts with tile 0's figure. Clock power is 5.6 mW of the macro's
+own (10.0 in release 1.2) and 4.6 mW of each tile's (10.1). Most of the saving comes from the clock gates of release
+1.3, which stop the clock of 1,951 registers in each tile and 1,101 in the macro in the clocks where they do not load,
+and from the clock trees of both levels, which have fewer and smaller buffers. The run record *Power attribution and
+clock gating plan of release 1.3* gives where the power went before, and the record of release 1.3 where it goes now.
+
+With elements muted the lanes' gates stop their clocks too. On the bench's ``test=mutes`` run (51.2 us, in which
+tile 0's elements are muted for part of the run), sign-off's power variants give tile 0 26.09 mW (release 1.2: 40.42
+mW) and the macro 152.2 mW (release 1.2: 220.8 mW), with each tile counted at its own workload figure in both. The
+run mutes elements only for short spells, so it shows little of what a long mute saves.
 
 Views
 -----

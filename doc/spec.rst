@@ -379,12 +379,12 @@ Why each group is gated, and the share of the workload's clocks in which its gat
 Clock tree of the tile
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``clk`` enters the tile in the middle of its south edge. An ``sg13g2_buf_16`` at the port drives one trunk of about
-490 um, 423 um north, to the point where the tree branches near the centre of the registers. The farthest register
-lies 1,403 um from the port and 1,502 um by way of the trunk, so the trunk lengthens the longest path by 7%, and the
-registers beside the port do not arrive early. From the branch point the tree builder spreads the clock in five more
-stages, so that every register is seven cells below the port. Each cell drives at most eight pins, the kit's fanout
-limit, and the leaves are mostly ``sg13g2_buf_2``.
+``clk`` enters the tile in the middle of its south edge. An ``sg13g2_buf_16`` near the port drives a trunk of about
+630 um to a second ``sg13g2_buf_16`` near the centre of the registers, where the tree branches. The registers beside
+the port therefore do not arrive early, and the farthest ones are reached without a repeater. From the branch point the
+tree builder spreads the clock in up to six more stages, a gate counting as one, so that every register is seven or
+eight cells below the port (run r17). Each cell drives at most eight pins, the kit's fanout limit, and the leaves are
+mostly ``sg13g2_buf_2`` and ``sg13g2_buf_4``.
 
 Every clock gate is found from the port by query. The tree builder places each gate and balances its branch against
 the free ones. Gates are never copied, so a stopped gate also stops every buffer below it, and the clock tree stage
@@ -415,6 +415,11 @@ wire. A cell's reach is the longest wire that it drives within the slew aim.
      - 8 pins, at most 100 um across
      - Leaves strung further along the lane's columns took larger buffers and doubled the skew. At 70 um the tree
        needed another stage.
+   * - Buffer choice
+     - a tenth of the load limit
+     - With the builder's own choice the branch point above the gates was an ``sg13g2_buf_8`` driving 1,174 um at
+       0.20 ns of slew, and the tree came to 1.55 ns at global route. With a tenth it is an ``sg13g2_buf_16``, and the
+       tree came to 1.40 ns at global route and 1.406 ns on the finished tile.
 
 The clock tree report holds the tile to a mean insertion delay of 1.50 ns at the slow corner, late and without
 derates, and fails on a repeater (a buffer that drives one cell) that neither slew nor balance calls for. Slew calls

@@ -308,6 +308,50 @@ log, read again, gives 632.
      - 0
      - 5,983,548
      - 80.3% (tiles counted as macros)
+   * - r17
+     - ``c5492c5``
+     - ``rte_tile``
+     - development build of release 1.3, sign-off failed only on the records and pending rows that it moved
+     - +0.482
+     - 0.000
+     - +0.135
+     - 0
+     - 0
+     - 830,529
+     - 64.4%
+   * - r17
+     - ``c5492c5``
+     - ``wrangel_rte``
+     - development build of release 1.3, sign-off failed only on the records and pending rows that it moved
+     - +1.059
+     - 0.000
+     - +0.104
+     - 508
+     - 0
+     - 5,983,548
+     - 80.1% (tiles counted as macros)
+   * - r18
+     - ``93a3544``
+     - ``rte_tile``
+     - release 1.3 from a fresh clone, sign-off PASS
+     - +0.482
+     - 0.000
+     - +0.135
+     - 0
+     - 0
+     - 830,529
+     - 64.4%
+   * - r18
+     - ``93a3544``
+     - ``wrangel_rte``
+     - release 1.3 from a fresh clone, sign-off PASS
+     - +1.059
+     - 0.000
+     - +0.104
+     - 508
+     - 0
+     - 5,983,548
+     - 80.1% (tiles counted as macros)
 
 Records of the runs that decided something:
 
@@ -323,3 +367,7 @@ Records of the runs that decided something:
 - ``r15_fill_drc.rst``: the first release run of the cut fill, whose tile DRC found fill off the grid and over 5 um.
 - ``r16_release_1_2.rst``: release 1.2, the cut fill, the ECO on the memory inputs, the density runs and the fill's
   timing.
+- ``power_plan_1_3.rst``: where release 1.2's power goes, by class, unit, added cell and register group, and the clock
+  gating plan that follows from it.
+- ``r17_r18_release_1_3.rst``: release 1.3, the clock gates, the designed clock trees of both levels, the power before
+  and after, and the release run.
