@@ -290,8 +290,7 @@ isqrt-bench:
 	mkdir -p build/isqrt_bench
 	verilator --binary --timing --assert -Wno-fatal -DFUNCTIONAL --top-module rte_isqrt_tb -Mdir build/isqrt_bench \
 	    tb/rte_isqrt_tb.sv rtl/rte_isqrt.sv rtl/rte_clock_gate.sv \
-	    $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v) \
-	    > build/isqrt_bench/build.log
+	    $(filter $(KIT_REF)/sg13g2_stdcell/%,$(BENCH_MODELS)) > build/isqrt_bench/build.log
 	build/isqrt_bench/Vrte_isqrt_tb
 
 # Checks of every landing
