@@ -56,24 +56,12 @@ module rte_dac_out #(
   logic                              launch_strobe;
   logic [BEAT_BITS-1:0]              hold_data;
   logic                              load_hold;
-  logic                              resetting;
   logic [3:0]                        set_enable;
   logic                              hold_enable;
   logic                              mute_enable;
   logic [3:0]                        set_clk;
   logic                              hold_clk;
   logic                              mute_clk;
-
-  // Keep the gates open during reset
-  // A gated register with an asynchronous reset would otherwise miss the reset in a simulator that starts
-  // rst_n low, since it then sees neither a falling reset edge nor a clock edge.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      resetting <= 1'b1;
-    end else begin
-      resetting <= 1'b0;
-    end
-  end
 
   // Register the DAC input ports
   always_ff @(posedge clk or negedge rst_n) begin
@@ -103,10 +91,11 @@ module rte_dac_out #(
 
   // Clock each tile's set only when the tile delivers a sample
   for (genvar t = 0; t < 4; t++) begin : g_set
-    assign set_enable[t] = resetting || collect_valid[t];
+    assign set_enable[t] = collect_valid[t];
 
     rte_clock_gate u_set_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (set_enable[t]),
       .test_enable (scan_en),
       .gated_clk   (set_clk[t])
@@ -200,10 +189,11 @@ module rte_dac_out #(
   end
 
   // Clock the mutes only at a frame start
-  assign mute_enable = resetting || frame_start;
+  assign mute_enable = frame_start;
 
   rte_clock_gate u_mute_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (mute_enable),
     .test_enable (scan_en),
     .gated_clk   (mute_clk)
@@ -291,10 +281,11 @@ module rte_dac_out #(
   end
 
   // Clock the hold register only in the clocks that load it
-  assign hold_enable = resetting || load_hold;
+  assign hold_enable = load_hold;
 
   rte_clock_gate u_hold_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (hold_enable),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)

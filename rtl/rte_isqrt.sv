@@ -24,7 +24,6 @@ module rte_isqrt (
   logic [26:0] difference;
   logic        fits;
   logic        first_fits;
-  logic        resetting;
   logic        data_enable;
   logic        data_clk;
 
@@ -61,20 +60,12 @@ module rte_isqrt (
     end
   end
 
-  // Keep the gate open during reset
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      resetting <= 1'b1;
-    end else begin
-      resetting <= 1'b0;
-    end
-  end
-
   // Clock the data only while a root is taken
-  assign data_enable = resetting || start || busy;
+  assign data_enable = start || busy;
 
   rte_clock_gate u_data_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (data_enable),
     .test_enable (scan_en),
     .gated_clk   (data_clk)

@@ -132,7 +132,6 @@ module rte_path_unit #(
   logic [LANES-1:0]              lane_clamp;
 
   // Clock gates
-  logic                          resetting;
   logic                          step_enable;
   logic                          sum_enable;
   logic                          product_enable;
@@ -148,28 +147,18 @@ module rte_path_unit #(
   logic                          boundary_clk;
   logic                          accumulator_clk;
 
-  // Keep the gates open during reset
-  // A gated register with an asynchronous reset would otherwise miss the reset in a simulator that starts
-  // rst_n low, since it then sees neither a falling reset edge nor a clock edge.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      resetting <= 1'b1;
-    end else begin
-      resetting <= 1'b0;
-    end
-  end
-
   // Open each gate in the clocks in which its registers load
-  assign step_enable = resetting || scn_valid;
-  assign sum_enable = resetting || square_valid;
-  assign product_enable = resetting || root_bit_valid;
-  assign transmit_enable = resetting || (combine_valid && combine_target == '0);
-  assign computed_enable = resetting || clamp_valid;
-  assign boundary_enable = resetting || boundary;
-  assign accumulator_enable = resetting || boundary || advance;
+  assign step_enable = scn_valid;
+  assign sum_enable = square_valid;
+  assign product_enable = root_bit_valid;
+  assign transmit_enable = combine_valid && (combine_target == '0);
+  assign computed_enable = clamp_valid;
+  assign boundary_enable = boundary;
+  assign accumulator_enable = boundary || advance;
 
   rte_clock_gate u_step_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (step_enable),
     .test_enable (scan_en),
     .gated_clk   (step_clk)
@@ -177,6 +166,7 @@ module rte_path_unit #(
 
   rte_clock_gate u_sum_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (sum_enable),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
@@ -184,6 +174,7 @@ module rte_path_unit #(
 
   rte_clock_gate u_product_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (product_enable),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
@@ -191,6 +182,7 @@ module rte_path_unit #(
 
   rte_clock_gate u_transmit_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (transmit_enable),
     .test_enable (scan_en),
     .gated_clk   (transmit_clk)
@@ -198,6 +190,7 @@ module rte_path_unit #(
 
   rte_clock_gate u_computed_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (computed_enable),
     .test_enable (scan_en),
     .gated_clk   (computed_clk)
@@ -205,6 +198,7 @@ module rte_path_unit #(
 
   rte_clock_gate u_boundary_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (boundary_enable),
     .test_enable (scan_en),
     .gated_clk   (boundary_clk)
@@ -212,6 +206,7 @@ module rte_path_unit #(
 
   rte_clock_gate u_accumulator_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (accumulator_enable),
     .test_enable (scan_en),
     .gated_clk   (accumulator_clk)

@@ -67,7 +67,6 @@ module rte_regs #(
   logic           tile_ready;
   logic [31:0]    tile_rdata;
   logic [31:0]    local_rdata;
-  logic           resetting;
   logic           access_enable;
   logic           answer_enable;
   logic           write_enable;
@@ -86,24 +85,14 @@ module rte_regs #(
   // Start an access only while the APB side is out of reset
   assign start = (state == Idle) && request_seen && !acknowledge && apb_reset_n;
 
-  // Keep the gates open during reset
-  // A gated register with an asynchronous reset would otherwise miss the reset in a simulator that starts
-  // rst_n low, since it then sees neither a falling reset edge nor a clock edge.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      resetting <= 1'b1;
-    end else begin
-      resetting <= 1'b0;
-    end
-  end
-
   // Gate the payload, the answers and the register writes
-  assign access_enable = resetting || start;
-  assign answer_enable = resetting || (state == Decode) || ((state == WaitTile) && tile_ready);
-  assign write_enable = resetting || ((state == Decode) && access_write);
+  assign access_enable = start;
+  assign answer_enable = (state == Decode) || ((state == WaitTile) && tile_ready);
+  assign write_enable = ((state == Decode) && access_write);
 
   rte_clock_gate u_access_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (access_enable),
     .test_enable (scan_en),
     .gated_clk   (access_clk)
@@ -111,6 +100,7 @@ module rte_regs #(
 
   rte_clock_gate u_answer_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (answer_enable),
     .test_enable (scan_en),
     .gated_clk   (answer_clk)
@@ -118,6 +108,7 @@ module rte_regs #(
 
   rte_clock_gate u_write_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (write_enable),
     .test_enable (scan_en),
     .gated_clk   (write_clk)

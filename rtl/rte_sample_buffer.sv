@@ -49,7 +49,6 @@ module rte_sample_buffer (
   logic [7:0]       bank_mask;
   logic [10:0]      bank_base;
   logic             bank_update;
-  logic             resetting;
   logic             issue_enable;
   logic             issue_clk;
 
@@ -84,22 +83,12 @@ module rte_sample_buffer (
     end
   end
 
-  // Keep the gate open during reset
-  // A gated register with an asynchronous reset would otherwise miss the reset in a simulator that starts
-  // rst_n low, since it then sees neither a falling reset edge nor a clock edge.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      resetting <= 1'b1;
-    end else begin
-      resetting <= 1'b0;
-    end
-  end
-
   // Clock the read addresses only when a sample is accepted
-  assign issue_enable = resetting || accept;
+  assign issue_enable = accept;
 
   rte_clock_gate u_issue_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (issue_enable),
     .test_enable (scan_en),
     .gated_clk   (issue_clk)

@@ -52,7 +52,6 @@ module rte_sequencer (
   logic                   round_up;
   logic [26:0]            rounded;
   logic [25:0]            position;
-  logic                   resetting;
   logic                   step_enable;
   logic                   step_clk;
 
@@ -136,22 +135,12 @@ module rte_sequencer (
   assign load_now = step_restart || ((remaining[update_scatterer] == 16'd0) && !last[update_scatterer]);
   assign advance_now = (remaining[update_scatterer] != 16'd0);
 
-  // Keep the gate open during reset
-  // A gated register with an asynchronous reset would otherwise miss the reset in a simulator that starts
-  // rst_n low, since it then sees neither a falling reset edge nor a clock edge.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      resetting <= 1'b1;
-    end else begin
-      resetting <= 1'b0;
-    end
-  end
-
   // Clock the step state only in its two update clocks
-  assign step_enable = resetting || update_now;
+  assign step_enable = update_now;
 
   rte_clock_gate u_step_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (step_enable),
     .test_enable (scan_en),
     .gated_clk   (step_clk)

@@ -222,6 +222,7 @@ module rte_tile #(
 
     rte_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (lane_enable[l]),
       .test_enable (scan_en),
       .gated_clk   (lane_clk[l])

@@ -43,7 +43,6 @@ module rte_tile_regs #(
   logic                           tap_clamp_flag;
   logic                           delay_clamp_flag;
   logic [31:0]                    read_value;
-  logic                           resetting;
   logic                           shadow_enable;
   logic                           active_enable;
   logic                           shadow_clk;
@@ -51,23 +50,13 @@ module rte_tile_regs #(
 
   assign write_access = request && write;
 
-  // Keep the gates open during reset
-  // A gated register with an asynchronous reset would otherwise miss the reset in a simulator that starts
-  // rst_n low, since it then sees neither a falling reset edge nor a clock edge.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      resetting <= 1'b1;
-    end else begin
-      resetting <= 1'b0;
-    end
-  end
-
   // Gate the shadow and active sets
-  assign shadow_enable = resetting || write_access;
-  assign active_enable = resetting || (step_start && commit_pending);
+  assign shadow_enable = write_access;
+  assign active_enable = (step_start && commit_pending);
 
   rte_clock_gate u_shadow_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (shadow_enable),
     .test_enable (scan_en),
     .gated_clk   (shadow_clk)
@@ -75,6 +64,7 @@ module rte_tile_regs #(
 
   rte_clock_gate u_active_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (active_enable),
     .test_enable (scan_en),
     .gated_clk   (active_clk)
