@@ -349,3 +349,28 @@ The review found no fault in these cases: each enable against the load condition
 in mid-traffic, an access in the first clock after reset, a mute set and cleared in mid-frame with the lane's gate,
 a restart, ``run`` cleared and set, a commit in the clock of word 7, scan shift and capture through the gates' test
 enables, hold at the gates, and the drive of a gate of size 1.
+
+Review of the memory test plan
+------------------------------
+
+The eleven memories of release 1.3 had their BIST inputs tied inactive. Release 1.4 adds the memory test of the
+specification's Memory test for the reason in row T1. The plan was then reviewed against the requirements, with
+concrete failing cases worked through the specification and the interface's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The production test cannot reach the memory arrays. Scan reaches only the logic around the memories, and the
+       sample banks are reached only through the stream and the DAC bus, the waypoint memory not at all. A defect in
+       any of the eleven memories' 114,688 bits would leave the test floor unseen, and a block with eleven memories
+       is not accepted for integration without a memory test.
+     - High
+     - A memory built-in self-test of all eleven memories at the sample clock, started and read over APB.
+     - The bench's memory test runs, with faults injected by the bench.

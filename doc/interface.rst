@@ -371,6 +371,34 @@ Macro registers
      - RW
      - 7:0
      - Waypoint address of the next commit
+   * - 0x0200
+     - ``MBIST_CTRL``
+     - RW
+     - 10:0 ``SELECT``, 31 ``START``
+     - Memories to test, bit ``m`` for memory ``m``. A write with ``START`` set starts a test of them. ``START``
+       reads as 0
+   * - 0x0204
+     - ``MBIST_STATUS``
+     - RO
+     - 0 ``BUSY``, 1 ``DONE``, 26:16 ``FAIL``
+     - ``BUSY`` while a test runs. ``DONE`` from its end to the next start. ``FAIL`` bit ``m``: memory ``m`` failed
+       in the last test, set at its first failing read
+   * - 0x0300 + 0x10 * ``m``
+     - ``MBIST_FAIL_AT``
+     - RO
+     - 7:0 ``ADDRESS``, 10:8 ``ELEMENT``, 14:12 ``BACKGROUND``
+     - Where memory ``m`` first failed in the last test
+   * - 0x0304 + 0x10 * ``m``, 0x0308 + 0x10 * ``m``
+     - ``MBIST_BITS_LO``, ``MBIST_BITS_HI``
+     - RO
+     - 31:0
+     - Bits 31:0 and 63:32 that differed at that read (read data XOR expected word). ``MBIST_BITS_HI`` is zero for
+       a sample bank
+
+Memory ``m`` of the test registers is ``u_bank0`` to ``u_bank7`` for ``m`` = 0 to 7 and ``u_waypoint0`` to
+``u_waypoint2`` for ``m`` = 8 to 10 (``m`` up to 10, so the result registers end at 0x03A8). A start clears
+``FAIL`` and every memory's result registers, and a memory that passed, or was not selected, reads zero there. The
+test, its length and its effects are given in the specification's Memory test.
 
 ``TX_X`` to ``DELAY_OFFSET`` are written to every tile at once and read from tile 0. The waypoint memory is written
 only through the staging register, and reads of ``WP_DATA0`` to ``WP_DATA5`` return the staging register.
@@ -455,3 +483,23 @@ Requests that meet
      - The APB slave returns to idle. A write already requested completes whole or not at all in the ``clk`` domain.
    * - Both resets together
      - Everything restarts. The first APB access after both are released works normally.
+   * - ``MBIST_CTRL`` write with ``START`` while ``BUSY``, or with ``SELECT`` zero
+     - The write is ignored and ends with ``apb_pslverr``. The test that runs goes on.
+   * - Register accesses during a memory test
+     - Every register, the tiles' included, is read and written as usual. A ``WP_DATA5`` write completes, but its
+       waypoint is lost in a waypoint memory under test. ``COMMIT`` and ``CTRL.RUN`` act as usual.
+   * - Stream, ``sweep_trigger``, ``dac_frame`` and ``dac_mute`` during a memory test
+     - The stream is accepted and counted, and its samples are lost in the banks under test. A trigger acts on the
+       sequencer, which loads test data from a waypoint memory under test. Frames run as usual, with every element
+       muted: a frame that carries a set has ``dac_strobe`` high in its beats and ``dac_data`` zero. ``dac_mute`` is
+       taken again at the first frame start after ``DONE``, with the usual eight frames of zeros after a mute.
+   * - ``rst_n`` during a memory test
+     - The test ends as ``rst_n`` falls, the memories return to the function with undefined contents, and the test's
+       registers read zero. The first access after the reset works normally.
+   * - ``presetn`` during a memory test
+     - The APB slave returns to idle and the test runs on. The first access after ``presetn`` is released works
+       normally and reads the test's state.
+   * - Both resets during a memory test
+     - As ``rst_n``.
+   * - ``scan_mode`` or ``scan_en`` during a memory test
+     - Not allowed. The test's registers are scan registers, so the test is lost and its results are undefined.

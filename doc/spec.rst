@@ -455,8 +455,8 @@ Memories
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
      - Waypoint words, bits 0 to 191 in three slices
 
-Each macro sits behind its own wrapper (``rte_sram_2p_256x32``, ``rte_sram_1p_256x64``). BIST inputs are tied
-inactive and ``A_DLY``, ``B_DLY`` are tied to 1.
+Each macro sits behind its own wrapper (``rte_sram_2p_256x32``, ``rte_sram_1p_256x64``), with the memory test's
+compare stage. The BIST inputs are driven by the memory test (Memory test), and ``A_DLY``, ``B_DLY`` are tied to 1.
 
 Sample ``n`` goes to bank ``n mod 8`` at row ``(n div 8) mod 256`` as ``{8'b0, q, i}``. Each clock port B of every
 bank is read for one window. The window of eight consecutive samples touches every bank once, at one of two rows, and
@@ -468,6 +468,172 @@ same row and bank.
 The waypoint memory is written from the APB staging register, all three macros at one address in one clock, when
 ``WP_DATA5`` is written. The sequencer reads it in the first clocks after a boundary. A commit that is requested while
 the sequencer reads waits until the read is done, so a load sees either the whole old waypoint or the whole new one.
+
+Memory test
+-----------
+
+A built-in self-test checks the eleven memories at the sample clock. It is started and read over APB (registers
+``MBIST_CTRL`` to ``MBIST_BITS_HI`` in *Wrangel-RTE interface*, Macro registers). The test is made of the controller
+``u_mbist`` (``rte_mbist``) in the macro's own logic and a compare stage ``u_test`` (``rte_mbist_compare``) inside
+each memory's wrapper, beside the memory.
+
+Memory ``m`` in the registers is ``u_bank0`` to ``u_bank7`` for ``m`` = 0 to 7 and ``u_waypoint0`` to
+``u_waypoint2`` for ``m`` = 8 to 10. A start tests the memories selected in ``MBIST_CTRL.SELECT``, all of them at once
+with one sequence of operations.
+
+Algorithm
+~~~~~~~~~
+
+Each data background runs March C- over the 256 words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations
+   * - 0
+     - up
+     - w0
+   * - 1
+     - up
+     - r0, w1
+   * - 2
+     - up
+     - r1, w0
+   * - 3
+     - down
+     - r0, w1
+   * - 4
+     - down
+     - r1, w0
+   * - 5
+     - up
+     - r0
+
+Up runs the address from 0 to 255 and down from 255 to 0. An element with two operations does both at one address
+before it moves to the next. w0 writes the background word ``P(b, a)`` of background ``b`` at address ``a``, and w1 its
+complement. r0 and r1 expect the same words. The backgrounds run in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Background
+     - ``P(b, a)``, 64 bits
+     - Pairs of bits written with opposite values
+   * - 0
+     - ``0x5555_5555_5555_5555`` at even ``a``, ``0xAAAA_AAAA_AAAA_AAAA`` at odd ``a`` (checkerboard)
+     - Bit indexes that differ in bit 0
+   * - 1
+     - ``0x3333_3333_3333_3333``
+     - Bit indexes that differ in bit 1
+   * - 2
+     - ``0x0F0F_0F0F_0F0F_0F0F``
+     - Bit indexes that differ in bit 2
+   * - 3
+     - ``0x00FF_00FF_00FF_00FF``
+     - Bit indexes that differ in bit 3
+   * - 4
+     - ``0x0000_FFFF_0000_FFFF``
+     - Bit indexes that differ in bit 4
+   * - 5
+     - ``0x0000_0000_FFFF_FFFF``
+     - Bit indexes that differ in bit 5
+   * - 6
+     - ``0`` (solid)
+     - None
+
+The sample banks take bits 31 to 0 of the word, so background 5 is solid ones there. The checkerboard alternates by
+logical address. The kit gives no map of words to rows and columns, so it is not claimed to be a physical
+checkerboard.
+
+The test detects these faults in every selected memory:
+
+- A cell stuck at 0 or at 1, and a cell that fails to make a rising or a falling transition, since every cell is
+  written and read as 0 and as 1 in both orders.
+- Address decoder faults: an address that reaches no word, a word that no address reaches, and two addresses that
+  reach one word or one address that reaches two. These are the faults that March C- detects by its up and down
+  elements.
+- Coupling between cells of different words: inversion, idempotent and state coupling faults, for either order of
+  aggressor and victim, as March C- detects them.
+- Coupling between two bits of one word: any two bits are written with opposite values in some background (their
+  indexes differ in at least one bit ``k``, and background ``k`` then sets them apart), and in both polarities, so a
+  bit that takes or is forced to another bit's value is detected.
+
+A stuck bit on a read or write port, or a stuck address line, shows in the same way as a stuck cell or an address
+decoder fault. The bit-write masks are not tested: the function writes whole words, and the test holds every mask bit
+at 1.
+
+Each background takes 256 x 10 = 2,560 operations, one a clock, so a test takes 17,920 clocks of operations. ``DONE``
+is set 17,927 clocks after the clock edge that takes the start, which is 134.8 us at 7.518 ns.
+
+Operation at speed
+~~~~~~~~~~~~~~~~~~
+
+Every operation is made through the memories' own BIST inputs. ``A_BIST_CLK`` and ``B_BIST_CLK`` are on the same
+clock net as ``A_CLK`` and ``B_CLK``. During a test ``A_BIST_EN`` (and ``B_BIST_EN`` of a sample bank) is high, so
+the memory takes its address, data and enables from the BIST inputs, and the functional inputs keep their timing.
+The kit's Liberty times the BIST inputs against ``A_BIST_CLK`` and ``B_BIST_CLK``, and ``A_DOUT`` and ``B_DOUT``
+only from ``A_CLK`` and ``B_CLK``, while its Verilog model also clocks the outputs from the BIST clocks. With both
+pins on one net the test's read is timed at sign-off as the function's read, from ``A_CLK`` or ``B_CLK`` into the
+wrapper's read register, and its writes and read requests as setup and hold against the BIST clock pins. ``A_BIST_EN``
+and ``B_BIST_EN`` have no timing arc in the Liberty. The memory's datasheet asks for no operation in the clock before
+and after either changes, and the test keeps that window, with the functional enables held low as well.
+
+A sample bank is tested as the function uses it: port A writes (``A_BIST_WEN``) and port B reads
+(``B_BIST_REN``). ``A_BIST_REN``, ``B_BIST_WEN`` and ``B_BIST_DIN`` stay at 0. A waypoint memory reads and writes on
+its single port.
+
+The controller registers every operation (valid, read or write, address, polarity, background and element) and
+broadcasts it to the compare stages, which register it again beside their memory and drive the memory's BIST inputs
+from those registers. The word is formed in the stage from the background and polarity, so only 16 bits cross the
+strips. A read's data is taken by the wrapper's read register two clocks after the stage drives the operation, and
+the stage compares it in the next clock with the expected word, which it has delayed to match. The first read that
+differs in a selected memory records that memory's address, element, background and the bits that differ (read data
+XOR expected word). Later failures of the memory are not recorded.
+
+The controller's and the stages' registers are clocked through ``rte_clock_gate`` gates that are closed while no test
+runs, except for the ``MBIST_CTRL`` and result registers, which load only on a start, a write or a first failure.
+
+Power
+~~~~~
+
+All eleven memories are tested at once. Each clock every selected memory makes one access, against one read a clock
+and one write every fourth clock in a sample bank, and a few waypoint reads an update, in the function. From the
+kit's typical Liberty, the eleven memories take about 54 mW during a test (a bank 29.7 pJ, a waypoint memory 56.5 pJ
+an access on average), against about 13 mW in the workload. This is an estimate from the memories' Liberty tables.
+During a test every element is muted, so the tiles' lanes stop. The macro's power and static drop with the test
+running are reported by the variant sign-off whose workload is the test (``make power-mbist``).
+
+Test outcomes
+~~~~~~~~~~~~~
+
+While a test runs:
+
+- Every element is muted, as if every ``dac_mute`` bit were high at each frame start. ``dac_strobe`` keeps the beats
+  of each frame that carries a set, and ``dac_data`` is zero. Eight frames after ``DONE`` the mutes follow
+  ``dac_mute`` again, by the rule in Mutes.
+- The stream, ``sweep_trigger``, ``dac_frame`` and the APB registers work as usual. Writes of samples to a selected
+  bank and of a committed waypoint to a selected waypoint memory are lost, and reads of a selected memory return the
+  test's data to the window and the sequencer.
+- A memory that is not selected works as usual.
+
+After a test each selected memory that passed holds zero in every word, since background 6 ends with r0. A failing
+memory holds what its faults leave. The sample history (every sample accepted before ``DONE`` is set in a tested
+bank) and the scenario (the waypoints, and the sequencer state that loads from them) are therefore not what the
+function left. The tiles' registers and every macro register but the test's are unchanged.
+
+To return to the function after a test, reload the waypoint memory and then either assert ``rst_n`` or stop the
+stream, give a ``sweep_trigger`` and restart it. A test made after ``rst_n`` and before the first ``stream_valid``
+leaves nothing to restore but the waypoints: loaded after ``DONE``, the outputs follow the model from the first
+sample, as after any reset, provided the stream starts no earlier than 40 clocks after ``DONE`` (eight frames of
+mute).
+
+``rst_n`` in a test ends it at once. The memories return to the function as ``rst_n`` falls, with undefined contents,
+and ``MBIST_STATUS`` reads zero after the reset. ``presetn`` alone does not stop a test. Scan must not be used during
+a test: ``scan_mode`` and ``scan_en`` give the test's registers to the scan chains, so a test in progress is lost and
+its results are undefined. In scan shift and capture the memories' functional and BIST enables are driven by scan
+registers, so the memories may be read and written, and their contents after a scan test are undefined.
 
 Size
 ----
