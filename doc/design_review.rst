@@ -374,3 +374,115 @@ concrete failing cases worked through the specification and the interface's regi
      - High
      - A memory built-in self-test of all eleven memories at the sample clock, started and read over APB.
      - The bench's memory test runs, with faults injected by the bench.
+   * - T2
+     - The compare stages do not fit the register channels if each keeps its whole record. The placement keeps cells
+       to the lowest three rows of each 40 um channel, and the read registers already take 2,150 um of row in a bank
+       channel and 3,226 um in the waypoint channel, against about 9,300 um. A stage with its operation, expected
+       word, first failing address, element, background and bits takes about 97 scan flip-flops at a bank and 129 at a
+       waypoint memory, which would need about 7,800 um in the channel of banks 0 to 3 against 7,180 um free.
+     - High
+     - The stage keeps only the failing bits and signals a failure; the controller, in the logic band, keeps each
+       memory's address, element and background. The stages' placement is checked by the layout.
+     - Cell counts of the controller and stages from synthesis; the macro's placement report and floorplan check.
+   * - T3
+     - The clock tree stage takes the memories' clock pins off the clock by the names ``A_CLK`` and ``B_CLK`` and
+       hangs them on the leaf of their read registers. ``A_BIST_CLK`` and ``B_BIST_CLK`` would stay on the clock as
+       sinks of their own, so a memory's BIST clock would arrive apart from its functional clock, from which the
+       Liberty times the read data.
+     - High
+     - The BIST clock pins are handled with their port's clock pin and join the same leaf. The clock tree stage
+       reports both pins' arrival.
+     - The macro's clock tree stage and its report; sign-off timing of the test's paths.
+   * - T4
+     - A write of ``MBIST_CTRL`` without ``START`` during a test had no stated outcome: a live ``SELECT`` would drop
+       memories out of a test without the datasheet's idle clocks.
+     - High
+     - Every ``MBIST_CTRL`` write while ``BUSY`` is ignored and ends with ``apb_pslverr``, so ``SELECT`` is fixed for
+       the whole test.
+     - The bench's mid-test run.
+   * - T5
+     - The mutes were forced only at frame starts. With ``dac_frame`` stopped for the whole test, no frame start would
+       take the forced mute, the lanes would run on test data, and the first frame after ``DONE`` would send a set
+       computed from it.
+     - Medium
+     - The test mutes every element from its start whether frames run or not, and holds each element's mute history as
+       muted, so the first eight frames after ``DONE`` carry zeros.
+     - The bench's mid-test run with frames stopped.
+   * - T6
+     - The plan gave no clock-by-clock schedule, did not say that the functional enables are held low per selected
+       memory, and did not ask for the single-port memory's ``A_MEN`` and ``A_BIST_MEN`` to be low in the idle clocks.
+     - Medium
+     - The specification gives the schedule and holds a selected memory's functional enables low for the whole test.
+       An assertion in each wrapper checks the idle clocks.
+     - The wrappers' assertion in every bench run.
+   * - T7
+     - ``A_BIST_EN`` and ``B_BIST_EN`` have no timing arc, so no report covers their wires.
+     - Medium
+     - A maximum delay of one clock to those pins in the constraints, with the reason, and the wrappers' assertion on
+       the idle clocks.
+     - Sign-off timing; the bench.
+   * - T8
+     - After a test in mid-stream, the plan's second way back (stop the stream, trigger, restart) leaves a mixed
+       history in tested and untested banks, for which the model has no rule.
+     - Medium
+     - The only way back after a test in mid-stream is ``rst_n``, after reloading the waypoints.
+     - The bench's workload after a memory test.
+   * - T9
+     - Steps loaded from test data can set the tiles' clamp status bits, so the tiles' registers are not all
+       unchanged.
+     - Low
+     - The specification names the two bits.
+     - The bench's mid-test run.
+   * - T10
+     - The static drop and power with every memory accessed each clock were only to be reported.
+     - Medium
+     - The variant sign-off of the test run holds the macro's static drop to its 1% share, and any miss is listed.
+     - ``make power-mbist``.
+   * - T11
+     - The Liberty's ``A_CLK`` and ``B_CLK`` power tables ignore ``BIST_EN``, so functional enables left high during a
+       test would count phantom accesses (about 27.7 mW for the window reads).
+     - Low
+     - Covered by T6: a selected memory's functional enables are low for the whole test.
+     - ``make power-mbist``.
+   * - T12
+     - Forces at the memories' pins can make stuck, address and intra-word bridging faults, but not coupling between
+       words.
+     - Medium
+     - The specification says which faults the bench injects and that the other classes rest on the algorithm's known
+       coverage.
+     - The bench's fault run.
+   * - T13
+     - New scan flip-flops lengthen the macro's chains, and the freeze table and the proof were missing.
+     - Medium
+     - A row in the Changes after the RTL freeze, an equivalence proof with the test never started, and the scan table
+       of the integration notes recounted from the final netlist.
+     - Scan shift simulation; the proof.
+   * - T14
+     - The outcome of a read in the clock of a first failure, a start in the clock in which a test ends, and writes to
+       the read-only test registers were not stated.
+     - Low
+     - Rows in the interface's Requests that meet.
+     - The bench's mid-test run.
+   * - T15
+     - ``BIST_EN`` comes from a scan register and would toggle in shift and capture.
+     - Low
+     - Every ``BIST_EN`` is held low while ``scan_mode`` is high.
+     - Scan shift simulation.
+   * - T16
+     - A gate-level simulation that clocks the BIST clock pins takes the kit model's fixed 1.0 ns from them to the
+       read data, which no SDF arc annotates.
+     - Low
+     - Stated in the specification; static timing is the check.
+     - None
+   * - T17
+     - Three facts were wrong: the datasheet has a scrambling section (which does not match the macro), a bank is
+       written every 32nd clock, not every fourth, and 17 bits of operation cross the strips, not 16.
+     - Low
+     - Corrected in the specification.
+     - None
+
+The review found no fault in these cases: the element table and its length (2,560 operations a background, 17,920
+in all), the backgrounds' claim for any two bits of a word, address decoder faults on either port of a sample bank
+(elements 1 and 3), a read on port B one clock after a write to the same row on port A at the ends of elements 2 and
+4, the Liberty's arcs with both clock pins of a port on one leaf, the power arithmetic, ``presetn`` alone and both
+resets in a test, the register map's error rules, and the way back after a test made before the stream starts.

@@ -376,7 +376,7 @@ Macro registers
      - RW
      - 10:0 ``SELECT``, 31 ``START``
      - Memories to test, bit ``m`` for memory ``m``. A write with ``START`` set starts a test of them. ``START``
-       reads as 0
+       reads as 0. Written only while no test runs
    * - 0x0204
      - ``MBIST_STATUS``
      - RO
@@ -483,16 +483,23 @@ Requests that meet
      - The APB slave returns to idle. A write already requested completes whole or not at all in the ``clk`` domain.
    * - Both resets together
      - Everything restarts. The first APB access after both are released works normally.
-   * - ``MBIST_CTRL`` write with ``START`` while ``BUSY``, or with ``SELECT`` zero
-     - The write is ignored and ends with ``apb_pslverr``. The test that runs goes on.
+   * - ``MBIST_CTRL`` write while ``BUSY``, or with ``START`` and ``SELECT`` zero
+     - The write is ignored and ends with ``apb_pslverr``. A test that runs goes on. ``BUSY`` is taken in the clock
+       in which the register file decodes the write, so a write in the clock in which a test ends may see either.
+   * - Writes to ``MBIST_STATUS``, ``MBIST_FAIL_AT`` and ``MBIST_BITS_LO``, ``MBIST_BITS_HI``
+     - Ignored, with no error, as for the other read-only registers.
+   * - A read of the test's registers in the clock in which a memory's first failure is recorded
+     - Either the old or the new value. ``FAIL`` is never set before that memory's ``MBIST_FAIL_AT`` and
+       ``MBIST_BITS`` hold the failure, and ``DONE`` is set only once every result is final.
    * - Register accesses during a memory test
      - Every register, the tiles' included, is read and written as usual. A ``WP_DATA5`` write completes, but its
        waypoint is lost in a waypoint memory under test. ``COMMIT`` and ``CTRL.RUN`` act as usual.
    * - Stream, ``sweep_trigger``, ``dac_frame`` and ``dac_mute`` during a memory test
      - The stream is accepted and counted, and its samples are lost in the banks under test. A trigger acts on the
        sequencer, which loads test data from a waypoint memory under test. Frames run as usual, with every element
-       muted: a frame that carries a set has ``dac_strobe`` high in its beats and ``dac_data`` zero. ``dac_mute`` is
-       taken again at the first frame start after ``DONE``, with the usual eight frames of zeros after a mute.
+       muted, whether frames run or not: a frame that carries a set has ``dac_strobe`` high in its beats and
+       ``dac_data`` zero. ``dac_mute`` is taken again at the first frame start after ``DONE``, and the first eight
+       frames after ``DONE`` carry zeros.
    * - ``rst_n`` during a memory test
      - The test ends as ``rst_n`` falls, the memories return to the function with undefined contents, and the test's
        registers read zero. The first access after the reset works normally.

@@ -544,8 +544,8 @@ complement. r0 and r1 expect the same words. The backgrounds run in this order:
      - None
 
 The sample banks take bits 31 to 0 of the word, so background 5 is solid ones there. The checkerboard alternates by
-logical address. The kit gives no map of words to rows and columns, so it is not claimed to be a physical
-checkerboard.
+logical address. The datasheet's scrambling section does not match the macro's size (it gives 2 x 64 x 256 cells), so
+no physical checkerboard is claimed.
 
 The test detects these faults in every selected memory:
 
@@ -561,7 +561,8 @@ The test detects these faults in every selected memory:
   bit that takes or is forced to another bit's value is detected.
 
 A stuck bit on a read or write port, or a stuck address line, shows in the same way as a stuck cell or an address
-decoder fault. The bit-write masks are not tested: the function writes whole words, and the test holds every mask bit
+decoder fault. The testbench injects a stuck read bit, an address fault, a write fault and a coupling between two bits
+of one word at the memories' pins. The other classes rest on the known coverage of March C- and are not simulated. The bit-write masks are not tested: the function writes whole words, and the test holds every mask bit
 at 1.
 
 Each background takes 256 x 10 = 2,560 operations, one a clock, so a test takes 17,920 clocks of operations. ``DONE``
@@ -578,7 +579,9 @@ only from ``A_CLK`` and ``B_CLK``, while its Verilog model also clocks the outpu
 pins on one net the test's read is timed at sign-off as the function's read, from ``A_CLK`` or ``B_CLK`` into the
 wrapper's read register, and its writes and read requests as setup and hold against the BIST clock pins. ``A_BIST_EN``
 and ``B_BIST_EN`` have no timing arc in the Liberty. The memory's datasheet asks for no operation in the clock before
-and after either changes, and the test keeps that window, with the functional enables held low as well.
+and after either changes, and the test keeps that window. A selected memory's functional enables are held low from
+the clock before ``BIST_EN`` rises to the clock after it falls, so the function makes no access to it for the whole
+test. The testbench asserts this window at every memory. While ``scan_mode`` is high every ``BIST_EN`` is held low.
 
 A sample bank is tested as the function uses it: port A writes (``A_BIST_WEN``) and port B reads
 (``B_BIST_REN``). ``A_BIST_REN``, ``B_BIST_WEN`` and ``B_BIST_DIN`` stay at 0. A waypoint memory reads and writes on
@@ -586,11 +589,12 @@ its single port.
 
 The controller registers every operation (valid, read or write, address, polarity, background and element) and
 broadcasts it to the compare stages, which register it again beside their memory and drive the memory's BIST inputs
-from those registers. The word is formed in the stage from the background and polarity, so only 16 bits cross the
-strips. A read's data is taken by the wrapper's read register two clocks after the stage drives the operation, and
-the stage compares it in the next clock with the expected word, which it has delayed to match. The first read that
-differs in a selected memory records that memory's address, element, background and the bits that differ (read data
-XOR expected word). Later failures of the memory are not recorded.
+from those registers. The word is formed in the stage from the background, the polarity and the address's lowest
+bit, so 17 bits of operation, the enables and each memory's select cross the strips. A read's data is taken by the
+wrapper's read register two clocks after the stage drives the operation, and the stage compares it in the next clock
+with the expected word, which it has delayed to match. At the first read that differs in a selected memory the stage
+keeps the bits that differ (read data XOR expected word) and signals the failure to the controller, which keeps the
+address, element and background of that read. Later failures of the memory are not recorded.
 
 The controller's and the stages' registers are clocked through ``rte_clock_gate`` gates that are closed while no test
 runs, except for the ``MBIST_CTRL`` and result registers, which load only on a start, a write or a first failure.
@@ -599,7 +603,7 @@ Power
 ~~~~~
 
 All eleven memories are tested at once. Each clock every selected memory makes one access, against one read a clock
-and one write every fourth clock in a sample bank, and a few waypoint reads an update, in the function. From the
+and one write every 32nd clock in a sample bank, and a few waypoint reads an update, in the function. From the
 kit's typical Liberty, the eleven memories take about 54 mW during a test (a bank 29.7 pJ, a waypoint memory 56.5 pJ
 an access on average), against about 13 mW in the workload. This is an estimate from the memories' Liberty tables.
 During a test every element is muted, so the tiles' lanes stop. The macro's power and static drop with the test
@@ -610,9 +614,10 @@ Test outcomes
 
 While a test runs:
 
-- Every element is muted, as if every ``dac_mute`` bit were high at each frame start. ``dac_strobe`` keeps the beats
-  of each frame that carries a set, and ``dac_data`` is zero. Eight frames after ``DONE`` the mutes follow
-  ``dac_mute`` again, by the rule in Mutes.
+- Every element is muted from the start, whether frames run or not, and each element's mute history is held as if
+  ``dac_mute`` had been high at every frame start. ``dac_strobe`` keeps the beats of each frame that carries a set,
+  and ``dac_data`` is zero. The first eight frames that start after ``DONE`` also carry zeros, and then the mutes
+  follow ``dac_mute`` again, by the rule in Mutes.
 - The stream, ``sweep_trigger``, ``dac_frame`` and the APB registers work as usual. Writes of samples to a selected
   bank and of a committed waypoint to a selected waypoint memory are lost, and reads of a selected memory return the
   test's data to the window and the sequencer.
@@ -621,19 +626,21 @@ While a test runs:
 After a test each selected memory that passed holds zero in every word, since background 6 ends with r0. A failing
 memory holds what its faults leave. The sample history (every sample accepted before ``DONE`` is set in a tested
 bank) and the scenario (the waypoints, and the sequencer state that loads from them) are therefore not what the
-function left. The tiles' registers and every macro register but the test's are unchanged.
+function left. The macro's registers other than the test's are unchanged, and so are the tiles' configuration
+registers, but steps made from test data can set the tiles' ``STATUS.TAP_CLAMP`` and ``STATUS.DELAY_CLAMP``.
 
-To return to the function after a test, reload the waypoint memory and then either assert ``rst_n`` or stop the
-stream, give a ``sweep_trigger`` and restart it. A test made after ``rst_n`` and before the first ``stream_valid``
-leaves nothing to restore but the waypoints: loaded after ``DONE``, the outputs follow the model from the first
-sample, as after any reset, provided the stream starts no earlier than 40 clocks after ``DONE`` (eight frames of
-mute).
+A test made after ``rst_n`` and before the first ``stream_valid`` leaves nothing to restore but the waypoints. Load
+them after ``DONE`` and start the stream no earlier than 40 clocks after ``DONE`` (eight frames of mute), and the
+outputs follow the model from the first sample, as after any reset. After a test made while the stream ran, reload
+the waypoint memory and assert ``rst_n``. The outputs then follow the model from the first sample after the reset.
 
 ``rst_n`` in a test ends it at once. The memories return to the function as ``rst_n`` falls, with undefined contents,
 and ``MBIST_STATUS`` reads zero after the reset. ``presetn`` alone does not stop a test. Scan must not be used during
 a test: ``scan_mode`` and ``scan_en`` give the test's registers to the scan chains, so a test in progress is lost and
-its results are undefined. In scan shift and capture the memories' functional and BIST enables are driven by scan
-registers, so the memories may be read and written, and their contents after a scan test are undefined.
+its results are undefined. In scan shift and capture every ``BIST_EN`` is low and the memories' functional enables
+are driven by scan registers, so the memories may be read and written, and their contents after a scan test are
+undefined. A gate-level simulation that clocks the BIST clock pins takes the kit model's fixed delay from them to
+``A_DOUT`` and ``B_DOUT`` (1.0 ns), which no SDF arc annotates; static timing is the check of those paths.
 
 Size
 ----
