@@ -5,6 +5,8 @@
     "rtl/rte_sync.sv",
     "rtl/rte_reset_sync.sv",
     "rtl/rte_clock_gate.sv",
+    "rtl/rte_mbist.sv",
+    "rtl/rte_mbist_compare.sv",
     "rtl/rte_sram_2p_256x32.sv",
     "rtl/rte_sram_1p_256x64.sv",
     "rtl/rte_sine_table.sv",

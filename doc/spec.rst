@@ -349,8 +349,8 @@ Clock gates
 
 Each group of registers that loads in only a small share of the clocks is clocked through a gate of its own, an
 ``rte_clock_gate`` whose enable is the group's load condition. The registers keep that condition as well, so a gate
-changes no register's value. Every gate is open while ``scan_en`` is high, and during reset: its unit's register
-``resetting`` is set by the unit's ``rst_n`` and cleared by the first clock after ``rst_n`` is released.
+changes no register's value. Every gate is open while ``scan_en`` is high, and during reset: the gate's own register
+``resetting`` is set by its ``rst_n`` and cleared by the first clock after ``rst_n`` is released.
 
 .. list-table::
    :header-rows: 1

@@ -13,6 +13,7 @@ module rte_dac_out #(
   input  logic [3:0][11:0]          out_q,
   input  logic                      dac_frame,
   input  logic [4*ELEMENTS-1:0]     dac_mute,
+  input  logic                      test_mute,
   output logic [24*ELEMENTS-1:0]    dac_data,
   output logic                      dac_strobe,
   output logic [4*ELEMENTS-1:0]     elem_mute,
@@ -188,8 +189,8 @@ module rte_dac_out #(
     end
   end
 
-  // Clock the mutes only at a frame start
-  assign mute_enable = frame_start;
+  // Clock the mutes at a frame start, and in every clock of a memory test
+  assign mute_enable = frame_start || test_mute;
 
   rte_clock_gate u_mute_gate (
     .clk         (clk),
@@ -200,11 +201,15 @@ module rte_dac_out #(
   );
 
   // Gate the lanes by the mute sampled at the frame start, so that a mute pulse between two frame starts
-  // never stops a lane whose samples are still sent.
+  // never stops a lane whose samples are still sent. A memory test mutes every lane at once instead, and holds
+  // each history full, since frames may be stopped for the whole test.
   always_ff @(posedge mute_clk or negedge rst_n) begin
     if (!rst_n) begin
       mute_frames <= '0;
       elem_mute <= '0;
+    end else if (test_mute) begin
+      elem_mute <= '1;
+      mute_frames <= {SET_ELEMENTS{4'd8}};
     end else if (frame_start) begin
       elem_mute <= dac_port_mute;
       for (int k = 0; k < SET_ELEMENTS; k++) begin
@@ -217,8 +222,8 @@ module rte_dac_out #(
     end
   end
 
-  // Mask each beat by the frame's zeroed elements
-  assign beat_zero = frame_start ? start_zero : frame_zero;
+  // Mask each beat by the frame's zeroed elements, and every beat during a memory test
+  assign beat_zero = (frame_start ? start_zero : frame_zero) | {SET_ELEMENTS{test_mute}};
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin

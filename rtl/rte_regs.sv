@@ -30,7 +30,16 @@ module rte_regs #(
   output logic              commit_request,
   output logic [7:0]        commit_address,
   output logic [191:0]      commit_data,
-  input  logic              commit_done
+  input  logic              commit_done,
+  output logic              mbist_start,
+  output logic [10:0]       mbist_select,
+  input  logic              mbist_busy,
+  input  logic              mbist_done,
+  input  logic [10:0]       mbist_fail,
+  input  logic [10:0][7:0]  mbist_fail_address,
+  input  logic [10:0][2:0]  mbist_fail_element,
+  input  logic [10:0][2:0]  mbist_fail_background,
+  input  logic [10:0][63:0] mbist_fail_bits
 );
 
   typedef enum logic [2:0] {
@@ -40,6 +49,14 @@ module rte_regs #(
     WaitCommit,
     Answer
   } access_state_t;
+
+  typedef enum logic [2:0] {
+    RouteLocal,
+    RouteBroadcast,
+    RouteCommit,
+    RouteTile,
+    RouteWaypoint
+  } access_route_t;
 
   access_state_t  state;
   logic           request_seen;
@@ -61,6 +78,17 @@ module rte_regs #(
   logic           is_staging;
   logic           is_waypoint_address;
   logic           is_tile;
+  logic           is_mbist_ctrl;
+  logic           is_mbist_status;
+  logic           is_mbist_result;
+  logic [3:0]     result_memory;
+  logic [1:0]     result_word;
+  logic           mbist_reject;
+  logic           mbist_accept;
+  access_route_t  route;
+  logic           tile_access;
+  logic [3:0]     tile_select;
+  logic [7:0]     tile_address;
   logic           tile_offset_ok;
   logic [7:0]     tile_offset;
   logic [2:0]     staging_word;
@@ -136,6 +164,11 @@ module rte_regs #(
   assign is_staging = (byte_address >= 16'h0100) && (byte_address <= 16'h0114);
   assign is_waypoint_address = (byte_address == 16'h0118);
   assign is_tile = (byte_address[15:10] == 6'b000100);
+  assign is_mbist_ctrl = (byte_address == 16'h0200);
+  assign is_mbist_status = (byte_address == 16'h0204);
+  assign result_memory = byte_address[7:4];
+  assign result_word = byte_address[3:2];
+  assign is_mbist_result = (byte_address[15:8] == 8'h03) && (result_memory <= 4'd10) && (result_word != 2'd3);
 
   always_comb begin
     tile_offset_ok = 1'b0;
@@ -150,6 +183,52 @@ module rte_regs #(
     end
     if (tile_offset == 8'hfc) begin
       tile_offset_ok = 1'b1;
+    end
+  end
+
+  // Route the access, once for the state machine and the tile bus
+  always_comb begin
+    route = RouteLocal;
+    if (is_broadcast) begin
+      route = RouteBroadcast;
+    end else if (is_commit && access_write) begin
+      route = RouteCommit;
+    end else if (is_tile && tile_offset_ok) begin
+      route = RouteTile;
+    end else if (is_staging && access_write && (staging_word == 3'd5)) begin
+      route = RouteWaypoint;
+    end
+  end
+
+  assign tile_access = (route == RouteBroadcast) || (route == RouteCommit) || (route == RouteTile);
+
+  always_comb begin
+    case (route)
+      RouteBroadcast: begin
+        tile_select = access_write ? 4'b1111 : 4'b0001;
+        tile_address = byte_address[7:0] + 8'hb0;
+      end
+      RouteCommit: begin
+        tile_select = 4'b1111;
+        tile_address = 8'hfc;
+      end
+      default: begin
+        tile_select = 4'b0001 << byte_address[9:8];
+        tile_address = tile_offset;
+      end
+    endcase
+  end
+
+  // Refuse every test write while a test runs, and a start with no memory selected
+  assign mbist_reject = is_mbist_ctrl && access_write
+    && (mbist_busy || (access_wdata[31] && (access_wdata[10:0] == 11'd0)));
+  assign mbist_accept = (state == Decode) && is_mbist_ctrl && access_write && access_wdata[31] && !mbist_reject;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_start <= 1'b0;
+    end else begin
+      mbist_start <= mbist_accept;
     end
   end
 
@@ -173,6 +252,23 @@ module rte_regs #(
     end
     if (is_waypoint_address) begin
       local_rdata = {24'd0, waypoint_address};
+    end
+    if (is_mbist_ctrl) begin
+      local_rdata = {21'd0, mbist_select};
+    end
+    if (is_mbist_status) begin
+      local_rdata = {5'd0, mbist_fail, 14'd0, mbist_done, mbist_busy};
+    end
+    if (is_mbist_result) begin
+      for (int m = 0; m < 11; m++) begin
+        if (result_memory == 4'(m)) begin
+          case (result_word)
+            2'd0: local_rdata = {17'd0, mbist_fail_background[m], 1'b0, mbist_fail_element[m], mbist_fail_address[m]};
+            2'd1: local_rdata = mbist_fail_bits[m][31:0];
+            default: local_rdata = mbist_fail_bits[m][63:32];
+          endcase
+        end
+      end
     end
   end
 
@@ -207,22 +303,12 @@ module rte_regs #(
           end
         end
         Decode: begin
-          if (is_broadcast) begin
+          if (tile_access) begin
             state <= WaitTile;
-            cfg_sel <= access_write ? 4'b1111 : 4'b0001;
+            cfg_sel <= tile_select;
             cfg_valid <= 1'b1;
             cfg_write <= access_write;
-          end else if (is_commit && access_write) begin
-            state <= WaitTile;
-            cfg_sel <= 4'b1111;
-            cfg_valid <= 1'b1;
-            cfg_write <= 1'b1;
-          end else if (is_tile && tile_offset_ok) begin
-            state <= WaitTile;
-            cfg_sel <= 4'b0001 << byte_address[9:8];
-            cfg_valid <= 1'b1;
-            cfg_write <= access_write;
-          end else if (is_staging && access_write && (staging_word == 3'd5)) begin
+          end else if (route == RouteWaypoint) begin
             state <= WaitCommit;
             commit_request <= 1'b1;
           end else begin
@@ -254,17 +340,9 @@ module rte_regs #(
     if (!rst_n) begin
       cfg_addr <= 8'd0;
       cfg_wdata <= 32'd0;
-    end else if (state == Decode) begin
-      if (is_broadcast) begin
-        cfg_addr <= byte_address[7:0] + 8'hb0;
-        cfg_wdata <= access_wdata;
-      end else if (is_commit && access_write) begin
-        cfg_addr <= 8'hfc;
-        cfg_wdata <= access_wdata;
-      end else if (is_tile && tile_offset_ok) begin
-        cfg_addr <= tile_offset;
-        cfg_wdata <= access_wdata;
-      end
+    end else if ((state == Decode) && tile_access) begin
+      cfg_addr <= tile_address;
+      cfg_wdata <= access_wdata;
     end
   end
 
@@ -272,7 +350,9 @@ module rte_regs #(
   always_ff @(posedge answer_clk) begin
     if (state == Decode) begin
       response_rdata <= access_write ? 32'd0 : local_rdata;
-      response_error <= !(is_ctrl || is_status || is_samples || is_commit || is_frame_wait || is_broadcast || is_staging || is_waypoint_address || (is_tile && tile_offset_ok));
+      response_error <= !(is_ctrl || is_status || is_samples || is_commit || is_frame_wait || is_broadcast || is_staging
+        || is_waypoint_address || (is_tile && tile_offset_ok) || is_mbist_ctrl || is_mbist_status || is_mbist_result)
+        || mbist_reject;
     end
     if ((state == WaitTile) && tile_ready) begin
       response_rdata <= access_write ? 32'd0 : tile_rdata;
@@ -295,6 +375,7 @@ module rte_regs #(
       run <= 1'b0;
       staging <= '0;
       waypoint_address <= 8'd0;
+      mbist_select <= 11'd0;
     end else if ((state == Decode) && access_write) begin
       if (is_ctrl) begin
         run <= access_wdata[0];
@@ -304,6 +385,9 @@ module rte_regs #(
       end
       if (is_waypoint_address) begin
         waypoint_address <= access_wdata[7:0];
+      end
+      if (is_mbist_ctrl && !mbist_reject) begin
+        mbist_select <= access_wdata[10:0];
       end
     end
   end
@@ -317,7 +401,8 @@ module rte_regs #(
     |=> $stable({access_address, access_write, access_wdata}));
   assert property (@(posedge clk) disable iff (!rst_n) !answer_enable
     |=> $stable({response_rdata, response_error, cfg_addr, cfg_wdata}));
-  assert property (@(posedge clk) disable iff (!rst_n) !write_enable |=> $stable({run, staging, waypoint_address}));
+  assert property (@(posedge clk) disable iff (!rst_n) !write_enable
+    |=> $stable({run, staging, waypoint_address, mbist_select}));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -110,6 +110,26 @@ module wrangel_rte #(
   logic [3:0][1:0]         unused_tile_scan_out;
   logic [2:0]              unused_scan_in;
   logic [1:0]              unused_byte_offset;
+  logic                    mbist_start;
+  logic [10:0]             mbist_select;
+  logic                    mbist_busy;
+  logic                    mbist_done;
+  logic [10:0]             mbist_fail;
+  logic [10:0][7:0]        mbist_fail_address;
+  logic [10:0][2:0]        mbist_fail_element;
+  logic [10:0][2:0]        mbist_fail_background;
+  logic [10:0]             stage_fail;
+  logic [10:0][63:0]       stage_fail_bits;
+  logic                    test_mute;
+  logic                    test_clear;
+  logic                    test_block;
+  logic                    test_bist_enable;
+  logic                    test_valid;
+  logic                    test_write;
+  logic [7:0]              test_address;
+  logic                    test_polarity;
+  logic [2:0]              test_background;
+  logic [10:0]             test_select;
 
   // Synchronize each reset in its own domain and in the other
   rte_reset_sync u_clk_reset_sync (
@@ -185,92 +205,201 @@ module wrangel_rte #(
   );
 
   rte_sram_2p_256x32 u_bank0 (
-    .clk          (clk),
-    .rst_n        (clk_rst_n),
-    .write_enable (bank_write_enable[0]),
-    .write_address(bank_write_address),
-    .write_data   (bank_write_data),
-    .read_enable  (bank_read_enable),
-    .read_address (bank_read_address[0]),
-    .read_data    ({unused_bank_bits[0], bank_read_data[0]})
+    .clk                 (clk),
+    .rst_n               (clk_rst_n),
+    .scan_en             (scan_en),
+    .scan_mode           (scan_mode),
+    .write_enable        (bank_write_enable[0]),
+    .write_address       (bank_write_address),
+    .write_data          (bank_write_data),
+    .read_enable         (bank_read_enable),
+    .read_address        (bank_read_address[0]),
+    .read_data           ({unused_bank_bits[0], bank_read_data[0]}),
+    .test_select         (test_select[0]),
+    .test_clear          (test_clear),
+    .test_block          (test_block),
+    .test_bist_enable    (test_bist_enable),
+    .test_valid          (test_valid),
+    .test_write          (test_write),
+    .test_address        (test_address),
+    .test_polarity       (test_polarity),
+    .test_background     (test_background),
+    .test_fail           (stage_fail[0]),
+    .test_fail_bits      (stage_fail_bits[0][31:0])
   );
 
   rte_sram_2p_256x32 u_bank1 (
-    .clk          (clk),
-    .rst_n        (clk_rst_n),
-    .write_enable (bank_write_enable[1]),
-    .write_address(bank_write_address),
-    .write_data   (bank_write_data),
-    .read_enable  (bank_read_enable),
-    .read_address (bank_read_address[1]),
-    .read_data    ({unused_bank_bits[1], bank_read_data[1]})
+    .clk                 (clk),
+    .rst_n               (clk_rst_n),
+    .scan_en             (scan_en),
+    .scan_mode           (scan_mode),
+    .write_enable        (bank_write_enable[1]),
+    .write_address       (bank_write_address),
+    .write_data          (bank_write_data),
+    .read_enable         (bank_read_enable),
+    .read_address        (bank_read_address[1]),
+    .read_data           ({unused_bank_bits[1], bank_read_data[1]}),
+    .test_select         (test_select[1]),
+    .test_clear          (test_clear),
+    .test_block          (test_block),
+    .test_bist_enable    (test_bist_enable),
+    .test_valid          (test_valid),
+    .test_write          (test_write),
+    .test_address        (test_address),
+    .test_polarity       (test_polarity),
+    .test_background     (test_background),
+    .test_fail           (stage_fail[1]),
+    .test_fail_bits      (stage_fail_bits[1][31:0])
   );
 
   rte_sram_2p_256x32 u_bank2 (
-    .clk          (clk),
-    .rst_n        (clk_rst_n),
-    .write_enable (bank_write_enable[2]),
-    .write_address(bank_write_address),
-    .write_data   (bank_write_data),
-    .read_enable  (bank_read_enable),
-    .read_address (bank_read_address[2]),
-    .read_data    ({unused_bank_bits[2], bank_read_data[2]})
+    .clk                 (clk),
+    .rst_n               (clk_rst_n),
+    .scan_en             (scan_en),
+    .scan_mode           (scan_mode),
+    .write_enable        (bank_write_enable[2]),
+    .write_address       (bank_write_address),
+    .write_data          (bank_write_data),
+    .read_enable         (bank_read_enable),
+    .read_address        (bank_read_address[2]),
+    .read_data           ({unused_bank_bits[2], bank_read_data[2]}),
+    .test_select         (test_select[2]),
+    .test_clear          (test_clear),
+    .test_block          (test_block),
+    .test_bist_enable    (test_bist_enable),
+    .test_valid          (test_valid),
+    .test_write          (test_write),
+    .test_address        (test_address),
+    .test_polarity       (test_polarity),
+    .test_background     (test_background),
+    .test_fail           (stage_fail[2]),
+    .test_fail_bits      (stage_fail_bits[2][31:0])
   );
 
   rte_sram_2p_256x32 u_bank3 (
-    .clk          (clk),
-    .rst_n        (clk_rst_n),
-    .write_enable (bank_write_enable[3]),
-    .write_address(bank_write_address),
-    .write_data   (bank_write_data),
-    .read_enable  (bank_read_enable),
-    .read_address (bank_read_address[3]),
-    .read_data    ({unused_bank_bits[3], bank_read_data[3]})
+    .clk                 (clk),
+    .rst_n               (clk_rst_n),
+    .scan_en             (scan_en),
+    .scan_mode           (scan_mode),
+    .write_enable        (bank_write_enable[3]),
+    .write_address       (bank_write_address),
+    .write_data          (bank_write_data),
+    .read_enable         (bank_read_enable),
+    .read_address        (bank_read_address[3]),
+    .read_data           ({unused_bank_bits[3], bank_read_data[3]}),
+    .test_select         (test_select[3]),
+    .test_clear          (test_clear),
+    .test_block          (test_block),
+    .test_bist_enable    (test_bist_enable),
+    .test_valid          (test_valid),
+    .test_write          (test_write),
+    .test_address        (test_address),
+    .test_polarity       (test_polarity),
+    .test_background     (test_background),
+    .test_fail           (stage_fail[3]),
+    .test_fail_bits      (stage_fail_bits[3][31:0])
   );
 
   rte_sram_2p_256x32 u_bank4 (
-    .clk          (clk),
-    .rst_n        (clk_rst_n),
-    .write_enable (bank_write_enable[4]),
-    .write_address(bank_write_address),
-    .write_data   (bank_write_data),
-    .read_enable  (bank_read_enable),
-    .read_address (bank_read_address[4]),
-    .read_data    ({unused_bank_bits[4], bank_read_data[4]})
+    .clk                 (clk),
+    .rst_n               (clk_rst_n),
+    .scan_en             (scan_en),
+    .scan_mode           (scan_mode),
+    .write_enable        (bank_write_enable[4]),
+    .write_address       (bank_write_address),
+    .write_data          (bank_write_data),
+    .read_enable         (bank_read_enable),
+    .read_address        (bank_read_address[4]),
+    .read_data           ({unused_bank_bits[4], bank_read_data[4]}),
+    .test_select         (test_select[4]),
+    .test_clear          (test_clear),
+    .test_block          (test_block),
+    .test_bist_enable    (test_bist_enable),
+    .test_valid          (test_valid),
+    .test_write          (test_write),
+    .test_address        (test_address),
+    .test_polarity       (test_polarity),
+    .test_background     (test_background),
+    .test_fail           (stage_fail[4]),
+    .test_fail_bits      (stage_fail_bits[4][31:0])
   );
 
   rte_sram_2p_256x32 u_bank5 (
-    .clk          (clk),
-    .rst_n        (clk_rst_n),
-    .write_enable (bank_write_enable[5]),
-    .write_address(bank_write_address),
-    .write_data   (bank_write_data),
-    .read_enable  (bank_read_enable),
-    .read_address (bank_read_address[5]),
-    .read_data    ({unused_bank_bits[5], bank_read_data[5]})
+    .clk                 (clk),
+    .rst_n               (clk_rst_n),
+    .scan_en             (scan_en),
+    .scan_mode           (scan_mode),
+    .write_enable        (bank_write_enable[5]),
+    .write_address       (bank_write_address),
+    .write_data          (bank_write_data),
+    .read_enable         (bank_read_enable),
+    .read_address        (bank_read_address[5]),
+    .read_data           ({unused_bank_bits[5], bank_read_data[5]}),
+    .test_select         (test_select[5]),
+    .test_clear          (test_clear),
+    .test_block          (test_block),
+    .test_bist_enable    (test_bist_enable),
+    .test_valid          (test_valid),
+    .test_write          (test_write),
+    .test_address        (test_address),
+    .test_polarity       (test_polarity),
+    .test_background     (test_background),
+    .test_fail           (stage_fail[5]),
+    .test_fail_bits      (stage_fail_bits[5][31:0])
   );
 
   rte_sram_2p_256x32 u_bank6 (
-    .clk          (clk),
-    .rst_n        (clk_rst_n),
-    .write_enable (bank_write_enable[6]),
-    .write_address(bank_write_address),
-    .write_data   (bank_write_data),
-    .read_enable  (bank_read_enable),
-    .read_address (bank_read_address[6]),
-    .read_data    ({unused_bank_bits[6], bank_read_data[6]})
+    .clk                 (clk),
+    .rst_n               (clk_rst_n),
+    .scan_en             (scan_en),
+    .scan_mode           (scan_mode),
+    .write_enable        (bank_write_enable[6]),
+    .write_address       (bank_write_address),
+    .write_data          (bank_write_data),
+    .read_enable         (bank_read_enable),
+    .read_address        (bank_read_address[6]),
+    .read_data           ({unused_bank_bits[6], bank_read_data[6]}),
+    .test_select         (test_select[6]),
+    .test_clear          (test_clear),
+    .test_block          (test_block),
+    .test_bist_enable    (test_bist_enable),
+    .test_valid          (test_valid),
+    .test_write          (test_write),
+    .test_address        (test_address),
+    .test_polarity       (test_polarity),
+    .test_background     (test_background),
+    .test_fail           (stage_fail[6]),
+    .test_fail_bits      (stage_fail_bits[6][31:0])
   );
 
   rte_sram_2p_256x32 u_bank7 (
-    .clk          (clk),
-    .rst_n        (clk_rst_n),
-    .write_enable (bank_write_enable[7]),
-    .write_address(bank_write_address),
-    .write_data   (bank_write_data),
-    .read_enable  (bank_read_enable),
-    .read_address (bank_read_address[7]),
-    .read_data    ({unused_bank_bits[7], bank_read_data[7]})
+    .clk                 (clk),
+    .rst_n               (clk_rst_n),
+    .scan_en             (scan_en),
+    .scan_mode           (scan_mode),
+    .write_enable        (bank_write_enable[7]),
+    .write_address       (bank_write_address),
+    .write_data          (bank_write_data),
+    .read_enable         (bank_read_enable),
+    .read_address        (bank_read_address[7]),
+    .read_data           ({unused_bank_bits[7], bank_read_data[7]}),
+    .test_select         (test_select[7]),
+    .test_clear          (test_clear),
+    .test_block          (test_block),
+    .test_bist_enable    (test_bist_enable),
+    .test_valid          (test_valid),
+    .test_write          (test_write),
+    .test_address        (test_address),
+    .test_polarity       (test_polarity),
+    .test_background     (test_background),
+    .test_fail           (stage_fail[7]),
+    .test_fail_bits      (stage_fail_bits[7][31:0])
   );
+
+  // Give the banks' upper result bits as zero
+  for (genvar m = 0; m < 8; m++) begin : g_bank_bits
+    assign stage_fail_bits[m][63:32] = 32'd0;
+  end
 
   // Rotate and broadcast the windows and the scenario words
   rte_window u_window (
@@ -330,30 +459,72 @@ module wrangel_rte #(
   );
 
   rte_sram_1p_256x64 u_waypoint0 (
-    .clk       (clk),
-    .enable    (memory_enable),
-    .write     (memory_write),
-    .address   (memory_address),
-    .write_data(memory_write_data[63:0]),
-    .read_data (memory_read_data[63:0])
+    .clk                 (clk),
+    .rst_n               (clk_rst_n),
+    .scan_en             (scan_en),
+    .scan_mode           (scan_mode),
+    .enable              (memory_enable),
+    .write               (memory_write),
+    .address             (memory_address),
+    .write_data          (memory_write_data[63:0]),
+    .read_data           (memory_read_data[63:0]),
+    .test_select         (test_select[8]),
+    .test_clear          (test_clear),
+    .test_block          (test_block),
+    .test_bist_enable    (test_bist_enable),
+    .test_valid          (test_valid),
+    .test_write          (test_write),
+    .test_address        (test_address),
+    .test_polarity       (test_polarity),
+    .test_background     (test_background),
+    .test_fail           (stage_fail[8]),
+    .test_fail_bits      (stage_fail_bits[8])
   );
 
   rte_sram_1p_256x64 u_waypoint1 (
-    .clk       (clk),
-    .enable    (memory_enable),
-    .write     (memory_write),
-    .address   (memory_address),
-    .write_data(memory_write_data[127:64]),
-    .read_data (memory_read_data[127:64])
+    .clk                 (clk),
+    .rst_n               (clk_rst_n),
+    .scan_en             (scan_en),
+    .scan_mode           (scan_mode),
+    .enable              (memory_enable),
+    .write               (memory_write),
+    .address             (memory_address),
+    .write_data          (memory_write_data[127:64]),
+    .read_data           (memory_read_data[127:64]),
+    .test_select         (test_select[9]),
+    .test_clear          (test_clear),
+    .test_block          (test_block),
+    .test_bist_enable    (test_bist_enable),
+    .test_valid          (test_valid),
+    .test_write          (test_write),
+    .test_address        (test_address),
+    .test_polarity       (test_polarity),
+    .test_background     (test_background),
+    .test_fail           (stage_fail[9]),
+    .test_fail_bits      (stage_fail_bits[9])
   );
 
   rte_sram_1p_256x64 u_waypoint2 (
-    .clk       (clk),
-    .enable    (memory_enable),
-    .write     (memory_write),
-    .address   (memory_address),
-    .write_data(memory_write_data[191:128]),
-    .read_data (memory_read_data[191:128])
+    .clk                 (clk),
+    .rst_n               (clk_rst_n),
+    .scan_en             (scan_en),
+    .scan_mode           (scan_mode),
+    .enable              (memory_enable),
+    .write               (memory_write),
+    .address             (memory_address),
+    .write_data          (memory_write_data[191:128]),
+    .read_data           (memory_read_data[191:128]),
+    .test_select         (test_select[10]),
+    .test_clear          (test_clear),
+    .test_block          (test_block),
+    .test_bist_enable    (test_bist_enable),
+    .test_valid          (test_valid),
+    .test_write          (test_write),
+    .test_address        (test_address),
+    .test_polarity       (test_polarity),
+    .test_background     (test_background),
+    .test_fail           (stage_fail[10]),
+    .test_fail_bits      (stage_fail_bits[10])
   );
 
   // Compute the element samples
@@ -507,6 +678,7 @@ module wrangel_rte #(
     .out_q      (out_q),
     .dac_frame  (dac_frame),
     .dac_mute   (dac_mute),
+    .test_mute  (test_mute),
     .dac_data   (dac_data),
     .dac_strobe (dac_strobe),
     .elem_mute  (elem_mute),
@@ -539,35 +711,70 @@ module wrangel_rte #(
   );
 
   rte_regs #(.ELEMENTS(ELEMENTS)) u_regs (
-    .clk            (clk),
-    .rst_n          (clk_rst_n),
-    .scan_en        (scan_en),
-    .apb_reset_n    (apb_reset_in_clk_n),
-    .request        (request),
-    .request_address(request_address),
-    .request_write  (request_write),
-    .request_wdata  (request_wdata),
-    .acknowledge    (acknowledge),
-    .response_rdata (response_rdata),
-    .response_error (response_error),
-    .stream_early   (stream_early),
-    .stream_late    (stream_late),
-    .frame_miss     (frame_miss),
-    .frame_early    (frame_early),
-    .frame_wait     (frame_wait),
-    .sample_count   (sample_count),
-    .run            (run),
-    .cfg_sel        (cfg_sel),
-    .cfg_valid      (cfg_valid),
-    .cfg_write      (cfg_write),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_ready      (cfg_ready),
-    .cfg_rdata      (cfg_rdata),
-    .commit_request (commit_request),
-    .commit_address (commit_address),
-    .commit_data    (commit_data),
-    .commit_done    (commit_done)
+    .clk                  (clk),
+    .rst_n                (clk_rst_n),
+    .scan_en              (scan_en),
+    .apb_reset_n          (apb_reset_in_clk_n),
+    .request              (request),
+    .request_address      (request_address),
+    .request_write        (request_write),
+    .request_wdata        (request_wdata),
+    .acknowledge          (acknowledge),
+    .response_rdata       (response_rdata),
+    .response_error       (response_error),
+    .stream_early         (stream_early),
+    .stream_late          (stream_late),
+    .frame_miss           (frame_miss),
+    .frame_early          (frame_early),
+    .frame_wait           (frame_wait),
+    .sample_count         (sample_count),
+    .run                  (run),
+    .cfg_sel              (cfg_sel),
+    .cfg_valid            (cfg_valid),
+    .cfg_write            (cfg_write),
+    .cfg_addr             (cfg_addr),
+    .cfg_wdata            (cfg_wdata),
+    .cfg_ready            (cfg_ready),
+    .cfg_rdata            (cfg_rdata),
+    .commit_request       (commit_request),
+    .commit_address       (commit_address),
+    .commit_data          (commit_data),
+    .commit_done          (commit_done),
+    .mbist_start          (mbist_start),
+    .mbist_select         (mbist_select),
+    .mbist_busy           (mbist_busy),
+    .mbist_done           (mbist_done),
+    .mbist_fail           (mbist_fail),
+    .mbist_fail_address   (mbist_fail_address),
+    .mbist_fail_element   (mbist_fail_element),
+    .mbist_fail_background(mbist_fail_background),
+    .mbist_fail_bits      (stage_fail_bits)
+  );
+
+  // Test the memories
+  rte_mbist u_mbist (
+    .clk             (clk),
+    .rst_n           (clk_rst_n),
+    .scan_en         (scan_en),
+    .start           (mbist_start),
+    .select          (mbist_select),
+    .stage_fail      (stage_fail),
+    .busy            (mbist_busy),
+    .done            (mbist_done),
+    .fail            (mbist_fail),
+    .fail_address    (mbist_fail_address),
+    .fail_element    (mbist_fail_element),
+    .fail_background (mbist_fail_background),
+    .test_mute       (test_mute),
+    .test_clear      (test_clear),
+    .test_block      (test_block),
+    .test_bist_enable(test_bist_enable),
+    .test_valid      (test_valid),
+    .test_write      (test_write),
+    .test_address    (test_address),
+    .test_polarity   (test_polarity),
+    .test_background (test_background),
+    .test_select     (test_select)
   );
 
   // Ignore the byte offset of the APB address

@@ -1,0 +1,174 @@
+// Memory test compare stage
+module rte_mbist_compare #(
+  parameter int WIDTH = 32,
+  parameter int PORTS = 2
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             scan_mode,
+  input  logic             test_select,
+  input  logic             test_clear,
+  input  logic             test_block,
+  input  logic             test_bist_enable,
+  input  logic             test_valid,
+  input  logic             test_write,
+  input  logic [7:0]       test_address,
+  input  logic             test_polarity,
+  input  logic [2:0]       test_background,
+  input  logic [WIDTH-1:0] read_data,
+  output logic             block,
+  output logic             bist_enable,
+  output logic             port_a_enable,
+  output logic             port_a_write,
+  output logic             port_a_read,
+  output logic             port_b_enable,
+  output logic             port_b_read,
+  output logic [7:0]       bist_address,
+  output logic [WIDTH-1:0] bist_data,
+  output logic             fail,
+  output logic [WIDTH-1:0] fail_bits
+);
+
+  logic             bist_enable_kept;
+  logic             write_enable;
+  logic             read_enable;
+  logic             polarity;
+  logic [2:0]       background;
+  logic [1:0]       read_pending;
+  logic [1:0]       pending_polarity;
+  logic [1:0][2:0]  pending_background;
+  logic [1:0]       pending_odd;
+  logic [WIDTH-1:0] expected;
+  logic [WIDTH-1:0] difference;
+  logic             capture;
+  logic [WIDTH-1:0] bits_kept;
+  logic             operation_enable;
+  logic             result_enable;
+  logic             operation_clk;
+  logic             result_clk;
+
+  // Background word: bit i is the inverse of bit b of i, alternated by address for the checkerboard
+  function automatic logic [WIDTH-1:0] pattern(input logic [2:0] number, input logic odd, input logic invert);
+    logic [WIDTH-1:0] word;
+    for (int i = 0; i < WIDTH; i++) begin
+      word[i] = (number < 3'd6) && (((i >> number) & 1) == 0);
+    end
+    if ((number == 3'd0) && odd) begin
+      word = ~word;
+    end
+    if (invert) begin
+      word = ~word;
+    end
+    return word;
+  endfunction
+
+  // Clock the operation registers while this memory is under test
+  assign operation_enable = (test_block && test_select) || block;
+
+  rte_clock_gate u_operation_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (operation_enable),
+    .test_enable (scan_en),
+    .gated_clk   (operation_clk)
+  );
+
+  // Register the broadcast beside the memory
+  always_ff @(posedge operation_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block <= 1'b0;
+      bist_enable_kept <= 1'b0;
+      write_enable <= 1'b0;
+      read_enable <= 1'b0;
+    end else begin
+      block <= test_block && test_select;
+      bist_enable_kept <= test_bist_enable && test_select;
+      write_enable <= test_valid && test_write && test_select;
+      read_enable <= test_valid && !test_write && test_select;
+    end
+  end
+
+  always_ff @(posedge operation_clk) begin
+    bist_address <= test_address;
+    polarity <= test_polarity;
+    background <= test_background;
+  end
+
+  // Keep BIST_EN low in scan, where its register is part of a chain
+  assign bist_enable = bist_enable_kept && !scan_mode;
+
+  // Drive the BIST inputs, writes on port A and reads on port B of a two-port memory
+  assign bist_data = pattern(background, bist_address[0], polarity);
+
+  if (PORTS == 2) begin : g_two_ports
+    assign port_a_enable = write_enable;
+    assign port_a_write = write_enable;
+    assign port_a_read = 1'b0;
+    assign port_b_enable = read_enable;
+    assign port_b_read = read_enable;
+  end else begin : g_one_port
+    assign port_a_enable = write_enable || read_enable;
+    assign port_a_write = write_enable;
+    assign port_a_read = read_enable;
+    assign port_b_enable = 1'b0;
+    assign port_b_read = 1'b0;
+  end
+
+  // Delay what forms the expected word to the wrapper's read register, two clocks after the memory pins
+  always_ff @(posedge operation_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 2'd0;
+    end else begin
+      read_pending <= {read_pending[0], read_enable};
+    end
+  end
+
+  always_ff @(posedge operation_clk) begin
+    pending_polarity <= {pending_polarity[0], polarity};
+    pending_background <= {pending_background[0], background};
+    pending_odd <= {pending_odd[0], bist_address[0]};
+  end
+
+  // Compare the read register with the expected word and keep the first failing bits
+  assign expected = pattern(pending_background[1], pending_odd[1], pending_polarity[1]);
+  assign difference = read_data ^ expected;
+  assign capture = read_pending[1] && (difference != '0) && !fail;
+
+  assign result_enable = test_clear || capture;
+
+  rte_clock_gate u_result_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail <= 1'b0;
+    end else if (test_clear) begin
+      fail <= 1'b0;
+    end else if (capture) begin
+      fail <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge result_clk) begin
+    if (capture) begin
+      bits_kept <= difference;
+    end
+  end
+
+  // Read zero where nothing failed
+  assign fail_bits = fail ? bits_kept : '0;
+
+  // Check that the closed gates hold their registers
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) !operation_enable
+    |=> $stable({block, bist_enable_kept, write_enable, read_enable, read_pending}));
+  assert property (@(posedge clk) disable iff (!rst_n) !result_enable |=> $stable(fail));
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule
