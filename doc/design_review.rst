@@ -476,7 +476,8 @@ concrete failing cases worked through the specification and the interface's regi
      - None
    * - T17
      - Three facts were wrong: the datasheet has a scrambling section (which does not match the macro), a bank is
-       written every 32nd clock, not every fourth, and 17 bits of operation cross the strips, not 16.
+       written every 32nd clock, not every fourth, and the broadcast's width was miscounted (14 bits of operation
+       cross the strips, with the enables and the selects).
      - Low
      - Corrected in the specification.
      - None

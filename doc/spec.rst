@@ -590,7 +590,8 @@ its single port.
 The controller registers every operation (valid, read or write, address, polarity, background and element) and
 broadcasts it to the compare stages, which register it again beside their memory and drive the memory's BIST inputs
 from those registers. The word is formed in the stage from the background, the polarity and the address's lowest
-bit, so 17 bits of operation, the enables and each memory's select cross the strips. A read's data is taken by the
+bit, so 14 bits of operation (valid, write, address, polarity and background), the enables and each memory's
+select cross the strips. A read's data is taken by the
 wrapper's read register two clocks after the stage drives the operation, and the stage compares it in the next clock
 with the expected word, which it has delayed to match. At the first read that differs in a selected memory the stage
 keeps the bits that differ (read data XOR expected word) and signals the failure to the controller, which keeps the
@@ -598,6 +599,34 @@ address, element and background of that read. Later failures of the memory are n
 
 The controller's and the stages' registers are clocked through ``rte_clock_gate`` gates that are closed while no test
 runs, except for the ``MBIST_CTRL`` and result registers, which load only on a start, a write or a first failure.
+
+The edges below count from the clock edge at which the register file takes the ``MBIST_CTRL`` write that starts
+the test. A stage drives its memory's pins from its registers, so the memory acts on them at the next edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - The start is taken, and ``SELECT`` is fixed until ``DONE``
+   * - 1
+     - ``BUSY`` rises, ``DONE``, ``FAIL`` and the results clear, and every element is muted from the next clock
+   * - 2
+     - The stages hold the selected memories' functional enables low
+   * - 3
+     - ``BIST_EN`` rises at the selected memories
+   * - 4 to 17,923
+     - The 17,920 operations, one an edge, ending with r0 of background 6 at address 255
+   * - 17,925
+     - ``BIST_EN`` falls
+   * - 17,926
+     - The functional enables are released, and the last read is compared
+   * - 17,927
+     - ``DONE`` rises, ``BUSY`` falls, and every result is final
+
+A failing read that a stage drives at edge ``k`` is compared at ``k + 3``, where the stage keeps its bits, and the
+controller keeps its address, element and background and sets its ``FAIL`` bit at ``k + 4``.
 
 Power
 ~~~~~
