@@ -562,8 +562,8 @@ The test detects these faults in every selected memory:
 
 A stuck bit on a read or write port, or a stuck address line, shows in the same way as a stuck cell or an address
 decoder fault. The testbench injects a stuck read bit, an address fault, a write fault and a coupling between two bits
-of one word at the memories' pins. The other classes rest on the known coverage of March C- and are not simulated. The bit-write masks are not tested: the function writes whole words, and the test holds every mask bit
-at 1.
+of one word at the memories' pins. The other classes rest on the known coverage of March C- and are not simulated.
+The bit-write masks are not tested: the function writes whole words, and the test holds every mask bit at 1.
 
 Each background takes 256 x 10 = 2,560 operations, one a clock, so a test takes 17,920 clocks of operations. ``DONE``
 is set 17,927 clocks after the clock edge that takes the start, which is 134.8 us at 7.518 ns.
