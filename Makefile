@@ -757,6 +757,12 @@ power-mutes:
 	signoff run signoff/rte_tile_mutes.toml --only power --out build/signoff_mutes/rte_tile
 	signoff run signoff/wrangel_rte_mutes.toml --only power --out build/signoff_mutes/wrangel_rte
 
+# Power and static drop of the macro during the memory test, on the bench's memory test run
+# The tiles count with their own run's power on the workload.
+.PHONY: power-mbist
+power-mbist:
+	signoff run signoff/wrangel_rte_mbist.toml --only power,ir --out build/signoff_mbist/wrangel_rte
+
 # Picture of each level's clock tree over the placement of the clock tree stage, by stage, with the gates named
 .PHONY: clock-tree-pictures
 clock-tree-pictures: build/rte_tile/10_cts.odb build/wrangel_rte/10_cts.odb

@@ -32,3 +32,8 @@ set_output_delay {*}$pclk_edge -min 0.0 [get_ports {scan_out[10]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 source constraints/wrangel_rte_crossings.sdc
+
+# Memory test enables
+# The memories' BIST_EN pins have no timing arc, so their wires would go unchecked. Bound each to one clk period from
+# the stage register that drives it. The test keeps an idle clock before and after every change of BIST_EN.
+set_max_delay 7.518 -to [get_pins {u_bank*.u_macro/A_BIST_EN u_bank*.u_macro/B_BIST_EN u_waypoint*.u_macro/A_BIST_EN}]

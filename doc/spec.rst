@@ -431,13 +431,19 @@ without the repeaters that slew does not call for.
 Clock tree of the macro
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The macro's tree is built with the tile's settings and checks, gates and fanout included. An ``sg13g2_buf_16`` at
-the ``clk`` port on the west edge drives two trunk stages of about 760 and 650 um to a branch point near (1256, 824)
-um, which feeds one leaf buffer for each tile's ``clk`` pin and the root of the register tree. The tiles' pins are
-served earlier than the macro's registers by the insertion delay of the tile's timing views. The DAC port registers
-hang on a branch buffer of their own, kept within 0.2 ns of the registers' mean arrival at every corner. The
-memories' clock pins are taken off the clock while the tree is built, and each memory then joins the nearest leaf
-with room that drives its own read-capture registers, sized up until the slew at the memory is within the aim.
+The macro's tree is built with the tile's settings and checks, gates and fanout included, but with the builder's own
+buffer choice. An ``sg13g2_buf_16`` at the ``clk`` port on the west edge drives two trunk stages of about 760 and
+650 um to a branch point near (1256, 824) um, which feeds one leaf buffer for each tile's ``clk`` pin and the root of the
+register tree. The tiles' pins are served earlier than the macro's registers by the insertion delay of the tile's
+timing views. The DAC port registers hang on a branch buffer of their own, kept within 0.2 ns of the registers' mean
+arrival at every corner. The memories' clock pins, ``A_BIST_CLK`` and ``B_BIST_CLK`` among them, are taken off the
+clock while the tree is built. All clock pins of one memory then join one leaf, so that the test's clock and the
+function's arrive together. The leaf is the nearest one with room, within 150 um, that drives the memory's own
+registers (those that read its outputs or drive its inputs). Where every such leaf is full, the memory gets a new leaf
+beside the nearest one, of the same cell and on the same parent net, and only where that parent is full as well does
+it join the nearest leaf of other registers. The memory's leaf is then sized up until the slew at the memory is within
+the aim. The tile's buffer choice at a tenth of the load limit gains nothing here, since the branch point is an
+``sg13g2_buf_16`` either way, and it widened the skew at the registers from 0.18 to 0.25 ns.
 
 Memories
 --------
@@ -733,11 +739,17 @@ left out.
   strip has a 40 um channel above it for its wrapper's registers, which leaves a logic band of 306.9 um under the tiles.
 
 The tiles sit in a row along the north edge, west to east. Every memory is flipped (``MX``) so that its pins face
-north. From the south edge up come the waypoint strip, banks 0 to 3 and banks 4 to 7. The stream, sweep, APB,
-clock, reset and scan ports are on the west edge, and the DAC ports on the east edge, with the DAC port registers held
-within 80 um of it. In each tile the lane takes the southern half, with its pipeline registers from tap select
-to rotation output fixed in 24 bit-sliced columns of 30 um, in the order of the ``win_`` pins and with stages running
-north. The path unit and registers fill the northern half.
+north. From the south edge up come the waypoint strip, banks 0 to 3 and banks 4 to 7. The stream, sweep, APB, clock,
+reset and scan ports are on the west edge, and the DAC ports on the east edge, with the DAC port registers held within
+80 um of it. In each channel the read-capture registers are fixed over their memory pins in the first three rows, and
+the registers of each memory's test stage in the rows above them, over the memory pins that they drive or the
+read-capture registers that they read, with their rows filled to at most half. The placer leaves the rest of the
+channel to the wires that cross it. The memory test controller is held to a region at the middle of the logic band's
+south edge, over the strips' common centre, from which its broadcast reaches the stages at both ends in about the same
+wire. Placement regions are not used in the channels, because the legalizer keeps every other cell out of a region,
+and the clock tree's leaves for the stages then stood 300 to 400 um away. In each tile the lane takes the southern
+half, with its pipeline registers from tap select to rotation output fixed in 24 bit-sliced columns of 30 um, in the
+order of the ``win_`` pins and with stages running north. The path unit and registers fill the northern half.
 
 The tile routes signals on Metal1 to Metal4 and has its supply grid on Metal5 (2.0 um straps at 50.4 um). The macro
 adds Metal5 and TopMetal1 for signals and its grid (2.2 um TopMetal1 straps at 75.6 um), with Metal5 straps across

@@ -86,15 +86,26 @@ set gates [find_clock_gates]
 
 # Take the memories' clock pins off the clock
 # The tree builder would give the memories a tree of their own, clocked apart from the registers that read them.
+# Every memory pin on a clock net counts, so that the BIST clock pins go with the functional ones.
+set clock_network {}
+foreach net $clock_nets { clock_sinks $net clock_network }
+foreach gate $gates { clock_sinks [clock_output $gate] clock_network }
 set memory_clock_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $sram_masters} continue
     $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK} || [$iterm getNet] eq "NULL"} continue
+        if {![$iterm isInputSignal] || [$iterm getNet] ni $clock_network} continue
         lappend memory_clock_pins [list $iterm [$iterm getNet]]
         $iterm disconnect
     }
+}
+
+# Fail where one memory's clock pins are on different clock nets, which no one leaf could serve
+foreach inst [lsort -unique [lmap entry $memory_clock_pins { [lindex $entry 0] getInst }]] {
+    set nets [lsort -unique [lmap entry $memory_clock_pins {
+        expr {[[lindex $entry 0] getInst] eq $inst ? [[lindex $entry 1] getName] : [continue]} }]]
+    if {[llength $nets] > 1} { error "cts: the clock pins of [$inst getName] are on [join $nets {, }]" }
 }
 
 # Build the tree
@@ -104,10 +115,13 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -max_slew $clock_slew_aim -no_gate_clones
 
-# Hang each memory on the leaf of its read-capture registers nearest its clock pins
-# The memory then shares its clock with the registers that read it, so that neither its read nor its address and
-# data inputs lose time to skew. A leaf serves only with loads to spare under the kit's fanout limit. Where no leaf
-# of its read-capture registers has room, the nearest leaf of any registers with room takes the memory.
+# Hang each memory on the leaf of its own registers nearest its clock pins
+# The memory then shares its clock with the registers that read it and those that drive it, so that neither its
+# read nor its address and data inputs lose time to skew. All clock pins of one memory go on one leaf. A leaf
+# serves only with loads to spare under the kit's fanout limit. Where no leaf of the memory's own registers has
+# room within memory_leaf_reach of its clock pins, the nearest leaf of any registers with room takes the memory.
+# The registers that drive its functional inputs stand in the logic band, and their leaves would give the memory a
+# long clock wire.
 set memory_leaves {}
 foreach key [lsort -unique [lmap entry $memory_clock_pins { list [[lindex $entry 0] getInst] [lindex $entry 1] }]] {
     lassign $key inst clock_net
@@ -115,7 +129,7 @@ foreach key [lsort -unique [lmap entry $memory_clock_pins { list [[lindex $entry
         expr {[[lindex $entry 0] getInst] eq $inst && [lindex $entry 1] eq $clock_net ? [lindex $entry 0] : [continue]} }]
     lassign [[lindex $pins 0] getAvgXY] found x y
 
-    # Find the leaves below the pins' clock net, and those of the read-capture registers
+    # Find the leaves below the pins' clock net, and those of the memory's own registers
     set below {}
     clock_sinks $clock_net below
     set leaves {}
@@ -125,40 +139,74 @@ foreach key [lsort -unique [lmap entry $memory_clock_pins { list [[lindex $entry
             if {[$load isInputSignal] && [$master isSequential] && ![$master isBlock]} { lappend leaves $net; break }
         }
     }
-    set outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
-    set capture_nets [lsort -unique [lmap pin [get_fanout -from $outputs -flat -endpoints_only] {
-        set clock_pin [[sta::sta_to_db_inst [get_property $pin instance]] findITerm CLK]
+    set terminals [get_pins -of_objects [get_cells [$inst getName]]]
+    set outputs [lmap pin $terminals { expr {[get_property $pin direction] eq "output" ? $pin : [continue]} }]
+    set inputs [lmap pin $terminals {
+        expr {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ni
+            [lmap iterm $pins { [$iterm getMTerm] getName }] ? $pin : [continue]} }]
+    set own_registers [concat [get_fanout -from $outputs -flat -endpoints_only] \
+        [get_fanin -to $inputs -flat -startpoints_only]]
+    set capture_nets [lsort -unique [lmap pin $own_registers {
+        if {[catch {get_property $pin instance} cell] || $cell eq ""} continue
+        set clock_pin [[sta::sta_to_db_inst $cell] findITerm CLK]
         expr {$clock_pin eq "NULL" ? [continue] : [$clock_pin getNet]} }]]
 
-    # Take the nearest leaf with room, one of the read-capture registers' first
+    # Take the nearest leaf with room, one of the memory's own registers first
     set best ""
+    set nearest_own ""
     foreach net $leaves {
         set loads [llength [lsearch -all [lmap load [$net getITerms] { $load isInputSignal }] 1]]
-        if {$loads + [llength $pins] > $clock_cluster_size} continue
         lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
-        set other [expr {$net ni $capture_nets}]
         set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        set other [expr {$net ni $capture_nets || $gap > round($memory_leaf_reach * $dbu)}]
+        if {!$other && ($nearest_own eq "" || $gap < [lindex $nearest_own 1])} { set nearest_own [list $net $gap] }
+        if {$loads + [llength $pins] > $clock_cluster_size} continue
         if {$best eq "" || $other < [lindex $best 1] || ($other == [lindex $best 1] && $gap < [lindex $best 2])} {
             set best [list $net $other $gap $loads]
         }
     }
+
+    # Give the memory a leaf of its own beside a full one of its own registers, on the same parent net
+    # A memory with four clock pins often finds every leaf of its registers full, and any other leaf with room may
+    # lie far away and at another arrival. The new leaf takes the full leaf's cell, place and parent.
+    if {($best eq "" || [lindex $best 1]) && $nearest_own ne ""} {
+        set full_leaf [[[lindex $nearest_own 0] getFirstOutput] getInst]
+        set input [lindex [lmap iterm [$full_leaf getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+        set parent [$input getNet]
+        set parent_loads [llength [lsearch -all [lmap load [$parent getITerms] { $load isInputSignal }] 1]]
+        if {$parent_loads < $clock_cluster_size} {
+            set name [string map {. _} [$inst getName]]_clock
+            set leaf [odb::dbInst_create $block [$full_leaf getMaster] ${name}_leaf]
+            set net [odb::dbNet_create $block $name]
+            $net setSigType CLOCK
+            [lindex [lmap iterm [$leaf getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] connect $parent
+            [lindex [lmap iterm [$leaf getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] connect $net
+            $leaf setLocation {*}[$full_leaf getLocation]
+            $leaf setPlacementStatus PLACED
+            set best [list $net 0 [lindex $nearest_own 1] 0 ", beside a full leaf of its own registers"]
+            puts "cts: [$inst getName] gets leaf [$leaf getName] beside the full [$full_leaf getName] on [$parent getName]"
+        }
+    }
     if {$best eq ""} { error "cts: no leaf below [$clock_net getName] has room for [$inst getName]" }
-    lassign $best net other gap loads
+    lassign $best net other gap loads relation
+    if {$relation eq ""} {
+        set relation [expr {$other ? ", none of them its own within reach" : ", its own registers among them"}]
+    }
     foreach iterm $pins { $iterm connect $net }
     $inst setDoNotTouch 1
-    lappend memory_leaves [list $inst $net]
+    lappend memory_leaves [list $inst $net [lmap iterm $pins { [$iterm getMTerm] getName }]]
     puts [format "cts: %s on %s with %d registers%s, %.1f um from its leaf buffer" [$inst getName] [$net getName] \
-        $loads [expr {$other ? ", none of them its read-capture registers" : ", its read-capture registers among them"}] \
-        [ord::dbu_to_microns $gap]]
+        $loads $relation [ord::dbu_to_microns $gap]]
 }
 
 # Size each memory's leaf buffer up until the slew at the memory meets the aim
 # The builder sized the leaf for its registers alone, and the memory adds its pins and the wire to them.
 estimate_parasitics -placement
 foreach entry $memory_leaves {
-    lassign $entry inst net
+    lassign $entry inst net names
     set driver [[$net getFirstOutput] getInst]
-    set pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name =~ ?_CLK"]
+    set pins [lmap pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        expr {[get_property $pin lib_pin_name] in $names ? $pin : [continue]} }]
     set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
     set start [[$driver getMaster] getName]
     while {$slew > $clock_slew_aim} {
@@ -266,8 +314,14 @@ set registers {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[string match sg13g2_* [get_property [$pin instance] ref_name]]} { lappend registers $pin }
 }
-set groups [list registers $registers dac_port $dac_clock_pins \
-    memories [get_pins -of_objects [get_cells *.u_macro] -filter "name =~ ?_CLK"] tiles [get_pins u_tile*/clk]]
+set memory_pins {}
+foreach entry $memory_leaves {
+    lassign $entry inst net names
+    dict set memory_pins [$inst getName] [lmap pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        expr {[get_property $pin lib_pin_name] in $names ? $pin : [continue]} }]
+}
+set groups [list registers $registers dac_port $dac_clock_pins memories [concat {*}[dict values $memory_pins]] \
+    tiles [get_pins u_tile*/clk]]
 foreach corner $repair_corners {
     set mean [lindex [mean_arrival $registers $corner] 1]
     foreach {name pins} $groups {
@@ -278,6 +332,14 @@ foreach corner $repair_corners {
             error "cts: the DAC port registers are [format %.3f [expr {$average - $mean}]] ns off the mean at $corner"
         }
     }
+
+    # Report the widest spread between the clock pins of one memory
+    set widest {0 ""}
+    dict for {memory pins} $memory_pins {
+        lassign [mean_arrival $pins $corner] count average low high
+        if {$high - $low >= [lindex $widest 0]} { set widest [list [expr {$high - $low}] $memory] }
+    }
+    puts [format "cts: %-5s memory clock pins at most %.4f ns apart within one memory (%s)" $corner {*}$widest]
 }
 
 report_stage

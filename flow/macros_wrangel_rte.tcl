@@ -87,20 +87,45 @@ foreach strip $strips {
     set top [[[lindex $strip 0] getBBox] yMax]
     keep_out $left $y $right $top [expr {round(2.0 * $dbu)}]
     set y [expr {$top + $strip_channel}]
-
-    # Keep other logic out of the upper part of the channel
-    # Wires to the strips below cross each strip on TopMetal1 alone, which the channels' own cells would otherwise
-    # crowd further, so the placer leaves all but the rows next to the pins to the wires.
-    set blockage [odb::dbBlockage_create $block $core_left [expr {$top + $register_rows * $row}] $core_right $y]
-    $blockage setSoft
+    lappend channels [list $top $y]
 }
 
 # Check that the logic band is left
-set band [expr {$tile_bottom - $y}]
+set band_bottom $y
+set band [expr {$tile_bottom - $band_bottom}]
 if {$band < round(100.0 * $dbu)} { error "macros: only [ord::dbu_to_microns $band] um left for the logic band" }
 puts [format "macros: 4 tiles with %.2f um channels, %d memory strips, logic band %.1f um high" \
     [ord::dbu_to_microns $channel] [llength $strips] [ord::dbu_to_microns $band]]
 
-# Fix the memories' read-capture registers in the channels
+# Fix the memories' read-capture registers in the channels, and hold each test stage over its memory
 source flow/memory_registers.tcl
+
+# Keep other logic out of the upper part of each channel
+# Wires to the strips below cross each strip on TopMetal1 alone, which the channels' own cells would otherwise
+# crowd further, so the placer leaves all but the register rows next to the pins to the wires.
+foreach channel $channels {
+    lassign $channel top ceiling
+    set blockage [odb::dbBlockage_create $block $core_left [expr {$top + $channel_register_rows($top) * $row}] \
+        $core_right $ceiling]
+    $blockage setSoft
+    puts [format "macros: channel at %.1f um keeps %d rows for its registers and test stages" \
+        [ord::dbu_to_microns $top] $channel_register_rows($top)]
+}
+
+# Put the memory test controller at the middle of the logic band's south edge
+# Its broadcast reaches the test stages of all three strips in one clock, so it stands over the strips' common
+# centre, from which the stages at both ends are about as far.
+set controller [lmap inst [$block getInsts] {
+    expr {[string first $memory_test_controller. [$inst getName]] == 0 ? $inst : [continue]} }]
+if {![llength $controller]} { error "macros: no cells of the memory test controller $memory_test_controller" }
+set area 0.0
+foreach inst $controller { set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}] }
+set side [expr {int(ceil(sqrt($area / $test_region_fill) / $row)) * $row}]
+set centre [expr {($core_left + $core_right) / 2}]
+set region [odb::dbRegion_create $block memory_test_controller]
+odb::dbBox_create $region [expr {$centre - $side / 2}] $band_bottom [expr {$centre + $side / 2}] [expr {$band_bottom + $side}]
+set group [odb::dbGroup_create $region memory_test_controller]
+foreach inst $controller { $group addInst $inst }
+puts [format "macros: memory test controller, %d cells in %.1f um square at the band's south edge" [llength $controller] \
+    [ord::dbu_to_microns $side]]
 save_stage

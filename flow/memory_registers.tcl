@@ -1,4 +1,4 @@
-# Memory read-capture registers
+# Memory read-capture and test stage registers
 
 # Find each memory's read-data registers
 # A register whose D pin is on a net that a memory output drives captures that bit. Each goes above its own pin,
@@ -24,14 +24,15 @@ if {![llength $captures]} { error "memory_registers: no memory output drives a r
 
 # Find the rows of each channel
 # A channel's rows start above the strip's keep-out, and the first register_rows of them take the registers.
-proc channel_rows {top} {
+proc channel_rows {top {count ""}} {
     global block dbu register_rows
+    if {$count eq ""} { set count $register_rows }
     set rows {}
     foreach row [$block getRows] {
         set bottom [[$row getBBox] yMin]
         if {$bottom >= $top + round(2.0 * $dbu)} { lappend rows [list $bottom $row] }
     }
-    return [lmap entry [lrange [lsort -integer -index 0 $rows] 0 [expr {$register_rows - 1}]] { lindex $entry 1 }]
+    return [lmap entry [lrange [lsort -integer -index 0 $rows] 0 [expr {$count - 1}]] { lindex $entry 1 }]
 }
 
 # Put each register over its pin, in the row where it lands nearest
@@ -44,30 +45,120 @@ foreach capture [lsort -integer -index 0 $captures] {
     set width [[$register getMaster] getWidth]
     set wanted [expr {$x - $width / 2}]
     set best ""
-    foreach row [channel_rows $top] {
-        set row_left [[$row getBBox] xMin]
-        set key [$row getName],[[$row getBBox] yMin]
+    foreach channel_row [channel_rows $top] {
+        set row_left [[$channel_row getBBox] xMin]
+        set key [$channel_row getName],[[$channel_row getBBox] yMin]
         if {![info exists next_free($key)]} { set next_free($key) $row_left }
         set place [expr {$row_left + int(ceil(double(max($wanted, $next_free($key)) - $row_left) / $site)) * $site}]
         set cost [expr {abs($place - $wanted)}]
-        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $place $row $key] }
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $place $channel_row $key] }
     }
     if {$best eq ""} { error "memory_registers: no channel row above $memory" }
-    lassign $best cost place row key
-    $register setOrient [$row getOrient]
-    $register setLocation $place [[$row getBBox] yMin]
+    lassign $best cost place channel_row key
+    $register setOrient [$channel_row getOrient]
+    $register setLocation $place [[$channel_row getBBox] yMin]
     $register setPlacementStatus FIRM
     set next_free($key) [expr {$place + $width}]
-    set distance [expr {abs($place + $width / 2 - $x) + abs([[$row getBBox] yMin] - $top)}]
+    set distance [expr {abs($place + $width / 2 - $x) + abs([[$channel_row getBBox] yMin] - $top)}]
     set farthest [expr {max($farthest, $distance)}]
     lappend record [list [$register getName] $memory $pin [ord::dbu_to_microns $place] \
-        [ord::dbu_to_microns [[$row getBBox] yMin]] [ord::dbu_to_microns $distance]]
+        [ord::dbu_to_microns [[$channel_row getBBox] yMin]] [ord::dbu_to_microns $distance]]
+}
+
+# Put each memory's test stage registers over the memory, in the rows above its read-capture registers
+# The stage drives the memory's BIST inputs and compares the word of the read-capture registers. Each register goes
+# over the memory pins that it drives, or else over the read-capture registers that it reads, or else over the
+# memory's middle. The stage takes as many rows as its registers fill to test_row_fill, so that its logic, which the
+# placer draws to the fixed registers, and the clock tree's leaves find room beside them. A region would keep the
+# leaves out of the channel, since the legalizer places no other cell inside one.
+foreach entry $record { set capture_x([lindex $entry 0]) [expr {round([lindex $entry 3] * $dbu)}] }
+array set channel_register_rows {}
+set memories [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] in $sram_masters ? [list [[$inst getBBox] xMin] $inst] : [continue]} }]
+foreach memory [lmap entry [lsort -integer -index 0 $memories] { lindex $entry 1 }] {
+    set wrapper [join [lrange [split [$memory getName] .] 0 end-1] .]
+    set prefix $wrapper.$memory_test_stage.
+    set registers [lmap inst [$block getInsts] {
+        expr {[string first $prefix [$inst getName]] == 0 && [[$inst getMaster] isSequential] &&
+            ![get_property [sta::db_to_sta_inst $inst] is_clock_gate] ? $inst : [continue]} }]
+    if {![llength $registers]} { error "memory_registers: no registers of the test stage $prefix* over [$memory getName]" }
+    set box [$memory getBBox]
+    set top [$box yMax]
+
+    # Find where each register wants to stand
+    set wanted {}
+    set width 0
+    foreach register $registers {
+        set xs {}
+        set pin -
+        foreach iterm [$register getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set source [sta::find_pin [$register getName]/[[$iterm getMTerm] getName]]
+            foreach end [get_fanout -from $source -endpoints_only -flat] {
+                if {[get_full_name [get_property $end instance]] ne [$memory getName]} continue
+                set load [$memory findITerm [get_property $end lib_pin_name]]
+                lappend xs [lindex [$load getAvgXY] 1]
+                set pin [[$load getMTerm] getName]
+            }
+        }
+        if {![llength $xs]} {
+            set inputs [lmap iterm [$register getITerms] {
+                expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ?
+                    [sta::find_pin [$register getName]/[[$iterm getMTerm] getName]] : [continue]} }]
+            foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+                if {[catch {get_full_name [get_property $start instance]} name]} continue
+                if {[info exists capture_x($name)]} { lappend xs $capture_x($name) }
+            }
+        }
+        if {![llength $xs]} { set xs [list [expr {([$box xMin] + [$box xMax]) / 2}]] }
+        lappend wanted [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $register $pin]
+        incr width [[$register getMaster] getWidth]
+    }
+
+    # Take the rows above the read-capture registers that the stage needs
+    set span [expr {[$box xMax] - [$box xMin]}]
+    set count [expr {int(ceil(double($width) / ($span * $test_row_fill)))}]
+    set rows [lrange [channel_rows $top [expr {$register_rows + $count}]] $register_rows end]
+    if {[llength $rows] < $count || [[[lindex $rows end] getBBox] yMax] > $top + $strip_channel} {
+        error "memory_registers: the test stage of [$memory getName] needs $count rows above its read-capture\
+            registers, more than its channel holds"
+    }
+    set channel_register_rows($top) [expr {max($register_rows + $count, [info exists channel_register_rows($top)] ?
+        $channel_register_rows($top) : 0)}]
+
+    # Put each register in the row where it lands nearest its place, west to east
+    set stage_farthest 0
+    foreach entry [lsort -integer -index 0 $wanted] {
+        lassign $entry x register pin
+        set register_width [[$register getMaster] getWidth]
+        set left [expr {$x - $register_width / 2}]
+        set best ""
+        foreach channel_row $rows {
+            set row_left [[$channel_row getBBox] xMin]
+            set key [$channel_row getName],[[$channel_row getBBox] yMin]
+            if {![info exists next_free($key)]} { set next_free($key) $row_left }
+            set place [expr {$row_left + int(ceil(double(max($left, $next_free($key)) - $row_left) / $site)) * $site}]
+            set cost [expr {abs($place - $left)}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $place $channel_row $key] }
+        }
+        lassign $best cost place channel_row key
+        $register setOrient [$channel_row getOrient]
+        $register setLocation $place [[$channel_row getBBox] yMin]
+        $register setPlacementStatus FIRM
+        set next_free($key) [expr {$place + $register_width}]
+        set distance [expr {abs($place - $left) + abs([[$channel_row getBBox] yMin] - $top)}]
+        set stage_farthest [expr {max($stage_farthest, $distance)}]
+        lappend record [list [$register getName] [$memory getName] $pin [ord::dbu_to_microns $place] \
+            [ord::dbu_to_microns [[$channel_row getBBox] yMin]] [ord::dbu_to_microns $distance]]
+    }
+    puts [format "memory_registers: %d test stage registers over %s in %d rows, the farthest %.1f um from its place" \
+        [llength $registers] [$memory getName] $count [ord::dbu_to_microns $stage_farthest]]
 }
 
 # Record the registers' sites
 set handle [open $build_dir/memory_registers.txt w]
-puts $handle "# Generated by flow/memory_registers.tcl: register, memory, pin, x and y in um, distance from the pin in um"
+puts $handle "# Generated by flow/memory_registers.tcl: register, memory, pin or -, x and y in um, distance from the pin or place in um"
 foreach entry $record { puts $handle [join $entry "\t"] }
 close $handle
 puts [format "memory_registers: %d read-capture registers fixed above their pins, the farthest %.1f um away" \
-    [llength $record] [ord::dbu_to_microns $farthest]]
+    [llength $captures] [ord::dbu_to_microns $farthest]]

@@ -66,7 +66,7 @@ what = "unread_input"
 names = ["scan_mode"]
 reason = "the tile has no reset synchronizer or clock mux to bypass; the port keeps the tile's scan ports the same as the macro's"
 
-# Workload power of release 1.3, 12% below release 1.2's 41.0 mW
+# Workload power of release 1.4, at most 1% over release 1.3's 26.28 mW, rounded up to a tenth
 [[goal]]
 figure = "power_mw"
-max = 36.0
+max = 26.6

@@ -7,7 +7,7 @@ name = "wrangel_rte"
 [decks]
 extra_rules = false
 
-# Workload power of release 1.3, 10% below release 1.2's 215.3 mW
+# Workload power of release 1.4, at most 1% over release 1.3's 146.72 mW, rounded up to a tenth
 [[goal]]
 figure = "power_mw"
-max = 193.0
+max = 148.2

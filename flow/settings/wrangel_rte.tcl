@@ -8,6 +8,13 @@ set tile_channel 20.0
 set strip_channel 40.0
 set memory_gap 10.0
 
+# Memory test: the registers of each memory's compare stage fixed over it, filling their rows to at most
+# test_row_fill, and the controller in a region at the middle of the logic band, filled to test_region_fill
+set memory_test_stage u_test
+set test_row_fill 0.5
+set memory_test_controller u_mbist
+set test_region_fill 0.5
+
 # Pins, by edge
 set pin_layer Metal3
 set west_patterns {clk pclk rst_n presetn stream_* sweep_* apb_* scan_*}
@@ -55,6 +62,11 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_slew_aim 0.120
 set clock_cluster_size 8
 set clock_cluster_diameter 100
+# Buffers are the builder's own choice, not the tile's at a tenth of their load limit. The macro's branch point is an
+# sg13g2_buf_16 either way, and the tenth only widened the skew at the registers, from 0.18 to 0.25 ns.
+
+# Farthest leaf of a memory's own registers that the memory joins, from its clock pins (um)
+set memory_leaf_reach 150.0
 
 # DAC port registers on a branch of their own, and the most their mean arrival may differ from all registers'
 set dac_register_pattern {u_dac_out.dac_port_*}
