@@ -27,7 +27,10 @@ module rte_mbist_compare #(
   output logic [7:0]       bist_address,
   output logic [WIDTH-1:0] bist_data,
   output logic             fail,
-  output logic [WIDTH-1:0] fail_bits
+  input  logic             result_select,
+  input  logic             result_high,
+  input  logic [31:0]      result_in,
+  output logic [31:0]      result_out
 );
 
   logic             bist_enable_kept;
@@ -161,8 +164,17 @@ module rte_mbist_compare #(
     end
   end
 
-  // Read zero where nothing failed
-  assign fail_bits = fail ? bits_kept : '0;
+  // Pass the selected word of the failing bits down the strip's chain, zero where nothing failed
+  always_comb begin
+    result_out = result_in;
+    if (result_select && fail) begin
+      if (!result_high) begin
+        result_out = result_in | bits_kept[31:0];
+      end else if (WIDTH > 32) begin
+        result_out = result_in | 32'(bits_kept >> 32);
+      end
+    end
+  end
 
   // Check that the closed gates hold their registers
   /* verilator lint_off SYNCASYNCNET */

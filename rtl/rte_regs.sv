@@ -39,7 +39,9 @@ module rte_regs #(
   input  logic [10:0][7:0]  mbist_fail_address,
   input  logic [10:0][2:0]  mbist_fail_element,
   input  logic [10:0][2:0]  mbist_fail_background,
-  input  logic [10:0][63:0] mbist_fail_bits
+  output logic [10:0]       mbist_result_select,
+  output logic              mbist_result_high,
+  input  logic [31:0]       mbist_result
 );
 
   typedef enum logic [2:0] {
@@ -170,6 +172,12 @@ module rte_regs #(
   assign result_word = byte_address[3:2];
   assign is_mbist_result = (byte_address[15:8] == 8'h03) && (result_memory <= 4'd10) && (result_word != 2'd3);
 
+  // Pick one memory's word of failing bits from the strips' result chains
+  for (genvar m = 0; m < 11; m++) begin : g_result_select
+    assign mbist_result_select[m] = is_mbist_result && (result_memory == 4'(m)) && (result_word != 2'd0);
+  end
+  assign mbist_result_high = result_word[1];
+
   always_comb begin
     tile_offset_ok = 1'b0;
     if ((tile_offset < 8'(16 * ELEMENTS)) && (tile_offset[3:0] <= 4'h8)) begin
@@ -264,8 +272,7 @@ module rte_regs #(
         if (result_memory == 4'(m)) begin
           case (result_word)
             2'd0: local_rdata = {17'd0, mbist_fail_background[m], 1'b0, mbist_fail_element[m], mbist_fail_address[m]};
-            2'd1: local_rdata = mbist_fail_bits[m][31:0];
-            default: local_rdata = mbist_fail_bits[m][63:32];
+            default: local_rdata = mbist_result;
           endcase
         end
       end

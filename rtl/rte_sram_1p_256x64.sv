@@ -19,7 +19,10 @@ module rte_sram_1p_256x64 (
   input  logic        test_polarity,
   input  logic [2:0]  test_background,
   output logic        test_fail,
-  output logic [63:0] test_fail_bits
+  input  logic        result_select,
+  input  logic        result_high,
+  input  logic [31:0] result_in,
+  output logic [31:0] result_out
 );
 
   logic [63:0] macro_read_data;
@@ -60,7 +63,10 @@ module rte_sram_1p_256x64 (
     .bist_address    (bist_address),
     .bist_data       (bist_data),
     .fail            (test_fail),
-    .fail_bits       (test_fail_bits)
+    .result_select   (result_select),
+    .result_high     (result_high),
+    .result_in       (result_in),
+    .result_out      (result_out)
   );
 
   // Hold the function off around and during a test

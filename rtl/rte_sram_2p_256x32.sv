@@ -20,7 +20,10 @@ module rte_sram_2p_256x32 (
   input  logic        test_polarity,
   input  logic [2:0]  test_background,
   output logic        test_fail,
-  output logic [31:0] test_fail_bits
+  input  logic        result_select,
+  input  logic        result_high,
+  input  logic [31:0] result_in,
+  output logic [31:0] result_out
 );
 
   logic [31:0] macro_read_data;
@@ -63,7 +66,10 @@ module rte_sram_2p_256x32 (
     .bist_address    (bist_address),
     .bist_data       (bist_data),
     .fail            (test_fail),
-    .fail_bits       (test_fail_bits)
+    .result_select   (result_select),
+    .result_high     (result_high),
+    .result_in       (result_in),
+    .result_out      (result_out)
   );
 
   // Hold both functional ports off around and during a test

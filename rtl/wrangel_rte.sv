@@ -119,7 +119,9 @@ module wrangel_rte #(
   logic [10:0][2:0]        mbist_fail_element;
   logic [10:0][2:0]        mbist_fail_background;
   logic [10:0]             stage_fail;
-  logic [10:0][63:0]       stage_fail_bits;
+  logic [10:0]             result_select;
+  logic                    result_high;
+  logic [10:0][31:0]       result_chain;
   logic                    test_mute;
   logic                    test_clear;
   logic                    test_block;
@@ -225,7 +227,10 @@ module wrangel_rte #(
     .test_polarity       (test_polarity),
     .test_background     (test_background),
     .test_fail           (stage_fail[0]),
-    .test_fail_bits      (stage_fail_bits[0][31:0])
+    .result_select       (result_select[0]),
+    .result_high         (result_high),
+    .result_in           (result_chain[1]),
+    .result_out          (result_chain[0])
   );
 
   rte_sram_2p_256x32 u_bank1 (
@@ -249,7 +254,10 @@ module wrangel_rte #(
     .test_polarity       (test_polarity),
     .test_background     (test_background),
     .test_fail           (stage_fail[1]),
-    .test_fail_bits      (stage_fail_bits[1][31:0])
+    .result_select       (result_select[1]),
+    .result_high         (result_high),
+    .result_in           (result_chain[2]),
+    .result_out          (result_chain[1])
   );
 
   rte_sram_2p_256x32 u_bank2 (
@@ -273,7 +281,10 @@ module wrangel_rte #(
     .test_polarity       (test_polarity),
     .test_background     (test_background),
     .test_fail           (stage_fail[2]),
-    .test_fail_bits      (stage_fail_bits[2][31:0])
+    .result_select       (result_select[2]),
+    .result_high         (result_high),
+    .result_in           (result_chain[3]),
+    .result_out          (result_chain[2])
   );
 
   rte_sram_2p_256x32 u_bank3 (
@@ -297,7 +308,10 @@ module wrangel_rte #(
     .test_polarity       (test_polarity),
     .test_background     (test_background),
     .test_fail           (stage_fail[3]),
-    .test_fail_bits      (stage_fail_bits[3][31:0])
+    .result_select       (result_select[3]),
+    .result_high         (result_high),
+    .result_in           (32'd0),
+    .result_out          (result_chain[3])
   );
 
   rte_sram_2p_256x32 u_bank4 (
@@ -321,7 +335,10 @@ module wrangel_rte #(
     .test_polarity       (test_polarity),
     .test_background     (test_background),
     .test_fail           (stage_fail[4]),
-    .test_fail_bits      (stage_fail_bits[4][31:0])
+    .result_select       (result_select[4]),
+    .result_high         (result_high),
+    .result_in           (result_chain[5]),
+    .result_out          (result_chain[4])
   );
 
   rte_sram_2p_256x32 u_bank5 (
@@ -345,7 +362,10 @@ module wrangel_rte #(
     .test_polarity       (test_polarity),
     .test_background     (test_background),
     .test_fail           (stage_fail[5]),
-    .test_fail_bits      (stage_fail_bits[5][31:0])
+    .result_select       (result_select[5]),
+    .result_high         (result_high),
+    .result_in           (result_chain[6]),
+    .result_out          (result_chain[5])
   );
 
   rte_sram_2p_256x32 u_bank6 (
@@ -369,7 +389,10 @@ module wrangel_rte #(
     .test_polarity       (test_polarity),
     .test_background     (test_background),
     .test_fail           (stage_fail[6]),
-    .test_fail_bits      (stage_fail_bits[6][31:0])
+    .result_select       (result_select[6]),
+    .result_high         (result_high),
+    .result_in           (result_chain[7]),
+    .result_out          (result_chain[6])
   );
 
   rte_sram_2p_256x32 u_bank7 (
@@ -393,13 +416,11 @@ module wrangel_rte #(
     .test_polarity       (test_polarity),
     .test_background     (test_background),
     .test_fail           (stage_fail[7]),
-    .test_fail_bits      (stage_fail_bits[7][31:0])
+    .result_select       (result_select[7]),
+    .result_high         (result_high),
+    .result_in           (32'd0),
+    .result_out          (result_chain[7])
   );
-
-  // Give the banks' upper result bits as zero
-  for (genvar m = 0; m < 8; m++) begin : g_bank_bits
-    assign stage_fail_bits[m][63:32] = 32'd0;
-  end
 
   // Rotate and broadcast the windows and the scenario words
   rte_window u_window (
@@ -478,7 +499,10 @@ module wrangel_rte #(
     .test_polarity       (test_polarity),
     .test_background     (test_background),
     .test_fail           (stage_fail[8]),
-    .test_fail_bits      (stage_fail_bits[8])
+    .result_select       (result_select[8]),
+    .result_high         (result_high),
+    .result_in           (result_chain[9]),
+    .result_out          (result_chain[8])
   );
 
   rte_sram_1p_256x64 u_waypoint1 (
@@ -501,7 +525,10 @@ module wrangel_rte #(
     .test_polarity       (test_polarity),
     .test_background     (test_background),
     .test_fail           (stage_fail[9]),
-    .test_fail_bits      (stage_fail_bits[9])
+    .result_select       (result_select[9]),
+    .result_high         (result_high),
+    .result_in           (result_chain[10]),
+    .result_out          (result_chain[9])
   );
 
   rte_sram_1p_256x64 u_waypoint2 (
@@ -524,7 +551,10 @@ module wrangel_rte #(
     .test_polarity       (test_polarity),
     .test_background     (test_background),
     .test_fail           (stage_fail[10]),
-    .test_fail_bits      (stage_fail_bits[10])
+    .result_select       (result_select[10]),
+    .result_high         (result_high),
+    .result_in           (32'd0),
+    .result_out          (result_chain[10])
   );
 
   // Compute the element samples
@@ -748,7 +778,9 @@ module wrangel_rte #(
     .mbist_fail_address   (mbist_fail_address),
     .mbist_fail_element   (mbist_fail_element),
     .mbist_fail_background(mbist_fail_background),
-    .mbist_fail_bits      (stage_fail_bits)
+    .mbist_result_select  (result_select),
+    .mbist_result_high    (result_high),
+    .mbist_result         (result_chain[0] | result_chain[4] | result_chain[8])
   );
 
   // Test the memories
