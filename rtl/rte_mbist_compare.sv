@@ -27,6 +27,7 @@ module rte_mbist_compare #(
   output logic [7:0]       bist_address,
   output logic [WIDTH-1:0] bist_data,
   output logic             fail,
+  input  logic             result_load,
   input  logic             result_select,
   input  logic             result_high,
   input  logic [31:0]      result_in,
@@ -48,6 +49,8 @@ module rte_mbist_compare #(
   logic [WIDTH-1:0] bits_kept;
   logic             operation_enable;
   logic             result_enable;
+  logic             select_kept;
+  logic             high_kept;
   logic             operation_clk;
   logic             result_clk;
 
@@ -138,7 +141,7 @@ module rte_mbist_compare #(
   assign difference = read_data ^ expected;
   assign capture = read_pending[1] && (difference != '0) && !fail;
 
-  assign result_enable = test_clear || capture;
+  assign result_enable = test_clear || capture || result_load;
 
   rte_clock_gate u_result_gate (
     .clk         (clk),
@@ -164,11 +167,22 @@ module rte_mbist_compare #(
     end
   end
 
+  // Keep the register file's choice of word beside the bits, so that the chain starts from registers here
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_kept <= 1'b0;
+      high_kept <= 1'b0;
+    end else if (result_load) begin
+      select_kept <= result_select;
+      high_kept <= result_high;
+    end
+  end
+
   // Pass the selected word of the failing bits down the strip's chain, zero where nothing failed
   always_comb begin
     result_out = result_in;
-    if (result_select && fail) begin
-      if (!result_high) begin
+    if (select_kept && fail) begin
+      if (!high_kept) begin
         result_out = result_in | bits_kept[31:0];
       end else if (WIDTH > 32) begin
         result_out = result_in | 32'(bits_kept >> 32);
@@ -180,7 +194,7 @@ module rte_mbist_compare #(
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n) !operation_enable
     |=> $stable({block, bist_enable_kept, write_enable, read_enable, read_pending}));
-  assert property (@(posedge clk) disable iff (!rst_n) !result_enable |=> $stable(fail));
+  assert property (@(posedge clk) disable iff (!rst_n) !result_enable |=> $stable({fail, select_kept, high_kept}));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

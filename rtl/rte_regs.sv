@@ -39,6 +39,7 @@ module rte_regs #(
   input  logic [10:0][7:0]  mbist_fail_address,
   input  logic [10:0][2:0]  mbist_fail_element,
   input  logic [10:0][2:0]  mbist_fail_background,
+  output logic              mbist_result_load,
   output logic [10:0]       mbist_result_select,
   output logic              mbist_result_high,
   input  logic [31:0]       mbist_result
@@ -49,6 +50,7 @@ module rte_regs #(
     Decode,
     WaitTile,
     WaitCommit,
+    WaitResult,
     Answer
   } access_state_t;
 
@@ -57,7 +59,8 @@ module rte_regs #(
     RouteBroadcast,
     RouteCommit,
     RouteTile,
-    RouteWaypoint
+    RouteWaypoint,
+    RouteResult
   } access_route_t;
 
   access_state_t  state;
@@ -117,7 +120,7 @@ module rte_regs #(
 
   // Gate the payload, the answers and the register writes
   assign access_enable = start;
-  assign answer_enable = (state == Decode) || ((state == WaitTile) && tile_ready);
+  assign answer_enable = (state == Decode) || ((state == WaitTile) && tile_ready) || (state == WaitResult);
   assign write_enable = ((state == Decode) && access_write);
 
   rte_clock_gate u_access_gate (
@@ -173,6 +176,9 @@ module rte_regs #(
   assign is_mbist_result = (byte_address[15:8] == 8'h03) && (result_memory <= 4'd10) && (result_word != 2'd3);
 
   // Pick one memory's word of failing bits from the strips' result chains
+  // The stages register the choice at the end of Decode, and the chains' word is taken a clock later, so that the
+  // chains from the stages to this register are one clock's path.
+  assign mbist_result_load = (state == Decode);
   for (genvar m = 0; m < 11; m++) begin : g_result_select
     assign mbist_result_select[m] = is_mbist_result && (result_memory == 4'(m)) && (result_word != 2'd0);
   end
@@ -205,6 +211,8 @@ module rte_regs #(
       route = RouteTile;
     end else if (is_staging && access_write && (staging_word == 3'd5)) begin
       route = RouteWaypoint;
+    end else if (is_mbist_result && (result_word != 2'd0) && !access_write) begin
+      route = RouteResult;
     end
   end
 
@@ -270,10 +278,9 @@ module rte_regs #(
     if (is_mbist_result) begin
       for (int m = 0; m < 11; m++) begin
         if (result_memory == 4'(m)) begin
-          case (result_word)
-            2'd0: local_rdata = {17'd0, mbist_fail_background[m], 1'b0, mbist_fail_element[m], mbist_fail_address[m]};
-            default: local_rdata = mbist_result;
-          endcase
+          if (result_word == 2'd0) begin
+            local_rdata = {17'd0, mbist_fail_background[m], 1'b0, mbist_fail_element[m], mbist_fail_address[m]};
+          end
         end
       end
     end
@@ -318,6 +325,8 @@ module rte_regs #(
           end else if (route == RouteWaypoint) begin
             state <= WaitCommit;
             commit_request <= 1'b1;
+          end else if (route == RouteResult) begin
+            state <= WaitResult;
           end else begin
             state <= Answer;
           end
@@ -333,6 +342,9 @@ module rte_regs #(
             state <= Answer;
             commit_request <= 1'b0;
           end
+        end
+        WaitResult: begin
+          state <= Answer;
         end
         default: begin
           state <= Idle;
@@ -360,6 +372,9 @@ module rte_regs #(
       response_error <= !(is_ctrl || is_status || is_samples || is_commit || is_frame_wait || is_broadcast || is_staging
         || is_waypoint_address || (is_tile && tile_offset_ok) || is_mbist_ctrl || is_mbist_status || is_mbist_result)
         || mbist_reject;
+    end
+    if (state == WaitResult) begin
+      response_rdata <= mbist_result;
     end
     if ((state == WaitTile) && tile_ready) begin
       response_rdata <= access_write ? 32'd0 : tile_rdata;

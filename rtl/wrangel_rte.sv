@@ -119,6 +119,7 @@ module wrangel_rte #(
   logic [10:0][2:0]        mbist_fail_element;
   logic [10:0][2:0]        mbist_fail_background;
   logic [10:0]             stage_fail;
+  logic                    result_load;
   logic [10:0]             result_select;
   logic                    result_high;
   logic [10:0][31:0]       result_chain;
@@ -227,6 +228,7 @@ module wrangel_rte #(
     .test_polarity       (test_polarity),
     .test_background     (test_background),
     .test_fail           (stage_fail[0]),
+    .result_load         (result_load),
     .result_select       (result_select[0]),
     .result_high         (result_high),
     .result_in           (result_chain[1]),
@@ -254,6 +256,7 @@ module wrangel_rte #(
     .test_polarity       (test_polarity),
     .test_background     (test_background),
     .test_fail           (stage_fail[1]),
+    .result_load         (result_load),
     .result_select       (result_select[1]),
     .result_high         (result_high),
     .result_in           (result_chain[2]),
@@ -281,6 +284,7 @@ module wrangel_rte #(
     .test_polarity       (test_polarity),
     .test_background     (test_background),
     .test_fail           (stage_fail[2]),
+    .result_load         (result_load),
     .result_select       (result_select[2]),
     .result_high         (result_high),
     .result_in           (result_chain[3]),
@@ -308,6 +312,7 @@ module wrangel_rte #(
     .test_polarity       (test_polarity),
     .test_background     (test_background),
     .test_fail           (stage_fail[3]),
+    .result_load         (result_load),
     .result_select       (result_select[3]),
     .result_high         (result_high),
     .result_in           (32'd0),
@@ -335,6 +340,7 @@ module wrangel_rte #(
     .test_polarity       (test_polarity),
     .test_background     (test_background),
     .test_fail           (stage_fail[4]),
+    .result_load         (result_load),
     .result_select       (result_select[4]),
     .result_high         (result_high),
     .result_in           (result_chain[5]),
@@ -362,6 +368,7 @@ module wrangel_rte #(
     .test_polarity       (test_polarity),
     .test_background     (test_background),
     .test_fail           (stage_fail[5]),
+    .result_load         (result_load),
     .result_select       (result_select[5]),
     .result_high         (result_high),
     .result_in           (result_chain[6]),
@@ -389,6 +396,7 @@ module wrangel_rte #(
     .test_polarity       (test_polarity),
     .test_background     (test_background),
     .test_fail           (stage_fail[6]),
+    .result_load         (result_load),
     .result_select       (result_select[6]),
     .result_high         (result_high),
     .result_in           (result_chain[7]),
@@ -416,6 +424,7 @@ module wrangel_rte #(
     .test_polarity       (test_polarity),
     .test_background     (test_background),
     .test_fail           (stage_fail[7]),
+    .result_load         (result_load),
     .result_select       (result_select[7]),
     .result_high         (result_high),
     .result_in           (32'd0),
@@ -499,6 +508,7 @@ module wrangel_rte #(
     .test_polarity       (test_polarity),
     .test_background     (test_background),
     .test_fail           (stage_fail[8]),
+    .result_load         (result_load),
     .result_select       (result_select[8]),
     .result_high         (result_high),
     .result_in           (result_chain[9]),
@@ -525,6 +535,7 @@ module wrangel_rte #(
     .test_polarity       (test_polarity),
     .test_background     (test_background),
     .test_fail           (stage_fail[9]),
+    .result_load         (result_load),
     .result_select       (result_select[9]),
     .result_high         (result_high),
     .result_in           (result_chain[10]),
@@ -551,6 +562,7 @@ module wrangel_rte #(
     .test_polarity       (test_polarity),
     .test_background     (test_background),
     .test_fail           (stage_fail[10]),
+    .result_load         (result_load),
     .result_select       (result_select[10]),
     .result_high         (result_high),
     .result_in           (32'd0),
@@ -778,6 +790,7 @@ module wrangel_rte #(
     .mbist_fail_address   (mbist_fail_address),
     .mbist_fail_element   (mbist_fail_element),
     .mbist_fail_background(mbist_fail_background),
+    .mbist_result_load    (result_load),
     .mbist_result_select  (result_select),
     .mbist_result_high    (result_high),
     .mbist_result         (result_chain[0] | result_chain[4] | result_chain[8])
