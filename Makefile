@@ -220,22 +220,30 @@ early: build/rte_tile/9_detail_place.odb build/wrangel_rte/9_detail_place.odb
 
 # Proofs of the clock gates against the RTL of release 1.2
 # Each unit with gates is synthesized from the changed RTL. Its netlist is proved equal to the changed RTL, and to the
-# frozen RTL with each gate taken as the enable of its registers, both register by register. The resetting registers
-# have no partner in the frozen RTL, so the second proof holds them at their value out of reset. The whole tile, and
-# the whole macro with the tiles and memories as boxes, are then proved against the frozen RTL with the registers
-# free, resetting included. The macro's modules are paired one by one, because the scan bypass of the reset
-# synchronizers keeps the macro's clears from counting as plain, which pairing a complemented register needs.
+# frozen RTL with each gate taken as the enable of its registers, both register by register. Every gate keeps its own
+# resetting register, which has no partner in the frozen RTL, so the second proof holds it at its value out of reset.
+# The whole tile, and the whole macro with the tiles and memories as boxes, are then proved against the frozen RTL
+# with the registers free and the resetting registers held as well. With them free, the tile's search ended without
+# an answer after 6 minutes, and after 15 with rst_n named as the reset. The macro's modules are paired one by one, because the scan bypass of
+# the reset synchronizers keeps the macro's clears from counting as plain, which pairing a complemented register needs.
 # GATES_RTL may name another folder of changed RTL.
 FROZEN_RELEASE := 8d5ba5d
 GATES_RTL ?= rtl
-GATED_MODULES := rte_sequencer rte_regs rte_dac_out rte_sample_buffer
 GATES_TILE_FILES = $(shell python3 scripts/design_files designs/rte_tile.json)
 GATES_MODULE_FILES := rtl/rte_pkg.sv rtl/rte_sync.sv rtl/rte_clock_gate.sv
 
-# Prove one unit
+# Macro modules with gates, each paired on its own
+# GATES_LEFT_OUT names the macro's modules whose function differs from release 1.3, which a proof against release 1.3
+# covers instead (rte_regs rte_dac_out wrangel_rte rte_sram_2p_256x32 rte_sram_1p_256x64 with the memory test). Each
+# of them lies inside the whole macro, so naming any also leaves out the whole-macro proof.
+GATES_MACRO_MODULES := rte_sequencer rte_regs rte_dac_out rte_sample_buffer
+GATES_LEFT_OUT ?=
+GATED_MODULES = $(filter-out $(GATES_LEFT_OUT),$(GATES_MACRO_MODULES))
+
+# Prepare the proofs of one unit
 # Arguments: top, RTL files, held inputs of the proof against the frozen RTL, of the proof against the changed RTL,
 # and inputs that the netlist holds itself
-define prove_gated_unit
+define prepare_gated_unit
 	mkdir -p $(EQUIV_GATES_DIR)/$(1)/inputs
 	cp $(CELL_LIB) $(EQUIV_GATES_DIR)/$(1)/inputs/cells.lib
 	$(call EQUIV_GATES_REFERENCE,$(1),$(patsubst rtl/%,$(GATES_RTL)/%,$(2)),$(EQUIV_GATES_DIR)/$(1)/inputs/changed.v)
@@ -244,25 +252,23 @@ define prove_gated_unit
 	$(call EQUIV_GATES_SYNTH,$(1),$(patsubst rtl/%,$(GATES_RTL)/%,$(2)),$(EQUIV_GATES_DIR)/$(1)/inputs/netlist.v,,\
 	    $(EQUIV_GATES_DIR)/$(1)/keep.txt)
 	$(EQUIV_GATES_HOLD) $(EQUIV_GATES_DIR)/$(1)/inputs/netlist.v $(EQUIV_GATES_DIR)/$(1)/inputs/held.v \
-	    -register resetting $(addprefix -input ,$(5))
+	    -gate_register resetting $(addprefix -input ,$(5))
 	$(call EQUIV_GATES_JOB,tools/equiv_gates_enables.yaml,$(1),$(3)) > $(EQUIV_GATES_DIR)/$(1)/enables.yaml
 	$(call EQUIV_GATES_JOB,tools/equiv_gates_netlist.yaml,$(1),$(4)) > $(EQUIV_GATES_DIR)/$(1)/netlist.yaml
+
+endef
+
+# Prove one unit
+# Arguments: as prepare_gated_unit
+define prove_gated_unit
+	$(call prepare_gated_unit,$(1),$(2),$(3),$(4),$(5))
 	cd $(EQUIV_GATES_DIR)/$(1) && $(EQUIV_RUN) enables.yaml
 	cd $(EQUIV_GATES_DIR)/$(1) && $(EQUIV_RUN) netlist.yaml
 
 endef
 
-.PHONY: equiv-gates
-equiv-gates: $(RTL_FILES) tools/equiv_gates_enables.yaml tools/equiv_gates_netlist.yaml \
-    tools/equiv_gates_free_tile.yaml tools/equiv_gates_free_macro.yaml tools/hold_register.tcl
-	rm -rf $(EQUIV_GATES_DIR)
-	mkdir -p $(EQUIV_GATES_DIR)/frozen
-	git archive $(FROZEN_RELEASE) rtl | tar -x -C $(EQUIV_GATES_DIR)/frozen
-	$(call prove_gated_unit,rte_tile,$(GATES_TILE_FILES),GATES_TILE_HELD,GATES_TILE_HELD)
-	$(call EQUIV_GATES_JOB,tools/equiv_gates_free_tile.yaml,rte_tile,GATES_NONE_HELD) > $(EQUIV_GATES_DIR)/rte_tile/free.yaml
-	cd $(EQUIV_GATES_DIR)/rte_tile && $(EQUIV_RUN) free.yaml
-	$(foreach module,$(GATED_MODULES),$(call prove_gated_unit,$(module),$(GATES_MODULE_FILES) rtl/$(module).sv,\
-	    GATES_NONE_HELD,GATES_MODULE_HELD,scan_en))
+# Prove the whole macro
+define prove_whole_macro
 	mkdir -p $(EQUIV_GATES_DIR)/wrangel_rte/inputs
 	cp $(CELL_LIB) $(EQUIV_GATES_DIR)/wrangel_rte/inputs/cells.lib
 	cp $(word 1,$(GATES_SRAM_LIBS)) $(EQUIV_GATES_DIR)/wrangel_rte/inputs/bank.lib
@@ -272,10 +278,49 @@ equiv-gates: $(RTL_FILES) tools/equiv_gates_enables.yaml tools/equiv_gates_netli
 	touch $(EQUIV_GATES_DIR)/wrangel_rte/keep.txt
 	$(call EQUIV_GATES_SYNTH,wrangel_rte,$(patsubst rtl/%,$(GATES_RTL)/%,$(RTL_FILES)),\
 	    $(EQUIV_GATES_DIR)/wrangel_rte/inputs/netlist.v,$(GATES_BOX_SYNTH),$(EQUIV_GATES_DIR)/wrangel_rte/keep.txt)
+	$(EQUIV_GATES_HOLD) $(EQUIV_GATES_DIR)/wrangel_rte/inputs/netlist.v $(EQUIV_GATES_DIR)/wrangel_rte/inputs/held.v \
+	    -gate_register resetting
 	$(call EQUIV_GATES_JOB,tools/equiv_gates_free_macro.yaml,wrangel_rte,GATES_NONE_HELD) \
 	    > $(EQUIV_GATES_DIR)/wrangel_rte/free.yaml
 	cd $(EQUIV_GATES_DIR)/wrangel_rte && $(EQUIV_RUN) free.yaml
-	echo "equiv-gates: every proof passed"
+
+endef
+
+.PHONY: equiv-gates
+equiv-gates: $(RTL_FILES) tools/equiv_gates_enables.yaml tools/equiv_gates_netlist.yaml \
+    tools/equiv_gates_free_tile.yaml tools/equiv_gates_free_macro.yaml tools/hold_register.tcl tools/register_policy.tcl
+	rm -rf $(EQUIV_GATES_DIR)
+	mkdir -p $(EQUIV_GATES_DIR)/frozen
+	git archive $(FROZEN_RELEASE) rtl | tar -x -C $(EQUIV_GATES_DIR)/frozen
+	$(call prove_gated_unit,rte_tile,$(GATES_TILE_FILES),GATES_TILE_HELD,GATES_TILE_HELD)
+	$(call EQUIV_GATES_JOB,tools/equiv_gates_free_tile.yaml,rte_tile,GATES_NONE_HELD) > $(EQUIV_GATES_DIR)/rte_tile/free.yaml
+	cd $(EQUIV_GATES_DIR)/rte_tile && $(EQUIV_RUN) free.yaml
+	$(foreach module,$(GATED_MODULES),$(call prove_gated_unit,$(module),$(GATES_MODULE_FILES) rtl/$(module).sv,\
+	    GATES_NONE_HELD,GATES_MODULE_HELD,scan_en))
+	$(if $(GATES_LEFT_OUT),echo "equiv-gates: left out $(GATES_LEFT_OUT) and the whole macro",$(prove_whole_macro))
+	echo "equiv-gates: every proof $(if $(GATES_LEFT_OUT),that was run )passed"
+
+# Show that the paired proof fails on a gate whose enable drops one of its load conditions, and on a missing netlist
+# The sequencer's step gate opens in the first of its two update clocks alone.
+EQUIV_GATES_BAD := $(realpath build)/equiv_gates_bad
+
+.PHONY: equiv-gates-fails
+equiv-gates-fails: EQUIV_GATES_DIR = $(EQUIV_GATES_BAD)
+equiv-gates-fails: GATES_RTL = $(EQUIV_GATES_BAD)/rtl
+equiv-gates-fails: $(RTL_FILES) tools/equiv_gates_enables.yaml tools/hold_register.tcl \
+    tests/cases/equiv_gates_bad/rte_sequencer.patch
+	rm -rf $(EQUIV_GATES_BAD)
+	mkdir -p $(EQUIV_GATES_BAD)/frozen
+	git archive $(FROZEN_RELEASE) rtl | tar -x -C $(EQUIV_GATES_BAD)/frozen
+	cp -r rtl $(EQUIV_GATES_BAD)/rtl
+	patch -s $(EQUIV_GATES_BAD)/rtl/rte_sequencer.sv tests/cases/equiv_gates_bad/rte_sequencer.patch
+	$(call prepare_gated_unit,rte_sequencer,$(GATES_MODULE_FILES) rtl/rte_sequencer.sv,GATES_NONE_HELD,\
+	    GATES_MODULE_HELD,scan_en)
+	cd $(EQUIV_GATES_BAD)/rte_sequencer && { $(EQUIV_RUN) enables.yaml || status=$$?; test "$${status:-0}" -eq 1; }
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQUIV_GATES_BAD)/rte_sequencer/enables.log
+	rm $(EQUIV_GATES_BAD)/rte_sequencer/inputs/held.v
+	cd $(EQUIV_GATES_BAD)/rte_sequencer && ! $(EQUIV_RUN) enables.yaml
+	echo "equiv-gates-fails: the gate without its second update clock and the missing netlist failed as expected"
 
 # Reference model unit tests
 model:

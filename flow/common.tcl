@@ -235,6 +235,40 @@ proc clock_sinks {net {nets_var ""}} {
     return [lsort $sinks]
 }
 
+# Walk a clock tree from a net, stage by stage, through buffers, inverters and gates
+# Returns one entry a load in the order reached: kind (buffer, gate or sink), instance, input, parent (a cell's name
+# or port), stage and the driven output. Sinks are registers and macros, at the stage of the cell that drives them.
+# Cells are told apart by their Liberty views, since the database marks no master sequential in OpenROAD.
+proc clock_tree_walk {net} {
+    set loads {}
+    set queue [list [list $net port 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net parent stage
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set cell [sta::find_instance [$inst getName]]
+            set gate [get_property $cell is_clock_gate]
+            if {!$gate && ![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+                # Skip antenna diodes, which have no output
+                if {[llength [lsearch -all [lmap term [$inst getITerms] { $term isOutputSignal }] 1]]} {
+                    lappend loads [list sink $inst $iterm $parent $stage {}]
+                }
+                continue
+            }
+            set outputs [lsearch -inline -all -not [lmap term [$inst getITerms] {
+                expr {[$term isOutputSignal] && [$term getNet] ne "NULL" ? $term : ""} }] {}]
+            if {![llength $outputs]} continue
+            if {[llength $outputs] != 1} { error "clock cell [$inst getName] has [llength $outputs] driven outputs" }
+            set output [lindex $outputs 0]
+            lappend loads [list [expr {$gate ? "gate" : "buffer"}] $inst $iterm $parent [expr {$stage + 1}] $output]
+            lappend queue [list [$output getNet] [$inst getName] [expr {$stage + 1}]]
+        }
+    }
+    return $loads
+}
+
 # Find each clock's port net and every gate behind it, and record the cells under each gate
 # Gates are found by query, so that a gate added to the RTL needs no setting. Returns the gates and sets
 # clock_nets and gate_group.

@@ -188,44 +188,30 @@ proc clock_tree_stages {clock} {
     # Walk the tree from the port through buffers, inverters and gates
     set cells [dict create]
     set registers [dict create]
-    set queue [list [list [$bterm getNet] port 0]]
     set order {}
-    while {[llength $queue]} {
-        set queue [lassign $queue entry]
-        lassign $entry net parent stage
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set pin [sta::db_to_sta_pin $iterm]
-            set sta_cell [get_property $pin instance]
-            set inst_name [$inst getName]
-            if {[$inst isBlock] || [[$inst getMaster] isSequential] && ![get_property $sta_cell is_clock_gate]} {
-                dict set registers $inst_name [dict create parent $parent pin $pin]
-                lappend direct($parent) $inst_name
-                lappend load_places($parent) [place_of $inst]
-                lappend load_pins($parent) $pin
-                if {$parent ne "port"} { dict set cells $parent fanout [expr {[dict get $cells $parent fanout] + 1}] }
-                continue
-            }
-            set output [lsearch -inline -all -not [lmap term [$inst getITerms] {
-                expr {[$term isOutputSignal] && [$term getNet] ne "NULL" ? $term : ""} }] {}]
-            # Skip antenna diodes, which drive nothing
-            if {![llength $output]} continue
-            if {[llength $output] != 1} { fail "clock cell $inst_name has [llength $output] driven outputs" }
-            set output [lindex $output 0]
-            set kind [expr {[get_property $sta_cell is_clock_gate] ? "gate" : "buffer"}]
-            dict set cells $inst_name [dict create parent $parent stage [expr {$stage + 1}] kind $kind \
-                master [[$inst getMaster] getName] input $pin output [sta::db_to_sta_pin $output] place [place_of $inst] \
-                fanout 0 children {}]
-            if {$parent ne "port"} {
-                dict set cells $parent fanout [expr {[dict get $cells $parent fanout] + 1}]
-                dict set cells $parent children [concat [dict get $cells $parent children] [list $inst_name]]
-            }
-            lappend order $inst_name
+    if {[catch {clock_tree_walk [$bterm getNet]} loads]} { fail $loads }
+    foreach load $loads {
+        lassign $load kind inst iterm parent stage output
+        set pin [sta::db_to_sta_pin $iterm]
+        set inst_name [$inst getName]
+        if {$kind eq "sink"} {
+            dict set registers $inst_name [dict create parent $parent pin $pin]
+            lappend direct($parent) $inst_name
             lappend load_places($parent) [place_of $inst]
             lappend load_pins($parent) $pin
-            lappend queue [list [$output getNet] $inst_name [expr {$stage + 1}]]
+            if {$parent ne "port"} { dict set cells $parent fanout [expr {[dict get $cells $parent fanout] + 1}] }
+            continue
         }
+        dict set cells $inst_name [dict create parent $parent stage $stage kind $kind \
+            master [[$inst getMaster] getName] input $pin output [sta::db_to_sta_pin $output] place [place_of $inst] \
+            fanout 0 children {}]
+        if {$parent ne "port"} {
+            dict set cells $parent fanout [expr {[dict get $cells $parent fanout] + 1}]
+            dict set cells $parent children [concat [dict get $cells $parent children] [list $inst_name]]
+        }
+        lappend order $inst_name
+        lappend load_places($parent) [place_of $inst]
+        lappend load_pins($parent) $pin
     }
     if {![dict size $cells]} { return [list "Clock $clock has no tree"] }
 

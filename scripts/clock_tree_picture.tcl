@@ -1,6 +1,8 @@
 # Picture of a clock tree
 
-source flow/read_layout.tcl
+source flow/common.tcl
+read_views slow
+read_def $build_dir/$::env(STAGE).def
 set block [ord::get_db_block]
 set out $::env(IMAGE)
 
@@ -8,25 +10,12 @@ set out $::env(IMAGE)
 set stage_of [dict create]
 set net_stage [dict create]
 set gates {}
-set queue [list [list [[$block findBTerm clk] getNet] 0]]
-while {[llength $queue]} {
-    set queue [lassign $queue entry]
-    lassign $entry net stage
-    dict set net_stage [$net getName] $stage
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match *lgcp* $master]} {
-            lappend gates $inst
-        } elseif {![string match sg13g2_buf_* $master]} {
-            continue
-        }
-        dict set stage_of [$inst getName] [expr {$stage + 1}]
-        foreach term [$inst getITerms] {
-            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend queue [list [$term getNet] [expr {$stage + 1}]] }
-        }
-    }
+foreach load [clock_tree_walk [[$block findBTerm clk] getNet]] {
+    lassign $load kind inst iterm parent stage output
+    if {$kind eq "sink"} continue
+    if {$kind eq "gate"} { lappend gates $inst }
+    dict set stage_of [$inst getName] $stage
+    dict set net_stage [[$output getNet] getName] $stage
 }
 set deepest [tcl::mathfunc::max {*}[dict values $stage_of]]
 puts "clock_tree_picture: [dict size $stage_of] cells in $deepest stages, [llength $gates] of them gates"

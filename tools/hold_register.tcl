@@ -1,9 +1,9 @@
 # Hold registers and inputs of a netlist at constants for the equivalence check
-# Run as: tclsh tools/hold_register.tcl NETLIST OUT [-register NAME].. [-input PORT]..
-# A held register is every flip-flop whose instance name ends in .NAME$ or starts with NAME$. It is replaced by an
-# assign of its data net to its output net, which is its value after the first clock, so the check sees it as it
-# stands out of reset. Its data net must come from a tie cell. A held input leaves the port list and reads 0. Each
-# name must be found.
+# Run as: tclsh tools/hold_register.tcl NETLIST OUT [-gate_register NAME].. [-input PORT]..
+# A gate register is the flip-flop NAME of a clock gate's own instance: for every library clock gate PATH.CELL, the
+# flip-flop PATH.NAME. It is replaced by an assign of its data net to its output net, which is its value after the
+# first clock, so the check sees it as it stands out of reset. Its data net must come from a tie cell. A held input
+# leaves the port list and reads 0. Each gate must have the register, and each name must be found.
 
 set netlist [lindex $argv 0]
 set out [lindex $argv 1]
@@ -20,29 +20,43 @@ foreach {whole net} [regexp -all -inline {sg13g2_tie(?:hi|lo)\s+\S+\s*\(\s*\.L_(
 foreach {option name} [lrange $argv 2 end] {
     set escaped [string map {. \\. $ \\$ \[ \\\[ \] \\\]} $name]
     switch -- $option {
-        -register {
-            # Replace each flip-flop of the name by an assign from its tie cell
-            set pattern "\\n\\s*sg13g2_df\\w+\\s+\\\\?(?:\\S*\\.)?${escaped}\\\$\\S*\\s*\\((\[^;\]*)\\);"
-            set count 0
-            while {[regexp -indices $pattern $text range pins]} {
+        -gate_register {
+            # Find the instance of each clock gate cell
+            set owners {}
+            foreach {whole cell_name} [regexp -all -inline {\n\s*sg13g2_\w*lgcp\w*\s+\\?(\S+)\s*\(} $text] {
+                set dot [string last . $cell_name]
+                if {$dot < 0} {
+                    puts stderr "hold_register: clock gate $cell_name lies in no instance of its own"
+                    exit 1
+                }
+                lappend owners [string range $cell_name 0 [expr {$dot - 1}]]
+            }
+            if {![llength $owners]} {
+                puts stderr "hold_register: no clock gate in [file tail $netlist]"
+                exit 1
+            }
+
+            # Replace each gate's flip-flop of the name by an assign from its tie cell
+            foreach owner $owners {
+                set flop [string map {. \\. $ \\$ \[ \\\[ \] \\\]} $owner.$name]
+                set pattern "\\n\\s*sg13g2_df\\w+\\s+\\\\?${flop}\\\$\\S*\\s*\\((\[^;\]*)\\);"
+                if {![regexp -indices $pattern $text range pins]} {
+                    puts stderr "hold_register: clock gate $owner has no flip-flop $name"
+                    exit 1
+                }
                 set body [string range $text {*}$pins]
                 if {![regexp {\.Q\(([^)]+)\)} $body -> q] || ![regexp {\.D\(([^)]+)\)} $body -> d]} {
-                    puts stderr "hold_register: a flip-flop $name has no Q or D pin"
+                    puts stderr "hold_register: flip-flop $owner.$name has no Q or D pin"
                     exit 1
                 }
                 set d [string trim $d]
                 if {$d ni $tied} {
-                    puts stderr "hold_register: the data pin of a flip-flop $name is $d, which no tie cell drives"
+                    puts stderr "hold_register: the data pin of $owner.$name is $d, which no tie cell drives"
                     exit 1
                 }
                 set text [string replace $text {*}$range "\n  assign [string trim $q] = $d;"]
-                incr count
             }
-            if {$count == 0} {
-                puts stderr "hold_register: no flip-flop $name in [file tail $netlist]"
-                exit 1
-            }
-            puts "hold_register: $count flip-flops $name held at their tie cells"
+            puts "hold_register: $name of [llength $owners] clock gates held at their tie cells"
         }
         -input {
             # Take the port out of the module's port list and drive its net with 0

@@ -24,9 +24,8 @@ read_rtl -top $top {*}$sources
 set_keep_hierarchy -ports rte_tile
 
 # Keep every register under its own name and polarity
-set_register_policy keep
-set_keep_registers
-set_design_rules -same_polarity
+source tools/register_policy.tcl
+keep_registers
 
 read_sdc -read_dir /opt/signoff -read_dir constraints $sdc_file
 set_thread_count $threads

@@ -50,7 +50,7 @@ GATES_SRAM_LIBS = $(foreach master,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
 EQUIV_GATES_DIR = $(realpath build)/equiv_gates
 EQUIV_GATES_SYNTH = $(SYNTH) -e "read_liberty $(CELL_LIB)" "read_liberty $(GATES_SRAM_LIBS)" "read_rtl -top $(1) $(4) $(2)" \
-    "set_register_policy -also $(5) keep" "set_keep_registers" "set_design_rules -same_polarity" "set_thread_count $(THREADS)" \
+    "source tools/register_policy.tcl" "keep_registers $(5)" "set_thread_count $(THREADS)" \
     "synthesize" "write_netlist $(3)"
 
 # Reference of one unit
