@@ -233,11 +233,11 @@ GATES_TILE_FILES = $(shell python3 scripts/design_files designs/rte_tile.json)
 GATES_MODULE_FILES := rtl/rte_pkg.sv rtl/rte_sync.sv rtl/rte_clock_gate.sv
 
 # Macro modules with gates, each paired on its own
-# GATES_LEFT_OUT names the macro's modules whose function differs from release 1.3, which a proof against release 1.3
-# covers instead (rte_regs rte_dac_out wrangel_rte rte_sram_2p_256x32 rte_sram_1p_256x64 with the memory test). Each
-# of them lies inside the whole macro, so naming any also leaves out the whole-macro proof.
+# GATES_LEFT_OUT names the macro's modules whose function the memory test changed, so that they no longer equal
+# release 1.2's RTL with gates as enables. Each of them lies inside the whole macro, so the whole-macro proof is left
+# out as well.
 GATES_MACRO_MODULES := rte_sequencer rte_regs rte_dac_out rte_sample_buffer
-GATES_LEFT_OUT ?=
+GATES_LEFT_OUT ?= rte_regs rte_dac_out
 GATED_MODULES = $(filter-out $(GATES_LEFT_OUT),$(GATES_MACRO_MODULES))
 
 # Prepare the proofs of one unit
