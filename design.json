@@ -54,6 +54,7 @@
   "bench": {
     "top": "tb_wrangel_rte",
     "files": [
+      "tb/tb_memory_pkg.sv",
       "tb/tb_stream_driver.sv",
       "tb/tb_apb_master.sv",
       "tb/tb_dac_monitor.sv",
@@ -74,7 +75,9 @@
       "+test=scenario",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+9",
       "+test=traffic",
-      "+test=frames"
+      "+test=frames",
+      "+test=mbist_power,mbist,mbist_faults",
+      "+test=mbist_midtest,mbist_workload"
     ]
   },
   "spec": "doc/spec.rst",

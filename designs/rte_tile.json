@@ -40,6 +40,7 @@
       "rtl/rte_apb_slave.sv",
       "rtl/rte_dac_out.sv",
       "rtl/wrangel_rte.sv",
+      "tb/tb_memory_pkg.sv",
       "tb/tb_stream_driver.sv",
       "tb/tb_apb_master.sv",
       "tb/tb_dac_monitor.sv",

@@ -43,12 +43,14 @@ name = ["*"]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
-# Memories of the macro, which the bench builds around the tile
+# Memories of the macro, which the bench builds around the tile, with the bench's models
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = "tb/tb_sram_2p_256x32.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = "tb/tb_sram_1p_256x64.sv"
 
 # Inputs that the tile reads only in part
 [[allow]]

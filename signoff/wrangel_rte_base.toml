@@ -22,11 +22,14 @@ sdc = ["constraints/wrangel_rte_shift.sdc"]
 name = "capture"
 sdc = ["constraints/wrangel_rte_capture.sdc"]
 
+# The bench's models of the memories act as the kit's and check the memory test at their pins
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = "tb/tb_sram_2p_256x32.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = "tb/tb_sram_1p_256x64.sv"
 
 [[macro]]
 name = "rte_tile"

@@ -23,7 +23,6 @@ module tb_dac_monitor #(
 
   logic [191:0] expected [0:SETS-1];
   longint       accept_cycle [0:SAMPLES-1];
-  string        test_name;
 
   // Segment state
   bit           armed = 1'b0;
@@ -41,9 +40,16 @@ module tb_dac_monitor #(
   bit           frame_start = 1'b0;
   int           early_frames = 0;
   bit   [5:0]   frame_history = '0;
-  logic [7:0]   mute_history [0:8];
+  int           mute_count [8];
+  int           other_count [8];
   logic [7:0]   mute_now = '0;
+  logic [7:0]   other_now = '0;
+  longint       start_edge = 0;
+  longint       frame_edge = 0;
+  logic [7:0]   frame_own = '0;
+  logic [7:0]   frame_other = '0;
   logic [7:0]   frame_mute = '0;
+  logic [7:0]   frame_maybe = '0;
   bit           frame_strobe = 1'b0;
   bit           frame_open = 1'b0;
   logic [191:0] frame_data = '0;
@@ -67,23 +73,68 @@ module tb_dac_monitor #(
   int           errors = 0;
   int           error_limit = 1;
 
+  // Memory test: the write that starts it, then its start edge from the memories and DONE by the schedule
+  bit           test_pending = 1'b0;
+  longint       pending_edge = 0;
+  int           rises_before = 0;
+  bit           test_known = 1'b0;
+  longint       test_start = 0;
+  longint       test_done = 0;
+  bit           tail_reported = 1'b1;
+  real          last_edge_ns = 0.0;
+
   initial begin
-    for (int k = 0; k < SETS; k++) begin
-      expected[k] = '0;
-    end
     for (int k = 0; k < SAMPLES; k++) begin
       accept_cycle[k] = 0;
     end
-    for (int k = 0; k <= 8; k++) begin
-      mute_history[k] = '0;
+    for (int e = 0; e < 8; e++) begin
+      mute_count[e] = 0;
+      other_count[e] = 0;
     end
     if (!$value$plusargs("errors=%d", error_limit)) begin
       error_limit = 1;
     end
-    if ($value$plusargs("test=%s", test_name)) begin
-      $readmemh({"tests/cases/", test_name, "/expected.hex"}, expected);
-    end
   end
+
+  // Take the expected sets of a test
+  task automatic load(input string test_name);
+    for (int k = 0; k < SETS; k++) begin
+      expected[k] = '0;
+    end
+    $readmemh({"tests/cases/", test_name, "/expected.hex"}, expected);
+  endtask
+
+  // A start of a memory test is written from this edge on
+  task automatic test_posted(input longint from_edge);
+    test_pending = 1'b1;
+    pending_edge = from_edge;
+    rises_before = tb_memory_pkg::rises;
+  endtask
+
+  // Mutes of the set in the open frame, as sure and as maybe. A test mutes every beat launched from the second edge
+  // after its start, and every frame that starts after it up to DONE. Before the memories show the start edge, a
+  // beat or frame after the start's write began may be muted.
+  task automatic test_masks();
+    longint launch;
+    logic [7:0] beat_elements;
+    frame_mute = frame_own & frame_other;
+    frame_maybe = frame_own ^ frame_other;
+    if (test_known && frame_edge > test_start && frame_edge <= test_done) begin
+      frame_mute = 8'hFF;
+    end else if (test_pending && frame_edge >= pending_edge) begin
+      frame_maybe = 8'hFF;
+    end
+    for (int b = 0; b < 4; b++) begin
+      launch = frame_edge + 1 + b;
+      beat_elements = (8'h01 << BEAT_LOW[b]) | (8'h01 << BEAT_HIGH[b]);
+      if (test_known && launch >= test_start + 2 && launch <= test_done) begin
+        frame_mute = frame_mute | beat_elements;
+      end else if (test_pending && launch >= pending_edge + 2) begin
+        frame_maybe = frame_maybe | beat_elements;
+      end
+    end
+    frame_maybe = frame_maybe & ~frame_mute;
+  endtask
 
   task automatic fail(input string message);
     errors = errors + 1;
@@ -152,16 +203,29 @@ module tb_dac_monitor #(
     return index;
   endfunction
 
-  // Expected set with the elements muted in this frame at zero
-  function automatic logic [191:0] masked_set(input int index);
-    logic [191:0] want;
-    want = expected[set_base + index];
+  // Set with the elements of a mask at zero
+  function automatic logic [191:0] masked(input logic [191:0] set, input logic [7:0] mute);
     for (int e = 0; e < 8; e++) begin
-      if (frame_mute[e]) begin
-        want[24*e +: 24] = '0;
+      if (mute[e]) begin
+        set[24*e +: 24] = '0;
       end
     end
-    return want;
+    return set;
+  endfunction
+
+  // Expected set with the elements muted in this frame at zero
+  function automatic logic [191:0] masked_set(input int index);
+    return masked(expected[set_base + index], frame_mute);
+  endfunction
+
+  // Whether a frame matches a set once the elements that a test may have muted are taken as zero
+  function automatic bit maybe_muted(input logic [191:0] want);
+    for (int e = 0; e < 8; e++) begin
+      if (frame_data[24*e +: 24] !== want[24*e +: 24] && !(frame_maybe[e] && frame_data[24*e +: 24] === '0)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
   endfunction
 
   // Find the set that a wrong frame carries instead
@@ -206,9 +270,12 @@ module tb_dac_monitor #(
     accepted = 0;
     sets_seen = 0;
     frame_open = 1'b0;
-    for (int k = 0; k <= 8; k++) begin
-      mute_history[k] = '0;
+    for (int e = 0; e < 8; e++) begin
+      mute_count[e] = 0;
+      other_count[e] = 0;
     end
+    test_pending = 1'b0;
+    test_known = 1'b0;
   endtask
 
   task automatic check_set(input longint launch);
@@ -223,8 +290,9 @@ module tb_dac_monitor #(
       return;
     end
     want = masked_set(sets_seen);
-    if (frame_data !== want) begin
-      fail($sformatf("set %0d mismatch, mute %02h:%s", sets_seen, frame_mute, element_list(frame_data, want)));
+    if (frame_data !== want && !maybe_muted(want)) begin
+      fail($sformatf("set %0d mismatch, mute %02h, maybe %02h:%s", sets_seen, frame_mute, frame_maybe,
+                     element_list(frame_data, want)));
     end
     latency = launch - accept_cycle[sets_seen];
     if (latency_sets == 0 || latency > latency_max) begin
@@ -247,6 +315,7 @@ module tb_dac_monitor #(
   endtask
 
   always @(posedge clk) begin
+    longint rise_ago;
     int beat;
     logic [23:0] low_half;
     logic [23:0] high_half;
@@ -273,14 +342,44 @@ module tb_dac_monitor #(
       frame_age = 0;
     end
     frame_history = {frame_history[4:0], frame_start};
-    if (frame_start) begin
-      for (int k = 8; k > 0; k--) begin
-        mute_history[k] = mute_history[k-1];
+    // Take the start edge of a test from the edge at which the memories' BIST_EN rose, the fourth after it
+    if (test_pending && tb_memory_pkg::rises != rises_before) begin
+      rise_ago = longint'(($realtime / 1ns - tb_memory_pkg::last_rise_ns) / ($realtime / 1ns - last_edge_ns));
+      test_pending = 1'b0;
+      test_known = 1'b1;
+      test_start = cycle + 1 - rise_ago - tb_memory_pkg::RISE_EDGE;
+      test_done = test_start + tb_memory_pkg::TEST_LENGTH;
+      tail_reported = 1'b0;
+      for (int e = 0; e < 8; e++) begin
+        mute_count[e] = 8;
+        other_count[e] = 8;
       end
-      mute_history[0] = dac_mute;
-      mute_now = '0;
-      for (int k = 0; k <= 8; k++) begin
-        mute_now = mute_now | mute_history[k];
+    end
+    last_edge_ns = $realtime / 1ns;
+
+    // Mute an element in a frame whose start or any of the eight before sampled its mute high. A test holds each
+    // element's count full until DONE. Whether a frame that starts at the edge of DONE is the test's or the first
+    // after it is left open, so a second count takes it as the first after DONE, and an element muted by one count
+    // alone may be sent either way.
+    if (frame_start) begin
+      start_edge = cycle + 1;
+      for (int e = 0; e < 8; e++) begin
+        mute_now[e] = dac_mute[e] || mute_count[e] > 0;
+        other_now[e] = dac_mute[e] || other_count[e] > 0;
+        if ((test_known && start_edge <= test_done) || dac_mute[e]) begin
+          mute_count[e] = 8;
+        end else if (mute_count[e] > 0) begin
+          mute_count[e] = mute_count[e] - 1;
+        end
+        if ((test_known && start_edge < test_done) || dac_mute[e]) begin
+          other_count[e] = 8;
+        end else if (other_count[e] > 0) begin
+          other_count[e] = other_count[e] - 1;
+        end
+      end
+      if (test_known && !tail_reported && start_edge > test_done) begin
+        tail_reported = 1'b1;
+        $display("tb: the first frame after DONE at clock %0d starts at clock %0d", test_done, start_edge);
       end
     end
 
@@ -323,7 +422,9 @@ module tb_dac_monitor #(
         if (beat == 0) begin
           frame_open = 1'b1;
           frame_strobe = dac_strobe;
-          frame_mute = mute_now;
+          frame_own = mute_now;
+          frame_other = other_now;
+          frame_edge = start_edge;
           frame_data = '0;
         end
         if (frame_open && dac_strobe != frame_strobe) begin
@@ -340,6 +441,7 @@ module tb_dac_monitor #(
         frame_data[24*high_element +: 24] = high_half;
         if (beat == 3 && frame_open) begin
           frame_open = 1'b0;
+          test_masks();
           if (frame_strobe && measuring) begin
             measure_beats = measure_beats + 4;
           end
@@ -347,6 +449,8 @@ module tb_dac_monitor #(
             check_newest(cycle - 1);
           end else if (compare && frame_strobe) begin
             check_set(cycle - 1);
+          end else if (frame_strobe && masked(frame_data, frame_mute) != frame_data) begin
+            fail($sformatf("muted elements %02h are not zero in a frame at clock %0d", frame_mute, frame_edge));
           end
         end
       end

@@ -25,20 +25,23 @@ module tb_stream_driver #(
   bit          started = 1'b0;
   bit          first_edge = 1'b0;
   int          released = 0;
-  string       test_name;
+  int          hold_index [2] = '{-1, -1};
+  longint      hold_until [2] = '{0, 0};
 
   initial begin
     stream_valid = 1'b0;
     stream_i = '0;
     stream_q = '0;
     stream_accept = 1'b0;
+  end
+
+  // Take the samples of a test
+  task automatic load(input string test_name);
     for (int k = 0; k < SAMPLES; k++) begin
       samples[k] = '0;
     end
-    if ($value$plusargs("test=%s", test_name)) begin
-      $readmemh({"tests/cases/", test_name, "/samples.hex"}, samples);
-    end
-  end
+    $readmemh({"tests/cases/", test_name, "/samples.hex"}, samples);
+  endtask
 
   // Start a new segment of samples after a reset
   task automatic segment(input int sample_base);
@@ -48,6 +51,7 @@ module tb_stream_driver #(
     started = 1'b0;
     gap = 0;
     early_count = 0;
+    hold_index = '{-1, -1};
   endtask
 
   // Send count samples; the first of a segment lands on an edge of the given phase
@@ -66,6 +70,23 @@ module tb_stream_driver #(
   task automatic release_edge();
     first_edge = 1'b1;
   endtask
+
+  // Keep a sample of the segment back from every edge up to a given one, for two samples at most
+  task automatic hold(input int index, input longint last_edge);
+    hold_index[1] = hold_index[0];
+    hold_until[1] = hold_until[0];
+    hold_index[0] = index;
+    hold_until[0] = last_edge;
+  endtask
+
+  function automatic bit held(input longint next_edge);
+    for (int k = 0; k < 2; k++) begin
+      if (accepted == hold_index[k] && next_edge + 1 <= hold_until[k]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // Insert one valid that the design must drop
   task automatic early(input int offset);
@@ -118,8 +139,9 @@ module tb_stream_driver #(
       stream_valid <= 1'b1;
       stream_i <= 12'h555;
       stream_q <= 12'haaa;
-    end else if (remaining > 0 && (started ? next_edge - last_accept >= spacing + gap
-                                           : first_edge || align < 0 || next_edge % 4 == align)) begin
+    end else if (remaining > 0 && !held(next_edge)
+                 && (started ? next_edge - last_accept >= spacing + gap
+                             : first_edge || align < 0 || next_edge % 4 == align)) begin
       stream_valid <= 1'b1;
       stream_accept <= 1'b1;
       stream_i <= samples[base + accepted][11:0];

@@ -30,6 +30,27 @@ module tb_wrangel_rte;
   localparam logic [7:0] OP_WATCHDOG    = 8'h12;
   localparam logic [7:0] OP_STOP        = 8'h13;
   localparam logic [7:0] OP_HOLD        = 8'h14;
+  localparam logic [7:0] OP_MBIST_START = 8'h15;
+  localparam logic [7:0] OP_MBIST_POLL  = 8'h16;
+  localparam logic [7:0] OP_MBIST_WAIT  = 8'h17;
+  localparam logic [7:0] OP_MBIST_AT    = 8'h18;
+  localparam logic [7:0] OP_FAULT       = 8'h19;
+  localparam logic [7:0] OP_MBIST_CUT   = 8'h1a;
+  localparam logic [7:0] OP_MBIST_HOLD  = 8'h1b;
+  localparam logic [7:0] OP_ZERO        = 8'h1c;
+  localparam logic [7:0] OP_MBIST_FRAME = 8'h1d;
+
+  // Memory test registers and length
+  localparam logic [15:0] MBIST_CTRL   = 16'h0200;
+  localparam logic [15:0] MBIST_STATUS = 16'h0204;
+  localparam int          MBIST_LENGTH = tb_memory_pkg::TEST_LENGTH;
+  localparam int          MEMORIES     = 11;
+
+  // Clocks after the end of a test by which DONE must have been read, before it by which a sample of a tested bank
+  // must have been accepted to be surely lost, and after the start's write for the memories to show the start
+  localparam int MBIST_DONE_LIMIT = 200;
+  localparam int MBIST_LOST_MARGIN = 12;
+  localparam int MBIST_RISE_LIMIT = 16;
 
   // Access flags
   localparam int F_ERROR  = 0;
@@ -98,6 +119,17 @@ module tb_wrangel_rte;
   logic [31:0] last_read;
   int          apb_count;
   longint      watchdog_us;
+  real         watchdog_end_ns;
+
+  // Memory test state
+  longint      psel_edge;
+  longint      ready_edge;
+  logic [10:0] mbist_select;
+  bit          mbist_started;
+  int          mbist_tests [MEMORIES];
+  int          mbist_aborts [MEMORIES];
+  int          mbist_lost_sample;
+  int          rule_errors_seen;
 
   wrangel_rte dut (
     .clk           (clk),
@@ -205,6 +237,11 @@ module tb_wrangel_rte;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  // Tell the memory models when rst_n is low
+  always @(rst_n) begin
+    tb_memory_pkg::in_reset = rst_n !== 1'b1;
   end
 
   // Drive dac_frame on every fourth edge at the chosen phase, with extra pulses after one of them
@@ -440,7 +477,8 @@ module tb_wrangel_rte;
 
   task automatic finish_run(input logic [7:0] flags);
     int total;
-    total = errors + u_monitor.errors + u_apb.errors;
+    check_rules("the end of the run");
+    total = errors + u_monitor.errors + u_apb.errors + tb_memory_pkg::total_rule_errors();
     $display("tb: %0d sets compared, %0d APB transfers, latency %0d to %0d clocks", u_monitor.total_sets, apb_count,
              u_monitor.latency_min, u_monitor.latency_max);
     if (u_monitor.sets_dropped > 0 || u_monitor.early_frames > 0) begin
@@ -467,6 +505,249 @@ module tb_wrangel_rte;
     $finish;
   endtask
 
+  // Note the clock of each transfer's setup phase and ready. The clk edge that takes an access lies after the
+  // first and no later than the second.
+  always @(posedge apb_psel) begin
+    psel_edge = cycle;
+  end
+
+  always @(posedge apb_pready) begin
+    ready_edge = cycle;
+  end
+
+  // Fail on a broken rule of the memory test that a memory model has seen since the last look
+  task automatic check_rules(input string when);
+    int total;
+    total = tb_memory_pkg::total_rule_errors();
+    if (total != rule_errors_seen) begin
+      rule_errors_seen = total;
+      fail($sformatf("the memory models saw %0d broken rules of the memory test by %s", total, when));
+    end
+  endtask
+
+  // Start edge of the last test, and its DONE edge by the schedule
+  function automatic longint start_edge();
+    return u_monitor.test_start;
+  endfunction
+
+  function automatic longint done_edge();
+    return u_monitor.test_start + MBIST_LENGTH;
+  endfunction
+
+  // Start a memory test, or check that a start is refused. The memories see BIST_EN high at the fourth edge after
+  // the start edge, which must lie inside the write.
+  task automatic mbist_start(input logic [7:0] flags, input logic [31:0] data);
+    logic [31:0] read_data;
+    logic error;
+    logic aborted;
+    int tests [MEMORIES];
+    int aborts [MEMORIES];
+    for (int m = 0; m < MEMORIES; m++) begin
+      tests[m] = tb_memory_pkg::tests[m];
+      aborts[m] = tb_memory_pkg::aborts[m];
+    end
+    if (!flags[F_ERROR]) begin
+      u_monitor.test_posted(cycle + 1);
+    end
+    access(1'b1, MBIST_CTRL, data, read_data, error, aborted);
+    if (aborted) begin
+      fail($sformatf("start of a memory test with 0x%08h was aborted", data));
+    end else if (flags[F_ERROR]) begin
+      if (!error) begin
+        fail($sformatf("start of a memory test with 0x%08h ends without pslverr", data));
+      end else begin
+        $display("tb: start with 0x%08h refused", data);
+      end
+    end else if (error) begin
+      fail($sformatf("start of a memory test with 0x%08h ends with pslverr", data));
+    end else begin
+      mbist_select = data[10:0];
+      mbist_started = 1'b1;
+      mbist_lost_sample = -1;
+      mbist_tests = tests;
+      mbist_aborts = aborts;
+      repeat (MBIST_RISE_LIMIT) begin
+        if (!u_monitor.test_known) begin
+          @(posedge clk);
+        end
+      end
+      if (!u_monitor.test_known) begin
+        fail("no memory saw BIST_EN rise after the start");
+      end else if (start_edge() <= psel_edge || start_edge() > ready_edge) begin
+        fail($sformatf("BIST_EN rose at clock %0d, four after a start edge outside the write (clock %0d to %0d)",
+                       start_edge() + tb_memory_pkg::RISE_EDGE, psel_edge + 1, ready_edge));
+      end else begin
+        for (int m = 0; m < MEMORIES; m++) begin
+          if (mbist_select[m] && tb_memory_pkg::rise_ns[m] != tb_memory_pkg::last_rise_ns) begin
+            fail($sformatf("BIST_EN of memory %0d rose at %0.3f ns, not with the others at %0.3f ns", m,
+                           tb_memory_pkg::rise_ns[m], tb_memory_pkg::last_rise_ns));
+          end
+        end
+        $display("tb: memory test of 0x%03h started by the edge of clock %0d, inside the write's clocks %0d to %0d",
+                 mbist_select, start_edge(), psel_edge + 1, ready_edge);
+      end
+    end
+  endtask
+
+  // Read MBIST_STATUS and check it against the DONE edge. A read takes the register at an edge inside its transfer,
+  // and sees DONE from the edge after the one that sets it.
+  task automatic mbist_poll(output logic [31:0] status, output bit done);
+    logic error;
+    logic aborted;
+    longint sample_lo;
+    longint sample_hi;
+    access(1'b0, MBIST_STATUS, 32'h0, status, error, aborted);
+    sample_lo = psel_edge + 1;
+    sample_hi = ready_edge;
+    done = 1'b0;
+    if (error || aborted) begin
+      fail("read of MBIST_STATUS ends with pslverr");
+    end else if ((status & ~32'h07FF_0003) != 0) begin
+      fail($sformatf("MBIST_STATUS 0x%08h has bits outside BUSY, DONE and FAIL", status));
+    end else if (status[1:0] == 2'b01) begin
+      if (sample_lo > done_edge()) begin
+        fail($sformatf("MBIST_STATUS reads BUSY at clock %0d to %0d, after DONE (clock %0d)", sample_lo,
+                       sample_hi, done_edge()));
+      end
+    end else if (status[1:0] == 2'b10) begin
+      done = 1'b1;
+      if (sample_hi <= done_edge()) begin
+        fail($sformatf("MBIST_STATUS reads DONE at clock %0d to %0d, not after DONE (clock %0d)", sample_lo,
+                       sample_hi, done_edge()));
+      end
+    end else begin
+      fail($sformatf("MBIST_STATUS reads 0x%08h during a test, not BUSY or DONE alone", status));
+    end
+  endtask
+
+  // Check the FAIL bits read while a test runs
+  task automatic mbist_busy(input logic [10:0] must, input logic [10:0] may);
+    logic [31:0] status;
+    bit done;
+    mbist_poll(status, done);
+    if (done) begin
+      fail("MBIST_STATUS reads DONE where the test must still run");
+    end else if ((status[26:16] & must) != must || (status[26:16] & ~(must | may)) != 0) begin
+      fail($sformatf("MBIST_STATUS FAIL is 0x%03h while the test runs, expected 0x%03h (0x%03h may be set)",
+                     status[26:16], must, may));
+    end else begin
+      $display("tb: memory test busy at clock %0d, FAIL 0x%03h", cycle, status[26:16]);
+    end
+  endtask
+
+  // Poll MBIST_STATUS until DONE, then check the result and the memories
+  task automatic mbist_wait(input longint from, input logic [10:0] failing);
+    logic [31:0] status;
+    bit done;
+    longint busy_after;
+    longint done_by;
+    longint limit;
+    if (!mbist_started) begin
+      fail("no memory test to wait for");
+      return;
+    end
+    while (cycle + 1 < start_edge() + from) begin
+      @(posedge clk);
+    end
+    busy_after = -1;
+    limit = done_edge() + MBIST_DONE_LIMIT;
+    do begin
+      mbist_poll(status, done);
+      if (!done) begin
+        busy_after = psel_edge + 1;
+        if ((status[26:16] & ~failing) != 0) begin
+          fail($sformatf("MBIST_STATUS FAIL is 0x%03h while the test runs, expected within 0x%03h",
+                         status[26:16], failing));
+        end
+      end
+    end while (!done && cycle < limit);
+    if (!done) begin
+      fail($sformatf("no DONE by clock %0d", cycle));
+      return;
+    end
+    done_by = ready_edge;
+    if (status[26:16] != failing) begin
+      fail($sformatf("MBIST_STATUS FAIL is 0x%03h at DONE, expected 0x%03h", status[26:16], failing));
+    end
+    if (busy_after >= 0) begin
+      $display("tb: DONE read %0d to %0d clocks after the start edge, FAIL 0x%03h", busy_after - start_edge(),
+               done_by - start_edge(), status[26:16]);
+    end else begin
+      $display("tb: DONE read at most %0d clocks after the start edge, FAIL 0x%03h", done_by - start_edge(),
+               status[26:16]);
+    end
+
+    // Check that a tested bank's samples before DONE were accepted while the test surely ran
+    if (mbist_lost_sample >= 0
+        && u_monitor.accept_cycle[mbist_lost_sample] + 1 > done_edge() - MBIST_LOST_MARGIN) begin
+      fail($sformatf("bench timing: sample %0d of a tested bank was accepted at clock %0d, too near DONE",
+                     mbist_lost_sample, u_monitor.accept_cycle[mbist_lost_sample] + 1));
+    end
+    mbist_memories(1'b0, failing);
+    mbist_started = 1'b0;
+  endtask
+
+  // Check what each memory model saw of the test: a whole test in every selected memory, or one cut by rst_n, and
+  // nothing in the others. A memory that passed must hold zero in every word at the end of the test.
+  task automatic mbist_memories(input bit cut, input logic [10:0] failing);
+    int tests;
+    int aborts;
+    for (int m = 0; m < MEMORIES; m++) begin
+      tests = tb_memory_pkg::tests[m] - mbist_tests[m];
+      aborts = tb_memory_pkg::aborts[m] - mbist_aborts[m];
+      if (!mbist_select[m] && (tests != 0 || aborts != 0)) begin
+        fail($sformatf("memory %0d was not selected but saw %0d tests and %0d cut ones", m, tests, aborts));
+      end else if (mbist_select[m] && !cut && (tests != 1 || aborts != 0)) begin
+        fail($sformatf("memory %0d saw %0d whole tests and %0d cut ones, expected one whole test", m, tests,
+                       aborts));
+      end else if (mbist_select[m] && cut && (tests != 0 || aborts != 1)) begin
+        fail($sformatf("memory %0d saw %0d whole tests and %0d cut ones, expected one cut by rst_n", m, tests,
+                       aborts));
+      end else if (mbist_select[m] && !cut && !failing[m] && tb_memory_pkg::end_nonzero[m] != 0) begin
+        fail($sformatf("memory %0d passed but held %0d words that are not zero at the end of the test", m,
+                       tb_memory_pkg::end_nonzero[m]));
+      end
+    end
+    check_rules(cut ? "the cut test" : "DONE");
+    for (int m = 0; m < MEMORIES; m++) begin
+      mbist_tests[m] = tb_memory_pkg::tests[m];
+      mbist_aborts[m] = tb_memory_pkg::aborts[m];
+    end
+  endtask
+
+  // Check that the memories of a mask hold zero in every word now
+  task automatic memories_zero(input logic [10:0] mask);
+    int request;
+    tb_memory_pkg::census_request = tb_memory_pkg::census_request + 1;
+    request = tb_memory_pkg::census_request;
+    repeat (3) @(posedge clk);
+    for (int m = 0; m < MEMORIES; m++) begin
+      if (tb_memory_pkg::census_answer[m] != request) begin
+        fail($sformatf("memory %0d did not answer the census", m));
+      end else if (mask[m] && tb_memory_pkg::nonzero_words[m] != 0) begin
+        fail($sformatf("memory %0d holds %0d words that are not zero", m, tb_memory_pkg::nonzero_words[m]));
+      end
+    end
+    $display("tb: memories 0x%03h hold zero", mask);
+  endtask
+
+  // Set a fault of one memory model for the tests that follow
+  task automatic set_fault(input int kind, input int memory, input logic [31:0] bits, input logic [31:0] where);
+    tb_memory_pkg::fault_kind = kind;
+    tb_memory_pkg::fault_memory = memory;
+    tb_memory_pkg::fault_bit = bits[7:0];
+    tb_memory_pkg::fault_other = bits[15:8];
+    tb_memory_pkg::fault_value = bits[16];
+    tb_memory_pkg::fault_address = where[7:0];
+    tb_memory_pkg::fault_victim = where[15:8];
+    if (kind == tb_memory_pkg::FAULT_NONE) begin
+      $display("tb: no fault");
+    end else begin
+      $display("tb: fault %0d in memory %0d, bits %0d and %0d, value %0d, addresses %0d and %0d", kind, memory,
+               bits[7:0], bits[15:8], bits[16], where[7:0], where[15:8]);
+    end
+  endtask
+
   // Check that a transfer that ends without an error returns known read data
   // A register read past the end of its array gives x in a four-state simulation. The sign-off command keeps the
   // bench out of the design, so such a read is caught here, at the port.
@@ -474,11 +755,12 @@ module tb_wrangel_rte;
     else $error("apb_prdata 0x%08h unknown at the end of a transfer to 0x%04h", $sampled(apb_prdata),
                 $sampled(apb_paddr));
 
-  // Watchdog
+  // Watchdog, counted from the command that sets it
   initial begin
     watchdog_us = 1000;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
-    while ($realtime < watchdog_us * 1us) begin
+    watchdog_end_ns = watchdog_us * 1000.0;
+    while ($realtime / 1ns < watchdog_end_ns) begin
       #(1us);
     end
     fail($sformatf("watchdog after %0d us", watchdog_us));
@@ -499,6 +781,8 @@ module tb_wrangel_rte;
     int file;
     bit running;
     longint deadline;
+    string test_list;
+    string names [$];
 
     errors = 0;
     error_limit = 1;
@@ -519,148 +803,221 @@ module tb_wrangel_rte;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = '0;
-    for (int k = 0; k < COMMANDS; k++) begin
-      commands[k] = '0;
+    mbist_select = '0;
+    mbist_started = 1'b0;
+    mbist_lost_sample = -1;
+    rule_errors_seen = 0;
+    for (int m = 0; m < MEMORIES; m++) begin
+      mbist_tests[m] = 0;
+      mbist_aborts[m] = 0;
     end
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    // Run the cases that +test lists, separated by commas, one after another
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_list = "workload";
     end
-    file = $fopen({"tests/cases/", test_name, "/commands.hex"}, "r");
-    if (file == 0) begin
-      fail({"no command file for test ", test_name});
-      $finish;
+    names.delete();
+    test_name = "";
+    for (int k = 0; k <= test_list.len(); k++) begin
+      if (k == test_list.len() || test_list[k] == ",") begin
+        names.push_back(test_name);
+        test_name = "";
+      end else begin
+        test_name = {test_name, string'(test_list[k])};
+      end
     end
-    $fclose(file);
-    $readmemh({"tests/cases/", test_name, "/commands.hex"}, commands);
-    $display("tb: test %s, seed %0d, pclk starts at %0.3f ns", test_name, seed, pclk_start_ns);
 
-    pc = 0;
-    running = 1'b1;
-    while (running) begin
-      word = commands[pc];
-      pc = pc + 1;
-      op = word[127:120];
-      flags = word[119:112];
-      address = word[111:96];
-      x = word[95:64];
-      y = word[63:32];
-      z = word[31:0];
-      case (op)
-        OP_END: begin
-          running = 1'b0;
-          finish_run(flags);
-        end
-        OP_WAIT_CLOCKS: begin
-          repeat (x) @(posedge clk);
-        end
-        OP_WAIT_SAMPLE: begin
-          while (u_stream.accepted < x) begin
-            @(posedge clk);
-          end
-        end
-        OP_WRITE: begin
-          apb_write(flags, address, x);
-        end
-        OP_READ: begin
-          apb_read(flags, address, x, y, z);
-        end
-        OP_STREAM: begin
-          @(posedge clk);
-          u_stream.run(x, y, int'(z) - 1);
-        end
-        OP_STOP: begin
-          @(posedge clk);
-          u_stream.stop();
-        end
-        OP_EARLY: begin
-          u_stream.early(x);
-        end
-        OP_LATE: begin
-          u_stream.late(x);
-        end
-        OP_MUTE: begin
-          @(posedge clk);
-          while (flags[0] && ((cycle + 1 + frame_phase - y) % 4) != 0) begin
-            @(posedge clk);
-          end
-          dac_mute <= x[7:0];
-        end
-        OP_TRIGGER: begin
-          @(posedge clk);
-          if (flags[F_WINDOW]) begin
-            check_window("sweep_trigger");
-          end
-          sweep_trigger <= 1'b1;
-          repeat (x) @(posedge clk);
-          sweep_trigger <= 1'b0;
-        end
-        OP_RESET: begin
-          reset_pulse(flags, x, y);
-        end
-        OP_SEGMENT: begin
-          u_stream.segment(z);
-          u_monitor.segment(x, y);
-        end
-        // Change the frames after this edge's drive. A pause of n clocks then removes n + 1 drives.
-        OP_FRAME: begin
-          @(posedge clk);
-          if (flags[1]) begin
-            for (int k = 1; k <= 4; k++) begin
-              if (((cycle + k + 1 + frame_phase) % 4) == 0) begin
-                extra_start <= cycle + k;
-              end
+    foreach (names[index]) begin
+      test_name = names[index];
+      file = $fopen({"tests/cases/", test_name, "/commands.hex"}, "r");
+      if (file == 0) begin
+        fail({"no command file for test ", test_name});
+        $finish;
+      end
+      $fclose(file);
+      for (int k = 0; k < COMMANDS; k++) begin
+        commands[k] = '0;
+      end
+      $readmemh({"tests/cases/", test_name, "/commands.hex"}, commands);
+      u_stream.load(test_name);
+      u_monitor.load(test_name);
+      $display("tb: test %s, seed %0d, pclk starts at %0.3f ns", test_name, seed, pclk_start_ns);
+
+      pc = 0;
+      running = 1'b1;
+      while (running) begin
+        word = commands[pc];
+        pc = pc + 1;
+        op = word[127:120];
+        flags = word[119:112];
+        address = word[111:96];
+        x = word[95:64];
+        y = word[63:32];
+        z = word[31:0];
+        case (op)
+          OP_END: begin
+            running = 1'b0;
+            if (index == names.size() - 1) begin
+              finish_run(flags);
+            end else begin
+              $display("tb: test %s done", test_name);
             end
-            extra_edges <= x[3:0];
-          end else begin
-            frame_phase <= x;
-            frames_on <= !flags[0];
           end
-        end
-        OP_COMPARE: begin
-          u_monitor.enable_compare(x[0], x[1]);
-        end
-        OP_DRAIN: begin
-          deadline = cycle + x;
-          while ((u_stream.running() || u_monitor.sets_seen < u_monitor.accepted) && cycle < deadline) begin
+          OP_WAIT_CLOCKS: begin
+            repeat (x) @(posedge clk);
+          end
+          OP_WAIT_SAMPLE: begin
+            while (u_stream.accepted < x) begin
+              @(posedge clk);
+            end
+          end
+          OP_WRITE: begin
+            apb_write(flags, address, x);
+          end
+          OP_READ: begin
+            apb_read(flags, address, x, y, z);
+          end
+          OP_STREAM: begin
             @(posedge clk);
+            u_stream.run(x, y, int'(z) - 1);
           end
-          if (u_monitor.sets_seen < u_monitor.accepted) begin
-            fail($sformatf("only %0d sets sent for %0d samples", u_monitor.sets_seen, u_monitor.accepted));
-          end else if (y[0] && !u_monitor.drained()) begin
-            fail($sformatf("only %0d of %0d sets sent", u_monitor.sets_seen, u_monitor.set_count));
+          OP_STOP: begin
+            @(posedge clk);
+            u_stream.stop();
           end
-          $display("tb: %0d of %0d sets sent, latency %0d to %0d clocks", u_monitor.segment_sets, u_monitor.sets_seen,
-                   u_monitor.segment_latency_min, u_monitor.segment_latency_max);
-          if (y[1] && u_monitor.segment_latency_min != u_monitor.segment_latency_max) begin
-            fail("latency varies in a steady stream");
+          OP_EARLY: begin
+            u_stream.early(x);
           end
-        end
-        OP_PRINT: begin
-          $display("tb: %s (sample %0d, t=%0.1f ns)", label({x, y, z}), u_stream.accepted, $realtime / 1ns);
-        end
-        OP_MEASURE: begin
-          u_monitor.measure(x[0]);
-        end
-        OP_RACE: begin
-          race(flags, address, x, y, z);
-        end
-        OP_HOLD: begin
-          if (x[0]) begin
-            assert_resets(flags);
-          end else begin
-            release_resets(flags);
+          OP_LATE: begin
+            u_stream.late(x);
           end
-        end
-        OP_WATCHDOG: begin
-          watchdog_us = x;
-        end
-        default: begin
-          fail($sformatf("unknown command 0x%02h at %0d", op, pc - 1));
-          running = 1'b0;
-          $finish;
-        end
-      endcase
+          OP_MUTE: begin
+            @(posedge clk);
+            while (flags[0] && ((cycle + 1 + frame_phase - y) % 4) != 0) begin
+              @(posedge clk);
+            end
+            dac_mute <= x[7:0];
+          end
+          OP_TRIGGER: begin
+            @(posedge clk);
+            if (flags[F_WINDOW]) begin
+              check_window("sweep_trigger");
+            end
+            sweep_trigger <= 1'b1;
+            repeat (x) @(posedge clk);
+            sweep_trigger <= 1'b0;
+          end
+          OP_RESET: begin
+            reset_pulse(flags, x, y);
+          end
+          OP_SEGMENT: begin
+            u_stream.segment(z);
+            u_monitor.segment(x, y);
+          end
+          // Change the frames after this edge's drive. A pause of n clocks then removes n + 1 drives.
+          OP_FRAME: begin
+            @(posedge clk);
+            if (flags[1]) begin
+              for (int k = 1; k <= 4; k++) begin
+                if (((cycle + k + 1 + frame_phase) % 4) == 0) begin
+                  extra_start <= cycle + k;
+                end
+              end
+              extra_edges <= x[3:0];
+            end else begin
+              frame_phase <= x;
+              frames_on <= !flags[0];
+            end
+          end
+          OP_COMPARE: begin
+            u_monitor.enable_compare(x[0], x[1]);
+          end
+          OP_DRAIN: begin
+            deadline = cycle + x;
+            while ((u_stream.running() || u_monitor.sets_seen < u_monitor.accepted) && cycle < deadline) begin
+              @(posedge clk);
+            end
+            if (u_monitor.sets_seen < u_monitor.accepted) begin
+              fail($sformatf("only %0d sets sent for %0d samples", u_monitor.sets_seen, u_monitor.accepted));
+            end else if (y[0] && !u_monitor.drained()) begin
+              fail($sformatf("only %0d of %0d sets sent", u_monitor.sets_seen, u_monitor.set_count));
+            end
+            $display("tb: %0d of %0d sets sent, latency %0d to %0d clocks", u_monitor.segment_sets, u_monitor.sets_seen,
+                     u_monitor.segment_latency_min, u_monitor.segment_latency_max);
+            if (y[1] && u_monitor.segment_latency_min != u_monitor.segment_latency_max) begin
+              fail("latency varies in a steady stream");
+            end
+          end
+          OP_PRINT: begin
+            $display("tb: %s (sample %0d, t=%0.1f ns)", label({x, y, z}), u_stream.accepted, $realtime / 1ns);
+          end
+          OP_MEASURE: begin
+            u_monitor.measure(x[0]);
+          end
+          OP_RACE: begin
+            race(flags, address, x, y, z);
+          end
+          OP_HOLD: begin
+            if (x[0]) begin
+              assert_resets(flags);
+            end else begin
+              release_resets(flags);
+            end
+          end
+          OP_WATCHDOG: begin
+            watchdog_us = x;
+            watchdog_end_ns = $realtime / 1ns + x * 1000.0;
+          end
+          OP_MBIST_START: begin
+            mbist_start(flags, x);
+          end
+          OP_MBIST_POLL: begin
+            mbist_busy(x[10:0], y[10:0]);
+          end
+          OP_MBIST_WAIT: begin
+            mbist_wait(x, y[10:0]);
+          end
+          OP_MBIST_AT: begin
+            deadline = start_edge() + x;
+            if (cycle + 1 > deadline) begin
+              fail($sformatf("bench timing: clock %0d of the test has passed (now %0d)", deadline, cycle + 1));
+            end
+            while (cycle + 1 < deadline) begin
+              @(posedge clk);
+            end
+          end
+          OP_FAULT: begin
+            set_fault(address, x, y, z);
+          end
+          OP_MBIST_CUT: begin
+            mbist_memories(1'b1, '0);
+            mbist_started = 1'b0;
+          end
+          OP_ZERO: begin
+            memories_zero(x[10:0]);
+          end
+          OP_MBIST_HOLD: begin
+            u_stream.hold(x, done_edge() + longint'($signed(y)));
+            if (!flags[1]) begin
+              mbist_lost_sample = z;
+            end
+          end
+          // Stop the frames for a few clocks and start them again so that one starts at the given edge from DONE.
+          // Frames start on the edge after dac_frame is driven high.
+          OP_MBIST_FRAME: begin
+            @(posedge clk);
+            frames_on <= 1'b0;
+            repeat (6) @(posedge clk);
+            frame_phase <= ((1 - (done_edge() + longint'($signed(x)))) % 4 + 4) % 4;
+            frames_on <= 1'b1;
+          end
+          default: begin
+            fail($sformatf("unknown command 0x%02h at %0d", op, pc - 1));
+            running = 1'b0;
+            $finish;
+          end
+        endcase
+      end
     end
   end
 

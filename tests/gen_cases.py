@@ -6,6 +6,7 @@ import math
 import os
 import random
 import sys
+from dataclasses import dataclass
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
@@ -41,6 +42,15 @@ OP_RACE = 0x11
 OP_WATCHDOG = 0x12
 OP_STOP = 0x13
 OP_HOLD = 0x14
+OP_MBIST_START = 0x15
+OP_MBIST_POLL = 0x16
+OP_MBIST_WAIT = 0x17
+OP_MBIST_AT = 0x18
+OP_FAULT = 0x19
+OP_MBIST_CUT = 0x1A
+OP_MBIST_HOLD = 0x1B
+OP_ZERO = 0x1C
+OP_MBIST_FRAME = 0x1D
 
 # Access flags
 F_ERROR = 1 << 0
@@ -73,6 +83,8 @@ DELAY_OFFSET = 0x0024
 FRAME_WAIT = 0x0028
 WP_DATA = tuple(0x0100 + 4 * k for k in range(6))
 WP_ADDR = 0x0118
+MBIST_CTRL = 0x0200
+MBIST_STATUS = 0x0204
 
 STREAM_EARLY = 1 << 0
 STREAM_LATE = 1 << 1
@@ -80,6 +92,22 @@ FRAME_MISS = 1 << 2
 FRAME_EARLY = 1 << 3
 TAP_CLAMP = 1 << 0
 DELAY_CLAMP = 1 << 1
+
+# Memory test: memories 0 to 7 are the sample banks, 8 to 10 the waypoint memories
+MEMORIES = 11
+ALL_MEMORIES = (1 << MEMORIES) - 1
+BANKS = 0x0FF
+WAYPOINT_MEMORIES = 0x700
+START = 1 << 31
+BUSY = 1 << 0
+DONE = 1 << 1
+FAIL_SHIFT = 16
+MBIST_LENGTH = 17927
+WORDS = 256
+BACKGROUND_OPERATIONS = 2560
+
+# Clocks before DONE from which the bench polls MBIST_STATUS
+POLL_LEAD = 48
 
 # Reset lengths from the specification's reset table, in ps
 RESET_MIN_PS = 80000
@@ -179,6 +207,7 @@ class Segment:
         self.flag_reads = []
         self.flag_clears = []
         self.settled = False
+        self.losses = []
         self.order = 0
         self.events.setdefault(0, {})["memory"] = dict(case.memory)
         self.segment_word = case.command(OP_SEGMENT, x=self.set_base, y=0, z=self.sample_base)
@@ -375,6 +404,19 @@ class Segment:
         self.at(self.streamed)
         self.case.command(OP_DRAIN, x=400, y=(1 if whole else 0) | (2 if steady else 0))
 
+    # A memory test of the waypoint memories leaves zero in every word
+    def waypoints_cleared(self):
+        boundary = self.boundary_of(self.cursor, 0, check=False)
+        self.event(boundary).setdefault("memory", {}).update({address: 0 for address in range(WORDS)})
+        self.case.memory.update({address: 0 for address in range(WORDS)})
+
+    # A memory test of these banks leaves zero in every row, so the samples written before it read as zero in the
+    # outputs after it
+    def lose(self, banks, before=None, first=None):
+        before = len(self.samples) if before is None else before
+        first = before if first is None else first
+        self.losses.append((first, {index for index in range(before) if (banks >> (index % 8)) & 1}))
+
     # Wait until the last step's paths are done once the stream has ended
     def settle(self):
         if self.running():
@@ -407,6 +449,14 @@ class Segment:
     def close(self):
         model = Model(elements=ELEMENTS)
         output = model.run(self.samples, self.events)
+
+        # From the first output after each memory test of banks, take the outputs of a history without the
+        # samples that it cleared. The scenario does not depend on the samples, so only the outputs differ.
+        lost = set()
+        for first, cleared in self.losses:
+            lost |= cleared
+            samples = [(0, 0) if index in lost else value for index, value in enumerate(self.samples)]
+            output.samples[first:] = model.run(samples, self.events).samples[first:]
         self.output = output
         for row in output.samples:
             word = 0
@@ -577,6 +627,45 @@ class Case:
     def frame(self, phase, on=True):
         self.command(OP_FRAME, flags=0 if on else 1, x=phase)
 
+    # Memory test
+    def mbist_start(self, select, refused=False):
+        self.command(OP_MBIST_START, flags=F_ERROR if refused else 0, x=(START | select) & 0xFFFFFFFF)
+
+    def mbist_poll(self, must=0, may=0):
+        self.command(OP_MBIST_POLL, x=must, y=may)
+
+    def mbist_wait(self, failing=0, lead=POLL_LEAD):
+        self.command(OP_MBIST_WAIT, x=MBIST_LENGTH - lead, y=failing)
+
+    def mbist_at(self, clocks):
+        self.command(OP_MBIST_AT, x=clocks)
+
+    # Start a frame at an edge counted from DONE, which the bench knows once the memories have shown the start
+    def mbist_frame(self, offset):
+        self.command(OP_MBIST_FRAME, x=offset & 0xFFFFFFFF)
+
+    # Keep a sample of the segment back until an edge counted from DONE. A sample of a tested bank before it must
+    # come early enough to be lost.
+    def mbist_hold(self, sample, offset, lost=None):
+        self.command(OP_MBIST_HOLD, flags=0 if lost is not None else 2, x=sample, y=offset & 0xFFFFFFFF,
+                     z=lost or 0)
+
+    def fault(self, fault=None):
+        if fault is None:
+            self.command(OP_FAULT, address=FAULT_NONE, x=0xFFFFFFFF)
+            return
+        bits = fault.bit | (fault.other << 8) | (fault.value << 16)
+        self.command(OP_FAULT, address=fault.kind, x=fault.memory, y=bits, z=fault.address | (fault.victim << 8))
+
+    # Result registers of every memory: zero, or the first failure of a memory
+    def mbist_results(self, failures=None):
+        failures = failures or {}
+        for memory in range(MEMORIES):
+            address, element, background, bits = failures.get(memory, (0, 0, 0, 0))
+            self.read(fail_at(memory), address | (element << 8) | (background << 12))
+            self.read(fail_at(memory) + 4, bits & 0xFFFFFFFF)
+            self.read(fail_at(memory) + 8, bits >> 32)
+
     def finish(self, figures=False, drain=True):
         if drain and self.segment is not None:
             self.segment.drain(whole=True)
@@ -658,9 +747,116 @@ def reports_spread(output):
     return spreads
 
 
+# Memory test as the specification gives it: March C- over 256 words in each of seven backgrounds
+MARCH = [(0, "up", ("w0",)), (1, "up", ("r0", "w1")), (2, "up", ("r1", "w0")), (3, "down", ("r0", "w1")),
+         (4, "down", ("r1", "w0")), (5, "up", ("r0",))]
+
+# Faults of the bench's memory models
+FAULT_NONE = 0
+FAULT_READ_STUCK = 1
+FAULT_ADDRESS_STUCK = 2
+FAULT_WRITE_DROP = 3
+FAULT_DATA_FOLLOW = 4
+FAULT_READ_FOLLOW = 5
+FAULT_COUPLING_SET = 6
+FAULT_COUPLING_INVERT = 7
+
+
+def fail_at(memory):
+    return 0x0300 + 0x10 * memory
+
+
+def background_word(background, address):
+    if background == 0:
+        return 0xAAAAAAAAAAAAAAAA if address & 1 else 0x5555555555555555
+    return (None, 0x3333333333333333, 0x0F0F0F0F0F0F0F0F, 0x00FF00FF00FF00FF, 0x0000FFFF0000FFFF,
+            0x00000000FFFFFFFF, 0)[background]
+
+
+def march_operations():
+    for background in range(7):
+        for element, order, operations in MARCH:
+            addresses = range(WORDS) if order == "up" else range(WORDS - 1, -1, -1)
+            for address in addresses:
+                for operation in operations:
+                    yield background, element, address, operation
+
+
+def with_bit(word, bit, value):
+    return (word & ~(1 << bit)) | ((value & 1) << bit)
+
+
+@dataclass
+class Fault:
+    name: str
+    kind: int
+    memory: int
+    bit: int = 0
+    other: int = 0
+    value: int = 0
+    address: int = 0
+    victim: int = 0
+    # First failing read worked out by hand: address, element, background and the bits that differ
+    expected: tuple = None
+
+    def width(self):
+        return 32 if self.memory < 8 else 64
+
+
+def first_failure(fault, contents=0):
+    # Run the test on one memory with its fault as the bench's model applies it, from the given contents
+    mask = (1 << fault.width()) - 1
+    memory = [contents] * WORDS
+    single_port = fault.memory >= 8
+    for number, (background, element, address, operation) in enumerate(march_operations()):
+        word = background_word(background, address) & mask
+        if operation[1] == "1":
+            word ^= mask
+        target = address
+        if fault.kind == FAULT_ADDRESS_STUCK and (operation[0] == "w" or single_port):
+            target = with_bit(address, fault.bit, fault.value)
+        if operation[0] == "w":
+            if fault.kind == FAULT_WRITE_DROP and address == fault.address:
+                continue
+            if fault.kind == FAULT_DATA_FOLLOW:
+                word = with_bit(word, fault.bit, word >> fault.other)
+            old = memory[target]
+            memory[target] = word
+            falling = (old >> fault.bit) & 1 and not (word >> fault.bit) & 1
+            if target == fault.address and falling and fault.kind == FAULT_COUPLING_SET:
+                memory[fault.victim] |= 1 << fault.bit
+            elif target == fault.address and falling and fault.kind == FAULT_COUPLING_INVERT:
+                memory[fault.victim] ^= 1 << fault.bit
+            continue
+        got = memory[target]
+        if fault.kind == FAULT_READ_STUCK:
+            got = with_bit(got, fault.bit, fault.value)
+        elif fault.kind == FAULT_READ_FOLLOW:
+            got = with_bit(got, fault.bit, got >> fault.other)
+        if got != word:
+            return number, (address, element, background, got ^ word)
+    return None
+
+
+# One fault of each kind, each in a memory of its own. The write fault needs zero in its word before the test,
+# which the tests before it leave.
+FAULTS = [
+    Fault("read stuck", FAULT_READ_STUCK, memory=5, bit=10, value=1, expected=(1, 1, 0, 0x400)),
+    Fault("address stuck", FAULT_ADDRESS_STUCK, memory=10, bit=4, value=0,
+          expected=(16, 1, 0, 0xFFFFFFFFFFFFFFFF)),
+    Fault("write dropped", FAULT_WRITE_DROP, memory=2, address=157, expected=(157, 1, 0, 0xAAAAAAAA)),
+    Fault("bits coupled", FAULT_DATA_FOLLOW, memory=8, bit=50, other=34, expected=(0, 1, 4, 1 << 50)),
+    Fault("words coupled", FAULT_COUPLING_SET, memory=7, bit=6, address=49, victim=179,
+          expected=(179, 5, 0, 1 << 6)),
+    Fault("word inverted", FAULT_COUPLING_INVERT, memory=9, bit=37, address=198, victim=74,
+          expected=(74, 3, 0, 1 << 37)),
+    Fault("read coupled", FAULT_READ_FOLLOW, memory=3, bit=13, other=5, expected=(0, 1, 3, 1 << 13)),
+]
+
+
 # Runs
-def run_workload():
-    case = Case("workload", seed=11, watchdog_us=300)
+# Two moving scatterers, the nearest at 1.45 samples on every element
+def workload_scenario():
     tx = position(-0.1, 0.0, 0.0)
     elements = array_elements(0.02, origin=(-0.07, 0.0, 0.0), stagger=0.01)
     near = position(0.3, 12.0, 0.8)
@@ -676,6 +872,21 @@ def run_workload():
          Waypoint(position(-1.5, 37.5, 3.0), velocity(0.02, -0.3, 0.01), 0x5000, 10, 0),
          Waypoint(position(-1.3, 34.5, 3.1), velocity(-0.03, -0.2, 0.0), 0x5400, 40, 1)],
     ]
+    return tx, elements, scale, offset, lists
+
+
+def check_shortest_delay(output, name):
+    # Keep scatterer 0 at the shortest integer delay with a fraction, so the newest tap shows
+    delays = [delay for record in output.debug if record["D_end"] and record["gain"][0]
+              for tile in record["D_end"] for element in tile for delay in element[:1]]
+    if not delays or any(delay >> 16 != 1 or delay & 0xFFFF == 0 for delay in delays):
+        raise ValueError(f"{name}: scatterer 0 leaves the shortest delay")
+    print(f"  {name}: scatterer 0 delays {min(delays) / 65536:.3f} to {max(delays) / 65536:.3f} samples")
+
+
+def run_workload():
+    case = Case("workload", seed=11, watchdog_us=300)
+    tx, elements, scale, offset, lists = workload_scenario()
 
     # Long run at frame phase 0 for the throughput and the power activity
     case.say("workload")
@@ -694,14 +905,9 @@ def run_workload():
     segment.settle()
     read_all_flags(segment)
 
-    # Keep scatterer 0 at the shortest integer delay with a fraction, so the newest tap shows
     output = segment.close()
     case.segment = None
-    delays = [delay for record in output.debug if record["D_end"] and record["gain"][0]
-              for tile in record["D_end"] for element in tile for delay in element[:1]]
-    if not delays or any(delay >> 16 != 1 or delay & 0xFFFF == 0 for delay in delays):
-        raise ValueError("workload: scatterer 0 leaves the shortest delay")
-    print(f"  workload: scatterer 0 delays {min(delays) / 65536:.3f} to {max(delays) / 65536:.3f} samples")
+    check_shortest_delay(output, "workload")
 
     # Latency at the other frame phases, each after a reset
     for phase, apb in ((1, False), (2, False), (3, True)):
@@ -800,7 +1006,7 @@ def run_registers():
         case.read(address, 0, mask=0, flags=F_ANY)
 
     case.say("unlisted")
-    unlisted = [0x002C, 0x0040, 0x00FC, 0x011C, 0x0120, 0x0200, 0x0FFC, 0x100C, 0x101C, 0x1020, 0x1030, 0x1084,
+    unlisted = [0x002C, 0x0040, 0x00FC, 0x011C, 0x0120, 0x0208, 0x0FFC, 0x100C, 0x101C, 0x1020, 0x1030, 0x1084,
                 0x10BC, 0x10D8, 0x130C, 0x13D8, 0x1400, 0x1480, 0x2000, 0x8004, 0xFFFC]
     for address in unlisted:
         case.read(address, 0, flags=F_ERROR)
@@ -1623,6 +1829,357 @@ def run_frames():
     return case
 
 
+# A scatterer at about 300 samples and a near one, both held still
+def far_scenario():
+    scale = 4 * PHYSICAL_DELAY_SCALE
+    tx = position(0.0, 0.0, 0.0)
+    elements = array_elements(0.03, origin=(-0.1, 0.05, 0.0), stagger=0.02)
+    far = position(2.0, 338.0, 5.0)
+    lists = [[Waypoint(far, velocity(0.0, -0.02, 0.0), 0x7800, 100, 1)],
+             [Waypoint(position(0.5, 5.0, 0.2), velocity(0.01, -0.02, 0.0), 0x5000, 100, 1)]]
+    delay = min(path_delay(far, tx, element, scale, 0) for element in elements) / 65536
+    return tx, elements, scale, lists, delay
+
+
+def run_mbist_power():
+    case = Case("mbist_power", seed=21, watchdog_us=300)
+    case.say("mbist power")
+    case.reset()
+    case.frame(0)
+    case.mbist_start(ALL_MEMORIES)
+    case.mbist_wait()
+    case.finish(drain=False)
+    return case
+
+
+def run_mbist():
+    case = Case("mbist", seed=23, watchdog_us=700)
+    case.say("reset values")
+    segment = case.reset()
+    case.frame(2)
+    case.read(MBIST_CTRL, 0)
+    case.read(MBIST_STATUS, 0)
+    case.mbist_results()
+    for address in (0x0208, 0x020C, 0x02FC, 0x030C, 0x031C, 0x03AC, 0x03B0, 0x03FC):
+        case.read(address, 0, flags=F_ERROR)
+        case.write(address, 0xFFFFFFFF, flags=F_ERROR)
+        case.read(address, 0, flags=F_ERROR)
+
+    # SELECT alone starts nothing, and the read-only registers keep their values
+    case.say("select")
+    case.write(MBIST_CTRL, 0x7FFFFAAA)
+    case.read(MBIST_CTRL, 0x2AA)
+    case.wait(40)
+    case.read(MBIST_STATUS, 0)
+    for address in (MBIST_STATUS, fail_at(3), fail_at(3) + 4, fail_at(10) + 8):
+        case.write(address, 0xFFFFFFFF)
+        case.read(address, 0)
+
+    # Every memory after reset, before the first sample
+    case.say("all eleven")
+    case.mbist_start(ALL_MEMORIES)
+    case.mbist_poll()
+    case.read(MBIST_CTRL, ALL_MEMORIES)
+    case.mbist_results()
+    case.mbist_wait()
+    case.read(MBIST_STATUS, DONE)
+    case.mbist_results()
+    case.read(MBIST_CTRL, ALL_MEMORIES)
+    case.wait(200)
+    case.read(MBIST_STATUS, DONE)
+    case.command(OP_ZERO, x=ALL_MEMORIES)
+
+    # The waypoint memories alone, with the stream stopped: the banks keep their samples
+    case.say("waypoints")
+    tx, elements, scale, lists, delay = far_scenario()
+    print(f"  mbist: the far scatterer is at {delay:.1f} samples")
+    program(segment, tx, scale, PHASE_77GHZ, 0, elements, lists)
+    segment.stream(640, align=1)
+    segment.drain()
+    case.mbist_start(WAYPOINT_MEMORIES)
+    case.mbist_poll()
+    case.mbist_wait()
+    case.mbist_results()
+
+    # A restart loads the cleared waypoint 0, whose gain is zero. The update before it still reads the samples
+    # from before the test.
+    segment.waypoints_cleared()
+    segment.trigger()
+    segment.stream(128)
+    segment.drain()
+
+    # Reload the waypoints and restart
+    segment.waypoints(0, lists[0])
+    segment.waypoints(1, lists[1])
+    segment.trigger()
+    segment.stream(384)
+    segment.drain()
+
+    # Four banks alone: their samples read as zero, the others' and the scenario stay. The stream starts again two
+    # clocks after DONE and a frame starts in the clock before DONE, so the first set that follows dac_mute again
+    # tells a DONE one clock early.
+    case.say("four banks")
+    case.mbist_start(0x0A5)
+    case.mbist_poll()
+    case.mbist_frame(-1)
+    case.mbist_hold(len(segment.samples), 2)
+    segment.lose(0x0A5)
+    segment.stream(384)
+    case.mbist_wait()
+    case.read(MBIST_STATUS, DONE)
+    case.mbist_results()
+    case.read(MBIST_CTRL, 0x0A5)
+    case.finish()
+    return case
+
+
+def run_mbist_faults():
+    case = Case("mbist_faults", seed=24, watchdog_us=1300)
+    case.reset()
+    case.frame(3)
+    previous = None
+    for fault in FAULTS:
+        number, failure = first_failure(fault)
+        if failure != fault.expected:
+            raise ValueError(f"mbist_faults: {fault.name} first fails at {failure}, worked out as {fault.expected}")
+        bit = 1 << fault.memory
+        case.say(fault.name)
+        case.fault(fault)
+        case.mbist_start(ALL_MEMORIES)
+
+        # The start clears the last test's failure
+        case.mbist_poll()
+        if previous is not None:
+            for offset in (0, 4, 8):
+                case.read(fail_at(previous.memory) + offset, 0)
+
+        # FAIL is set at the first failing read, and FAIL_AT reads it while the test runs
+        if number > 2000:
+            case.mbist_at(number - 1000)
+            case.mbist_poll()
+        case.mbist_at(number + 200)
+        case.mbist_poll(must=bit)
+        address, element, background, bits = failure
+        case.read(fail_at(fault.memory), address | (element << 8) | (background << 12))
+        case.read(fail_at(fault.memory) + 4, bits & 0xFFFFFFFF)
+        case.read(fail_at(fault.memory) + 8, bits >> 32)
+        case.mbist_wait(failing=bit)
+        case.read(MBIST_STATUS, DONE | (bit << FAIL_SHIFT))
+        case.mbist_results({fault.memory: failure})
+        case.fault()
+        previous = fault
+        print(f"  mbist_faults: {fault.name} in memory {fault.memory} first fails at operation {number}")
+    case.finish(drain=False)
+    return case
+
+
+def run_mbist_midtest():
+    case = Case("mbist_midtest", seed=26, watchdog_us=900)
+    tx, elements, scale, offset, lists = workload_scenario()
+
+    # Starts that are refused, and a SELECT write that starts nothing
+    case.say("refused")
+    segment = case.reset()
+    case.frame(1)
+    case.mbist_start(0, refused=True)
+    case.read(MBIST_CTRL, 0)
+    case.read(MBIST_STATUS, 0)
+    case.write(MBIST_CTRL, 0x155)
+    case.mbist_start(0, refused=True)
+    case.read(MBIST_CTRL, 0x155)
+    case.read(MBIST_STATUS, 0)
+    case.mbist_start(ALL_MEMORIES)
+    case.mbist_poll()
+    case.mbist_start(0x001, refused=True)
+    case.mbist_start(0, refused=True)
+    case.mbist_start(ALL_MEMORIES, refused=True)
+    case.write(MBIST_CTRL, 0x0F0, flags=F_ERROR)
+    case.write(MBIST_CTRL, 0, flags=F_ERROR)
+    case.read(MBIST_CTRL, ALL_MEMORIES)
+    case.mbist_poll()
+
+    # Registers during the test. The committed waypoint is lost in the memories under test.
+    case.say("registers")
+    staging = [0x0F1E2D3C, 0x4B5A6978, 0x8796A5B4, 0xC3D2E1F0, 0x13579BDF, 0x00000000]
+    case.write(WP_ADDR, 0x21)
+    for index, value in enumerate(staging):
+        case.write(WP_DATA[index], value)
+    for index, value in enumerate(staging):
+        case.read(WP_DATA[index], value)
+    case.read(WP_ADDR, 0x21)
+    case.write(CTRL, 1)
+    case.read(CTRL, 1)
+    case.write(CTRL, 0)
+    case.read(CTRL, 0)
+    segment.configure(segment.constants(tx, scale, PHASE_77GHZ, offset))
+    segment.configure(segment.element_writes(1, 0, elements[2]))
+    case.read(DELAY_OFFSET, offset)
+    case.read(tile_constant(3, 2), offset)
+    case.read(element_address(1, 0, 1), register_image(elements[2][1]))
+    case.write(STATUS, 0xF)
+    case.read(STATUS, 0)
+    case.read(SAMPLES, 0)
+    case.read(FRAME_WAIT, 0)
+    case.read(fail_at(4), 0)
+    case.read(0x0208, 0, flags=F_ERROR)
+    case.mbist_poll()
+    case.mbist_wait()
+    case.mbist_results()
+    case.wait(200)
+    case.command(OP_ZERO, x=ALL_MEMORIES)
+    case.read(DELAY_OFFSET, offset)
+    case.read(element_address(1, 0, 1), register_image(elements[2][1]))
+    case.read(WP_DATA[3], staging[3])
+    case.read(WP_ADDR, 0x21)
+
+    # Stream, sweep_trigger, frames and mutes during a test of banks 0 and 1
+    case.say("stream")
+    program(segment, tx, scale, PHASE_77GHZ, offset, elements, lists)
+    segment.stream(512, align=0)
+    segment.at(320)
+    case.mbist_start(0x003)
+    segment.at(336)
+    segment.run_pulse()
+    segment.at(360)
+    case.mute(0x81)
+    segment.at(400)
+    segment.trigger()
+    segment.at(460)
+    moved = list(elements[5])
+    moved[1] += metres(0.004)
+    segment.configure(segment.element_writes(2, 1, moved))
+    case.command(OP_FRAME, flags=2, x=0b0100)
+    case.wait(12)
+    case.read(STATUS, FRAME_EARLY, mask=0xF)
+    case.write(STATUS, FRAME_EARLY)
+    segment.at(500)
+    case.mute(0x01)
+    segment.drain()
+    case.read(SAMPLES, 512)
+    case.read(STATUS, 0, mask=0xF)
+    case.mbist_poll()
+
+    # Keep the tested banks' samples clear of DONE and the others running across it: samples 522 to 527 of banks 2
+    # to 7 start 12 clocks before DONE, so sample 521 and the tested ones before it are lost, and sample 528 comes
+    # after DONE. The outputs from sample 522 on read the banks after DONE or are sent muted. A frame starts in the
+    # clock after DONE, so the first set that follows dac_mute again tells a DONE one clock late.
+    case.mbist_frame(1)
+    case.mbist_at(MBIST_LENGTH - 4 * 10 - 40)
+    segment.stream(10)
+    case.mbist_hold(522, -12, lost=521)
+    case.mbist_hold(528, 2)
+    segment.stream(454)
+    case.mbist_wait()
+    case.mbist_results()
+    case.read(STATUS, STREAM_LATE, mask=0xF)
+    case.write(STATUS, STREAM_LATE)
+    segment.lose(0x003, before=528, first=522)
+    segment.at(600)
+    case.mute(0x00)
+    segment.drain()
+
+    # The waypoint memories and banks 4 to 7 with the stream running and the frames stopped for the whole test. The
+    # sequencer loads test data, whose steps may set the tiles' clamp flags, and the set left unsent for the first
+    # frame after DONE must be zero. Only the frame protocol and the mutes are checked from here to the reset.
+    case.say("no frames")
+    case.command(OP_COMPARE, x=0)
+    case.frame(1, on=False)
+    case.wait(8)
+    case.mbist_start(WAYPOINT_MEMORIES | 0x0F0)
+    segment.stream(160)
+    segment.at(1036)
+    segment.trigger()
+    segment.at(1136)
+    case.mbist_wait()
+    case.mbist_results()
+    case.wait(20)
+    case.frame(1)
+    case.wait(80)
+    case.read(STATUS, FRAME_MISS | STREAM_LATE, mask=0xF)
+    case.write(STATUS, 0xF)
+    case.read(DELAY_OFFSET, offset)
+    case.read(tile_constant(2, 0), scale)
+    case.read(element_address(3, 1, 0), register_image(elements[7][0]))
+    for tile in range(TILES):
+        case.read(tile_status(tile), 0, mask=0, flags=F_ANY)
+
+    # Back to the function: reload the waypoints and assert rst_n
+    segment.waypoints(0, lists[0])
+    segment.waypoints(1, lists[1])
+    segment = case.reset(apb=False)
+    case.command(OP_COMPARE, x=1)
+    program(segment, tx, scale, PHASE_77GHZ, offset, elements)
+    segment.stream(192, align=1)
+    segment.drain()
+
+    # rst_n alone cuts the test
+    case.say("rst_n")
+    case.mbist_start(ALL_MEMORIES)
+    case.mbist_at(5000)
+    segment = case.reset(apb=False)
+    case.command(OP_MBIST_CUT)
+    case.read(MBIST_STATUS, 0)
+    case.read(MBIST_CTRL, 0)
+    case.mbist_results()
+
+    # presetn alone leaves the test running
+    case.say("presetn")
+    case.mbist_start(0x5A5)
+    case.mbist_at(3000)
+    case.reset(clk=False, apb=True)
+    case.mbist_poll()
+    case.read(MBIST_CTRL, 0x5A5)
+    case.mbist_wait()
+    case.mbist_results()
+
+    # Both resets cut the test, and the memories work again after them
+    case.say("both resets")
+    case.mbist_start(ALL_MEMORIES)
+    case.mbist_at(9000)
+    segment = case.reset()
+    case.command(OP_MBIST_CUT)
+    case.read(MBIST_STATUS, 0)
+    case.read(MBIST_CTRL, 0)
+    case.mbist_results()
+    program(segment, tx, scale, PHASE_77GHZ, offset, elements, lists)
+    segment.stream(256, align=2)
+    case.finish()
+    return case
+
+
+def run_mbist_workload():
+    case = Case("mbist_workload", seed=25, watchdog_us=400)
+    tx, elements, scale, offset, lists = workload_scenario()
+
+    # Constants and elements before the test, waypoints after it
+    case.say("mbist workload")
+    segment = case.reset()
+    case.frame(0)
+    segment.configure(segment.constants(tx, scale, PHASE_77GHZ, offset))
+    segment.configure(segment.all_elements(elements))
+    case.mbist_start(ALL_MEMORIES)
+    case.mbist_wait()
+    case.mbist_results()
+    case.read(DELAY_OFFSET, offset)
+    for scatterer, points in enumerate(lists):
+        segment.waypoints(scatterer, points)
+    segment.set_run(1)
+    case.wait(40)
+
+    # The workload's first segment
+    segment.stream(2112, align=0)
+    segment.drain(whole=True, steady=True)
+    case.read(SAMPLES, 2048)
+    case.read(STATUS, 0)
+    segment.settle()
+    read_all_flags(segment)
+    output = segment.close()
+    case.segment = None
+    check_shortest_delay(output, "mbist_workload")
+    case.finish(drain=False)
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "registers": run_registers,
@@ -1634,6 +2191,11 @@ RUNS = {
     "resets": run_resets,
     "traffic": run_traffic,
     "frames": run_frames,
+    "mbist_power": run_mbist_power,
+    "mbist": run_mbist,
+    "mbist_faults": run_mbist_faults,
+    "mbist_midtest": run_mbist_midtest,
+    "mbist_workload": run_mbist_workload,
 }
 
 
