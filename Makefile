@@ -394,10 +394,8 @@ check-reset-xcheck-fails: $(RTL_FILES)
 BENCH_GUARD_BAD := $(CHECKS)/bench_guard_bad
 BENCH_FILES = $(shell python3 -c "import json; print(*json.load(open('design.json'))['bench']['files'])")
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-BENCH_MODELS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-    RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
-    $(addprefix $(KIT_REF)/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v)
+BENCH_MEMORIES := tb/tb_sram_2p_256x32.sv tb/tb_sram_1p_256x64.sv
+BENCH_MODELS := $(BENCH_MEMORIES) $(addprefix $(KIT_REF)/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v)
 
 .PHONY: check-bench-guard-fails
 check-bench-guard-fails: $(RTL_FILES)
@@ -772,7 +770,7 @@ report-paths:
 # The RTL's registers are listed from an elaboration with the memories as boxes, and each group's changes are
 # counted at its clock's edges after reset and in the bench's throughput window.
 ACTIVITY := build/activity
-ACTIVITY_BOXES = $(filter $(KIT_REF)/sg13g2_sram/%,$(BENCH_MODELS))
+ACTIVITY_BOXES = $(BENCH_MEMORIES)
 
 .PHONY: register-activity
 register-activity: $(RTL_FILES) scripts/register_activity_dump.sv scripts/register_activity.py
