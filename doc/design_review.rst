@@ -483,7 +483,7 @@ concrete failing cases worked through the specification and the interface's regi
      - None
 
 The review found no fault in these cases: the element table and its length (2,560 operations a background, 17,920
-in all), the backgrounds' claim for any two bits of a word, address decoder faults on either port of a sample bank
+in all, before the idle clocks between backgrounds were added), the backgrounds' claim for any two bits of a word, address decoder faults on either port of a sample bank
 (elements 1 and 3), a read on port B one clock after a write to the same row on port A at the ends of elements 2 and
 4, the Liberty's arcs with both clock pins of a port on one leaf, the power arithmetic, ``presetn`` alone and both
 resets in a test, the register map's error rules, and the way back after a test made before the stream starts.

@@ -525,6 +525,35 @@ ps to 2.7 ps early (hold). The views' insertion delays lie 0.6 ps to 1.4 ps (``c
 after the netlist's. You can therefore time the DAC interface by the views, and keep 3 ps of margin on setup into the
 macro and on hold from ``apb_prdata`` where you time by them.
 
+Memory test
+-----------
+
+The macro tests its eleven memories by itself at the sample clock (*Wrangel-RTE specification*, Memory test). Run it
+from the chip's test program after both resets, before the scenario is loaded and before the first
+``stream_valid``:
+
+1. Release ``presetn`` and ``rst_n``, with ``clk`` at 133 MHz and ``pclk`` running.
+2. Write ``MBIST_CTRL`` with ``START`` (bit 31) and ``SELECT`` 0x7FF, which selects all eleven memories. The write
+   ends with ``apb_pslverr`` if a test is running or no memory is selected.
+3. Poll ``MBIST_STATUS`` until ``DONE`` (bit 1) is set. The test takes 17,939 clocks (134.9 us) from the clock in
+   which the write is taken.
+4. ``MBIST_STATUS.FAIL`` (bits 26:16) is zero if every memory passed. For each memory ``m`` whose bit is set, read
+   ``MBIST_FAIL_AT`` (0x0300 + 0x10 * ``m``) for the first failing address, March element and background, and
+   ``MBIST_BITS_LO`` and ``MBIST_BITS_HI`` (0x0304 and 0x0308 + 0x10 * ``m``) for the bits that differed at that
+   read. Memories 0 to 7 are the sample banks ``u_bank0`` to ``u_bank7``, memories 8 to 10 the waypoint memory's
+   slices ``u_waypoint0`` to ``u_waypoint2`` (bits 0 to 63, 64 to 127 and 128 to 191 of a waypoint).
+5. Load the waypoints and carry on with the bring-up below. Start the stream no earlier than 40 clocks after
+   ``DONE``.
+
+A test overwrites every selected memory, so the waypoints must be loaded after it. A passing memory holds zero in
+every word. The tiles' and the macro's other registers are kept. A test may also be started while the stream runs.
+Every element's DAC output is then zero, with ``dac_strobe`` in its usual beats, from the start until eight frames
+after ``DONE``, and the function needs the waypoints reloaded and ``rst_n`` before its outputs follow the model
+again. Do not use scan during a test.
+
+The memories take about 54 mW during a test instead of about 13 mW (an estimate from their Liberty tables), and the
+tiles' lanes stop. The macro's power and static drop on a test run are given under Power.
+
 Bring-up
 --------
 

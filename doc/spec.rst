@@ -367,11 +367,16 @@ changes no register's value. Every gate is open while ``scan_en`` is high, and d
    * - ``u_sequencer``
      - ``u_step_gate`` (440)
    * - Macro ``u_regs``
-     - ``u_access_gate`` (47), ``u_answer_gate`` (73), ``u_write_gate`` (201)
+     - ``u_access_gate`` (47), ``u_answer_gate`` (73), ``u_write_gate`` (212)
    * - ``u_dac_out``
      - ``g_set[0]`` to ``g_set[3].u_set_gate`` (48 each), ``u_hold_gate`` (48), ``u_mute_gate`` (40)
    * - ``u_sample_buffer``
      - ``u_issue_gate`` (60)
+   * - ``u_mbist``
+     - ``u_test_gate`` (120, open from a start to ``DONE``), ``u_result_gate`` (154, a first failure)
+   * - Each memory's ``u_test``
+     - ``u_operation_gate`` (28, open while its memory is tested), ``u_result_gate`` (3), ``u_bits_gate`` (32 or 64,
+       its first failure alone, which the failing bits take without a load condition of their own)
 
 Why each group is gated, and the share of the workload's clocks in which its gate is open, is given in the run record
 *Power attribution and clock gating plan of release 1.3*.
@@ -571,8 +576,9 @@ decoder fault. The testbench injects a stuck read bit, an address fault, a write
 of one word at the memories' pins. The other classes rest on the known coverage of March C- and are not simulated.
 The bit-write masks are not tested: the function writes whole words, and the test holds every mask bit at 1.
 
-Each background takes 256 x 10 = 2,560 operations, one a clock, so a test takes 17,920 clocks of operations. ``DONE``
-is set 17,927 clocks after the clock edge that takes the start, which is 134.8 us at 7.518 ns.
+Each background takes 256 x 10 = 2,560 operations, one a clock, and two idle clocks follow each background but the
+last, so a test takes 17,932 clocks of operations. ``DONE`` is set 17,939 clocks after the clock edge that takes the
+start, which is 134.9 us at 7.518 ns.
 
 Operation at speed
 ~~~~~~~~~~~~~~~~~~
@@ -597,9 +603,12 @@ The controller registers every operation (valid, read or write, address, polarit
 broadcasts it to the compare stages, which register it again beside their memory and drive the memory's BIST inputs
 from those registers. The word is formed in the stage from the background, the polarity and the address's lowest
 bit, so 14 bits of operation (valid, write, address, polarity and background), the enables and each memory's
-select cross the strips. A read's data is taken by the
-wrapper's read register two clocks after the stage drives the operation, and the stage compares it in the next clock
-with the expected word, which it has delayed to match. At the first read that differs in a selected memory the stage
+select cross the strips. A read's data is taken by the wrapper's read register two clocks after the stage drives the
+operation, and the stage compares it in the next clock with the expected word, formed from the read's own background,
+polarity and address, which the stage has delayed to match. The stage forms one word at a time, the expected one in
+a clock that compares and else the one to write. A compare falls two clocks after its read, where the test drives a
+read or nothing, except after the last reads of a background, which is why two idle clocks follow each background. At
+the first read that differs in a selected memory the stage
 keeps the bits that differ (read data XOR expected word) and signals the failure to the controller, which keeps the
 address, element and background of that read. Later failures of the memory are not recorded.
 
@@ -622,13 +631,14 @@ the test. A stage drives its memory's pins from its registers, so the memory act
      - The stages hold the selected memories' functional enables low
    * - 3
      - ``BIST_EN`` rises at the selected memories
-   * - 4 to 17,923
-     - The 17,920 operations, one an edge, ending with r0 of background 6 at address 255
-   * - 17,925
+   * - 4 to 17,935
+     - The 17,920 operations, one an edge, with two idle edges after each of backgrounds 0 to 5 (background ``b``
+       starts at edge ``4 + 2,562 b``), ending with r0 of background 6 at address 255
+   * - 17,937
      - ``BIST_EN`` falls
-   * - 17,926
+   * - 17,938
      - The functional enables are released, and the last read is compared
-   * - 17,927
+   * - 17,939
      - ``DONE`` rises, ``BUSY`` falls, and every result is final
 
 A failing read that a stage drives at edge ``k`` is compared at ``k + 3``, where the stage keeps its bits, and the
@@ -938,6 +948,32 @@ proof of that.
        from 10,676 to 10,782 cells for its four units, with 3,325 flip-flops and 11 gates.
      - Paired against the frozen module, gate as enable (1,336 compare points, 0.3 s), and against the changed
        module, gate as a cell (1,339 points, 0.4 s), as for ``rte_sequencer``
+
+   * - ``rte_clock_gate`` keeps its own register ``resetting`` and holds the gate open during reset; the units'
+       ``resetting`` registers and the ORs in their enables are removed (release 1.4)
+     - *Design review*, Review of the clock gating plan, row G1: the fix is kept, with one register a gate instead of
+       one a unit, so that no unit repeats it
+     - One flip-flop a gate in place of one a unit: 11 in each tile instead of 3, and 11 in the macro's gated units
+       instead of 4. Synthesis merges the registers of gates that share a reset and a clock.
+     - ``make equiv-gates`` against release 1.2's RTL, each gate taken as its registers' enable and each gate's
+       ``resetting`` held at its value out of reset: the whole tile register by register, the tile's netlist against
+       the changed RTL, the whole tile with registers free, and ``rte_sequencer`` and ``rte_sample_buffer`` paired
+       and against their netlists. ``rte_regs``, ``rte_dac_out`` and the whole macro are left out, since the memory
+       test changes them. The free proofs hold the ``resetting`` registers too, so they no longer compare the clocks
+       during reset, which the bench covers.
+   * - The memory test: ``rte_mbist`` (``u_mbist``) and ``rte_mbist_compare`` (``u_test`` in each memory's
+       wrapper) added; the wrappers drive the memories' BIST inputs and hold the functional enables low during a
+       test; ``rte_regs`` gains ``MBIST_CTRL``, ``MBIST_STATUS`` and the result registers and takes one decoded route
+       for its state machine and its tile bus; ``rte_dac_out`` mutes every element during a test (release 1.4)
+     - *Design review*, Review of the memory test plan, row T1, with the fixes of rows T2 to T15
+     - 63 registers in each bank's stage and 95 in each waypoint memory's, with three gates each; 274 in the
+       controller with two gates; 12 in ``rte_regs``. Synthesis of the whole design grows from 130,318 to 136,490
+       cells and from 18,925 to 20,108 registers (builds of commits ``93a3544`` and ``41c6ea0``).
+     - Not proved equal to release 1.3's RTL with the test never started: reads of the new addresses answer where they
+       used to end with an error, and the memories' BIST clock pins are now on the clock. ``rte_dac_out`` with
+       ``test_mute`` at 0 was proved equal to release 1.3's module once, outside the project's targets. The evidence
+       for the rest is the bench, whose runs of release 1.3 pass unchanged but for the register run's list of unused
+       addresses (*Testbench cases*).
 
 The clock gates of release 1.3 are proved by ``make equiv-gates`` against the RTL of release 1.2 (commit
 ``8d5ba5d``), which it takes from the repository's history.

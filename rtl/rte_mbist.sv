@@ -42,6 +42,8 @@ module rte_mbist #(
   logic [2:0]                     element;
   logic [7:0]                     count;
   logic                           second;
+  logic [1:0]                     pause;
+  logic                           stepping;
   logic                           two_operations;
   logic                           last_address;
   logic                           last_operation;
@@ -75,6 +77,7 @@ module rte_mbist #(
   assign last_address = (count == 8'd255);
   assign last_operation = (background == 3'd6) && (element == 3'd5) && last_address;
   assign operation_write = (element == 3'd0) || (two_operations && second);
+  assign stepping = (state == Run) && (pause == 2'd0);
 
   always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -87,6 +90,8 @@ module rte_mbist #(
       element <= 3'd0;
       count <= 8'd0;
       second <= 1'b0;
+    end else if (!stepping) begin
+      second <= second;
     end else if (two_operations && !second) begin
       second <= 1'b1;
     end else begin
@@ -129,7 +134,7 @@ module rte_mbist #(
           test_bist_enable <= 1'b1;
         end
         Run: begin
-          if (last_operation) begin
+          if (stepping && last_operation) begin
             state <= Drain;
           end
         end
@@ -156,12 +161,25 @@ module rte_mbist #(
     end
   end
 
+  // Leave two clocks between backgrounds
+  // The stages form one word for writes and compares, and the last two reads of a background are compared in the
+  // two clocks after it, where the next background's first writes would otherwise fall.
+  always_ff @(posedge test_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pause <= 2'd0;
+    end else if (pause != 2'd0) begin
+      pause <= pause - 2'd1;
+    end else if (stepping && (element == 3'd5) && last_address && (background != 3'd6)) begin
+      pause <= 2'd2;
+    end
+  end
+
   // Register the operation for the broadcast
   always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       test_valid <= 1'b0;
     end else begin
-      test_valid <= (state == Run);
+      test_valid <= stepping;
     end
   end
 
@@ -234,7 +252,7 @@ module rte_mbist #(
   assert property (@(posedge clk) disable iff (!rst_n) !test_gate_enable
     |=> $stable({state, busy, done, fail, background, element, count, second, test_clear, test_block,
                  test_bist_enable, test_valid, test_write, test_address, test_polarity, test_background,
-                 test_element, test_select, issued_address, issued_element, issued_background}));
+                 test_element, test_select, issued_address, issued_element, issued_background, pause}));
   assert property (@(posedge clk) disable iff (!rst_n) !result_enable
     |=> $stable({address_kept, element_kept, background_kept}));
   /* verilator lint_on SYNCASYNCNET */

@@ -43,7 +43,8 @@ module rte_mbist_compare #(
   logic [1:0]       pending_polarity;
   logic [1:0][2:0]  pending_background;
   logic [1:0]       pending_odd;
-  logic [WIDTH-1:0] expected;
+  logic             comparing;
+  logic [WIDTH-1:0] word;
   logic [WIDTH-1:0] difference;
   logic             capture;
   logic [WIDTH-1:0] bits_kept;
@@ -53,20 +54,21 @@ module rte_mbist_compare #(
   logic             high_kept;
   logic             operation_clk;
   logic             result_clk;
+  logic             bits_clk;
 
   // Background word: bit i is the inverse of bit b of i, alternated by address for the checkerboard
   function automatic logic [WIDTH-1:0] pattern(input logic [2:0] number, input logic odd, input logic invert);
-    logic [WIDTH-1:0] word;
+    logic [WIDTH-1:0] bits;
     for (int i = 0; i < WIDTH; i++) begin
-      word[i] = (number < 3'd6) && (((i >> number) & 1) == 0);
+      bits[i] = (number < 3'd6) && (((i >> number) & 1) == 0);
     end
     if ((number == 3'd0) && odd) begin
-      word = ~word;
+      bits = ~bits;
     end
     if (invert) begin
-      word = ~word;
+      bits = ~bits;
     end
-    return word;
+    return bits;
   endfunction
 
   // Clock the operation registers while this memory is under test
@@ -104,8 +106,15 @@ module rte_mbist_compare #(
   // Keep BIST_EN low in scan, where its register is part of a chain
   assign bist_enable = bist_enable_kept && !scan_mode;
 
+  // Form one word, the expected one while a read waits for its compare and else the one to write
+  // A compare is due two clocks after a read, when the test drives a read or nothing, so the word is free for it. The
+  // controller leaves two clocks between backgrounds, where a write would otherwise meet the last reads' compares.
+  assign comparing = read_pending[1];
+  assign word = pattern(comparing ? pending_background[1] : background, comparing ? pending_odd[1] : bist_address[0],
+                        comparing ? pending_polarity[1] : polarity);
+
   // Drive the BIST inputs, writes on port A and reads on port B of a two-port memory
-  assign bist_data = pattern(background, bist_address[0], polarity);
+  assign bist_data = word;
 
   if (PORTS == 2) begin : g_two_ports
     assign port_a_enable = write_enable;
@@ -137,8 +146,7 @@ module rte_mbist_compare #(
   end
 
   // Compare the read register with the expected word and keep the first failing bits
-  assign expected = pattern(pending_background[1], pending_odd[1], pending_polarity[1]);
-  assign difference = read_data ^ expected;
+  assign difference = read_data ^ word;
   assign capture = read_pending[1] && (difference != '0) && !fail;
 
   assign result_enable = test_clear || capture || result_load;
@@ -161,10 +169,17 @@ module rte_mbist_compare #(
     end
   end
 
-  always_ff @(posedge result_clk) begin
-    if (capture) begin
-      bits_kept <= difference;
-    end
+  // Load the failing bits through a gate of their own, whose enable is the capture alone
+  rte_clock_gate u_bits_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (bits_clk)
+  );
+
+  always_ff @(posedge bits_clk) begin
+    bits_kept <= difference;
   end
 
   // Keep the register file's choice of word beside the bits, so that the chain starts from registers here
@@ -195,6 +210,10 @@ module rte_mbist_compare #(
   assert property (@(posedge clk) disable iff (!rst_n) !operation_enable
     |=> $stable({block, bist_enable_kept, write_enable, read_enable, read_pending}));
   assert property (@(posedge clk) disable iff (!rst_n) !result_enable |=> $stable({fail, select_kept, high_kept}));
+  assert property (@(posedge clk) disable iff (!rst_n) !capture |=> $stable(bits_kept));
+
+  // Check that no write meets a compare, which shares the word
+  assert property (@(posedge clk) disable iff (!rst_n) !(comparing && write_enable));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
