@@ -448,8 +448,9 @@ concrete failing cases worked through the specification and the interface's regi
      - Forces at the memories' pins can make stuck, address and intra-word bridging faults, but not coupling between
        words.
      - Medium
-     - The specification says which faults the bench injects and that the other classes rest on the algorithm's known
-       coverage.
+     - The bench simulates the memories with models of its own, which carry the faults, couplings between words
+       among them. The specification says which faults are injected and that the others rest on the algorithm's
+       known coverage.
      - The bench's fault run.
    * - T13
      - New scan flip-flops lengthen the macro's chains, and the freeze table and the proof were missing.

@@ -572,8 +572,9 @@ The test detects these faults in every selected memory:
   bit that takes or is forced to another bit's value is detected.
 
 A stuck bit on a read or write port, or a stuck address line, shows in the same way as a stuck cell or an address
-decoder fault. The testbench injects a stuck read bit, an address fault, a write fault and a coupling between two bits
-of one word at the memories' pins. The other classes rest on the known coverage of March C- and are not simulated.
+decoder fault. The testbench's own models of the memories inject a stuck read bit, an address fault, a write fault,
+two couplings between bits of one word and two couplings between words (an idempotent and an inversion coupling).
+The other faults rest on the known coverage of March C- and are not simulated.
 The bit-write masks are not tested: the function writes whole words, and the test holds every mask bit at 1.
 
 Each background takes 256 x 10 = 2,560 operations, one a clock, and two idle clocks follow each background but the
