@@ -455,9 +455,9 @@ concrete failing cases worked through the specification and the interface's regi
    * - T13
      - New scan flip-flops lengthen the macro's chains, and the freeze table and the proof were missing.
      - Medium
-     - A row in the Changes after the RTL freeze, an equivalence proof with the test never started, and the scan table
-       of the integration notes recounted from the final netlist.
-     - Scan shift simulation; the proof.
+     - A row in the Changes after the RTL freeze, and the scan table of the integration notes recounted from the
+       final netlist. The equivalence proof with the test never started was not made (see that row).
+     - Scan shift simulation, once the macro is laid out.
    * - T14
      - The outcome of a read in the clock of a first failure, a start in the clock in which a test ends, and writes to
        the read-only test registers were not stated.
