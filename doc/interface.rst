@@ -498,8 +498,8 @@ Requests that meet
      - The stream is accepted and counted, and its samples are lost in the banks under test. A trigger acts on the
        sequencer, which loads test data from a waypoint memory under test. Frames run as usual, with every element
        muted, whether frames run or not: a frame that carries a set has ``dac_strobe`` high in its beats and
-       ``dac_data`` zero. ``dac_mute`` is taken again at the first frame start after ``DONE``, and the first eight
-       frames after ``DONE`` carry zeros.
+       ``dac_data`` zero. ``dac_mute`` is taken again from the frame that starts at the edge at which ``DONE`` rises,
+       and the first eight frames that start at or after that edge carry zeros.
    * - ``rst_n`` during a memory test
      - The test ends as ``rst_n`` falls, the memories return to the function with undefined contents, and the test's
        registers read zero. The first access after the reset works normally.

@@ -662,8 +662,8 @@ While a test runs:
 
 - Every element is muted from the start, whether frames run or not, and each element's mute history is held as if
   ``dac_mute`` had been high at every frame start. ``dac_strobe`` keeps the beats of each frame that carries a set,
-  and ``dac_data`` is zero. The first eight frames that start after ``DONE`` also carry zeros, and then the mutes
-  follow ``dac_mute`` again, by the rule in Mutes.
+  and ``dac_data`` is zero. The first eight frames that start at or after the edge at which ``DONE`` rises also carry
+  zeros, and then the mutes follow ``dac_mute`` again, by the rule in Mutes.
 - The stream, ``sweep_trigger``, ``dac_frame`` and the APB registers work as usual. Writes of samples to a selected
   bank and of a committed waypoint to a selected waypoint memory are lost, and reads of a selected memory return the
   test's data to the window and the sequencer.

@@ -41,13 +41,10 @@ module tb_dac_monitor #(
   int           early_frames = 0;
   bit   [5:0]   frame_history = '0;
   int           mute_count [8];
-  int           other_count [8];
   logic [7:0]   mute_now = '0;
-  logic [7:0]   other_now = '0;
   longint       start_edge = 0;
   longint       frame_edge = 0;
   logic [7:0]   frame_own = '0;
-  logic [7:0]   frame_other = '0;
   logic [7:0]   frame_mute = '0;
   logic [7:0]   frame_maybe = '0;
   bit           frame_strobe = 1'b0;
@@ -89,7 +86,6 @@ module tb_dac_monitor #(
     end
     for (int e = 0; e < 8; e++) begin
       mute_count[e] = 0;
-      other_count[e] = 0;
     end
     if (!$value$plusargs("errors=%d", error_limit)) begin
       error_limit = 1;
@@ -117,8 +113,8 @@ module tb_dac_monitor #(
   task automatic test_masks();
     longint launch;
     logic [7:0] beat_elements;
-    frame_mute = frame_own & frame_other;
-    frame_maybe = frame_own ^ frame_other;
+    frame_mute = frame_own;
+    frame_maybe = '0;
     if (test_known && frame_edge > test_start && frame_edge <= test_done) begin
       frame_mute = 8'hFF;
     end else if (test_pending && frame_edge >= pending_edge) begin
@@ -272,7 +268,6 @@ module tb_dac_monitor #(
     frame_open = 1'b0;
     for (int e = 0; e < 8; e++) begin
       mute_count[e] = 0;
-      other_count[e] = 0;
     end
     test_pending = 1'b0;
     test_known = 1'b0;
@@ -352,32 +347,24 @@ module tb_dac_monitor #(
       tail_reported = 1'b0;
       for (int e = 0; e < 8; e++) begin
         mute_count[e] = 8;
-        other_count[e] = 8;
       end
     end
     last_edge_ns = $realtime / 1ns;
 
     // Mute an element in a frame whose start or any of the eight before sampled its mute high. A test holds each
-    // element's count full until DONE. Whether a frame that starts at the edge of DONE is the test's or the first
-    // after it is left open, so a second count takes it as the first after DONE, and an element muted by one count
-    // alone may be sent either way.
+    // element's count full for the frames that start before DONE. A frame that starts at the edge of DONE is the
+    // first of the eight after it, since the mute history stops being held at that edge.
     if (frame_start) begin
       start_edge = cycle + 1;
       for (int e = 0; e < 8; e++) begin
         mute_now[e] = dac_mute[e] || mute_count[e] > 0;
-        other_now[e] = dac_mute[e] || other_count[e] > 0;
-        if ((test_known && start_edge <= test_done) || dac_mute[e]) begin
+        if ((test_known && start_edge < test_done) || dac_mute[e]) begin
           mute_count[e] = 8;
         end else if (mute_count[e] > 0) begin
           mute_count[e] = mute_count[e] - 1;
         end
-        if ((test_known && start_edge < test_done) || dac_mute[e]) begin
-          other_count[e] = 8;
-        end else if (other_count[e] > 0) begin
-          other_count[e] = other_count[e] - 1;
-        end
       end
-      if (test_known && !tail_reported && start_edge > test_done) begin
+      if (test_known && !tail_reported && start_edge >= test_done) begin
         tail_reported = 1'b1;
         $display("tb: the first frame after DONE at clock %0d starts at clock %0d", test_done, start_edge);
       end
@@ -423,7 +410,6 @@ module tb_dac_monitor #(
           frame_open = 1'b1;
           frame_strobe = dac_strobe;
           frame_own = mute_now;
-          frame_other = other_now;
           frame_edge = start_edge;
           frame_data = '0;
         end

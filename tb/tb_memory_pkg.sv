@@ -7,8 +7,11 @@ package tb_memory_pkg;
   localparam int BACKGROUND_OPERATIONS = 2560;
   localparam int OPERATIONS = 7 * BACKGROUND_OPERATIONS;
 
+  // Clocks without an operation after each background but the last
+  localparam int IDLE_CLOCKS = 2;
+
   // Edges from the start to DONE, and from the start to the edge at which a memory first sees BIST_EN high
-  localparam int TEST_LENGTH = 17927;
+  localparam int TEST_LENGTH = 17939;
   localparam int RISE_EDGE = 4;
 
   // Fault kinds
@@ -95,6 +98,14 @@ package tb_memory_pkg;
       write = 1'b0;
       inverted = 1'b0;
     end
+  endfunction
+
+  // Clocks from the operation before to this one, which is longer at the first of a background after the first
+  function automatic int operation_gap(input int number);
+    if (number > 0 && number % BACKGROUND_OPERATIONS == 0) begin
+      return 1 + IDLE_CLOCKS;
+    end
+    return 1;
   endfunction
 
   function automatic logic [63:0] background_word(input int background, input int address);

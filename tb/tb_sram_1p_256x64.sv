@@ -136,9 +136,9 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
       rule_error(number, $sformatf("the first operation comes %0d clocks after BIST_EN rises, not 1",
                                    edges - rise_edge));
       next_operation = -2;
-    end else if (next_operation > 0 && edges != last_operation_edge + 1) begin
-      rule_error(number, $sformatf("%s comes %0d clocks after the last", describe(next_operation),
-                                   edges - last_operation_edge));
+    end else if (next_operation > 0 && edges != last_operation_edge + operation_gap(next_operation)) begin
+      rule_error(number, $sformatf("%s comes %0d clocks after the last, not %0d", describe(next_operation),
+                                   edges - last_operation_edge, operation_gap(next_operation)));
       next_operation = -2;
     end else if (A_BIST_WEN === 1'b1 && A_BIST_REN === 1'b1) begin
       rule_error(number, $sformatf("%s both reads and writes", describe(next_operation)));
@@ -219,12 +219,17 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
         rule_error(number, "a functional enable is high during the test");
       end
 
-      // Follow the operations of the test, one a clock in the order of the algorithm
+      // Follow the operations of the test in the order of the algorithm, one a clock but for the idle clocks
+      // after each background, in which every BIST enable must stay low
       if (bist && next_operation >= 0) begin
         if (operation) begin
           check_operation();
-        end else if (next_operation > 0 && next_operation < OPERATIONS) begin
+        end else if (next_operation > 0 && next_operation < OPERATIONS
+                     && edges >= last_operation_edge + operation_gap(next_operation)) begin
           rule_error(number, $sformatf("no operation where operation %0d is due", next_operation));
+          next_operation = -2;
+        end else if (A_BIST_MEN !== 1'b0) begin
+          rule_error(number, "a BIST enable is high in a clock without an operation");
           next_operation = -2;
         end
       end

@@ -184,9 +184,9 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       rule_error(number, $sformatf("the first operation comes %0d clocks after BIST_EN rises, not 1",
                                    edges - rise_edge));
       next_operation = -2;
-    end else if (next_operation > 0 && edges != last_operation_edge + 1) begin
-      rule_error(number, $sformatf("%s comes %0d clocks after the last", describe(next_operation),
-                                   edges - last_operation_edge));
+    end else if (next_operation > 0 && edges != last_operation_edge + operation_gap(next_operation)) begin
+      rule_error(number, $sformatf("%s comes %0d clocks after the last, not %0d", describe(next_operation),
+                                   edges - last_operation_edge, operation_gap(next_operation)));
       next_operation = -2;
     end else if (write && !(port_a && !port_b && A_BIST_WEN === 1'b1 && A_BIST_REN === 1'b0)) begin
       rule_error(number, $sformatf("%s is not a write on port A", describe(next_operation)));
@@ -282,12 +282,17 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
         rule_error(number, "a functional enable is high during the test");
       end
 
-      // Follow the operations of the test, one a clock in the order of the algorithm
+      // Follow the operations of the test in the order of the algorithm, one a clock but for the idle clocks
+      // after each background, in which every BIST enable must stay low
       if (bist && next_operation >= 0) begin
         if (port_a || port_b) begin
           check_operation(port_a, port_b);
-        end else if (next_operation > 0 && next_operation < OPERATIONS) begin
+        end else if (next_operation > 0 && next_operation < OPERATIONS
+                     && edges >= last_operation_edge + operation_gap(next_operation)) begin
           rule_error(number, $sformatf("no operation where operation %0d is due", next_operation));
+          next_operation = -2;
+        end else if (A_BIST_MEN !== 1'b0 || B_BIST_MEN !== 1'b0) begin
+          rule_error(number, "a BIST enable is high in a clock without an operation");
           next_operation = -2;
         end
       end else if (!in_reset && !bist && (port_a || port_b) && (A_BIST_EN === 1'b1 || B_BIST_EN === 1'b1)) begin

@@ -102,9 +102,11 @@ START = 1 << 31
 BUSY = 1 << 0
 DONE = 1 << 1
 FAIL_SHIFT = 16
-MBIST_LENGTH = 17927
+MBIST_LENGTH = 17939
 WORDS = 256
 BACKGROUND_OPERATIONS = 2560
+IDLE_CLOCKS = 2
+FIRST_OPERATION_EDGE = 4
 
 # Clocks before DONE from which the bench polls MBIST_STATUS
 POLL_LEAD = 48
@@ -801,6 +803,16 @@ class Fault:
 
     def width(self):
         return 32 if self.memory < 8 else 64
+
+
+# Edge after the start edge at which a stage drives an operation, with the idle clocks after each background
+def operation_edge(number):
+    return FIRST_OPERATION_EDGE + number + IDLE_CLOCKS * (number // BACKGROUND_OPERATIONS)
+
+
+# Check the schedule: the last read at edge 17,935 and DONE four edges after it
+if operation_edge(7 * BACKGROUND_OPERATIONS - 1) + 4 != MBIST_LENGTH:
+    raise ValueError("the memory test's last operation does not fall four edges before DONE")
 
 
 def first_failure(fault, contents=0):
@@ -1916,8 +1928,8 @@ def run_mbist():
     segment.drain()
 
     # Four banks alone: their samples read as zero, the others' and the scenario stay. The stream starts again two
-    # clocks after DONE and a frame starts in the clock before DONE, so the first set that follows dac_mute again
-    # tells a DONE one clock early.
+    # clocks after DONE and a frame starts at the edge before DONE, which is the test's, so the first set that
+    # follows dac_mute again tells a DONE one clock early.
     case.say("four banks")
     case.mbist_start(0x0A5)
     case.mbist_poll()
@@ -1955,9 +1967,9 @@ def run_mbist_faults():
 
         # FAIL is set at the first failing read, and FAIL_AT reads it while the test runs
         if number > 2000:
-            case.mbist_at(number - 1000)
+            case.mbist_at(operation_edge(number - 1000))
             case.mbist_poll()
-        case.mbist_at(number + 200)
+        case.mbist_at(operation_edge(number) + 200)
         case.mbist_poll(must=bit)
         address, element, background, bits = failure
         case.read(fail_at(fault.memory), address | (element << 8) | (background << 12))
@@ -2061,9 +2073,10 @@ def run_mbist_midtest():
 
     # Keep the tested banks' samples clear of DONE and the others running across it: samples 522 to 527 of banks 2
     # to 7 start 12 clocks before DONE, so sample 521 and the tested ones before it are lost, and sample 528 comes
-    # after DONE. The outputs from sample 522 on read the banks after DONE or are sent muted. A frame starts in the
-    # clock after DONE, so the first set that follows dac_mute again tells a DONE one clock late.
-    case.mbist_frame(1)
+    # after DONE. The outputs from sample 522 on read the banks after DONE or are sent muted. A frame starts at the
+    # edge of DONE, the first of the eight after it, so the first set that follows dac_mute again tells a DONE one
+    # clock late.
+    case.mbist_frame(0)
     case.mbist_at(MBIST_LENGTH - 4 * 10 - 40)
     segment.stream(10)
     case.mbist_hold(522, -12, lost=521)
