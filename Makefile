@@ -211,7 +211,9 @@ check-floorplan-fails: build/rte_tile/9_detail_place.odb scripts/check_floorplan
 	for check in pins layers chains bit-slices; do \
 	    grep -q "^FAIL  $$check" build/rte_tile/logs/check_floorplan_bad.log || { echo "missed $$check"; exit 1; }; \
 	done
-	echo "check-floorplan-fails: the spoiled tile failed as expected"
+	! LEVEL=rte_tile START_MARGIN=0 $(PNR_RUN) -log build/rte_tile/logs/check_floorplan_start.log scripts/check_floorplan.tcl
+	grep -q "^FAIL  utilization" build/rte_tile/logs/check_floorplan_start.log
+	echo "check-floorplan-fails: the spoiled tile and a start with no margin failed as expected"
 
 # Constraints and taps of each placed level
 early: build/rte_tile/9_detail_place.odb build/wrangel_rte/9_detail_place.odb

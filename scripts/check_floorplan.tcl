@@ -53,18 +53,29 @@ foreach inst [$block getInsts] {
 }
 
 # Check the starting utilization
-# The tile counts its cells over its core, the macro its own cells and memories over the core below the tiles.
+# The tile counts its cells over its core, the macro its own cells and memories over the core below the tiles. The
+# outline was sized from the RTL freeze's areas, which must start at the target. Logic added since then starts the
+# placement denser, by at most start_margin points.
 set problems {}
+set start_margin [expr {[info exists ::env(START_MARGIN)] ? $::env(START_MARGIN) : 5.0}]
 if {$level eq "rte_tile"} {
     set used $plan_tile_cells
+    set frozen $outline_tile_cells
     set area [expr {($plan_tile_width - 2 * $plan_tile_margin_x) * ($plan_tile_height - 2 * $plan_tile_margin_y)}]
 } else {
     set used [expr {$plan_top_cells + $plan_memories}]
+    set frozen [expr {$outline_top_cells + $plan_memories}]
     set area [expr {($plan_die_width - 2 * $plan_margin_x) * $plan_band_height}]
 }
 set start [expr {100.0 * $used / $area}]
-if {abs($start - 100 * $utilization) > 1.5} {
-    lappend problems [format "starting utilization %.1f%%, target %.0f%%" $start [expr {100 * $utilization}]]
+set start_frozen [expr {100.0 * $frozen / $area}]
+if {abs($start_frozen - 100 * $utilization) > 1.5} {
+    lappend problems [format "starting utilization at the RTL freeze %.1f%%, target %.0f%%" $start_frozen \
+        [expr {100 * $utilization}]]
+}
+if {$start - 100 * $utilization > $start_margin} {
+    lappend problems [format "starting utilization %.1f%%, more than %.1f points over the target %.0f%%" $start \
+        $start_margin [expr {100 * $utilization}]]
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set placed 0.0
@@ -72,8 +83,8 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} { set placed [expr {$placed + double([$master getWidth]) * [$master getHeight]}] }
 }
-puts [format "check_floorplan: %s starts at %.1f%% (target %.0f%%), its placed cells cover %.1f%% of the core" $level $start \
-    [expr {100 * $utilization}] [expr {100 * $placed / $core_area}]]
+puts [format "check_floorplan: %s starts at %.1f%% (%.1f%% at the RTL freeze, target %.0f%%), its placed cells cover %.1f%% of the core" \
+    $level $start $start_frozen [expr {100 * $utilization}] [expr {100 * $placed / $core_area}]]
 verdict utilization $problems
 
 # Check the outline
