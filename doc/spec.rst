@@ -573,7 +573,8 @@ The test detects these faults in every selected memory:
 
 A stuck bit on a read or write port, or a stuck address line, shows in the same way as a stuck cell or an address
 decoder fault. The testbench's own models of the memories inject a stuck read bit, an address fault, a write fault,
-two couplings between bits of one word and two couplings between words (an idempotent and an inversion coupling).
+two couplings between bits of one word and three couplings between words (two idempotent and an inversion
+coupling).
 The other faults rest on the known coverage of March C- and are not simulated.
 The bit-write masks are not tested: the function writes whole words, and the test holds every mask bit at 1.
 

@@ -850,8 +850,8 @@ def first_failure(fault, contents=0):
     return None
 
 
-# One fault of each kind, each in a memory of its own. The write fault needs zero in its word before the test,
-# which the tests before it leave.
+# One fault of each kind and a second idempotent coupling, each in a memory of its own. The write fault needs zero in
+# its word before the test, which the tests before it leave.
 FAULTS = [
     Fault("read stuck", FAULT_READ_STUCK, memory=5, bit=10, value=1, expected=(1, 1, 0, 0x400)),
     Fault("address stuck", FAULT_ADDRESS_STUCK, memory=10, bit=4, value=0,
@@ -863,6 +863,8 @@ FAULTS = [
     Fault("word inverted", FAULT_COUPLING_INVERT, memory=9, bit=37, address=198, victim=74,
           expected=(74, 3, 0, 1 << 37)),
     Fault("read coupled", FAULT_READ_FOLLOW, memory=3, bit=13, other=5, expected=(0, 1, 3, 1 << 13)),
+    Fault("words coupled down", FAULT_COUPLING_SET, memory=4, bit=21, address=200, victim=37,
+          expected=(37, 4, 0, 1 << 21)),
 ]
 
 
@@ -1946,7 +1948,7 @@ def run_mbist():
 
 
 def run_mbist_faults():
-    case = Case("mbist_faults", seed=24, watchdog_us=1300)
+    case = Case("mbist_faults", seed=24, watchdog_us=1500)
     case.reset()
     case.frame(3)
     previous = None
