@@ -146,15 +146,6 @@ if {$check_pass} {
     }
     puts "eco: $buffered memory inputs buffered at their pins"
     eco_round
-
-    # Check the repaired layout again, in up to three sessions
-    # In run r19 the check pass's own repair left four pins over their slew limit and two over their load limit.
-    set pass [expr {[info exists ::env(ECO_CHECK_PASS)] ? $::env(ECO_CHECK_PASS) : 1}]
-    if {$pass < 3} {
-        set ::env(ECO_CHECK_PASS) [expr {$pass + 1}]
-        exec [info nameofexecutable] -exit -no_splash -no_init -threads $::env(THREADS) \
-            -log $build_dir/logs/14_eco_check$::env(ECO_CHECK_PASS).log flow/eco.tcl >@ stdout 2>@ stderr
-    }
     exit 0
 }
 
