@@ -352,6 +352,29 @@ log, read again, gives 632.
      - 0
      - 5,983,548
      - 80.1% (tiles counted as macros)
+   * - r19
+     - ``ee82166``
+     - ``rte_tile``
+     - development build with the memory test, sign-off FAIL on the record of release 1.3's figures alone
+     - +0.412
+     - 0.000
+     - +0.127
+     - not read
+     - 0
+     - 830,530
+     - not read
+   * - r19
+     - ``ee82166``
+     - ``wrangel_rte``
+     - development build with the memory test, routed and ECO; sign-off stopped during DRC and LVS; figures from
+       the flow's check pass (sign-off's slack check passed)
+     - +0.069
+     - 0.000
+     - +0.130
+     - 3,589
+     - not run
+     - 5,983,548
+     - 56.3% at the start
 
 Records of the runs that decided something:
 
@@ -371,3 +394,5 @@ Records of the runs that decided something:
   gating plan that follows from it.
 - ``r17_r18_release_1_3.rst``: release 1.3, the clock gates, the designed clock trees of both levels, the power before
   and after, and the release run.
+- ``r19_memory_test_layout.rst``: the memory test laid out, the builds whose global routing failed and the RTL change
+  that made the macro route, and the first sign-off of the layout with what it left open.
