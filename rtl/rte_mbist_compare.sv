@@ -45,6 +45,7 @@ module rte_mbist_compare #(
   logic [1:0]       pending_odd;
   logic             comparing;
   logic [WIDTH-1:0] word;
+  logic [WIDTH-1:0] compared_data;
   logic [WIDTH-1:0] difference;
   logic             capture;
   logic [WIDTH-1:0] bits_kept;
@@ -146,7 +147,11 @@ module rte_mbist_compare #(
   end
 
   // Compare the read register with the expected word and keep the first failing bits
-  assign difference = read_data ^ word;
+  // Pass the read register to the compare only in a compare clock
+  // The read register follows every functional read of the memory, and the compare logic behind it would switch
+  // with each one. Held at zero, it leaves the difference at the word, which the idle stage keeps still.
+  assign compared_data = comparing ? read_data : '0;
+  assign difference = compared_data ^ word;
   assign capture = read_pending[1] && (difference != '0) && !fail;
 
   assign result_enable = test_clear || capture || result_load;
