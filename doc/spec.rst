@@ -615,7 +615,9 @@ keeps the bits that differ (read data XOR expected word) and signals the failure
 address, element and background of that read. Later failures of the memory are not recorded.
 
 The controller's and the stages' registers are clocked through ``rte_clock_gate`` gates that are closed while no test
-runs, except for the ``MBIST_CTRL`` and result registers, which load only on a start, a write or a first failure.
+runs, except for the ``MBIST_CTRL`` and result registers, which load only on a start, a write or a first failure. A
+stage passes the read register to its compare only in a compare clock, so that the idle stage does not switch with the
+function's reads.
 
 The edges below count from the clock edge at which the register file takes the ``MBIST_CTRL`` write that starts
 the test. A stage drives its memory's pins from its registers, so the memory acts on them at the next edge.
