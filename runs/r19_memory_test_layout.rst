@@ -184,3 +184,15 @@ against 28.51 mW in release 1.3 and the memories 13.09 mW (an estimate from thei
 The test's registers are clocked only during a test, but their data inputs and the compare logic follow each
 functional read of the memories, and the clock tree reaches 35 more gates in the three channels. The goal is not met
 on this layout.
+
+Build after r19
+---------------
+
+Commit ``313e413`` holds each stage's compare input at zero outside its compare clocks, so that the idle test does not
+switch with the function's reads, which the power table above shows it doing. Its build (started with ``make
+signoff`` at commit ``313e413`` in the same build folder) placed and routed the macro again. Global routing ended with
+6,336 of total congestion against r19's 3,589, and setup after its repair at -6.319 ns against r19's -3.905 ns. The
+worst path ran from ``u_bank0.u_test.high_kept`` along the chain of failing bits to ``u_regs.response_rdata[0]``,
+through an ``sg13g2_a22oi_1`` of 5.384 ns on a long wire. The detailed router was still converging after 50 minutes
+(87 to 252 violations in its tenth and eleventh iterations) when this record was written, so this build gives no
+figure yet, and whether the compare gating meets the power goal is not known.
