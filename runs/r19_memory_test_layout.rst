@@ -193,6 +193,8 @@ switch with the function's reads, which the power table above shows it doing. It
 signoff`` at commit ``313e413`` in the same build folder) placed and routed the macro again. Global routing ended with
 6,336 of total congestion against r19's 3,589, and setup after its repair at -6.319 ns against r19's -3.905 ns. The
 worst path ran from ``u_bank0.u_test.high_kept`` along the chain of failing bits to ``u_regs.response_rdata[0]``,
-through an ``sg13g2_a22oi_1`` of 5.384 ns on a long wire. The detailed router was still converging after 50 minutes
-(87 to 252 violations in its tenth and eleventh iterations) when this record was written, so this build gives no
-figure yet, and whether the compare gating meets the power goal is not known.
+through an ``sg13g2_a22oi_1`` of 5.384 ns on a long wire. The detailed router ended after about an hour with 40
+violations, and the finishing stage stopped, since the extraction found 39 shorts and kept no parasitics
+(``RCX-0577``). This build gives no timing or power figure, and whether the compare gating meets the power goal is not
+known. The same floorplan routed clean in r19, so the stages' channels and the chain of failing bits leave the macro
+close to its routing limit: a small change in the netlist decides whether it routes.
