@@ -552,7 +552,8 @@ after ``DONE``, and the function needs the waypoints reloaded and ``rst_n`` befo
 again. Do not use scan during a test.
 
 The memories take about 54 mW during a test instead of about 13 mW (an estimate from their Liberty tables), and the
-tiles' lanes stop. The macro's power and static drop on a test run are given under Power.
+tiles' lanes stop. The macro's power and static drop on a test run come from ``make power-mbist``, which has not
+yet been run on a layout with the test.
 
 Bring-up
 --------
