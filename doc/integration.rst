@@ -552,8 +552,9 @@ after ``DONE``, and the function needs the waypoints reloaded and ``rst_n`` befo
 again. Do not use scan during a test.
 
 The memories take about 54 mW during a test instead of about 13 mW (an estimate from their Liberty tables), and the
-tiles' lanes stop. The macro's power and static drop on a test run come from ``make power-mbist``, which has not
-yet been run on a layout with the test.
+tiles' lanes stop. The macro's power and static drop on a test run come from ``make power-mbist``. On a development
+layout it gave 176.9 mW, with the memories at 39.9 mW and the tiles counted at their workload power, and a static
+drop of 0.15% (an estimate, run record *Run r19: the memory test laid out*).
 
 Bring-up
 --------

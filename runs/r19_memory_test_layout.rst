@@ -198,3 +198,37 @@ violations, and the finishing stage stopped, since the extraction found 39 short
 (``RCX-0577``). This build gives no timing or power figure, and whether the compare gating meets the power goal is not
 known. The same floorplan routed clean in r19, so the stages' channels and the chain of failing bits leave the macro
 close to its routing limit: a small change in the netlist decides whether it routes.
+
+Power and static drop of the test run
+-------------------------------------
+
+``make power-mbist`` ran its two checks (``signoff run signoff/wrangel_rte_mbist.toml --only power,ir``) on the
+layout that build folder held at the stop: r19's macro after the three ECO check passes of commit ``cea78e8``
+(setup -0.136 ns), with the activity of the bench's ``test=mbist_power`` run simulated on the RTL of commit
+``f16bb43``. That RTL holds the compare input at zero, and the layout's netlist predates it, so the figures below are
+estimates. The workload was run the same way on the same layout for comparison.
+
+.. code-block:: text
+
+   wrangel_rte-mbist: PASS power, PASS ir   power_mw=176.91   drop 0.15% (VDD), 0.14% (VSS)
+   wrangel_rte:       PASS power, PASS ir   power_mw=149.59   drop 0.15% (VDD), 0.14% (VSS)
+
+.. list-table:: The macro's power by part (sign-off table, typical corner, mW)
+   :header-rows: 1
+
+   * - Part
+     - Workload
+     - Memory test run
+   * - The macro's own cells
+     - 31.37
+     - 31.90
+   * - The eleven memories (an estimate from their Liberty model)
+     - 13.09
+     - 39.87
+   * - Four tiles, each at its own workload figure
+     - 105.14
+     - 105.14
+
+The memories take 39.9 mW during the test, below the specification's estimate of about 54 mW, and the static drop
+stays at 0.15%, within the macro's 1% share. The tiles are counted at their workload power although the test stops
+every lane, so the test run's total is an upper bound.
