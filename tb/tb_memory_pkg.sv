@@ -146,6 +146,33 @@ package tb_memory_pkg;
     return fault_kind != FAULT_NONE && fault_memory == memory;
   endfunction
 
+  // Apply a fault of the read data pins
+  function automatic logic [63:0] read_fault(input int memory, input logic [63:0] word);
+    logic [63:0] result;
+    result = word;
+    if (faulty(memory) && fault_kind == FAULT_READ_STUCK) begin
+      result[fault_bit] = fault_value[0];
+    end else if (faulty(memory) && fault_kind == FAULT_READ_FOLLOW) begin
+      result[fault_bit] = word[fault_other];
+    end
+    return result;
+  endfunction
+
+  // Apply a fault of the BIST pins of a writing port to the operation that they carry
+  function automatic void bist_port_fault(input int memory, inout logic [7:0] address, inout logic write,
+                                          inout logic [63:0] data);
+    if (!faulty(memory)) begin
+      return;
+    end
+    if (fault_kind == FAULT_ADDRESS_STUCK) begin
+      address[fault_bit] = fault_value[0];
+    end else if (fault_kind == FAULT_WRITE_DROP && address == fault_address[7:0]) begin
+      write = 1'b0;
+    end else if (fault_kind == FAULT_DATA_FOLLOW) begin
+      data[fault_bit] = data[fault_other];
+    end
+  endfunction
+
   // Count a broken rule of the memory test at a memory's pins
   function automatic void rule_error(input int memory, input string message);
     if (memory < 0) begin

@@ -45,18 +45,6 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
 
   assign A_DOUT = read_data;
 
-  // Apply a fault of the read data pins
-  function automatic logic [63:0] read_pins(input logic [63:0] word);
-    logic [63:0] result;
-    result = word;
-    if (faulty(number) && fault_kind == FAULT_READ_STUCK) begin
-      result[fault_bit] = fault_value[0];
-    end else if (faulty(number) && fault_kind == FAULT_READ_FOLLOW) begin
-      result[fault_bit] = word[fault_other];
-    end
-    return result;
-  endfunction
-
   // Read or write one word, with the faults of the BIST pins and the cells
   always @(posedge clock) begin
     logic        write;
@@ -67,20 +55,14 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
     write = write_enable;
     address = address_pins;
     data = data_pins;
-    if (A_BIST_EN == 1'b1 && faulty(number)) begin
-      if (fault_kind == FAULT_ADDRESS_STUCK) begin
-        address[fault_bit] = fault_value[0];
-      end else if (fault_kind == FAULT_WRITE_DROP && address == fault_address[7:0]) begin
-        write = 1'b0;
-      end else if (fault_kind == FAULT_DATA_FOLLOW) begin
-        data[fault_bit] = data[fault_other];
-      end
+    if (A_BIST_EN == 1'b1) begin
+      bist_port_fault(number, address, write, data);
     end
     if (enable == 1'b1 && write == 1'b1) begin
       word = (memory[address] & ~mask) | (data & mask);
       memory[address] <= word;
       if (read_enable == 1'b1) begin
-        read_data <= read_pins(word);
+        read_data <= read_fault(number, word);
       end
 
       // Couple a falling bit at the aggressor into the victim
@@ -94,7 +76,7 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
         end
       end
     end else if (enable == 1'b1 && read_enable == 1'b1) begin
-      read_data <= read_pins(memory[address]);
+      read_data <= read_fault(number, memory[address]);
     end
   end
 

@@ -88,38 +88,20 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     end
   endtask
 
-  // Apply a fault of the read data pins
-  function automatic logic [31:0] read_pins(input logic [31:0] word);
-    logic [31:0] result;
-    result = word;
-    if (faulty(number) && fault_kind == FAULT_READ_STUCK) begin
-      result[fault_bit] = fault_value[0];
-    end else if (faulty(number) && fault_kind == FAULT_READ_FOLLOW) begin
-      result[fault_bit] = word[fault_other];
-    end
-    return result;
-  endfunction
-
   // Port A, with the faults of its BIST pins
   always @(posedge a_clock) begin
     logic        write;
     logic [7:0]  address;
-    logic [31:0] data;
+    logic [63:0] data;
     logic [31:0] word;
     write = a_write;
     address = a_address;
-    data = a_data;
-    if (A_BIST_EN == 1'b1 && faulty(number)) begin
-      if (fault_kind == FAULT_ADDRESS_STUCK) begin
-        address[fault_bit] = fault_value[0];
-      end else if (fault_kind == FAULT_WRITE_DROP && address == fault_address[7:0]) begin
-        write = 1'b0;
-      end else if (fault_kind == FAULT_DATA_FOLLOW) begin
-        data[fault_bit] = data[fault_other];
-      end
+    data = 64'(a_data);
+    if (A_BIST_EN == 1'b1) begin
+      bist_port_fault(number, address, write, data);
     end
     if (a_enable == 1'b1 && write == 1'b1) begin
-      word = (memory[address] & ~a_mask) | (data & a_mask);
+      word = (memory[address] & ~a_mask) | (data[31:0] & a_mask);
       memory[address] <= word;
       couple(address, memory[address], word);
       if (a_read == 1'b1) begin
@@ -138,10 +120,10 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       memory[b_address] <= word;
       couple(b_address, memory[b_address], word);
       if (b_read == 1'b1) begin
-        read_b <= read_pins(word);
+        read_b <= 32'(read_fault(number, 64'(word)));
       end
     end else if (b_enable == 1'b1 && b_read == 1'b1) begin
-      read_b <= read_pins(memory[b_address]);
+      read_b <= 32'(read_fault(number, 64'(memory[b_address])));
     end
   end
 
