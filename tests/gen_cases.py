@@ -1987,6 +1987,18 @@ def run_mbist_faults():
     return case
 
 
+# Start a test of every memory, cut it with rst_n so many clocks in, and check that the test's registers clear
+def cut_test(case, clocks, apb):
+    case.mbist_start(ALL_MEMORIES)
+    case.mbist_at(clocks)
+    segment = case.reset(apb=apb)
+    case.command(OP_MBIST_CUT)
+    case.read(MBIST_STATUS, 0)
+    case.read(MBIST_CTRL, 0)
+    case.mbist_results()
+    return segment
+
+
 def run_mbist_midtest():
     case = Case("mbist_midtest", seed=26, watchdog_us=900)
     tx, elements, scale, offset, lists = workload_scenario()
@@ -2129,13 +2141,7 @@ def run_mbist_midtest():
 
     # rst_n alone cuts the test
     case.say("rst_n")
-    case.mbist_start(ALL_MEMORIES)
-    case.mbist_at(5000)
-    segment = case.reset(apb=False)
-    case.command(OP_MBIST_CUT)
-    case.read(MBIST_STATUS, 0)
-    case.read(MBIST_CTRL, 0)
-    case.mbist_results()
+    segment = cut_test(case, 5000, apb=False)
 
     # presetn alone leaves the test running
     case.say("presetn")
@@ -2149,13 +2155,7 @@ def run_mbist_midtest():
 
     # Both resets cut the test, and the memories work again after them
     case.say("both resets")
-    case.mbist_start(ALL_MEMORIES)
-    case.mbist_at(9000)
-    segment = case.reset()
-    case.command(OP_MBIST_CUT)
-    case.read(MBIST_STATUS, 0)
-    case.read(MBIST_CTRL, 0)
-    case.mbist_results()
+    segment = cut_test(case, 9000, apb=True)
     program(segment, tx, scale, PHASE_77GHZ, offset, elements, lists)
     segment.stream(256, align=2)
     case.finish()
