@@ -35,17 +35,13 @@ proc channel_rows {top {count ""}} {
     return [lmap entry [lrange [lsort -integer -index 0 $rows] 0 [expr {$count - 1}]] { lindex $entry 1 }]
 }
 
-# Put each register over its pin, in the row where it lands nearest
-# Registers go west to east, each row keeping its next free site, so none overlaps another.
+# Fix a register in the row where it lands nearest its wanted left edge, after the registers already in that row
+# Each row keeps its next free site, so that none overlaps another. Returns the place and row, or nothing without a row.
 set site [expr {round(0.48 * $dbu)}]
-set record {}
-set farthest 0
-foreach capture [lsort -integer -index 0 $captures] {
-    lassign $capture x top register memory pin
-    set width [[$register getMaster] getWidth]
-    set wanted [expr {$x - $width / 2}]
+proc place_in_rows {register wanted rows} {
+    global next_free site
     set best ""
-    foreach channel_row [channel_rows $top] {
+    foreach channel_row $rows {
         set row_left [[$channel_row getBBox] xMin]
         set key [$channel_row getName],[[$channel_row getBBox] yMin]
         if {![info exists next_free($key)]} { set next_free($key) $row_left }
@@ -53,12 +49,24 @@ foreach capture [lsort -integer -index 0 $captures] {
         set cost [expr {abs($place - $wanted)}]
         if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $place $channel_row $key] }
     }
-    if {$best eq ""} { error "memory_registers: no channel row above $memory" }
+    if {$best eq ""} { return {} }
     lassign $best cost place channel_row key
     $register setOrient [$channel_row getOrient]
     $register setLocation $place [[$channel_row getBBox] yMin]
     $register setPlacementStatus FIRM
-    set next_free($key) [expr {$place + $width}]
+    set next_free($key) [expr {$place + [[$register getMaster] getWidth]}]
+    return [list $place $channel_row]
+}
+
+# Put each register over its pin, west to east
+set record {}
+set farthest 0
+foreach capture [lsort -integer -index 0 $captures] {
+    lassign $capture x top register memory pin
+    set width [[$register getMaster] getWidth]
+    set landed [place_in_rows $register [expr {$x - $width / 2}] [channel_rows $top]]
+    if {![llength $landed]} { error "memory_registers: no channel row above $memory" }
+    lassign $landed place channel_row
     set distance [expr {abs($place + $width / 2 - $x) + abs([[$channel_row getBBox] yMin] - $top)}]
     set farthest [expr {max($farthest, $distance)}]
     lappend record [list [$register getName] $memory $pin [ord::dbu_to_microns $place] \
@@ -130,22 +138,8 @@ foreach memory [lmap entry [lsort -integer -index 0 $memories] { lindex $entry 1
     set stage_farthest 0
     foreach entry [lsort -integer -index 0 $wanted] {
         lassign $entry x register pin
-        set register_width [[$register getMaster] getWidth]
-        set left [expr {$x - $register_width / 2}]
-        set best ""
-        foreach channel_row $rows {
-            set row_left [[$channel_row getBBox] xMin]
-            set key [$channel_row getName],[[$channel_row getBBox] yMin]
-            if {![info exists next_free($key)]} { set next_free($key) $row_left }
-            set place [expr {$row_left + int(ceil(double(max($left, $next_free($key)) - $row_left) / $site)) * $site}]
-            set cost [expr {abs($place - $left)}]
-            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $place $channel_row $key] }
-        }
-        lassign $best cost place channel_row key
-        $register setOrient [$channel_row getOrient]
-        $register setLocation $place [[$channel_row getBBox] yMin]
-        $register setPlacementStatus FIRM
-        set next_free($key) [expr {$place + $register_width}]
+        set left [expr {$x - [[$register getMaster] getWidth] / 2}]
+        lassign [place_in_rows $register $left $rows] place channel_row
         set distance [expr {abs($place - $left) + abs([[$channel_row getBBox] yMin] - $top)}]
         set stage_farthest [expr {max($stage_farthest, $distance)}]
         lappend record [list [$register getName] [$memory getName] $pin [ord::dbu_to_microns $place] \
