@@ -43,7 +43,7 @@ proc strengthen_weak_drivers {} {
 
 # Repair limits, setup and hold with margin, and route the changes
 # The parasitics are sign-off's own corners here, so the margins stand for the router's changes alone.
-proc eco_round {{strengthen 0}} {
+proc eco_round {{strengthen 0} {limits_only 0}} {
     global block dont_use_cells decap_cells eco_setup_margin eco_hold_margin build_dir signal_layers
 
     # Note each cell's master and place, to find what the repair touches
@@ -60,12 +60,14 @@ proc eco_round {{strengthen 0}} {
     global_route -start_incremental
     set_dont_use [concat $dont_use_cells $decap_cells]
     repair_design -slew_margin 20 -cap_margin 10
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-    repair_timing -hold -hold_margin $eco_hold_margin
+    if {!$limits_only} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+        repair_timing -hold -hold_margin $eco_hold_margin
 
-    # Repair limits again behind the hold repair's delay cells
-    # In run r10 a memory data input ended at 0.391 ns of slew at the fast corner, over the memory's 0.38 ns.
-    repair_design -slew_margin 20 -cap_margin 10
+        # Repair limits again behind the hold repair's delay cells
+        # In run r10 a memory data input ended at 0.391 ns of slew at the fast corner, over the memory's 0.38 ns.
+        repair_design -slew_margin 20 -cap_margin 10
+    }
     detailed_placement
     check_placement -verbose
 
@@ -115,14 +117,20 @@ proc limit_violations {} {
 # Check the finished ECO in a fresh session, and repair once more there if it is short
 # A session that has repaired and routed keeps estimates for the nets that it changed, and in run r11 it missed a
 # memory input at 0.39 ns of slew at the fast corner (limit 0.38) that a fresh session on the same parasitics reports.
+# The check pass's own repair is checked once more in a last session, which repairs limits alone: in run r19 the
+# check pass's setup and hold repair left six pins over their slew or load limit, and repeating the whole round in
+# further sessions moved setup from +0.069 ns to -0.136 ns.
 if {$check_pass} {
+    set last_pass [info exists ::env(ECO_LAST_PASS)]
     set violations [limit_violations]
     set hold [sta::worst_slack -min]
-    if {[llength $violations] == 0 && $hold >= $eco_hold_margin / 2} {
-        puts [format "eco: check pass found no limit violation and hold %.3f ns, nothing to repair" $hold]
+    if {[llength $violations] == 0 && ($last_pass || $hold >= $eco_hold_margin / 2)} {
+        puts [format "eco: %s found no limit violation and hold %.3f ns, nothing to repair" \
+            [expr {$last_pass ? "last pass" : "check pass"}] $hold]
         exit 0
     }
-    puts [format "eco: check pass found %d limit violations and hold %.3f ns, repairing" [llength $violations] $hold]
+    puts [format "eco: %s found %d limit violations and hold %.3f ns, repairing" \
+              [expr {$last_pass ? "last pass" : "check pass"}] [llength $violations] $hold]
 
     # Put a buffer right at each memory input over its slew limit
     # Repair leaves such a pin as it is, since the memory is dont-touch (run r12: u_bank2.u_macro/A_DIN[20] at 0.39 ns of slew at the
@@ -145,7 +153,12 @@ if {$check_pass} {
         incr buffered
     }
     puts "eco: $buffered memory inputs buffered at their pins"
-    eco_round
+    eco_round 0 $last_pass
+    if {!$last_pass} {
+        set ::env(ECO_LAST_PASS) 1
+        exec [info nameofexecutable] -exit -no_splash -no_init -threads $::env(THREADS) \
+            -log $build_dir/logs/14_eco_last.log flow/eco.tcl >@ stdout 2>@ stderr
+    }
     exit 0
 }
 
