@@ -122,9 +122,6 @@ module wrangel_rte #(
   logic                    result_load;
   logic [10:0]             result_select;
   logic                    result_high;
-  // The failing bits read back through two chains of stages, ORed at the register file: banks 7 to 4 along the
-  // logic band, and the waypoint memories 0 to 2 on into banks 3 to 0, so that the lower strips send one word
-  // from bank 0, at the strips' west end, across the strip of banks 4 to 7
   logic [10:0][31:0]       result_chain;
   logic                    test_mute;
   logic                    test_clear;
@@ -318,7 +315,7 @@ module wrangel_rte #(
     .result_load         (result_load),
     .result_select       (result_select[3]),
     .result_high         (result_high),
-    .result_in           (result_chain[10]),
+    .result_in           (32'd0),
     .result_out          (result_chain[3])
   );
 
@@ -514,7 +511,7 @@ module wrangel_rte #(
     .result_load         (result_load),
     .result_select       (result_select[8]),
     .result_high         (result_high),
-    .result_in           (32'd0),
+    .result_in           (result_chain[9]),
     .result_out          (result_chain[8])
   );
 
@@ -541,7 +538,7 @@ module wrangel_rte #(
     .result_load         (result_load),
     .result_select       (result_select[9]),
     .result_high         (result_high),
-    .result_in           (result_chain[8]),
+    .result_in           (result_chain[10]),
     .result_out          (result_chain[9])
   );
 
@@ -568,7 +565,7 @@ module wrangel_rte #(
     .result_load         (result_load),
     .result_select       (result_select[10]),
     .result_high         (result_high),
-    .result_in           (result_chain[9]),
+    .result_in           (32'd0),
     .result_out          (result_chain[10])
   );
 
@@ -796,7 +793,7 @@ module wrangel_rte #(
     .mbist_result_load    (result_load),
     .mbist_result_select  (result_select),
     .mbist_result_high    (result_high),
-    .mbist_result         (result_chain[0] | result_chain[4])
+    .mbist_result         (result_chain[0] | result_chain[4] | result_chain[8])
   );
 
   // Test the memories
