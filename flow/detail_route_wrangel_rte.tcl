@@ -9,6 +9,14 @@ set_routing_layers -signal [join $signal_layers -]
 # The decap cells' Metal1 breaks the kit's rule M1.b.
 set_dont_use [concat $dont_use_cells $decap_cells]
 
+# Count the violations in a report of the detailed router
+proc route_violations {report} {
+    set handle [open $report]
+    set count [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    return $count
+}
+
 # Route, with the antenna cure at the end
 file mkdir $build_dir/reports
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
@@ -16,7 +24,10 @@ detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_laye
 
 # Repair slew and load on the extracted wires, and route the changes
 # Wires that detailed routing leads round the memory strips can leave a memory input or a small driver over its
-# limit, which global routing did not foresee. The margins are those of global routing.
+# limit, which global routing did not foresee. Only the limits themselves are repaired here, and the ECO repairs
+# with its margins on sign-off's parasitics: with global routing's margins, the repair of the build after run r19
+# sized 327 cells and added 225 buffers, the route of their 873 nets ended with 40 violations over bank 5, and the
+# first route had closed with none.
 restore_cut_resistances
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/${level}_routed.spef
@@ -24,11 +35,19 @@ foreach corner $repair_corners {
     read_spef -corner $corner $build_dir/${level}_routed.spef
 }
 global_route -start_incremental
-repair_design -slew_margin 25 -cap_margin 20
+repair_design
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
     -top_routing_layer [lindex $signal_layers end] -verbose 1
+
+# Route on from the wires left where a call ends with violations
+# The router goes on from the wires that the last call left, so a further call can close a route that one did not.
+for {set call 2} {$call <= $route_calls && [route_violations $build_dir/reports/route_drc.rpt] > 0} {incr call} {
+    puts "detail_route: [route_violations $build_dir/reports/route_drc.rpt] violations left, route call $call"
+    detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+        -top_routing_layer [lindex $signal_layers end] -verbose 1
+}
 
 # Tie the diodes that the route added to the supplies
 global_connect

@@ -75,6 +75,23 @@ puts "global_route: $strengthened buffers at the memories' outputs strengthened,
 detailed_placement
 global_route -end_incremental
 
+# Repair setup again on the routes that the changed nets took
+# The repair times the nets that it changes on estimates from placement, and their routes can run round the
+# strips: in the build after run r19 the repair ended at +0.396 ns, and the routed result read -6.319 ns, on a
+# size-1 gate of the chain of failing bits whose net went round. One more round took a trial build from -9.285 to
+# -1.396 ns, and two more rounds after it read -1.870 and -1.684 ns, so one round is set.
+estimate_parasitics -global_routing
+for {set round 1} {$round <= $route_repair_rounds && [sta::worst_slack -max] < $route_setup_margin} {incr round} {
+    puts [format "global_route: setup %.3f ns on the changed nets' routes, repair round %d" \
+              [sta::worst_slack -max] $round]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
 # Protect the nets that the repair rerouted
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 check_antennas

@@ -83,6 +83,12 @@ set setup_margin 0.05
 set route_setup_margin 0.3
 set hold_margin 0.1
 
+# Further rounds of setup repair at global route, on the routes of the nets that the last round changed
+set route_repair_rounds 1
+
+# Calls of the detailed router in all, each going on from the wires that the last one left with violations
+set route_calls 3
+
 # Buffers behind each tile chain's output and each memory output
 set tile_output_buffer sg13g2_buf_4
 set memory_output_buffer sg13g2_buf_4
