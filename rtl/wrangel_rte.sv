@@ -122,7 +122,8 @@ module wrangel_rte #(
   logic                    result_load;
   logic [10:0]             result_select;
   logic                    result_high;
-  logic [10:0][31:0]       result_chain;
+  // Keep each stage's link of the failing bits' chains, so that synthesis builds each chain as it runs along its strip
+  (* keep *) logic [10:0][31:0] result_chain;
   logic                    test_mute;
   logic                    test_clear;
   logic                    test_block;
