@@ -254,8 +254,11 @@ foreach chain $tile_chain_outputs {
 }
 
 # Repair limits, setup and hold
+# Setup repair keeps the logic's form, so that the chains of failing bits stay one gate a stage along their strip.
+# Rebuilt, the chains' cones took each stage's word into the band on a wire of its own, and the wires crossing the
+# upper strip ran round it (run r19's next build, -6.3 ns at global route).
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 
 # Put a diode beside each tile input and beside each gate that a tile drives

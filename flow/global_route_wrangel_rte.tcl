@@ -38,7 +38,7 @@ estimate_parasitics -global_routing
 report_stage ${::env(STAGE)}_before_repair
 global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 20
-repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 
 # Size the buffers behind the memories' outputs for their wires

@@ -94,6 +94,9 @@ set tile_output_buffer sg13g2_buf_4
 set memory_output_buffer sg13g2_buf_4
 set memory_output_reach 20.0
 
+# Buffer that drives a lower channel's loads of a net from the logic band, so that the net crosses the upper strip once
+set strip_crossing_buffer sg13g2_buf_4
+
 # Timing ECO on the finished level, on sign-off's corner parasitics
 # Both keep 0.1 ns in hand, so that the spread between rebuilds cannot bring a path to zero.
 set eco_setup_margin 0.1
