@@ -17,10 +17,27 @@ proc route_violations {report} {
     return $count
 }
 
+# Route, and route on from the wires left where a call ends with violations
+# The router goes on from the wires that the last call left, so a further call can close a route that one did not.
+# Extraction keeps no parasitics while shorts remain, so the repair below needs a clean route.
+proc route_on {} {
+    global build_dir signal_layers route_calls
+    set report $build_dir/reports/route_drc.rpt
+    for {set call 1} {$call == 1 || ($call <= $route_calls && [route_violations $report] > 0)} {incr call} {
+        if {$call > 1} {
+            puts "detail_route: [route_violations $report] violations left, route call $call"
+        }
+        detailed_route -output_drc $report -bottom_routing_layer [lindex $signal_layers 0] \
+            -top_routing_layer [lindex $signal_layers end] -verbose 1
+    }
+    if {[route_violations $report] > 0} {
+        error "detail_route: [route_violations $report] violations left after $route_calls calls"
+    }
+}
+
 # Route, with the antenna cure at the end
 file mkdir $build_dir/reports
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers end] -verbose 1
+route_on
 
 # Repair slew and load on the extracted wires, and route the changes
 # Wires that detailed routing leads round the memory strips can leave a memory input or a small driver over its
@@ -38,16 +55,7 @@ global_route -start_incremental
 repair_design
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers end] -verbose 1
-
-# Route on from the wires left where a call ends with violations
-# The router goes on from the wires that the last call left, so a further call can close a route that one did not.
-for {set call 2} {$call <= $route_calls && [route_violations $build_dir/reports/route_drc.rpt] > 0} {incr call} {
-    puts "detail_route: [route_violations $build_dir/reports/route_drc.rpt] violations left, route call $call"
-    detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-        -top_routing_layer [lindex $signal_layers end] -verbose 1
-}
+route_on
 
 # Tie the diodes that the route added to the supplies
 global_connect
