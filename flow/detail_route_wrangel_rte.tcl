@@ -1,6 +1,7 @@
 # Macro detailed route and repair of limits on the extracted wires
 
 source flow/common.tcl
+source flow/route_on.tcl
 set ::clock_tree_built 1
 open_stage "" $repair_corners
 set_routing_layers -signal [join $signal_layers -]
@@ -9,35 +10,9 @@ set_routing_layers -signal [join $signal_layers -]
 # The decap cells' Metal1 breaks the kit's rule M1.b.
 set_dont_use [concat $dont_use_cells $decap_cells]
 
-# Count the violations in a report of the detailed router
-proc route_violations {report} {
-    set handle [open $report]
-    set count [regexp -all -line {^violation type:} [read $handle]]
-    close $handle
-    return $count
-}
-
-# Route, and route on from the wires left where a call ends with violations
-# The router goes on from the wires that the last call left, so a further call can close a route that one did not.
-# Extraction keeps no parasitics while shorts remain, so the repair below needs a clean route.
-proc route_on {} {
-    global build_dir signal_layers route_calls
-    set report $build_dir/reports/route_drc.rpt
-    for {set call 1} {$call == 1 || ($call <= $route_calls && [route_violations $report] > 0)} {incr call} {
-        if {$call > 1} {
-            puts "detail_route: [route_violations $report] violations left, route call $call"
-        }
-        detailed_route -output_drc $report -bottom_routing_layer [lindex $signal_layers 0] \
-            -top_routing_layer [lindex $signal_layers end] -verbose 1
-    }
-    if {[route_violations $report] > 0} {
-        error "detail_route: [route_violations $report] violations left after $route_calls calls"
-    }
-}
-
 # Route, with the antenna cure at the end
 file mkdir $build_dir/reports
-route_on
+route_on $build_dir/reports/route_drc.rpt
 
 # Repair slew and load on the extracted wires, and route the changes
 # Wires that detailed routing leads round the memory strips can leave a memory input or a small driver over its
@@ -55,7 +30,7 @@ global_route -start_incremental
 repair_design
 detailed_placement
 global_route -end_incremental
-route_on
+route_on $build_dir/reports/route_drc.rpt
 
 # Tie the diodes that the route added to the supplies
 global_connect

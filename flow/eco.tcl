@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/checks.tcl
+source flow/route_on.tcl
 set ::clock_tree_built 1
 open_stage "" $repair_corners
 set_routing_layers -signal [join $signal_layers -]
@@ -91,8 +92,7 @@ proc eco_round {{strengthen 0} {limits_only 0}} {
 
     # Route the changed nets again
     global_route -end_incremental
-    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-        -top_routing_layer [lindex $signal_layers end] -verbose 1
+    route_on $build_dir/reports/eco_drc.rpt
 
     # Fill the rows again, check, save and extract
     finish_layout
