@@ -614,6 +614,13 @@ the first read that differs in a selected memory the stage
 keeps the bits that differ (read data XOR expected word) and signals the failure to the controller, which keeps the
 address, element and background of that read. Later failures of the memory are not recorded.
 
+The failing bits are read back through the stages: a read of ``MBIST_BITS_LO`` or ``MBIST_BITS_HI`` of a memory has
+its stage put that word of its bits on a chain of 32 OR gates a stage, which runs along the strip (banks 7 to 4,
+banks 3 to 0 and the waypoint memories 2 to 0), and the three chains' ends are ORed. The stages take the choice at the
+end of the access's decode clock, the register file takes the chains' word into a register of its own a clock later,
+and answers from that register the clock after, so that each part is one clock's path. Each link of the chains is
+kept as written through synthesis, so that only a chain's end crosses a strip.
+
 The controller's and the stages' registers are clocked through ``rte_clock_gate`` gates that are closed while no test
 runs, except for the ``MBIST_CTRL`` and result registers, which load only on a start, a write or a first failure. A
 stage passes the read register to its compare only in a compare clock, so that the idle stage does not switch with the
@@ -928,7 +935,8 @@ proof of that.
        flip-flop that stores the complement needs.
    * - ``rte_regs`` (``u_regs`` of the macro) clocks the access payload, the answers with the tile address and data,
        and the written registers through ``u_access_gate`` (enable: ``start``), ``u_answer_gate`` (enable:
-       ``state == Decode || (state == WaitTile && tile_ready)``) and ``u_write_gate`` (enable:
+       ``state == Decode || (state == WaitTile && tile_ready)``, in release 1.4 also ``state == WaitChain || state ==
+       WaitResult`` for the memory test's result words) and ``u_write_gate`` (enable:
        ``state == Decode && access_write``), and gets a ``scan_en`` input
      - *Power attribution and clock gating plan of release 1.3*, Clock gates. The unit takes 2.050 mW at sign-off.
        Its 321 gated bits load in 0.3% to 1.2% of the workload's clocks, and their clock pins take 1.74 mW.

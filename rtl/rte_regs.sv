@@ -50,6 +50,7 @@ module rte_regs #(
     Decode,
     WaitTile,
     WaitCommit,
+    WaitChain,
     WaitResult,
     Answer
   } access_state_t;
@@ -100,6 +101,7 @@ module rte_regs #(
   logic           tile_ready;
   logic [31:0]    tile_rdata;
   logic [31:0]    local_rdata;
+  logic [31:0]    chain_word;
   logic           access_enable;
   logic           answer_enable;
   logic           write_enable;
@@ -120,7 +122,8 @@ module rte_regs #(
 
   // Gate the payload, the answers and the register writes
   assign access_enable = start;
-  assign answer_enable = (state == Decode) || ((state == WaitTile) && tile_ready) || (state == WaitResult);
+  assign answer_enable = (state == Decode) || ((state == WaitTile) && tile_ready) || (state == WaitChain)
+    || (state == WaitResult);
   assign write_enable = ((state == Decode) && access_write);
 
   rte_clock_gate u_access_gate (
@@ -176,8 +179,9 @@ module rte_regs #(
   assign is_mbist_result = (byte_address[15:8] == 8'h03) && (result_memory <= 4'd10) && (result_word != 2'd3);
 
   // Pick one memory's word of failing bits from the strips' result chains
-  // The stages register the choice at the end of Decode, and the chains' word is taken a clock later, so that the
-  // chains from the stages to this register are one clock's path.
+  // The stages register the choice at the end of Decode, and the chains' word is taken a clock later into its own
+  // register, so that the chains from the stages to it are one clock's path, and the answer takes it the clock after,
+  // so that the answer's choice of word is not on that path.
   assign mbist_result_load = (state == Decode);
   for (genvar m = 0; m < 11; m++) begin : g_result_select
     assign mbist_result_select[m] = is_mbist_result && (result_memory == 4'(m)) && (result_word != 2'd0);
@@ -326,7 +330,7 @@ module rte_regs #(
             state <= WaitCommit;
             commit_request <= 1'b1;
           end else if (route == RouteResult) begin
-            state <= WaitResult;
+            state <= WaitChain;
           end else begin
             state <= Answer;
           end
@@ -342,6 +346,9 @@ module rte_regs #(
             state <= Answer;
             commit_request <= 1'b0;
           end
+        end
+        WaitChain: begin
+          state <= WaitResult;
         end
         WaitResult: begin
           state <= Answer;
@@ -373,8 +380,11 @@ module rte_regs #(
         || is_waypoint_address || (is_tile && tile_offset_ok) || is_mbist_ctrl || is_mbist_status || is_mbist_result)
         || mbist_reject;
     end
+    if (state == WaitChain) begin
+      chain_word <= mbist_result;
+    end
     if (state == WaitResult) begin
-      response_rdata <= mbist_result;
+      response_rdata <= chain_word;
     end
     if ((state == WaitTile) && tile_ready) begin
       response_rdata <= access_write ? 32'd0 : tile_rdata;
@@ -422,7 +432,7 @@ module rte_regs #(
   assert property (@(posedge clk) disable iff (!rst_n) !access_enable
     |=> $stable({access_address, access_write, access_wdata}));
   assert property (@(posedge clk) disable iff (!rst_n) !answer_enable
-    |=> $stable({response_rdata, response_error, cfg_addr, cfg_wdata}));
+    |=> $stable({response_rdata, response_error, chain_word, cfg_addr, cfg_wdata}));
   assert property (@(posedge clk) disable iff (!rst_n) !write_enable
     |=> $stable({run, staging, waypoint_address, mbist_select}));
   /* verilator lint_on SYNCASYNCNET */
