@@ -16,13 +16,17 @@ report_stage [expr {$check_pass ? "14_eco_check" : "14_eco_before"}]
 
 # Strengthen the weak drivers of long wires on the memory inputs' critical paths
 # Fill adds most where a size-1 cell drives a long wire. In release run r14 it took 0.208 ns from bank 3's B_ADDR[0],
-# whose path has three wires of 0.15 to 0.21 pF on size-1 cells.
+# whose path has three wires of 0.15 to 0.21 pF on size-1 cells. A cell that has no larger size gets a buffer right
+# at its output instead: in the first build with one crossing a channel, an sg13g2_a22oi_1 took 2.665 ns on bank 2's
+# B_ADDR[6] path, the worst of the layout, and repair left it.
 proc strengthen_weak_drivers {} {
-    global eco_weak_driver_cap eco_weak_driver_slack
+    global eco_weak_driver_cap eco_weak_driver_slack memory_input_buffer
+    set block [ord::get_db_block]
     set corner [sta::find_corner slow]
     set memory_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
     set resized 0
     set kept {}
+    set buffered {}
     foreach path_end [find_timing_paths -to $memory_inputs -path_delay max -slack_max $eco_weak_driver_slack \
                           -group_path_count 100000 -endpoint_path_count 1] {
         foreach pin [[$path_end path] pins] {
@@ -32,14 +36,23 @@ proc strengthen_weak_drivers {} {
             if {[[get_nets -of_objects $pin] capacitance $corner max] < $eco_weak_driver_cap * 1e-12} continue
             set stronger [lsearch -inline -not [lmap size {4 2} { get_lib_cells -quiet */${base}_$size }] {}]
             if {$stronger eq ""} {
-                lappend kept [get_full_name $inst]
+                set name [get_full_name $inst]
+                if {$name ni $kept} {
+                    lappend kept $name
+                    lassign [[$block findInst $name] getLocation] x y
+                    set index [llength $kept]
+                    insert_buffer -buffer_cell $memory_input_buffer -net [get_full_name [get_nets -of_objects $pin]] \
+                        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                        -buffer_name weak_driver_buffer_$index -net_name weak_driver_$index
+                }
                 continue
             }
             replace_cell $inst [get_name [lindex $stronger 0]]
             incr resized
         }
     }
-    puts "eco: $resized weak drivers strengthened, [llength $kept] without a stronger cell: $kept"
+    puts "eco: $resized weak drivers strengthened, [llength $kept] without a stronger cell buffered at their output:\
+        $kept"
 }
 
 # Repair limits, setup and hold with margin, and route the changes
@@ -69,7 +82,22 @@ proc eco_round {{strengthen 0} {limits_only 0}} {
         # In run r10 a memory data input ended at 0.391 ns of slew at the fast corner, over the memory's 0.38 ns.
         repair_design -slew_margin 20 -cap_margin 10
     }
+    # Legalize the new and resized cells alone
+    # The cells that the repair left stay where they are, so that their nets keep their wires: the ECO of the first
+    # build with one crossing a channel rerouted 1,903 nets over the upper strip and did not close.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     check_placement -verbose
 
     # Unroute every net whose cells were added, resized or moved

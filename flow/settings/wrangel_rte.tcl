@@ -98,9 +98,11 @@ set memory_output_reach 20.0
 set strip_crossing_buffer sg13g2_buf_4
 
 # Timing ECO on the finished level, on sign-off's corner parasitics
-# Both keep 0.1 ns in hand, so that the spread between rebuilds cannot bring a path to zero.
+# Setup keeps 0.1 ns in hand, so that the spread between rebuilds cannot bring a path to zero. Hold keeps 0.05 ns:
+# at 0.1 ns the ECO of the first build with one crossing a channel put 588 delay cells on 76 endpoints whose hold was
+# met, and its route over the upper strip did not close.
 set eco_setup_margin 0.1
-set eco_hold_margin 0.1
+set eco_hold_margin 0.05
 
 # Drivers that the ECO strengthens first: size-1 cells on over 0.1 pF in a memory input's path within 1.5 ns of failing
 set eco_weak_driver_cap 0.1
