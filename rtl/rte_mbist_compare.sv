@@ -188,12 +188,14 @@ module rte_mbist_compare #(
   end
 
   // Keep the register file's choice of word beside the bits, so that the chain starts from registers here
+  // The choice holds only for a stage that has failed, or fails in this clock, as fail will be when the chain is
+  // read, so that the chain's gates read registers of this stage alone.
   always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       select_kept <= 1'b0;
       high_kept <= 1'b0;
     end else if (result_load) begin
-      select_kept <= result_select;
+      select_kept <= result_select && (fail || capture);
       high_kept <= result_high;
     end
   end
@@ -201,7 +203,7 @@ module rte_mbist_compare #(
   // Pass the selected word of the failing bits down the strip's chain, zero where nothing failed
   always_comb begin
     result_out = result_in;
-    if (select_kept && fail) begin
+    if (select_kept) begin
       if (!high_kept) begin
         result_out = result_in | bits_kept[31:0];
       end else if (WIDTH > 32) begin
