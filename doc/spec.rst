@@ -616,10 +616,12 @@ address, element and background of that read. Later failures of the memory are n
 
 The failing bits are read back through the stages: a read of ``MBIST_BITS_LO`` or ``MBIST_BITS_HI`` of a memory has
 its stage put that word of its bits on a chain of 32 OR gates a stage, which runs along the strip (banks 7 to 4,
-banks 3 to 0 and the waypoint memories 2 to 0), and the three chains' ends are ORed. The stages take the choice at the
-end of the access's decode clock, the register file takes the chains' word into a register of its own a clock later,
-and answers from that register the clock after, so that each part is one clock's path. Each link of the chains is
-kept as written through synthesis, so that only a chain's end crosses a strip.
+banks 3 to 0 and the waypoint memories 2 to 0). The chains of the two lower strips are ORed in the channel between
+them, and that word with the chain of banks 7 to 4 in the logic band. A stage puts its word on the chain only if it
+has failed. The stages take the choice at the end of the access's decode clock, the register file takes the chains'
+word into a register of its own a clock later, and answers from that register the clock after, so that each part is
+one clock's path. Each link of the chains, and the lower strips' word, is kept as written through synthesis, so that
+only one word crosses each strip.
 
 The controller's and the stages' registers are clocked through ``rte_clock_gate`` gates that are closed while no test
 runs, except for the ``MBIST_CTRL`` and result registers, which load only on a start, a write or a first failure. A

@@ -188,14 +188,15 @@ module rte_mbist_compare #(
   end
 
   // Keep the register file's choice of word beside the bits, so that the chain starts from registers here
-  // The choice holds only for a stage that has failed, or fails in this clock, as fail will be when the chain is
-  // read, so that the chain's gates read registers of this stage alone.
+  // The choice holds only for a stage that has failed, so that the chain's gates read registers of this stage alone.
+  // A read decoded in the clock of the first failure reads zero, the old value (Wrangel-RTE interface, Requests that
+  // meet).
   always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       select_kept <= 1'b0;
       high_kept <= 1'b0;
     end else if (result_load) begin
-      select_kept <= result_select && (fail || capture);
+      select_kept <= result_select && fail;
       high_kept <= result_high;
     end
   end

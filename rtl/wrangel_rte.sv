@@ -122,8 +122,10 @@ module wrangel_rte #(
   logic                    result_load;
   logic [10:0]             result_select;
   logic                    result_high;
-  // Keep each stage's link of the failing bits' chains, so that synthesis builds each chain as it runs along its strip
+  // Keep each stage's link of the failing bits' chains, so that synthesis builds each chain as it runs along its strip,
+  // and the two lower strips' chains ORed below the upper strip, so that one word of them crosses it
   (* keep *) logic [10:0][31:0] result_chain;
+  (* keep *) logic [31:0]       lower_result;
   logic                    test_mute;
   logic                    test_clear;
   logic                    test_block;
@@ -794,8 +796,11 @@ module wrangel_rte #(
     .mbist_result_load    (result_load),
     .mbist_result_select  (result_select),
     .mbist_result_high    (result_high),
-    .mbist_result         (result_chain[0] | result_chain[4] | result_chain[8])
+    .mbist_result         (result_chain[4] | lower_result)
   );
+
+  // OR the chains of banks 3 to 0 and of the waypoint memories below the upper strip
+  assign lower_result = result_chain[0] | result_chain[8];
 
   // Test the memories
   rte_mbist u_mbist (
