@@ -375,7 +375,7 @@ changes no register's value. Every gate is open while ``scan_en`` is high, and d
    * - ``u_mbist``
      - ``u_test_gate`` (120, open from a start to ``DONE``), ``u_result_gate`` (154, a first failure)
    * - Each memory's ``u_test``
-     - ``u_operation_gate`` (28, open while its memory is tested), ``u_result_gate`` (3), ``u_bits_gate`` (32 or 64,
+     - ``u_operation_gate`` (28, open while its memory is tested), ``u_result_gate`` (3, open in compare clocks), ``u_bits_gate`` (32 or 64,
        its first failure alone, which the failing bits take without a load condition of their own)
 
 Why each group is gated, and the share of the workload's clocks in which its gate is open, is given in the run record

@@ -154,7 +154,9 @@ module rte_mbist_compare #(
   assign difference = compared_data ^ word;
   assign capture = read_pending[1] && (difference != '0) && !fail;
 
-  assign result_enable = test_clear || capture || result_load;
+  // The result registers' gate opens in every compare clock, and fail loads on the capture within it, so that the
+  // compare's depth is before the failing bits' gate alone
+  assign result_enable = test_clear || comparing || result_load;
 
   rte_clock_gate u_result_gate (
     .clk         (clk),
