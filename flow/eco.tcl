@@ -14,20 +14,23 @@ set check_pass [expr {$::env(PREVIOUS_STAGE) eq $::env(STAGE)}]
 read_corner_spefs [expr {$check_pass ? "$build_dir/$level.spef" : "$build_dir/13_finish.spef"}] $repair_corners
 report_stage [expr {$check_pass ? "14_eco_check" : "14_eco_before"}]
 
-# Strengthen the weak drivers of long wires on the memory inputs' critical paths
+# Strengthen the weak drivers of long wires on the critical paths to the memory inputs and the clock gates' enables
 # Fill adds most where a size-1 cell drives a long wire. In release run r14 it took 0.208 ns from bank 3's B_ADDR[0],
 # whose path has three wires of 0.15 to 0.21 pF on size-1 cells. A cell that has no larger size gets a buffer right
 # at its output instead: in the first build with one crossing a channel, an sg13g2_a22oi_1 took 2.665 ns on bank 2's
-# B_ADDR[6] path, the worst of the layout, and repair left it.
+# B_ADDR[6] path, the worst of the layout, and repair left it. The clock gates' enables are taken too, since a gate's
+# clock comes early: in run r26 the worst paths ran into the test stages' gates, one through an sg13g2_a22oi_1 of
+# 1.106 ns.
 proc strengthen_weak_drivers {} {
     global eco_weak_driver_cap eco_weak_driver_slack memory_input_buffer
     set block [ord::get_db_block]
     set corner [sta::find_corner slow]
     set memory_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
+    set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_slgcp_*"] -filter "name == GATE"]
     set resized 0
     set kept {}
-    set buffered {}
-    foreach path_end [find_timing_paths -to $memory_inputs -path_delay max -slack_max $eco_weak_driver_slack \
+    foreach path_end [find_timing_paths -to [concat $memory_inputs $gate_enables] -path_delay max \
+                          -slack_max $eco_weak_driver_slack \
                           -group_path_count 100000 -endpoint_path_count 1] {
         foreach pin [[$path_end path] pins] {
             if {[get_property $pin direction] ne "output"} continue
