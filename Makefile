@@ -648,7 +648,7 @@ HANDOFF_MODES := func shift capture
 define handoff_sdc_rule
 $(STAMPS)/$(1)/handoff_sdc: build/$(1)/14_eco.odb build/$(1)/$(1)_extracted.spef $(2) FORCE
 	@$$(STAMP) $$@ build/$(1)/14_eco.odb build/$(1)/$(1)_extracted.spef $(2) scripts/handoff_sdc.tcl scripts/check_common.tcl \
-	    tools/accepted_sdc_messages.txt \
+	    scripts/accepted_messages.tcl tools/accepted_sdc_messages.txt \
 	    flow/common.tcl flow/settings/common.tcl flow/settings/$(1).tcl $(wildcard constraints/$(1)_*.sdc)
 
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)_$(mode).sdc) &: $(STAMPS)/$(1)/handoff_sdc

@@ -2,6 +2,7 @@
 
 set check_name check_handoff_sdc
 source scripts/check_common.tcl
+source scripts/accepted_messages.tcl
 source flow/common.tcl
 set mode $::env(MODE)
 
@@ -87,7 +88,7 @@ set setup_slack [tee -variable timing_messages -quiet {worst_slack -max -scene s
 puts -nonewline $timing_messages
 set hold_slack [worst_slack -min -scene fast]
 set pattern {^.*(?:WARNING|ERROR|not found|does nothing).*$}
-set read_complaints [regexp -all -inline -line $pattern $read_messages]
+set read_complaints [drop_accepted [regexp -all -inline -line $pattern $read_messages] check_handoff_sdc]
 set timing_complaints [regexp -all -inline -line $pattern $timing_messages]
 puts [format "check_handoff_sdc: setup slack %.4f ns at slow, hold slack %.4f ns at fast" $setup_slack $hold_slack]
 

@@ -3,6 +3,7 @@
 set check_name handoff_sdc
 source scripts/check_common.tcl
 source flow/common.tcl
+source scripts/accepted_messages.tcl
 set mode $::env(MODE)
 set handoff_dir build/handoff
 if {[info exists ::env(HANDOFF_DIR)] && $::env(HANDOFF_DIR) ne ""} { set handoff_dir $::env(HANDOFF_DIR) }
@@ -201,17 +202,7 @@ file delete $reader
 if {$failed} { fail "reading $sdc stopped: $error" }
 puts -nonewline $messages
 set complaints [regexp -all -inline -line {^.*(?:WARNING|ERROR|not found|does nothing).*$} $messages]
-
-# Leave out the messages that tools/accepted_sdc_messages.txt accepts, each with its reason there
-set handle [open tools/accepted_sdc_messages.txt]
-set accepted [lmap line [split [read $handle] \n] { expr {$line eq "" || [string match "#*" $line] ? [continue] : $line} }]
-close $handle
-set complaints [lmap complaint $complaints {
-    set match 0
-    foreach pattern $accepted { if {[regexp -- $pattern $complaint]} { set match 1 } }
-    if {$match} { puts "handoff_sdc: accepted message, see tools/accepted_sdc_messages.txt: $complaint" }
-    expr {$match ? [continue] : $complaint}
-}]
+set complaints [drop_accepted $complaints handoff_sdc]
 if {[llength $complaints]} {
     fail "reading $sdc gave [llength $complaints] messages, the first '[lindex $complaints 0]'"
 }
