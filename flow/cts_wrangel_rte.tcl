@@ -9,7 +9,23 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Buffer the ports, so that no port that switches meets logic directly
+# The port buffers are held through the repairs, which otherwise take out buffers that do not pay: in run r27 setup
+# repair after the tree removed 2,745 buffers, five of them at APB inputs, and sign-off's port buffer check failed.
 buffer_ports -inputs -outputs
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$master isBlock] && [string match sg13g2_buf_* [$master getName]] && ![$inst isDoNotTouch]} {
+            set_dont_touch [get_cells [$inst getName]]
+            incr port_buffers
+        }
+    }
+}
+puts "cts: $port_buffers port buffers held through the repairs"
 
 # Give every constant pin a tie cell of its own
 # Placement drives the memories' tied pins from two tie cells through long buffer trees, whose wires crowd the
