@@ -348,7 +348,8 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop. Chains are built per clock and stitched by placement. The counts below were
-traced from ``scan_in`` to ``scan_out`` through the final netlists of both levels.
+traced from ``scan_in`` to ``scan_out`` through the stitched netlists of both levels of development build r28
+(commit ``0f74b6b``), whose shift simulation passed every chain (``make check-scan-shift``).
 
 .. list-table::
    :header-rows: 1
@@ -359,28 +360,28 @@ traced from ``scan_in`` to ``scan_out`` through the final netlists of both level
      - Registers
    * - 0, 2, 4, 6
      - ``clk``
-     - 1,949
+     - 1,929
      - Chain 0 of tiles 0 to 3
    * - 1, 3, 5, 7
      - ``clk``
-     - 1,948
+     - 1,979
      - Chain 1 of tiles 0 to 3
    * - 8
      - ``clk``
-     - 1,616
+     - 2,227
      - The macro's own ``clk`` registers, west half
    * - 9
      - ``clk``
-     - 1,616
+     - 2,227
      - The macro's own ``clk`` registers, east half
    * - 10
      - ``pclk``
      - 89
      - The APB slave
 
-The eleven chains hold all 18,909 flip-flops. Shift with ``scan_mode`` and ``scan_en`` high and both clocks at
-25 MHz (40 ns), chain 10 on ``pclk`` and the others on ``clk``. The longest chain takes 1,949 shift cycles
-(78.0 us). Capture with ``scan_mode`` high and ``scan_en`` low, at the functional clock rates. In functional use, tie
+The eleven chains hold all 20,175 flip-flops, the memory test's among them. Shift with ``scan_mode`` and ``scan_en``
+high and both clocks at 25 MHz (40 ns), chain 10 on ``pclk`` and the others on ``clk``. The longest chain takes 2,227
+shift cycles (89.1 us). Capture with ``scan_mode`` high and ``scan_en`` low, at the functional clock rates. In functional use, tie
 ``scan_mode``, ``scan_en`` and every ``scan_in`` low.
 
 Power

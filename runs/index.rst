@@ -375,6 +375,94 @@ log, read again, gives 632.
      - not run
      - 5,983,548
      - 56.3% at the start
+   * - r20
+     - ``313e413``
+     - ``wrangel_rte``
+     - detailed route: 40 violations after the post-route repair; stopped; figures from the flow's report
+     - -6.319 at global route
+     - not read
+     - +0.055 at global route
+     - 6,336
+     - not run
+     - 5,983,548
+     - not read
+   * - r21
+     - ``35701d1``
+     - ``wrangel_rte``
+     - detailed route; stopped; figures from the flow's report
+     - -9.285 at global route
+     - not read
+     - not read
+     - 10,805
+     - not run
+     - 5,983,548
+     - not read
+   * - r22
+     - ``757184c``
+     - ``wrangel_rte``
+     - detailed route; stopped; figures from the flow's report
+     - -5.753 at global route
+     - -23.399
+     - +0.103
+     - 6,336
+     - not run
+     - 5,983,548
+     - not read
+   * - r23
+     - ``58f2fb3``
+     - ``wrangel_rte``
+     - ECO: its route ended with 859 violations; figures from the flow's report
+     - -1.232 after routing
+     - -7.905
+     - +0.033
+     - 4,162
+     - not run
+     - 5,983,548
+     - not read
+   * - r24
+     - ``a9dfcb0``
+     - ``wrangel_rte``
+     - ECO, after its last pass; figures from the flow's report
+     - -0.192
+     - -0.202
+     - +0.113
+     - 3,655
+     - not run
+     - 5,983,548
+     - not read
+   * - r25
+     - ``ee1a9e3``
+     - ``wrangel_rte``
+     - global route; stopped; figures from the flow's report
+     - -1.715 at global route
+     - -2.947
+     - +0.101
+     - 2,926
+     - not run
+     - 5,983,548
+     - not read
+   * - r26
+     - ``92a735e``
+     - ``wrangel_rte``
+     - ECO, after its last pass; sign-off of the macro stopped; figures from the flow's report
+     - -0.164
+     - -0.527
+     - +0.086
+     - 5,098
+     - not read
+     - 5,983,548
+     - not read
+   * - r27
+     - ``6e1945b``
+     - ``wrangel_rte``
+     - ECO, after its check pass; sign-off failed the port buffers; figures from the flow's report
+     - +0.070
+     - 0.000
+     - +0.077
+     - 2,078
+     - not read
+     - 5,983,548
+     - not read
 
 Records of the runs that decided something:
 
@@ -396,3 +484,5 @@ Records of the runs that decided something:
   and after, and the release run.
 - ``r19_memory_test_layout.rst``: the memory test laid out, the builds whose global routing failed and the RTL change
   that made the macro route, and the first sign-off of the layout with what it left open.
+- ``r20_r28_strip_crossings.rst``: the wires that cross the upper memory strip, the chains of failing bits and the
+  ECO, from the build that did not route to one that meets timing.
