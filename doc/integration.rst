@@ -554,8 +554,9 @@ again. Do not use scan during a test.
 
 The memories take about 54 mW during a test instead of about 13 mW (an estimate from their Liberty tables), and the
 tiles' lanes stop. The macro's power and static drop on a test run come from ``make power-mbist``. On a development
-layout it gave 176.9 mW, with the memories at 39.9 mW and the tiles counted at their workload power, and a static
-drop of 0.15% (an estimate, run record *Run r19: the memory test laid out*).
+layout (development build r28) it gave 177.3 mW, with the memories at 39.9 mW and the tiles counted at their workload
+power, and a static drop of 0.15% (an estimate, run record *Runs r20 to r28: the wires that cross the upper memory
+strip*).
 
 Bring-up
 --------

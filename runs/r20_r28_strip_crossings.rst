@@ -185,3 +185,11 @@ GDS.
   own run's 26.44 mW. Its LVS (12 of 12, the tile inside now judged by the tile's run) and its ``levels`` check
   passed, and its goals check failed on power: 149.45 mW against at most 148.2 mW (the goals whose figures a partial
   run does not measure are listed there as errors). The power goal is the only check of the macro that r28 fails.
+
+The project's own checks ran on r28 in its clone (``make -k`` of the list that ``make signoff`` runs): floorplan, scan
+shift (every chain of both levels shifts), four-state reset, bit slices, clock tree, layers and flat timing (every
+corner and mode) passed, and the strict antenna deck found 0 markers on the filled macro (1,981 s). The fill's timing
+failed at the macro: with the fill taken as grounded metal, setup at the slow corner goes from +0.217 to -0.171 ns
+(-0.388 ns), on the chains into ``chain_word`` and on waypoint memory 0's bits gate; hold is met. ``make power-mbist``
+gave 177.27 mW on the memory test run (the tiles at their workload figure, the memories 39.9 mW from their Liberty
+model: an estimate) and a static drop of 0.147%, within the macro's 1%.
