@@ -193,3 +193,9 @@ failed at the macro: with the fill taken as grounded metal, setup at the slow co
 (-0.388 ns), on the chains into ``chain_word`` and on waypoint memory 0's bits gate; hold is met. ``make power-mbist``
 gave 177.27 mW on the memory test run (the tiles at their workload figure, the memories 39.9 mW from their Liberty
 model: an estimate) and a static drop of 0.147%, within the macro's 1%.
+
+After these, ``make handoff`` (with the hand-off constraints' read-back, which passed in every mode), the timing
+views' check (``make check-views``, passed at every corner at both levels) and the static drop shares (``make
+check-ir-share``, passed) were run in the same clone. The share check read the macro's first sign-off report, whose
+drop (0.109%) left the tiles' current out; with the tiles counted the macro's drop is 0.147% (``--only power,ir``),
+and the tile's 0.244% and the macro's together stay far under the 3% limit.
