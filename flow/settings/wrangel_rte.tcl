@@ -104,7 +104,8 @@ set strip_crossing_buffer sg13g2_buf_4
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
 
-# Drivers that the ECO strengthens first: size-1 cells on over 0.1 pF in a memory input's path within 1.5 ns of failing
+# Drivers that the ECO strengthens first: size-1 cells on over 0.1 pF in a path into a memory input or a clock gate's
+# enable within 1.5 ns of failing
 set eco_weak_driver_cap 0.1
 set eco_weak_driver_slack 1.5
 
