@@ -375,7 +375,8 @@ changes no register's value. Every gate is open while ``scan_en`` is high, and d
    * - ``u_mbist``
      - ``u_test_gate`` (120, open from a start to ``DONE``), ``u_result_gate`` (154, a first failure)
    * - Each memory's ``u_test``
-     - ``u_operation_gate`` (28, open while its memory is tested), ``u_result_gate`` (3, open in compare clocks), ``u_bits_gate`` (32 or 64,
+     - ``u_operation_gate`` (28, and in a sample bank the wrapper's 8 upper read register bits, 36; open while its
+       memory is tested), ``u_result_gate`` (3, open in compare clocks), ``u_bits_gate`` (32 or 64,
        its first failure alone, which the failing bits take without a load condition of their own)
 
 Why each group is gated, and the share of the workload's clocks in which its gate is open, is given in the run record
@@ -626,7 +627,9 @@ only one word crosses each strip.
 The controller's and the stages' registers are clocked through ``rte_clock_gate`` gates that are closed while no test
 runs, except for the ``MBIST_CTRL`` and result registers, which load only on a start, a write or a first failure. A
 stage passes the read register to its compare only in a compare clock, so that the idle stage does not switch with the
-function's reads.
+function's reads. A sample bank's read register keeps the function's 24 bits of a sample on the free clock, and loads
+its upper 8 bits, which only the test compares, through the stage's operation gate, so that the function does not
+clock them.
 
 The edges below count from the clock edge at which the register file takes the ``MBIST_CTRL`` write that starts
 the test. A stage drives its memory's pins from its registers, so the memory acts on them at the next edge.

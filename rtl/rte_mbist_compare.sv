@@ -31,7 +31,8 @@ module rte_mbist_compare #(
   input  logic             result_select,
   input  logic             result_high,
   input  logic [31:0]      result_in,
-  output logic [31:0]      result_out
+  output logic [31:0]      result_out,
+  output logic             operation_clk
 );
 
   logic             bist_enable_kept;
@@ -53,7 +54,6 @@ module rte_mbist_compare #(
   logic             result_enable;
   logic             select_kept;
   logic             high_kept;
-  logic             operation_clk;
   logic             result_clk;
   logic             bits_clk;
 

@@ -34,6 +34,7 @@ module rte_sram_1p_256x64 (
   logic        bist_read_enable;
   logic        unused_port_b_enable;
   logic        unused_port_b_read;
+  logic        unused_operation_clk;
   logic [7:0]  bist_address;
   logic [63:0] bist_data;
   logic        memory_enable;
@@ -68,7 +69,8 @@ module rte_sram_1p_256x64 (
     .result_select   (result_select),
     .result_high     (result_high),
     .result_in       (result_in),
-    .result_out      (result_out)
+    .result_out      (result_out),
+    .operation_clk   (unused_operation_clk)
   );
 
   // Hold the function off around and during a test

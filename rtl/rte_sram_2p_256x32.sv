@@ -40,6 +40,7 @@ module rte_sram_2p_256x32 (
   logic [31:0] bist_data;
   logic        port_a_enable;
   logic        port_b_enable;
+  logic        operation_clk;
 
   // Test the bank through its BIST inputs
   rte_mbist_compare #(.WIDTH(32), .PORTS(2)) u_test (
@@ -71,7 +72,8 @@ module rte_sram_2p_256x32 (
     .result_select   (result_select),
     .result_high     (result_high),
     .result_in       (result_in),
-    .result_out      (result_out)
+    .result_out      (result_out),
+    .operation_clk   (operation_clk)
   );
 
   // Hold both functional ports off around and during a test
@@ -117,8 +119,14 @@ module rte_sram_2p_256x32 (
   );
 
   // Register the read data at the macro pins
+  // A sample is the low 24 bits of a word. The bits above it are read by the memory test alone, so they load in the
+  // test stage's operation clocks, and the function does not clock them.
   always_ff @(posedge clk) begin
-    read_data <= macro_read_data;
+    read_data[23:0] <= macro_read_data[23:0];
+  end
+
+  always_ff @(posedge operation_clk) begin
+    read_data[31:24] <= macro_read_data[31:24];
   end
 
   // Check that port B never reads the row that port A writes
