@@ -377,7 +377,8 @@ changes no register's value. Every gate is open while ``scan_en`` is high, and d
    * - Each memory's ``u_test``
      - ``u_operation_gate`` (28, and in a sample bank the wrapper's 8 upper read register bits, 36; open while its
        memory is tested), ``u_result_gate`` (3, open in compare clocks), ``u_bits_gate`` (32 or 64,
-       its first failure alone, which the failing bits take without a load condition of their own)
+       open in compare clocks up to the first failure, whose bits the registers keep; its enable comes from registers
+       alone, so that the compare's depth is not before a gate, whose clock comes earlier than the registers')
 
 Why each group is gated, and the share of the workload's clocks in which its gate is open, is given in the run record
 *Power attribution and clock gating plan of release 1.3*.

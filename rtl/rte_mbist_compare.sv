@@ -49,6 +49,7 @@ module rte_mbist_compare #(
   logic [WIDTH-1:0] compared_data;
   logic [WIDTH-1:0] difference;
   logic             capture;
+  logic             bits_enable;
   logic [WIDTH-1:0] bits_kept;
   logic             operation_enable;
   logic             result_enable;
@@ -155,7 +156,7 @@ module rte_mbist_compare #(
   assign capture = read_pending[1] && (difference != '0) && !fail;
 
   // The result registers' gate opens in every compare clock, and fail loads on the capture within it, so that the
-  // compare's depth is before the failing bits' gate alone
+  // compare's depth is before registers alone, and before no gate
   assign result_enable = test_clear || comparing || result_load;
 
   rte_clock_gate u_result_gate (
@@ -176,11 +177,17 @@ module rte_mbist_compare #(
     end
   end
 
-  // Load the failing bits through a gate of their own, whose enable is the capture alone
+  // Load the failing bits through a gate of their own, open in each compare clock up to the first failure
+  // The bits follow each compare's difference, which is zero until the first failure, and keep that failure's bits,
+  // since fail closes the gate after it. The gate's enable comes from registers alone: the compare's depth, from the
+  // read register through the word's difference and its reduction, is then before registers, whose clock comes later
+  // than the gate's, and not before the gate.
+  assign bits_enable = comparing && !fail;
+
   rte_clock_gate u_bits_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (capture),
+    .enable      (bits_enable),
     .test_enable (scan_en),
     .gated_clk   (bits_clk)
   );
@@ -220,7 +227,11 @@ module rte_mbist_compare #(
   assert property (@(posedge clk) disable iff (!rst_n) !operation_enable
     |=> $stable({block, bist_enable_kept, write_enable, read_enable, read_pending}));
   assert property (@(posedge clk) disable iff (!rst_n) !result_enable |=> $stable({fail, select_kept, high_kept}));
-  assert property (@(posedge clk) disable iff (!rst_n) !capture |=> $stable(bits_kept));
+  assert property (@(posedge clk) disable iff (!rst_n) !bits_enable |=> $stable(bits_kept));
+
+  // Check that the bits hold the first failure's difference from the clock after it until the next clear
+  assert property (@(posedge clk) disable iff (!rst_n) capture |=> (bits_kept == $past(difference)));
+  assert property (@(posedge clk) disable iff (!rst_n) fail && !test_clear |=> $stable(bits_kept));
 
   // Check that no write meets a compare, which shares the word
   assert property (@(posedge clk) disable iff (!rst_n) !(comparing && write_enable));
