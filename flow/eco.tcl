@@ -5,24 +5,18 @@ source flow/checks.tcl
 source flow/route_on.tcl
 set ::clock_tree_built 1
 
-# Time the slow corner with the metal fill's capacitance added, where the level's settings give it
-# The fill is drawn on the ECO's result, so the ECO cannot read it. Each session of the ECO scales the slow corner's
-# capacitance alike, and writes its scaled copies of the parasitics under names of their own, so that the unscaled
-# extraction and the other stages' copies stay as they are.
-if {[info exists eco_fill_cap_scale]} {
-    set rc_scale(slow) [expr {$rc_scale(slow) * $eco_fill_cap_scale}]
-    puts [format "eco: the slow corner's capacitance scaled by %.3f for the metal fill, to %.4f" \
-              $eco_fill_cap_scale $rc_scale(slow)]
-    proc read_corner_spefs {spef corners} {
-        foreach corner $corners {
-            set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-            read_spef {*}$scope [corner_spef $spef $corner [file rootname $spef]_${corner}_eco.spef]
-        }
-    }
-}
 open_stage "" $repair_corners
 set_routing_layers -signal [join $signal_layers -]
 set block [ord::get_db_block]
+
+# Time the data paths late by the metal fill's share, where the level's settings give it
+# The fill is drawn on the ECO's result, so the ECO cannot extract it. A late derate of the data paths lengthens
+# them for setup alone, and leaves hold, the clock tree and the slew and load limits as sign-off times them: a
+# capacitance scale would also have the limit repair buffer the wires that the fill does not touch.
+if {[info exists eco_fill_derate]} {
+    set_timing_derate -late -data $eco_fill_derate
+    puts [format "eco: data paths derated late by %.3f for the metal fill" $eco_fill_derate]
+}
 
 # Time on the wires extracted at the last stage, at the RC of each corner
 # The check pass reads the ECO's own database and parasitics in a session of its own.

@@ -104,12 +104,12 @@ set strip_crossing_buffer sg13g2_buf_4
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
 
-# The ECO times the slow corner with 15% more capacitance, for the metal fill that is drawn after it
-# The fill-timing check of run r28 extracted the macro with its fill as grounded metal: the nets of over 0.05 pF
-# gained 4% of capacitance at the median, 11% at the 90th percentile and 14 to 19% on the longest links of the chains
-# of failing bits, and setup at the slow corner fell from +0.217 to -0.171 ns on the paths into the register file's
-# chain word and waypoint memory 0's bits gate.
-set eco_fill_cap_scale 1.15
+# The ECO derates the data paths late by 6%, for the metal fill that is drawn after it
+# The fill-timing check of run r28 extracted the macro with its fill as grounded metal: setup at the slow corner fell
+# from +0.217 to -0.171 ns, and the worst endpoint lost 0.432 ns on a data path of about 7.3 ns (5.9%), on the chains
+# of failing bits into the register file's chain word. A capacitance scale of 15% in its place (run r30) had the ECO's
+# limit repair put some 45 buffers on one memory data net, which then missed setup by 1.16 ns.
+set eco_fill_derate 1.06
 
 # Drivers that the ECO strengthens first: size-1 cells on over 0.1 pF in a path into a memory input or a clock gate's
 # enable within 1.5 ns of failing
