@@ -15,16 +15,16 @@ rte_tile,timed_endpoints,25114
 rte_tile,wire_length_um,1.44085e+06
 wrangel_rte,bench_latency_cycles,32
 wrangel_rte,bench_samples_per_clock,2
-wrangel_rte,cell_area_um2,514263
+wrangel_rte,cell_area_um2,513225
 wrangel_rte,core_area_um2,5.98355e+06
 wrangel_rte,die_area_um2,6.20402e+06
 wrangel_rte,excepted_endpoints,559
 wrangel_rte,exceptions,21
-wrangel_rte,hold_slack_ns,0.110831
+wrangel_rte,hold_slack_ns,0.111471
 wrangel_rte,max_delays_ns,7.518
 wrangel_rte,period_ns,7.518
-wrangel_rte,power_mw,149.45
-wrangel_rte,setup_slack_ns,0.21747
-wrangel_rte,synth_cells,16030
+wrangel_rte,power_mw,149.273
+wrangel_rte,setup_slack_ns,0.279023
+wrangel_rte,synth_cells,15999
 wrangel_rte,timed_endpoints,37344
-wrangel_rte,wire_length_um,4.46866e+06
+wrangel_rte,wire_length_um,4.42612e+06
