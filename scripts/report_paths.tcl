@@ -55,6 +55,30 @@ foreach memory [get_cells -quiet -hierarchical *.u_macro] {
             [get_full_name [$path pin]]]
     }
 }
+
+# The memory test's worst setup and hold, on the paths from and to its controller and compare stages, into the
+# memories' BIST inputs and into the register file's word of the chains
+if {$level eq "wrangel_rte"} {
+    set test_cells [get_cells -quiet {u_mbist.* *.u_test.*}]
+    set test_ends [concat [get_pins -quiet -of_objects $test_cells -filter "direction == input"] \
+        [get_pins -quiet {*.u_macro/A_BIST_* *.u_macro/B_BIST_*}] [get_pins -quiet {u_regs.chain_word*/D}]]
+    puts $out "memory test: [llength $test_cells] cells of the controller and the stages, [llength $test_ends] pins"
+    foreach kind {max min} {
+        foreach {direction objects} [list -from $test_cells -to $test_ends] {
+            set path ""
+            foreach candidate [find_timing_paths $direction $objects -path_delay $kind -group_path_count 1 \
+                                   -sort_by_slack] {
+                if {$path eq "" || [$candidate slack] < [$path slack]} { set path $candidate }
+            }
+            if {$path eq ""} {
+                puts $out "memory test: no path $direction its cells"
+                continue
+            }
+            puts $out [format "memory test %-5s %-5s %8.3f  %s -> %s" $kind $direction [expr {[$path slack] * 1e9}] \
+                [get_full_name [$path startpoint]] [get_full_name [$path pin]]]
+        }
+    }
+}
 close $out
 tee -file $report_dir/$level/${mode}_$corner.txt -append -quiet \
     {report_checks -path_delay max -fields {slew cap fanout} -digits 3}
