@@ -992,6 +992,15 @@ proof of that.
        ``test_mute`` at 0 was proved equal to release 1.3's module once, outside the project's targets. The evidence
        for the rest is the bench, whose runs of release 1.3 pass unchanged but for the register run's list of unused
        addresses (*Testbench cases*).
+   * - A sample bank's upper 8 read register bits load through its stage's operation gate, and each stage's bits
+       gate opens in compare clocks up to the first failure (release 1.4, after the layout)
+     - Run record *Runs r29 to r32: the fill's timing, the power goal and release 1.4*: the 64 upper bits took
+       0.37 mW on the workload, clocked and never read, and the bits gate's enable, the compare's whole depth before
+       a gate's early clock, was the macro's worst path with the fill
+     - None: the compare stage passes its operation clock to the wrapper, and the bits gate's enable is an AND of two
+       registers
+     - Not proved. The bench's memory test runs pass unchanged, and assertions check that a stage's bits hold the
+       first failing difference from the clock after it and stay until the next clear.
 
 The clock gates of release 1.3 are proved by ``make equiv-gates`` against the RTL of release 1.2 (commit
 ``8d5ba5d``), which it takes from the repository's history.
