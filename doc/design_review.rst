@@ -483,6 +483,66 @@ concrete failing cases worked through the specification and the interface's regi
      - Corrected in the specification.
      - None
 
+The two changes made after the layout (*Wrangel-RTE specification*, Changes after the RTL freeze: the bank read
+registers' upper bits on the operation gate, and the bits gates open in compare clocks) were reviewed the same way,
+from the requirements and the change alone, with concrete failing cases worked through a bench made for the review:
+a stand-in controller on the specification's edges and two sample banks with a fault model, run in Verilator and in
+the simulator with four states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T18
+     - The sample bank wrapper's read register is written in two ``always_ff`` blocks on two clocks, and Verilator's
+       lint without ``-Wno-fatal`` stops on it (``MULTIDRIVEN``).
+     - Medium
+     - Open: two registers joined by an assignment would lint clean. The released RTL keeps the two blocks, which
+       synthesis, the bench and every sign-off check take.
+     - None
+   * - T19
+     - The wrapper's read data bits 31:24 are unknown after reset and hold the last test read in the function.
+     - Low
+     - None needed: the macro leaves them unread (``unused_bank_bits``), and only the stage compares them.
+     - The bench's workload run, whose DAC bus equals the model's
+   * - T20
+     - The gates' hold assertions in the compare stage fire while ``scan_en`` is high, since every gate is then
+       open. The assertion that the bits hold after a failure repeats the one on the closed gate.
+     - Low
+     - Open: ``scan_en`` in their ``disable iff``, and the repeat dropped. The bench does not shift scan in the RTL,
+       where the assertions run.
+     - None
+   * - T21
+     - The assertion that the kept bits equal the failing difference compares with ``==``, which a four-state
+       simulator does not take as true where a fault model returns unknown bits.
+     - Low
+     - Open: ``===``. The bench's fault models return known values.
+     - The bench's fault runs
+   * - T22
+     - The clock gate rule said that every gated register keeps its load condition, which the failing bits and the
+       upper read bits do not.
+     - Low
+     - Both groups named in the specification's Clock gates.
+     - None
+   * - T23
+     - The bits gates now open in every compare clock of a test, so the test takes more power.
+     - Low
+     - None needed. ``make power-mbist`` gave 178.6 mW against 177.3 mW before (run record *Runs r29 to r32: the
+       fill's timing, the power goal and release 1.4*).
+     - ``make power-mbist``
+
+The review found no fault in these cases: a failure on the first compare of the test and on its last read, the last
+read of a background, two failures in one test, a result read during a test, a second test after a failing one with
+and without the memory selected, ``rst_n`` in mid-test after a failure, reads right after a test, the spread of
+unknown bits from the registers without reset, and the gate counts of the specification's table. It did not read the
+macro's top, the controller or ``rte_clock_gate``, and did not check static timing, the new clock branch or scan
+capture.
+
 The review found no fault in these cases: the element table and its length (2,560 operations a background, 17,920
 in all, before the idle clocks between backgrounds were added), the backgrounds' claim for any two bits of a word, address decoder faults on either port of a sample bank
 (elements 1 and 3), a read on port B one clock after a write to the same row on port A at the ends of elements 2 and

@@ -349,7 +349,9 @@ Clock gates
 
 Each group of registers that loads in only a small share of the clocks is clocked through a gate of its own, an
 ``rte_clock_gate`` whose enable is the group's load condition. The registers keep that condition as well, so a gate
-changes no register's value. Every gate is open while ``scan_en`` is high, and during reset: the gate's own register
+changes no register's value. Two groups of the memory test have no load condition of their own, and load in every
+clock that their gate is open: a stage's failing bits and a sample bank's upper 8 read register bits. Every gate is
+open while ``scan_en`` is high, and during reset: the gate's own register
 ``resetting`` is set by its ``rst_n`` and cleared by the first clock after ``rst_n`` is released.
 
 .. list-table::
@@ -375,10 +377,9 @@ changes no register's value. Every gate is open while ``scan_en`` is high, and d
    * - ``u_mbist``
      - ``u_test_gate`` (120, open from a start to ``DONE``), ``u_result_gate`` (154, a first failure)
    * - Each memory's ``u_test``
-     - ``u_operation_gate`` (28, and in a sample bank the wrapper's 8 upper read register bits, 36; open while its
-       memory is tested), ``u_result_gate`` (3, open in compare clocks), ``u_bits_gate`` (32 or 64,
-       open in compare clocks up to the first failure, whose bits the registers keep; its enable comes from registers
-       alone, so that the compare's depth is not before a gate, whose clock comes earlier than the registers')
+     - ``u_operation_gate`` (28, open while its memory is tested, and 36 in a sample bank with the wrapper's upper 8
+       read register bits), ``u_result_gate`` (3, open in compare clocks), ``u_bits_gate`` (32 or 64, open in compare
+       clocks up to the first failure, whose bits the registers then keep)
 
 Why each group is gated, and the share of the workload's clocks in which its gate is open, is given in the run record
 *Power attribution and clock gating plan of release 1.3*.
