@@ -7,7 +7,8 @@ This page is for you if you place the macro in the tester ASIC and bring it up. 
 given in *Wrangel-RTE specification* and *Wrangel-RTE interface*.
 
 The figures below come from run r12, a complete build of commit ``6b27b27`` from a clean clone with the sign-off runs
-of both levels, unless the text names another run. Release 1.3 is run r18 (commit ``93a3544``), whose DEF and GDS
+of both levels, unless the text names another run. Release 1.4 is run r32 (commit ``500fcda``), which adds the memory
+test and changes the Clocks, Power and Memory test sections, where its figures are given. Release 1.3 is run r18 (commit ``93a3544``), whose DEF and GDS
 equal those of run r17; its clock gates and new clock trees change the Clocks and Power sections, whose figures come
 from r17. Release 1.2 is run r16 (commit ``8d5ba5d``). Its tile is r13's,
 byte for byte. Its macro differs from r13's by the ECO's stronger drivers on the memory inputs' paths and the hold
@@ -218,6 +219,13 @@ hand-off SPEF, which has no fill either.
 Clocks
 ------
 
+Release 1.4 built the macro's clock tree again, with the memory test's gates and registers among its sinks, and
+brings ``clk`` later than release 1.3. Sign-off's mean clock arrival at the macro's registers in release run r32 is
+2.582 ns at the slow corner, 1.680 ns at the typical and 1.156 ns at the fast (release 1.3: 2.303, 1.478 and 1.005
+ns), and ``pclk``'s is 0.598, 0.383 and 0.264 ns. The DAC port registers stand at most 69 ps from the mean at the
+slow corner (sign-off's port skew). Balance to these figures. The tables of this section below, and the DAC slack
+table, were measured on release 1.3's layout (run r17) and were not measured again for release 1.4.
+
 ``clk`` and ``pclk`` are asynchronous to each other. Each is buffered inside the macro from its port to every register,
 and the macro's clock tree is balanced to the tiles' own insertion delay. Since release 1.3 most registers that load
 rarely are clocked through clock gates, one for each group, with the tree of the group below its gate (*Wrangel-RTE
@@ -268,9 +276,9 @@ Balancing for the DAC interface
 
 The DAC budgets (4.9 ns in and out) count from the mean ``clk`` arrival at the macro's own registers, not from the
 ``clk`` pin. Balance your clock tree so that the registers of the DAC serializer receive the clock at that time. In
-other words, treat the macro's ``clk`` pin as a sink with an insertion delay of 2.303 ns at the slow corner, 1.478 ns
-at the typical corner and 1.005 ns at the fast corner, and check the balance at each corner, since the macro's
-insertion delay changes by 1.30 ns between them.
+other words, treat the macro's ``clk`` pin as a sink with an insertion delay of 2.582 ns at the slow corner, 1.680 ns
+at the typical corner and 1.156 ns at the fast corner in release 1.4 (2.303, 1.478 and 1.005 ns in release 1.3), and
+check the balance at each corner, since the macro's insertion delay changes by 1.43 ns between them.
 
 Do not balance to the insertion delay in the Liberty views. Their clock tree path tables give the latest and the
 earliest register of the whole macro, tiles included (about 2.30 ns and 2.07 ns at the slow corner for a sharp edge
@@ -349,7 +357,8 @@ Scan
 
 Every flip-flop is a scan flip-flop. Chains are built per clock and stitched by placement. The counts below were
 traced from ``scan_in`` to ``scan_out`` through the stitched netlists of both levels of development build r28
-(commit ``0f74b6b``), whose shift simulation passed every chain (``make check-scan-shift``).
+(commit ``0f74b6b``), whose shift simulation passed every chain (``make check-scan-shift``). Development build r31,
+whose layout release run r32 repeats, gave the same counts in the same check.
 
 .. list-table::
    :header-rows: 1
@@ -388,39 +397,49 @@ Power
 -----
 
 On the testbench's sustained workload (``test=workload``, 119.8 us with all eight elements running) the whole macro
-takes an estimated 146.7 mW at the typical corner in ``func`` mode, against 215.3 mW in release 1.2. Both sign-off runs
-of r17 give the figures below. The activity comes from a simulation without cell delays, so glitch power is not
-included.
+takes an estimated 149.3 mW at the typical corner in ``func`` mode in release 1.4 (release run r32), against 146.7 mW
+in release 1.3 and 215.3 mW in release 1.2. The release 1.4 goal of 148.2 mW is missed by 1.1 mW and stands open (see
+Open items). The figures below come from the sign-off runs of both levels of r32. The activity comes from a simulation
+without cell delays, so glitch power is not included.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Power (mW)
+     - Release 1.4 (mW)
+     - Release 1.3 (mW)
      - Release 1.2 (mW)
      - Source
    * - The macro's own cells
+     - 30.4
      - 28.5
      - 38.4
      - Sign-off of ``wrangel_rte``
    * - The eleven memories
      - 13.1, estimate
      - 13.1, estimate
+     - 13.1, estimate
      - Sign-off of ``wrangel_rte``, from the kit's Liberty models of the memories
    * - Four tiles
+     - 105.8, estimate (4 x 26.44)
      - 105.1, estimate (4 x 26.28)
      - 163.8, estimate (4 x 40.96)
      - Sign-off of ``rte_tile``, on tile 0's activity in the macro's workload
    * - Whole macro
+     - 149.3, estimate
      - 146.7, estimate
      - 215.3, estimate
-     - Sign-off of ``wrangel_rte`` (``power_mw``, of which ``macro_power_mw`` gives 118.2 to the tiles and memories)
+     - Sign-off of ``wrangel_rte`` (``power_mw``, of which ``macro_power_mw`` gives 118.8 to the tiles and memories
+       in release 1.4)
 
-The tiles' share is an estimate because each tile counts with tile 0's figure. Clock power is 5.6 mW of the macro's
-own (10.0 in release 1.2) and 4.6 mW of each tile's (10.1). Most of the saving comes from the clock gates of release
-1.3, which stop the clock of 1,951 registers in each tile and 1,101 in the macro in the clocks where they do not load,
-and from the clock trees of both levels, which have fewer and smaller buffers. The run record *Power attribution and
-clock gating plan of release 1.3* gives where the power went before, and the record of release 1.3 where it goes now.
+The tiles' share is an estimate because each tile counts with tile 0's figure. Clock power is 6.6 mW of the macro's
+own in release 1.4 (5.6 in release 1.3, 10.0 in release 1.2) and 4.7 mW of each tile's (4.6 and 10.1). Most of the
+saving against release 1.2 comes from the clock gates of release 1.3, which stop the clock of 1,951 registers in each
+tile and 1,101 in the macro in the clocks where they do not load, and from the clock trees of both levels, which have
+fewer and smaller buffers. The memory test of release 1.4 adds 1.9 mW to the macro's own cells, although its
+registers are clocked only during a test: its clock tree reaches the stages' 35 gates in the channels, and each gate
+has a register that holds it open during reset. The run records *Power attribution and clock gating plan of release
+1.3*, *Release 1.3* and *Runs r29 to r32* give where the power goes.
 
 With elements muted the lanes' gates stop their clocks too. On the bench's ``test=mutes`` run (51.2 us, in which
 tile 0's elements are muted for part of the run), sign-off's power variants give tile 0 26.09 mW (release 1.2: 40.42
@@ -553,10 +572,10 @@ after ``DONE``, and the function needs the waypoints reloaded and ``rst_n`` befo
 again. Do not use scan during a test.
 
 The memories take about 54 mW during a test instead of about 13 mW (an estimate from their Liberty tables), and the
-tiles' lanes stop. The macro's power and static drop on a test run come from ``make power-mbist``. On a development
-layout (development build r28) it gave 177.3 mW, with the memories at 39.9 mW and the tiles counted at their workload
-power, and a static drop of 0.15% (an estimate, run record *Runs r20 to r28: the wires that cross the upper memory
-strip*).
+tiles' lanes stop. The macro's power and static drop on a test run come from ``make power-mbist``. On the layout of
+release 1.4 (development build r31, whose DEF equals release run r32's) it gave 178.6 mW, with the memories at 39.9 mW
+and the tiles counted at their workload power, and a static drop of 0.15% (an estimate, run record *Runs r29 to r32:
+the fill's timing, the power goal and release 1.4*).
 
 Bring-up
 --------
@@ -576,6 +595,13 @@ clamped delays and taps. Read them after a run, and clear them by writing ones.
 
 Open items
 ----------
+
+Release 1.4 is release run r32 (commit ``500fcda``). ``make signoff`` gave ``SIGNOFF PASS rte_tile`` (29 checks) and
+``SIGNOFF OPEN wrangel_rte`` (30 passed), and ``signoff run --release`` passed the tile and failed the macro, whose
+workload power goal is open: 149.27 mW against at most 148.2 mW. The macro has setup slack +0.279 ns at the slow
+corner and hold slack +0.111 ns at the fast one, the tile +0.495 ns and +0.117 ns. Every project check of r32
+passed, the fill's timing among them. The run record *Runs r29 to r32: the fill's timing, the power goal and release
+1.4* gives what limits the power figure. The text below is release 1.2's.
 
 Release run r16 signed off both levels on their filled GDS, in ``make signoff`` and again with ``signoff run
 --release``:

@@ -463,6 +463,72 @@ log, read again, gives 632.
      - not read
      - 5,983,548
      - not read
+   * - r28
+     - ``0f74b6b``
+     - ``wrangel_rte``
+     - sign-off; power goal missed, fill timing failed
+     - +0.217
+     - 0.000
+     - +0.111
+     - 2,201
+     - 0
+     - 5,983,548
+     - not read
+   * - r29
+     - ``54b335b``
+     - ``wrangel_rte``
+     - ECO at 1.15 times the slow capacitance, fill timing; no sign-off
+     - not run
+     - not run
+     - not run
+     - 2,201
+     - not read
+     - 5,983,548
+     - not read
+   * - r30
+     - ``774f4a3``
+     - ``wrangel_rte``
+     - sign-off; setup failed on one ECO-buffered net, power goal missed
+     - -1.162
+     - -1.162
+     - +0.111
+     - 1,843
+     - 0
+     - 5,983,548
+     - not read
+   * - r31
+     - ``03a8e4c``
+     - ``wrangel_rte``
+     - sign-off; power goal missed, all else passed
+     - +0.279
+     - 0.000
+     - +0.111
+     - 1,843
+     - 0
+     - 5,983,548
+     - not read
+   * - r32
+     - ``500fcda``
+     - ``rte_tile``
+     - release run, filled GDS
+     - +0.495
+     - 0.000
+     - +0.117
+     - not read
+     - 0
+     - 830,529
+     - not read
+   * - r32
+     - ``500fcda``
+     - ``wrangel_rte``
+     - release run, filled GDS; power goal open
+     - +0.279
+     - 0.000
+     - +0.111
+     - 1,843
+     - 0
+     - 5,983,548
+     - not read
 
 Records of the runs that decided something:
 
@@ -486,3 +552,5 @@ Records of the runs that decided something:
   that made the macro route, and the first sign-off of the layout with what it left open.
 - ``r20_r28_strip_crossings.rst``: the wires that cross the upper memory strip, the chains of failing bits and the
   ECO, from the build that did not route to one that meets timing.
+- ``r29_r32_release_1_4.rst``: the fill's timing and the power goal after r28, the ECO's fill derate, the test's bits
+  gates and read registers, and release run r32 of release 1.4.
