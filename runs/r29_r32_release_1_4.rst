@@ -201,3 +201,10 @@ an endpoint is 0.241 and 0.321 ns, below each level's slack, so release 1.3's he
 A release run allows nothing open, so the macro's open power goal fails it. The tile of release 1.4 is signed off;
 the macro is not, and every other check of its release run passed: setup +0.279 ns, hold +0.111 ns, DRC and LVS
 clean with the tile inside, and the record of ``runs/signoff.csv`` within 2% on all 17 figures.
+
+After them, ``make density`` ended open only on the rules of the layers that the level above fills, as in release
+1.3 (``signoff/pending``: TopMetal1 and TopMetal2 in the tile, TopMetal2 in the macro). The macro's Metal1 to Metal5
+stand at 50.34%, 41.57%, 39.03%, 45.11% and 49.58%, and every 800 um window between 34.71% (Metal3) and 55.51%
+(Metal1); the tile's figures are r28's (``runs/r32_density.txt``). The kit's extra DRC rules passed on the filled
+macro with the tile checked inside, only the memories black-boxed (6,626 s, ``runs/r32_wrangel_rte_drc_extra.txt``);
+the same deck had passed on r28's filled macro in 8,044 s.
