@@ -65,11 +65,8 @@ if {$level eq "wrangel_rte"} {
     puts $out "memory test: [llength $test_cells] cells of the controller and the stages, [llength $test_ends] pins"
     foreach kind {max min} {
         foreach {direction objects} [list -from $test_cells -to $test_ends] {
-            set path ""
-            foreach candidate [find_timing_paths $direction $objects -path_delay $kind -group_path_count 1 \
-                                   -sort_by_slack] {
-                if {$path eq "" || [$candidate slack] < [$path slack]} { set path $candidate }
-            }
+            set path [lindex [find_timing_paths $direction $objects -path_delay $kind -group_path_count 1 \
+                                  -sort_by_slack] 0]
             if {$path eq ""} {
                 puts $out "memory test: no path $direction its cells"
                 continue
