@@ -7,22 +7,12 @@ module rte_clock_gate (
   output logic gated_clk
 );
 
-  logic resetting;
-
   // Hold the gate open during reset
-  // A gated register with an asynchronous reset would otherwise miss the reset in a simulator that starts
-  // rst_n low, since it then sees neither a falling reset edge nor a clock edge.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      resetting <= 1'b1;
-    end else begin
-      resetting <= 1'b0;
-    end
-  end
-
-  // Use the kit latch-based gate
+  // A gated register with an asynchronous reset would otherwise miss the reset in a simulator that starts rst_n low,
+  // since it then sees neither a falling reset edge nor a clock edge. rst_n comes from the domain's reset
+  // synchronizer, so it is released just after a clock edge, while the gate's latch is closed.
   sg13g2_slgcp_1 u_cell (
-    .GATE(enable || resetting),
+    .GATE(enable || !rst_n),
     .SCE (test_enable),
     .CLK (clk),
     .GCLK(gated_clk)

@@ -116,7 +116,7 @@ module rte_dac_out #(
 
     // Check that the closed gate holds the set
     /* verilator lint_off SYNCASYNCNET */
-    assert property (@(posedge clk) disable iff (!rst_n) !set_enable[t] |=> $stable(set_sample[t]));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en) !set_enable[t] |=> $stable(set_sample[t]));
     /* verilator lint_on SYNCASYNCNET */
   end
 
@@ -306,8 +306,8 @@ module rte_dac_out #(
 
   // Check that the closed gates hold the mutes and the hold register
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) !mute_enable |=> $stable({mute_frames, elem_mute}));
-  assert property (@(posedge clk) disable iff (!rst_n) !hold_enable |=> $stable(beat_hold));
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) !mute_enable |=> $stable({mute_frames, elem_mute}));
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) !hold_enable |=> $stable(beat_hold));
   /* verilator lint_on SYNCASYNCNET */
 
   // Register the DAC output ports

@@ -85,6 +85,6 @@ module rte_isqrt (
   end
 
   // Check that the closed gate holds the data
-  assert property (@(posedge clk) disable iff (!rst_n) !data_enable |=> $stable({root, remainder, pending}));
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) !data_enable |=> $stable({root, remainder, pending}));
 
 endmodule

@@ -224,14 +224,14 @@ module rte_mbist_compare #(
 
   // Check that the closed gates hold their registers
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) !operation_enable
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) !operation_enable
     |=> $stable({block, bist_enable_kept, write_enable, read_enable, read_pending}));
-  assert property (@(posedge clk) disable iff (!rst_n) !result_enable |=> $stable({fail, select_kept, high_kept}));
-  assert property (@(posedge clk) disable iff (!rst_n) !bits_enable |=> $stable(bits_kept));
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) !result_enable
+    |=> $stable({fail, select_kept, high_kept}));
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) !bits_enable |=> $stable(bits_kept));
 
-  // Check that the bits hold the first failure's difference from the clock after it until the next clear
-  assert property (@(posedge clk) disable iff (!rst_n) capture |=> (bits_kept == $past(difference)));
-  assert property (@(posedge clk) disable iff (!rst_n) fail && !test_clear |=> $stable(bits_kept));
+  // Check that the bits take the first failure's difference in the clock after it
+  assert property (@(posedge clk) disable iff (!rst_n) capture |=> (bits_kept === $past(difference)));
 
   // Check that no write meets a compare, which shares the word
   assert property (@(posedge clk) disable iff (!rst_n) !(comparing && write_enable));

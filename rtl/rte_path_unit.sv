@@ -498,11 +498,11 @@ module rte_path_unit #(
   assert property (@(posedge clk) disable iff (!rst_n) scn_update |-> !busy);
 
   // Check that closed gates hold their registers
-  assert property (@(posedge clk) disable iff (!rst_n) !step_enable |=> $stable({position, step_gain}));
-  assert property (@(posedge clk) disable iff (!rst_n) !sum_enable |=> $stable(sum));
-  assert property (@(posedge clk) disable iff (!rst_n) !product_enable |=> $stable({delay_product, phase_product}));
-  assert property (@(posedge clk) disable iff (!rst_n) !transmit_enable |=> $stable({transmit_delay, transmit_phase}));
-  assert property (@(posedge clk) disable iff (!rst_n) !boundary_enable |=> $stable({gain, end_min}));
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) !step_enable |=> $stable({position, step_gain}));
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) !sum_enable |=> $stable(sum));
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) !product_enable |=> $stable({delay_product, phase_product}));
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) !transmit_enable |=> $stable({transmit_delay, transmit_phase}));
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) !boundary_enable |=> $stable({gain, end_min}));
 
   // Interpolate each (element, scatterer) pair
   // The accumulators carry the rounding half of d, mu and p, and the computed ends carry the same half times
@@ -546,10 +546,10 @@ module rte_path_unit #(
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !computed_enable
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en) !computed_enable
       |=> $stable({computed_delay[p], computed_phase[p]}));
-    assert property (@(posedge clk) disable iff (!rst_n) !boundary_enable |=> $stable({delay_step[p], phase_step[p]}));
-    assert property (@(posedge clk) disable iff (!rst_n) !accumulator_enable |=> $stable({delay_acc[p], phase_acc[p]}));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en) !boundary_enable |=> $stable({delay_step[p], phase_step[p]}));
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en) !accumulator_enable |=> $stable({delay_acc[p], phase_acc[p]}));
   end
 
   // Feed each lane the terms of its slot

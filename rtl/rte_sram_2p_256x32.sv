@@ -41,6 +41,8 @@ module rte_sram_2p_256x32 (
   logic        port_a_enable;
   logic        port_b_enable;
   logic        operation_clk;
+  logic [23:0] sample_read_data;
+  logic [7:0]  test_read_data;
 
   // Test the bank through its BIST inputs
   rte_mbist_compare #(.WIDTH(32), .PORTS(2)) u_test (
@@ -122,12 +124,14 @@ module rte_sram_2p_256x32 (
   // A sample is the low 24 bits of a word. The bits above it are read by the memory test alone, so they load in the
   // test stage's operation clocks, and the function does not clock them.
   always_ff @(posedge clk) begin
-    read_data[23:0] <= macro_read_data[23:0];
+    sample_read_data <= macro_read_data[23:0];
   end
 
   always_ff @(posedge operation_clk) begin
-    read_data[31:24] <= macro_read_data[31:24];
+    test_read_data <= macro_read_data[31:24];
   end
+
+  assign read_data = {test_read_data, sample_read_data};
 
   // Check that port B never reads the row that port A writes
   /* verilator lint_off SYNCASYNCNET */

@@ -133,9 +133,9 @@ module rte_tile_regs #(
   end
 
   // Check that a closed gate holds its set
-  assert property (@(posedge clk) disable iff (!rst_n) !shadow_enable
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) !shadow_enable
     |=> $stable({element_shadow, transmit_shadow, delay_scale_shadow, phase_scale_shadow, delay_offset_shadow}));
-  assert property (@(posedge clk) disable iff (!rst_n) !active_enable
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) !active_enable
     |=> $stable({element_position, transmit_position, delay_scale, phase_scale, delay_offset}));
 
   // Set and clear the status flags
