@@ -4,6 +4,8 @@ module rte_mbist_compare #(
   parameter int PORTS = 2
 ) (
   input  logic             clk,
+  input  logic             test_clk,
+  input  logic             test_clock_enable,
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             scan_mode,
@@ -77,7 +79,7 @@ module rte_mbist_compare #(
   assign operation_enable = (test_block && test_select) || block;
 
   rte_clock_gate u_operation_gate (
-    .clk         (clk),
+    .clk         (test_clk),
     .rst_n       (rst_n),
     .enable      (operation_enable),
     .test_enable (scan_en),
@@ -160,7 +162,7 @@ module rte_mbist_compare #(
   assign result_enable = test_clear || comparing || result_load;
 
   rte_clock_gate u_result_gate (
-    .clk         (clk),
+    .clk         (test_clk),
     .rst_n       (rst_n),
     .enable      (result_enable),
     .test_enable (scan_en),
@@ -185,7 +187,7 @@ module rte_mbist_compare #(
   assign bits_enable = comparing && !fail;
 
   rte_clock_gate u_bits_gate (
-    .clk         (clk),
+    .clk         (test_clk),
     .rst_n       (rst_n),
     .enable      (bits_enable),
     .test_enable (scan_en),
@@ -229,6 +231,10 @@ module rte_mbist_compare #(
   assert property (@(posedge clk) disable iff (!rst_n || scan_en) !result_enable
     |=> $stable({fail, select_kept, high_kept}));
   assert property (@(posedge clk) disable iff (!rst_n || scan_en) !bits_enable |=> $stable(bits_kept));
+
+  // Check that the strip's gate, ahead of this stage's gates, is open whenever one of them is
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    (operation_enable || result_enable || bits_enable) |-> test_clock_enable);
 
   // Check that the bits take the first failure's difference in the clock after it
   assert property (@(posedge clk) disable iff (!rst_n) capture |=> (bits_kept === $past(difference)));

@@ -1,6 +1,8 @@
 // Waypoint memory wrapper
 module rte_sram_1p_256x64 (
   input  logic        clk,
+  input  logic        test_clk,
+  input  logic        test_clock_enable,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        scan_mode,
@@ -41,8 +43,10 @@ module rte_sram_1p_256x64 (
 
   // Test the memory through its BIST inputs
   rte_mbist_compare #(.WIDTH(64), .PORTS(1)) u_test (
-    .clk             (clk),
-    .rst_n           (rst_n),
+    .clk              (clk),
+    .test_clk         (test_clk),
+    .test_clock_enable(test_clock_enable),
+    .rst_n            (rst_n),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
     .test_select     (test_select),

@@ -1,6 +1,8 @@
 // Sample bank wrapper
 module rte_sram_2p_256x32 (
   input  logic        clk,
+  input  logic        test_clk,
+  input  logic        test_clock_enable,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        scan_mode,
@@ -46,8 +48,10 @@ module rte_sram_2p_256x32 (
 
   // Test the bank through its BIST inputs
   rte_mbist_compare #(.WIDTH(32), .PORTS(2)) u_test (
-    .clk             (clk),
-    .rst_n           (rst_n),
+    .clk              (clk),
+    .test_clk         (test_clk),
+    .test_clock_enable(test_clock_enable),
+    .rst_n            (rst_n),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
     .test_select     (test_select),

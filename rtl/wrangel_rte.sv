@@ -136,6 +136,8 @@ module wrangel_rte #(
   logic                    test_polarity;
   logic [2:0]              test_background;
   logic [10:0]             test_select;
+  logic                    test_clock_enable;
+  logic [2:0]              test_clk;
 
   // Synchronize each reset in its own domain and in the other
   rte_reset_sync u_clk_reset_sync (
@@ -212,6 +214,8 @@ module wrangel_rte #(
 
   rte_sram_2p_256x32 u_bank0 (
     .clk                 (clk),
+    .test_clk            (test_clk[0]),
+    .test_clock_enable   (test_clock_enable),
     .rst_n               (clk_rst_n),
     .scan_en             (scan_en),
     .scan_mode           (scan_mode),
@@ -240,6 +244,8 @@ module wrangel_rte #(
 
   rte_sram_2p_256x32 u_bank1 (
     .clk                 (clk),
+    .test_clk            (test_clk[0]),
+    .test_clock_enable   (test_clock_enable),
     .rst_n               (clk_rst_n),
     .scan_en             (scan_en),
     .scan_mode           (scan_mode),
@@ -268,6 +274,8 @@ module wrangel_rte #(
 
   rte_sram_2p_256x32 u_bank2 (
     .clk                 (clk),
+    .test_clk            (test_clk[0]),
+    .test_clock_enable   (test_clock_enable),
     .rst_n               (clk_rst_n),
     .scan_en             (scan_en),
     .scan_mode           (scan_mode),
@@ -296,6 +304,8 @@ module wrangel_rte #(
 
   rte_sram_2p_256x32 u_bank3 (
     .clk                 (clk),
+    .test_clk            (test_clk[0]),
+    .test_clock_enable   (test_clock_enable),
     .rst_n               (clk_rst_n),
     .scan_en             (scan_en),
     .scan_mode           (scan_mode),
@@ -324,6 +334,8 @@ module wrangel_rte #(
 
   rte_sram_2p_256x32 u_bank4 (
     .clk                 (clk),
+    .test_clk            (test_clk[1]),
+    .test_clock_enable   (test_clock_enable),
     .rst_n               (clk_rst_n),
     .scan_en             (scan_en),
     .scan_mode           (scan_mode),
@@ -352,6 +364,8 @@ module wrangel_rte #(
 
   rte_sram_2p_256x32 u_bank5 (
     .clk                 (clk),
+    .test_clk            (test_clk[1]),
+    .test_clock_enable   (test_clock_enable),
     .rst_n               (clk_rst_n),
     .scan_en             (scan_en),
     .scan_mode           (scan_mode),
@@ -380,6 +394,8 @@ module wrangel_rte #(
 
   rte_sram_2p_256x32 u_bank6 (
     .clk                 (clk),
+    .test_clk            (test_clk[1]),
+    .test_clock_enable   (test_clock_enable),
     .rst_n               (clk_rst_n),
     .scan_en             (scan_en),
     .scan_mode           (scan_mode),
@@ -408,6 +424,8 @@ module wrangel_rte #(
 
   rte_sram_2p_256x32 u_bank7 (
     .clk                 (clk),
+    .test_clk            (test_clk[1]),
+    .test_clock_enable   (test_clock_enable),
     .rst_n               (clk_rst_n),
     .scan_en             (scan_en),
     .scan_mode           (scan_mode),
@@ -493,6 +511,8 @@ module wrangel_rte #(
 
   rte_sram_1p_256x64 u_waypoint0 (
     .clk                 (clk),
+    .test_clk            (test_clk[2]),
+    .test_clock_enable   (test_clock_enable),
     .rst_n               (clk_rst_n),
     .scan_en             (scan_en),
     .scan_mode           (scan_mode),
@@ -520,6 +540,8 @@ module wrangel_rte #(
 
   rte_sram_1p_256x64 u_waypoint1 (
     .clk                 (clk),
+    .test_clk            (test_clk[2]),
+    .test_clock_enable   (test_clock_enable),
     .rst_n               (clk_rst_n),
     .scan_en             (scan_en),
     .scan_mode           (scan_mode),
@@ -547,6 +569,8 @@ module wrangel_rte #(
 
   rte_sram_1p_256x64 u_waypoint2 (
     .clk                 (clk),
+    .test_clk            (test_clk[2]),
+    .test_clock_enable   (test_clock_enable),
     .rst_n               (clk_rst_n),
     .scan_en             (scan_en),
     .scan_mode           (scan_mode),
@@ -801,6 +825,21 @@ module wrangel_rte #(
 
   // OR the chains of banks 3 to 0 and of the waypoint memories below the upper strip
   assign lower_result = result_chain[0] | result_chain[8];
+
+  // Clock each memory strip's test stages behind a gate of its own
+  // The function's clock tree then reaches one gate a strip, in place of the stages' own gates along the channels.
+  // A stage's gates open only while the controller is busy or a register access loads its result registers.
+  assign test_clock_enable = mbist_busy || result_load;
+
+  for (genvar s = 0; s < 3; s++) begin : g_strip
+    rte_clock_gate u_test_gate (
+      .clk        (clk),
+      .rst_n      (clk_rst_n),
+      .enable     (test_clock_enable),
+      .test_enable(scan_en),
+      .gated_clk  (test_clk[s])
+    );
+  end
 
   // Test the memories
   rte_mbist u_mbist (
