@@ -351,8 +351,23 @@ Each group of registers that loads in only a small share of the clocks is clocke
 ``rte_clock_gate`` whose enable is the group's load condition. The registers keep that condition as well, so a gate
 changes no register's value. Two groups of the memory test have no load condition of their own, and load in every
 clock that their gate is open: a stage's failing bits and a sample bank's upper 8 read register bits. Every gate is
-open while ``scan_en`` is high, and during reset: the gate's own register
-``resetting`` is set by its ``rst_n`` and cleared by the first clock after ``rst_n`` is released.
+open while ``scan_en`` is high, and while ``rst_n`` is low: the gate's enable is ORed with the inverted ``rst_n`` that
+it is given, which is the output of its domain's reset synchronizer.
+
+A gate is held open during reset because a gated register with an asynchronous reset must clear in a simulator with
+two states as well. Such a simulator that starts with ``rst_n`` low sees no falling reset edge, so the register
+clears only at a clock edge, and a closed gate would give it none (*Design review*, Review of the clock gating plan,
+row G1, where the testbench failed so in Verilator). The reset term costs no register. Its release comes from the
+synchronizer's register just after a clock edge, while the gate's latch is closed, and is timed to the gate like any
+enable. Its assertion is asynchronous, and the latch passes it only while the clock is low, so the gated clock does
+not glitch. Release 1.4 held each gate open with a register of its own instead, clocked at every edge (46 in the
+macro and 10 in each tile).
+
+A memory's test stage has three gates, and they take their clock from a gate of their strip (``g_strip[0]`` for
+banks 0 to 3, ``g_strip[1]`` for banks 4 to 7 and ``g_strip[2]`` for the waypoint memories). The strip's gate opens
+while the controller is busy and in the decode clock of every register access, which together cover every clock in
+which a stage's gate opens. Each stage asserts this. In the function the clock tree therefore reaches three gates
+for the test instead of the 33 gates of the stages along the channels.
 
 .. list-table::
    :header-rows: 1
@@ -376,6 +391,9 @@ open while ``scan_en`` is high, and during reset: the gate's own register
      - ``u_issue_gate`` (60)
    * - ``u_mbist``
      - ``u_test_gate`` (120, open from a start to ``DONE``), ``u_result_gate`` (154, a first failure)
+   * - Macro ``g_strip[0]`` to ``g_strip[2]``
+     - ``u_test_gate`` (the gates of four, four and three test stages, open while ``BUSY`` is high and in a register
+       access's decode clock)
    * - Each memory's ``u_test``
      - ``u_operation_gate`` (28, open while its memory is tested, and 36 in a sample bank with the wrapper's upper 8
        read register bits), ``u_result_gate`` (3, open in compare clocks), ``u_bits_gate`` (32 or 64, open in compare
@@ -627,7 +645,8 @@ one clock's path. Each link of the chains, and the lower strips' word, is kept a
 only one word crosses each strip.
 
 The controller's and the stages' registers are clocked through ``rte_clock_gate`` gates that are closed while no test
-runs, except for the ``MBIST_CTRL`` and result registers, which load only on a start, a write or a first failure. A
+runs, except for the ``MBIST_CTRL`` and result registers, which load only on a start, a write or a first failure.
+The stages' gates sit behind one gate a strip (*Clock gates*). A
 stage passes the read register to its compare only in a compare clock, so that the idle stage does not switch with the
 function's reads. A sample bank's read register keeps the function's 24 bits of a sample on the free clock, and loads
 its upper 8 bits, which only the test compares, through the stage's operation gate, so that the function does not
