@@ -340,6 +340,11 @@ isqrt-bench:
 	    $(filter $(KIT_REF)/sg13g2_stdcell/%,$(BENCH_MODELS)) > build/isqrt_bench/build.log
 	build/isqrt_bench/Vrte_isqrt_tb
 
+# Lint of the macro and the tile with Verilator's warnings on, against the waivers in rtl/lint_waivers.vlt
+.PHONY: lint
+lint: $(RTL_FILES) rtl/lint_waivers.vlt scripts/lint
+	scripts/lint --work build/lint
+
 # Checks of every landing
 ci:
 	bash scripts/ci_steps
