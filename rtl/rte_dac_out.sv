@@ -34,9 +34,7 @@ module rte_dac_out #(
   logic [3:0][1:0]                   collect_element;
   logic [3:0][23:0]                  collect_sample;
   // Each tile's set is written under its own gated clock
-  /* verilator lint_off MULTIDRIVEN */
   logic [ELEMENTS-1:0][23:0]         set_sample [4];
-  /* verilator lint_on MULTIDRIVEN */
   logic [MARKER_STAGES-1:0]          marker;
   logic                              set_arrives;
   logic                              pending;
@@ -115,9 +113,7 @@ module rte_dac_out #(
     end
 
     // Check that the closed gate holds the set
-    /* verilator lint_off SYNCASYNCNET */
     assert property (@(posedge clk) disable iff (!rst_n || scan_en) !set_enable[t] |=> $stable(set_sample[t]));
-    /* verilator lint_on SYNCASYNCNET */
   end
 
   // Time each set from its own window, not from out_valid, because a tile with both elements muted stops
@@ -305,10 +301,8 @@ module rte_dac_out #(
   end
 
   // Check that the closed gates hold the mutes and the hold register
-  /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n || scan_en) !mute_enable |=> $stable({mute_frames, elem_mute}));
   assert property (@(posedge clk) disable iff (!rst_n || scan_en) !hold_enable |=> $stable(beat_hold));
-  /* verilator lint_on SYNCASYNCNET */
 
   // Register the DAC output ports
   always_ff @(posedge clk or negedge rst_n) begin
@@ -322,13 +316,11 @@ module rte_dac_out #(
   end
 
   // Check that unmuted tiles deliver element 0 when the set timing expects it
-  /* verilator lint_off SYNCASYNCNET */
   for (genvar t = 0; t < 4; t++) begin : g_timing_check
     assert property (@(posedge clk) disable iff (!rst_n)
       (elem_mute[t*ELEMENTS +: ELEMENTS] != '0) || (mute_frames[t*ELEMENTS +: ELEMENTS] != '0)
       || ((out_valid[t] && (out_element[t] == 2'd0)) == marker[TILE_LATENCY-1]));
   end
-  /* verilator lint_on SYNCASYNCNET */
 
   assign dac_data = dac_port_data;
   assign dac_strobe = dac_port_strobe;

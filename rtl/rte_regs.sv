@@ -428,13 +428,11 @@ module rte_regs #(
   assign commit_data = staging;
 
   // Check that closed gates hold their registers
-  /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n || scan_en) !access_enable
     |=> $stable({access_address, access_write, access_wdata}));
   assert property (@(posedge clk) disable iff (!rst_n || scan_en) !answer_enable
     |=> $stable({response_rdata, response_error, chain_word, cfg_addr, cfg_wdata}));
   assert property (@(posedge clk) disable iff (!rst_n || scan_en) !write_enable
     |=> $stable({run, staging, waypoint_address, mbist_select}));
-  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -184,9 +184,7 @@ module rte_sample_buffer (
   end
 
   // Check that the closed gate holds the read addresses
-  /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n || scan_en) !issue_enable
     |=> $stable({issue_row, issue_row_prev, issue_low, issue_base}));
-  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -216,9 +216,7 @@ module rte_sequencer (
   end
 
   // Check that the closed gate holds the step state
-  /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n || scan_en) !step_enable
     |=> $stable({acc, velocity, gain, remaining, last, index}));
-  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
