@@ -341,9 +341,38 @@ isqrt-bench:
 	build/isqrt_bench/Vrte_isqrt_tb
 
 # Lint of the macro and the tile with Verilator's warnings on, against the waivers in rtl/lint_waivers.vlt
-.PHONY: lint
+.PHONY: lint lint-fails
 lint: $(RTL_FILES) rtl/lint_waivers.vlt scripts/lint
 	scripts/lint --work build/lint
+
+# Show that lint fails on a stream input whose port register is written in two blocks, on one whose data register
+# has a synchronous reset, on a missing RTL file, without Verilator and with a linter that reports nothing
+LINT_BAD := build/lint_bad
+
+lint-fails: $(RTL_FILES) rtl/lint_waivers.vlt scripts/lint $(wildcard tests/cases/lint_bad/*)
+	rm -rf $(LINT_BAD)
+	for fault in multidriven sync_reset; do \
+	    mkdir -p $(LINT_BAD)/$$fault/rtl; \
+	    patch -s -o - rtl/rte_stream_in.sv tests/cases/lint_bad/rte_stream_in_$$fault.patch \
+	        > $(LINT_BAD)/$$fault/rtl/rte_stream_in.sv; \
+	done
+	! scripts/lint --work $(LINT_BAD)/multidriven --replace rtl/rte_stream_in.sv=$(LINT_BAD)/multidriven/rtl/rte_stream_in.sv \
+	    | tee $(LINT_BAD)/multidriven.log
+	grep -q '^lint: FAIL  wrangel_rte with assertions: 1 message (MULTIDRIVEN 1)' $(LINT_BAD)/multidriven.log
+	grep -q "^    %Warning-MULTIDRIVEN: $(LINT_BAD)/multidriven/rtl/rte_stream_in.sv:.*'wrangel_rte.u_stream_in.stream_port_q'" \
+	    $(LINT_BAD)/multidriven.log
+	! scripts/lint --work $(LINT_BAD)/sync_reset --replace rtl/rte_stream_in.sv=$(LINT_BAD)/sync_reset/rtl/rte_stream_in.sv \
+	    | tee $(LINT_BAD)/sync_reset.log
+	grep -q '^lint: wrangel_rte with assertions: no warnings' $(LINT_BAD)/sync_reset.log
+	grep -q '^lint: FAIL  wrangel_rte without assertions or reset waivers: 1 message (SYNCASYNCNET 1)' \
+	    $(LINT_BAD)/sync_reset.log
+	! scripts/lint --work $(LINT_BAD)/missing --replace rtl/rte_stream_in.sv=$(LINT_BAD)/missing.sv | tee $(LINT_BAD)/missing.log
+	grep -q "^lint: FAIL  cannot read '$(LINT_BAD)/missing.sv'" $(LINT_BAD)/missing.log
+	! VERILATOR=$(LINT_BAD)/verilator scripts/lint --work $(LINT_BAD)/no_tool | tee $(LINT_BAD)/no_tool.log
+	grep -q '^lint: FAIL  $(LINT_BAD)/verilator is not installed' $(LINT_BAD)/no_tool.log
+	! VERILATOR=tests/cases/lint_bad/silent_verilator scripts/lint --work $(LINT_BAD)/silent | tee $(LINT_BAD)/silent.log
+	grep -q '^lint: FAIL  wrangel_rte: .* passed without the report that lint reads' $(LINT_BAD)/silent.log
+	echo "lint-fails: the register in two blocks, the synchronous reset, the missing file and the missing and silent linters failed as expected"
 
 # Checks of every landing
 ci:
