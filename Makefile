@@ -443,6 +443,54 @@ check-bench-guard-fails: $(RTL_FILES)
 	grep -q 'apb_prdata .* unknown at the end of a transfer to 0x011c' $(BENCH_GUARD_BAD)/sim.log
 	echo "check-bench-guard-fails: the staging decode that reaches words 6 and 7 failed as expected"
 
+# Compare the kit's memory models with the bench's on the pins that the function and the memory test drive
+# The kit's models are copied with their modules renamed, so that both kinds stand in one simulation. The bench runs
+# in the four-state simulator and in Verilator, which the sign-off command runs benches in. A prelude gives a time unit
+# to the files that have none.
+MEMORY_MODELS := build/memory_models
+MEMORY_MODELS_BAD := build/memory_models_bad
+KIT_MEMORY_MODELS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+    RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+    RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+MEMORY_MODELS_BENCH := tb/tb_memory_pkg.sv tb/tb_memory_models.sv
+
+# Prepare the comparison's files and its Verilator build
+# Arguments: folder, bench's models
+define prepare_memory_models
+	mkdir -p $(1)
+	echo '`timescale 1ns/1ps' > $(1)/timescale.sv
+	for model in $(KIT_MEMORY_MODELS); do sed 's/^module RM_IHPSG13_/module kit_RM_IHPSG13_/' $$model; echo; done \
+	    > $(1)/kit_models.v
+	printf '%s\n' $(1)/timescale.sv tb/tb_memory_pkg.sv $(2) $(1)/kit_models.v tb/tb_memory_models.sv > $(1)/files.f
+	verilator --binary --timing --assert -Wno-fatal -DFUNCTIONAL -j $(THREADS) --top-module tb_memory_models \
+	    -Mdir $(1)/verilator -f $(1)/files.f > $(1)/verilator_build.log 2>&1 \
+	    || { tail -n 30 $(1)/verilator_build.log; exit 1; }
+
+endef
+
+.PHONY: memory-models memory-models-fails
+memory-models: $(MEMORY_MODELS_BENCH) $(BENCH_MEMORIES)
+	$(call prepare_memory_models,$(MEMORY_MODELS),$(BENCH_MEMORIES))
+	$(call FOURSTATE_SIM,$(MEMORY_MODELS)/files.f,tb_memory_models) | tee $(MEMORY_MODELS)/four_state.log
+	grep -q '^BENCH PASS' $(MEMORY_MODELS)/four_state.log
+	$(MEMORY_MODELS)/verilator/Vtb_memory_models | tee $(MEMORY_MODELS)/verilator.log
+	grep -q '^BENCH PASS' $(MEMORY_MODELS)/verilator.log
+	echo "memory-models: the kit's and the bench's models gave the same outputs in both simulators"
+
+# Show that the comparison fails on a bank model whose port B reads without its memory enable
+# The wrapper drives B_REN without the test's block, so the function's reads reach port B with B_MEN low in the
+# clocks around each test.
+memory-models-fails: $(MEMORY_MODELS_BENCH) $(BENCH_MEMORIES) tests/cases/memory_models_bad/tb_sram_2p_256x32.patch
+	mkdir -p $(MEMORY_MODELS_BAD)
+	patch -s -o - tb/tb_sram_2p_256x32.sv tests/cases/memory_models_bad/tb_sram_2p_256x32.patch \
+	    > $(MEMORY_MODELS_BAD)/tb_sram_2p_256x32.sv
+	$(call prepare_memory_models,$(MEMORY_MODELS_BAD),$(MEMORY_MODELS_BAD)/tb_sram_2p_256x32.sv tb/tb_sram_1p_256x64.sv)
+	! $(call FOURSTATE_SIM,$(MEMORY_MODELS_BAD)/files.f,tb_memory_models) | tee $(MEMORY_MODELS_BAD)/four_state.log
+	grep -q '^tb: MISMATCH bank B_DOUT' $(MEMORY_MODELS_BAD)/four_state.log
+	! $(MEMORY_MODELS_BAD)/verilator/Vtb_memory_models | tee $(MEMORY_MODELS_BAD)/verilator.log
+	grep -q '^tb: MISMATCH bank B_DOUT' $(MEMORY_MODELS_BAD)/verilator.log
+	echo "memory-models-fails: the bank model that reads without B_MEN failed as expected in both simulators"
+
 # Measure the scripted lane registers against their sites in the tile's last stage
 check-slices:
 	mkdir -p $(CHECKS)/logs
