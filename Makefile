@@ -443,6 +443,23 @@ check-bench-guard-fails: $(RTL_FILES)
 	grep -q 'apb_prdata .* unknown at the end of a transfer to 0x011c' $(BENCH_GUARD_BAD)/sim.log
 	echo "check-bench-guard-fails: the staging decode that reaches words 6 and 7 failed as expected"
 
+# The locked bench's function runs with the kit's memory models in place of the bench's own
+# The memory test runs read the counts that only the bench's models keep, so the design file of this run is
+# design.json with those runs left out. The last step checks that the bench was built with the kit's models.
+KIT_MODELS_RUN := build/kit_models
+
+.PHONY: bench-kit-models
+bench-kit-models: $(RTL_FILES)
+	mkdir -p $(KIT_MODELS_RUN)
+	python3 -c "import json, sys; design = json.load(open('design.json')); runs = design['bench']['plusargs']; \
+	    design['bench']['plusargs'] = [run for run in runs if not run.startswith('+test=mbist')]; \
+	    json.dump(design, sys.stdout, indent=2)" > $(KIT_MODELS_RUN)/design.json
+	signoff run signoff/wrangel_rte_kit_models.toml -j $(THREADS) --only design,bench --out $(KIT_MODELS_RUN)/signoff
+	for model in RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist; do \
+	    grep -q "/verilog/$$model.v" $(KIT_MODELS_RUN)/signoff/bench/models.sv || { echo "no kit model of $$model"; exit 1; }; \
+	done
+	echo "bench-kit-models: the function's runs passed with the kit's memory models"
+
 # Compare the kit's memory models with the bench's on the pins that the function and the memory test drive
 # The kit's models are copied with their modules renamed, so that both kinds stand in one simulation. The bench runs
 # in the four-state simulator and in Verilator, which the sign-off command runs benches in. A prelude gives a time unit
