@@ -248,13 +248,11 @@ module rte_mbist #(
   assign test_mute = busy;
 
   // Check that the closed gate holds the controller
-  /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n || scan_en) !test_gate_enable
     |=> $stable({state, busy, done, fail, background, element, count, second, test_clear, test_block,
                  test_bist_enable, test_valid, test_write, test_address, test_polarity, test_background,
                  test_element, test_select, issued_address, issued_element, issued_background, pause}));
   assert property (@(posedge clk) disable iff (!rst_n || scan_en) !result_enable
     |=> $stable({address_kept, element_kept, background_kept}));
-  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -225,7 +225,6 @@ module rte_mbist_compare #(
   end
 
   // Check that the closed gates hold their registers
-  /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n || scan_en) !operation_enable
     |=> $stable({block, bist_enable_kept, write_enable, read_enable, read_pending}));
   assert property (@(posedge clk) disable iff (!rst_n || scan_en) !result_enable
@@ -241,6 +240,5 @@ module rte_mbist_compare #(
 
   // Check that no write meets a compare, which shares the word
   assert property (@(posedge clk) disable iff (!rst_n) !(comparing && write_enable));
-  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -108,10 +108,8 @@ module rte_sram_1p_256x64 (
 
   // Check that the memory makes no access in the clock before or after a BIST_EN change, nor in the function while
   // it is high, because the datasheet leaves those accesses undefined.
-  /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n || scan_mode) bist_enable |-> !memory_enable);
   assert property (@(posedge clk) disable iff (!rst_n || scan_mode) $changed(bist_enable)
     |-> !memory_enable && !$past(memory_enable) && !bist_memory_enable && !$past(bist_memory_enable));
-  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -138,7 +138,6 @@ module rte_sram_2p_256x32 (
   assign read_data = {test_read_data, sample_read_data};
 
   // Check that port B never reads the row that port A writes
-  /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n) !(write_enable && read_enable && (write_address == read_address)));
 
   // Check that neither port operates in the clock before or after a BIST_EN change, nor in the function while it
@@ -147,6 +146,5 @@ module rte_sram_2p_256x32 (
   assert property (@(posedge clk) disable iff (!rst_n || scan_mode) $changed(bist_enable)
     |-> !port_a_enable && !port_b_enable && !$past(port_a_enable) && !$past(port_b_enable)
         && !bist_port_a_enable && !bist_port_b_enable && !$past(bist_port_a_enable) && !$past(bist_port_b_enable));
-  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
