@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before any design work, by workin
 below is a fault that was shown with a failing case, the fix that the specification now carries, and the test or run
 that covers it. Rows P1 to P9 come from the review of the plan, rows S1 to S5 from a second reading of the plan, and
 rows C1 onwards from the review of the specification's changes to the plan, rows F1 to F6 from the review of the
-fill plan of release 1.1, and rows G1 onwards from the review of the clock gating plan of release 1.3.
+fill plan of release 1.1, rows G1 onwards from the review of the clock gating plan of release 1.3, rows T1 onwards
+from the review of the memory test plan of release 1.4, and rows R1 onwards from the review of release 1.5's clock
+gating changes.
 
 Review of the plan
 ------------------
@@ -502,9 +504,9 @@ the simulator with four states.
      - The sample bank wrapper's read register is written in two ``always_ff`` blocks on two clocks, and Verilator's
        lint without ``-Wno-fatal`` stops on it (``MULTIDRIVEN``).
      - Medium
-     - Open: two registers joined by an assignment would lint clean. The released RTL keeps the two blocks, which
-       synthesis, the bench and every sign-off check take.
-     - None
+     - Two registers, one a clock, joined by an assignment (release 1.5).
+     - ``make lint``, which runs Verilator's lint without ``-Wno-fatal`` and fails on this case
+       (``tests/cases/lint_bad``)
    * - T19
      - The wrapper's read data bits 31:24 are unknown after reset and hold the last test read in the function.
      - Low
@@ -514,14 +516,14 @@ the simulator with four states.
      - The gates' hold assertions in the compare stage fire while ``scan_en`` is high, since every gate is then
        open. The assertion that the bits hold after a failure repeats the one on the closed gate.
      - Low
-     - Open: ``scan_en`` in their ``disable iff``, and the repeat dropped. The bench does not shift scan in the RTL,
-       where the assertions run.
+     - ``scan_en`` in their ``disable iff``, in every unit with gates, and the repeat dropped (release 1.5). The bench
+       does not shift scan in the RTL, where the assertions run.
      - None
    * - T21
      - The assertion that the kept bits equal the failing difference compares with ``==``, which a four-state
        simulator does not take as true where a fault model returns unknown bits.
      - Low
-     - Open: ``===``. The bench's fault models return known values.
+     - ``===`` (release 1.5). The bench's fault models return known values.
      - The bench's fault runs
    * - T22
      - The clock gate rule said that every gated register keeps its load condition, which the failing bits and the
@@ -548,3 +550,73 @@ in all, before the idle clocks between backgrounds were added), the backgrounds'
 (elements 1 and 3), a read on port B one clock after a write to the same row on port A at the ends of elements 2 and
 4, the Liberty's arcs with both clock pins of a port on one leaf, the power arithmetic, ``presetn`` alone and both
 resets in a test, the register map's error rules, and the way back after a test made before the stream starts.
+
+Review of the clock gating changes of release 1.5
+-------------------------------------------------
+
+Release 1.5 puts the memory test stages' gates behind one gate a strip, replaces each gate's own reset register by
+the reset as a term of its enable, and mends the release 1.4 rows T18, T20 and T21 (*Wrangel-RTE specification*,
+Clock gates and Changes after the RTL freeze). The change was read against the requirements and the specification
+alone, in three passes (ordinary operation, resets, scan and mode changes, timing and power), with concrete cases run in
+a bench made for the review: the controller, the strip gates, one sample bank and one waypoint memory with the bench's
+memory models and the kit's gate cell, in the simulator with four states and in Verilator. The review stopped at five
+faults, none of them High or Medium.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - In ``scan_mode`` the reset synchronizers are bypassed, so a gate's reset term follows the ``rst_n`` port
+       untimed. A tester that raises ``rst_n`` just before a capture edge changes every gate's enable inside the
+       latch's setup window. Release 1.4 retimed the reset through each gate's own register.
+     - Low
+     - The specification's Modes now require ``rst_n`` and ``presetn`` high in ``shift`` and ``capture``, which the
+       capture and shift constraints already take by case analysis.
+     - None: no timing from the ``rst_n`` port to the gates' enables is run in ``capture``
+   * - R2
+     - The specification said that the reset's asynchronous assertion cannot glitch the gated clock. An assertion
+       close to a rising edge can shorten that edge's pulse or leave the latch metastable.
+     - Low
+     - Reworded: the short pulse does no harm, since every register with a reset is reset at once and the registers
+       without one load again in the reset's clocks with the gate open.
+     - The review's sweep of 32 assertion and release times, 0.25 ns apart, which found no short pulse in a
+       zero-delay simulation
+   * - R3
+     - The specification and one commit message gave 10 gates a tile. The tile has 11, so release 1.4 had 44 reset
+       registers in the tiles, not 40.
+     - Low
+     - Counts corrected in the specification.
+     - None
+   * - R4
+     - The stage's new strip assertion, its kept-bits assertion and its write-against-compare assertion are disabled
+       only by ``rst_n`` or ``scan_en``. In ``capture`` a scanned-in state with ``block`` set and ``BUSY`` low makes
+       the strip assertion fire at every clock.
+     - Low
+     - ``scan_mode`` added to the ``disable iff`` of the stage's checks (release 1.5). The bench never drives
+       ``scan_mode`` or ``scan_en`` in the RTL.
+     - None
+   * - R5
+     - A stage whose ``block`` is set while no test runs stays set until ``rst_n``: its own gate would open, but the
+       strip's gate stays closed. In the review's bench, ``block`` forced to 1 for one clock with ``BUSY`` low held
+       off 999 functional reads of bank 0 in the next 1,000 clocks. It is reached by leaving ``scan_mode`` without a
+       reset, or by an upset. Release 1.4's stage cleared itself at the next clock.
+     - Low
+     - The specification's Modes require a reset after scan. Adding the stages' ``block`` and ``comparing`` to the
+       strip's enable would clear it without one, at the cost of a wire from every stage to its strip's gate, and was
+       not made.
+     - The stage's strip assertion flags the state in simulation. No bench run reaches it.
+
+The review found no fault in these cases: a whole test from the start to ``DONE`` (17,939 clocks, 8,960 compares a
+memory, the upper read register bits current at every compare, and no clock in which a stage's gate was enabled
+behind a closed strip gate), result reads after stuck-at faults on bank bit 31 and waypoint bit 60, 500 idle clocks
+after them without a pulse on any test clock, ``rst_n`` asserted at 19 points of a test, ``rst_n`` held low from time
+zero in a simulator with two states (the bench's ``resets``, ``restart`` and ``mbist`` runs over nine seeds),
+``presetn`` alone, and the bank's split read register. With the reset term removed, the bench's ``restart`` and
+``registers`` runs fail in Verilator, so the bench covers the term. The review did not read the constraints, the timing,
+clock tree and power reports, the netlist, scan stitching or the sign-off runs.

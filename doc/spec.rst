@@ -342,7 +342,11 @@ Modes
 
 In ``scan_mode`` the reset synchronizers are bypassed, so that the resets come from the ports, and the clock gates are
 enabled by ``scan_en``. Every flip-flop is a scan flip-flop. Chains are built per clock domain and stitched by location;
-no chain ends on the first stage of a synchronizer.
+no chain ends on the first stage of a synchronizer. The tester must hold ``rst_n`` and ``presetn`` high in ``shift``
+and ``capture``. ``rst_n`` then reaches every gate's reset term directly from the port, untimed, so a reset edge in
+capture would change the gates' enables at any time. After scan the design must be reset before it returns to
+``func``, because a scanned-in state can leave a test stage blocking its memory with its strip's gate closed, and only
+``rst_n`` clears it.
 
 Clock gates
 ~~~~~~~~~~~
@@ -359,9 +363,10 @@ two states as well. Such a simulator that starts with ``rst_n`` low sees no fall
 clears only at a clock edge, and a closed gate would give it none (*Design review*, Review of the clock gating plan,
 row G1, where the testbench failed so in Verilator). The reset term costs no register. Its release comes from the
 synchronizer's register just after a clock edge, while the gate's latch is closed, and is timed to the gate like any
-enable. Its assertion is asynchronous, and the latch passes it only while the clock is low, so the gated clock does
-not glitch. Release 1.4 held each gate open with a register of its own instead, clocked at every edge (46 in the
-macro and 10 in each tile).
+enable. Its assertion is asynchronous. The latch passes it while the clock is low, and an assertion close to a rising
+edge can shorten that edge's gated pulse, which does no harm, since every register with a reset is then being reset,
+and the registers without one load again in the reset's clocks (at least eight) with the gate open. Release 1.4 held
+each gate open with a register of its own instead, clocked at every edge (46 in the macro and 11 in each tile).
 
 A memory's test stage has three gates, and they take their clock from a gate of their strip (``g_strip[0]`` for
 banks 0 to 3, ``g_strip[1]`` for banks 4 to 7 and ``g_strip[2]`` for the waypoint memories). The strip's gate opens

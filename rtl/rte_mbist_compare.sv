@@ -232,13 +232,13 @@ module rte_mbist_compare #(
   assert property (@(posedge clk) disable iff (!rst_n || scan_en) !bits_enable |=> $stable(bits_kept));
 
   // Check that the strip's gate, ahead of this stage's gates, is open whenever one of them is
-  assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
     (operation_enable || result_enable || bits_enable) |-> test_clock_enable);
 
   // Check that the bits take the first failure's difference in the clock after it
-  assert property (@(posedge clk) disable iff (!rst_n) capture |=> (bits_kept === $past(difference)));
+  assert property (@(posedge clk) disable iff (!rst_n || scan_mode) capture |=> (bits_kept === $past(difference)));
 
   // Check that no write meets a compare, which shares the word
-  assert property (@(posedge clk) disable iff (!rst_n) !(comparing && write_enable));
+  assert property (@(posedge clk) disable iff (!rst_n || scan_mode) !(comparing && write_enable));
 
 endmodule
