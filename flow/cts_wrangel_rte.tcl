@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/checks.tcl
+source flow/memory_hold.tcl
 open_stage "" $repair_corners
 set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use_cells
@@ -275,6 +276,9 @@ foreach chain $tile_chain_outputs {
 # upper strip ran round it (run r19's next build, -6.3 ns at global route).
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+estimate_parasitics -placement
+hold_at_memory_pins $hold_margin
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 
 # Put a diode beside each tile input and beside each gate that a tile drives

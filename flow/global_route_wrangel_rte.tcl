@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/checks.tcl
+source flow/memory_hold.tcl
 set ::clock_tree_built 1
 open_stage "" $repair_corners
 set_routing_layers -signal [join $signal_layers -]
@@ -39,6 +40,9 @@ report_stage ${::env(STAGE)}_before_repair
 global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
+estimate_parasitics -global_routing
+hold_at_memory_pins $hold_margin -global_routing
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 
 # Size the buffers behind the memories' outputs for their wires
@@ -86,6 +90,9 @@ for {set round 1} {$round <= $route_repair_rounds && [sta::worst_slack -max] < $
               [sta::worst_slack -max] $round]
     global_route -start_incremental
     repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
+    estimate_parasitics -global_routing
+    hold_at_memory_pins $hold_margin -global_routing
+    estimate_parasitics -global_routing
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental

@@ -83,6 +83,10 @@ set setup_margin 0.05
 set route_setup_margin 0.3
 set hold_margin 0.1
 
+# Delay cells beside the memories' BIST inputs, shortest first, for the pins that hold repair would reach through the
+# stage's shared word
+set memory_hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
 # Further rounds of setup repair at global route, on the routes of the nets that the last round changed
 set route_repair_rounds 1
 
