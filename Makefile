@@ -855,6 +855,17 @@ density: build/rte_tile/final.gds build/wrangel_rte/final.gds
 	done; \
 	exit $$failed
 
+# Size and power of each level's free clock tree at the clock tree and global route stages
+.PHONY: tree-power
+tree-power: build/rte_tile/11_global_route.odb build/wrangel_rte/11_global_route.odb
+	mkdir -p build/reports/tree_power
+	for level in $(LEVELS); do \
+	    for stage in 10_cts 11_global_route; do \
+	        LEVEL=$$level STAGE=$$stage $(PNR_RUN) -log build/reports/tree_power/$${level}_$$stage.log \
+	            scripts/tree_power.tcl | grep '^tree_power:'; \
+	    done; \
+	done
+
 # Worst 20 endpoints of each level, mode and corner, on the sign-off runs' parasitics
 .PHONY: report-paths
 report-paths:

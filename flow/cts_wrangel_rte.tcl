@@ -274,6 +274,49 @@ foreach chain $tile_chain_outputs {
 # Setup repair keeps the logic's form, so that the chains of failing bits stay one gate a stage along their strip.
 # Rebuilt, the chains' cones took each stage's word into the band on a wire of its own, and the wires crossing the
 # upper strip ran round it (run r19's next build, -6.3 ns at global route).
+# Give the gates' reset terms a net of their own from the reset synchronizer
+# The synchronizer's output reaches every register's reset through a deep tree of slew buffers, and a gate's enable
+# must settle before the gate's own clock, which comes early. The first build with the reset terms missed setup by
+# 0.672 ns at a waypoint memory's bits gate, 40 buffers down that tree. The gate logic's pins on the tree move to a
+# buffer at the synchronizer, which repair then spreads to the gates alone.
+set synchronizer [$block findInst $gate_reset_register]
+if {$synchronizer eq "NULL"} { error "cts: no register $gate_reset_register" }
+set bypass [lindex [lmap iterm [[[$synchronizer findITerm Q] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }] 0]
+set reset_root [[lindex [lmap iterm [$bypass getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
+set reset_nets [list $reset_root]
+set reset_loads {}
+for {set index 0} {$index < [llength $reset_nets]} {incr index} {
+    foreach iterm [[lindex $reset_nets $index] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock] && [get_property [sta::db_to_sta_inst $inst] is_buffer]} {
+            lappend reset_nets [[lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0] getNet]
+        } else {
+            lappend reset_loads $iterm
+        }
+    }
+}
+set gate_reset_pins {}
+foreach gate $gates {
+    foreach cell [get_fanin -to [get_pins [$gate getName]/GATE] -flat -only_cells -levels 2] {
+        foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+            if {$iterm in $reset_loads && $iterm ni $gate_reset_pins} { lappend gate_reset_pins $iterm }
+        }
+    }
+}
+foreach iterm $gate_reset_pins {
+    $iterm disconnect
+    $iterm connect $reset_root
+}
+lassign [$bypass getLocation] x y
+insert_buffer -buffer_cell $gate_reset_buffer -net [$reset_root getName] \
+    -load_pins [lmap iterm $gate_reset_pins { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name gate_reset_buffer \
+    -net_name gate_reset
+puts "cts: [llength $gate_reset_pins] gate logic pins of [llength $gates] gates moved off the reset tree of\
+      [llength $reset_loads] loads onto gate_reset"
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 estimate_parasitics -placement

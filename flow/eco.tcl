@@ -37,6 +37,9 @@ proc strengthen_weak_drivers {} {
     set corner [sta::find_corner slow]
     set memory_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
     set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_slgcp_*"] -filter "name == GATE"]
+    if {[info exists ::eco_weak_driver_registers]} {
+        lappend gate_enables {*}[get_pins -of_objects [get_cells $::eco_weak_driver_registers] -filter "name == D"]
+    }
     set resized 0
     set kept {}
     foreach path_end [find_timing_paths -to [concat $memory_inputs $gate_enables] -path_delay max \

@@ -83,6 +83,10 @@ set setup_margin 0.05
 set route_setup_margin 0.3
 set hold_margin 0.1
 
+# Register that releases the clk reset, whose output the gates' reset terms take on a net of their own, and its buffer
+set gate_reset_register {u_clk_reset_sync.stage2_n$_DFF_PN0_}
+set gate_reset_buffer sg13g2_buf_8
+
 # Delay cells beside the memories' BIST inputs, shortest first, for the pins that hold repair would reach through the
 # stage's shared word
 set memory_hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
@@ -119,6 +123,8 @@ set eco_fill_derate 1.06
 # enable within 1.5 ns of failing
 set eco_weak_driver_cap 0.1
 set eco_weak_driver_slack 1.5
+# Registers whose paths count as well: the memory test's compares, the longest logic that a stage holds
+set eco_weak_driver_registers {*.u_test.fail$* *.u_test.bits_kept*}
 
 # Buffer that the ECO's check pass puts right at a memory input over its slew limit
 set memory_input_buffer sg13g2_buf_4
