@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/checks.tcl
 source flow/route_on.tcl
+source flow/memory_hold.tcl
 set ::clock_tree_built 1
 
 open_stage "" $repair_corners
@@ -92,6 +93,7 @@ proc eco_round {{strengthen 0} {limits_only 0}} {
     repair_design -slew_margin 20 -cap_margin 10
     if {!$limits_only} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+        if {[info exists ::memory_hold_cells]} { hold_at_memory_pins $::hold_margin "" }
         repair_timing -hold -hold_margin $eco_hold_margin
 
         # Repair limits again behind the hold repair's delay cells
