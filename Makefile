@@ -607,6 +607,37 @@ check-flat-timing-fails:
 	grep -q "cannot read '$(CHECKS)/flat_timing_bad/missing.spef'" $(CHECKS)/flat_timing_bad/logs/missing.log
 	echo "check-flat-timing-fails: the heavy net and the missing parasitics failed as expected"
 
+.PHONY: clock-tables clock-tables-fails
+
+# Tabulate the clock insertion delays and the DAC ports' slack on the flat macro, from both sign-off runs
+CLOCK_TABLES := build/reports/clock_tables
+CLOCK_TABLE_CORNERS := slow typ fast
+
+clock-tables:
+	mkdir -p $(CLOCK_TABLES)/logs
+	rm -f $(CLOCK_TABLES)/figures_*.tsv $(CLOCK_TABLES)/*.rst $(CLOCK_TABLES)/summary.txt
+	for corner in $(CLOCK_TABLE_CORNERS); do \
+	    CORNER=$$corner $(PNR_RUN) -log $(CLOCK_TABLES)/logs/$$corner.log scripts/clock_tables.tcl; \
+	done
+	tclsh scripts/clock_tables_rst.tcl $(CLOCK_TABLES)
+	cat $(CLOCK_TABLES)/clock_insertion.rst $(CLOCK_TABLES)/clock_insertion_typ.rst $(CLOCK_TABLES)/dac_slack.rst
+
+# Show that the tables fail without the macro's netlist, and on figures that lack one group at one corner
+CLOCK_TABLES_BAD := $(CLOCK_TABLES)/bad
+
+clock-tables-fails:
+	mkdir -p $(CLOCK_TABLES_BAD)/logs
+	rm -f $(CLOCK_TABLES_BAD)/figures_*.tsv $(CLOCK_TABLES_BAD)/*.rst
+	! CORNER=slow TOP_NETLIST=$(CLOCK_TABLES_BAD)/missing.v REPORT_DIR=$(CLOCK_TABLES_BAD) \
+	    $(PNR_RUN) -log $(CLOCK_TABLES_BAD)/logs/missing_netlist.log scripts/clock_tables.tcl
+	grep -q "cannot read '$(CLOCK_TABLES_BAD)/missing.v'" $(CLOCK_TABLES_BAD)/logs/missing_netlist.log
+	test ! -e $(CLOCK_TABLES_BAD)/figures_slow.tsv
+	cp tests/cases/clock_tables_bad/figures_*.tsv $(CLOCK_TABLES_BAD)
+	! tclsh scripts/clock_tables_rst.tcl $(CLOCK_TABLES_BAD) | tee $(CLOCK_TABLES_BAD)/logs/missing_group.log
+	grep -q '^FAIL  no insertion delay of group memories at fast' $(CLOCK_TABLES_BAD)/logs/missing_group.log
+	test ! -e $(CLOCK_TABLES_BAD)/clock_insertion.rst
+	echo "clock-tables-fails: the missing netlist and the missing group failed as expected"
+
 # Hold the static drop of the tile and the macro to their shares of the supply, from both sign-off reports
 TILE_REPORT := build/signoff/rte_tile/report.json
 MACRO_REPORT := build/signoff/wrangel_rte/report.json
