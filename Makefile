@@ -610,14 +610,16 @@ check-flat-timing-fails:
 .PHONY: clock-tables clock-tables-fails
 
 # Tabulate the clock insertion delays and the DAC ports' slack on the flat macro, from both sign-off runs
+# The hand-off constraints count the DAC budgets from the mean arrival at the macro's own registers, as the
+# integration notes do. The flow's own count them from a register near the mean of every register, tiles' included.
 CLOCK_TABLES := build/reports/clock_tables
 CLOCK_TABLE_CORNERS := slow typ fast
 
-clock-tables:
+clock-tables: build/handoff/wrangel_rte_func.sdc
 	mkdir -p $(CLOCK_TABLES)/logs
 	rm -f $(CLOCK_TABLES)/figures_*.tsv $(CLOCK_TABLES)/*.rst $(CLOCK_TABLES)/summary.txt
 	for corner in $(CLOCK_TABLE_CORNERS); do \
-	    CORNER=$$corner $(PNR_RUN) -log $(CLOCK_TABLES)/logs/$$corner.log scripts/clock_tables.tcl; \
+	    CORNER=$$corner SDC=build/handoff/wrangel_rte_func.sdc $(PNR_RUN) -log $(CLOCK_TABLES)/logs/$$corner.log scripts/clock_tables.tcl; \
 	done
 	tclsh scripts/clock_tables_rst.tcl $(CLOCK_TABLES)
 	cat $(CLOCK_TABLES)/clock_insertion.rst $(CLOCK_TABLES)/clock_insertion_typ.rst $(CLOCK_TABLES)/dac_slack.rst
