@@ -1,9 +1,9 @@
-# Hold registers and inputs of a netlist at constants for the equivalence check
-# Run as: tclsh tools/hold_register.tcl NETLIST OUT [-gate_register NAME].. [-input PORT]..
-# A gate register is the flip-flop NAME of a clock gate's own instance: for every library clock gate PATH.CELL, the
-# flip-flop PATH.NAME. It is replaced by an assign of its data net to its output net, which is its value after the
-# first clock, so the check sees it as it stands out of reset. Its data net must come from a tie cell. A held input
-# leaves the port list and reads 0. Each gate must have the register, and each name must be found.
+# Hold inputs of a netlist at constants for the equivalence check
+# Run as: tclsh tools/hold_register.tcl NETLIST OUT [-gate_input PORT=VALUE].. [-input PORT]..
+# The netlist keeps each clock gate as a module of its own. A gate input is an input PORT of every module that
+# holds a library clock gate cell. Inside each such module the port is replaced by VALUE, so that the gate sees the
+# port as it stands out of reset, while the port and every other reader of its net outside the gate keep it. A held
+# input leaves the top's port list and reads 0. Each gate module must have the port, and each name must be found.
 
 set netlist [lindex $argv 0]
 set out [lindex $argv 1]
@@ -11,64 +11,88 @@ set handle [open $netlist]
 set text [read $handle]
 close $handle
 
-# Find the tie cells' nets
-set tied {}
-foreach {whole net} [regexp -all -inline {sg13g2_tie(?:hi|lo)\s+\S+\s*\(\s*\.L_(?:HI|LO)\(([^)]+)\)} $text] {
-    lappend tied [string trim $net]
+# Give the first and last index of each module's text, by name
+proc module_ranges {text} {
+    set ranges {}
+    foreach start [regexp -all -indices -inline {\nmodule\s+[^\s(]+} $text] {
+        set first [lindex $start 0]
+        regexp -start $first {\nmodule\s+([^\s(]+)} $text -> name
+        set last [string first "\nendmodule" $text $first]
+        dict set ranges $name [list $first [expr {$last + 9}]]
+    }
+    return $ranges
 }
 
 foreach {option name} [lrange $argv 2 end] {
-    set escaped [string map {. \\. $ \\$ \[ \\\[ \] \\\]} $name]
     switch -- $option {
-        -gate_register {
-            # Find the instance of each clock gate cell
-            set owners {}
-            foreach {whole cell_name} [regexp -all -inline {\n\s*sg13g2_\w*lgcp\w*\s+\\?(\S+)\s*\(} $text] {
-                set dot [string last . $cell_name]
-                if {$dot < 0} {
-                    puts stderr "hold_register: clock gate $cell_name lies in no instance of its own"
-                    exit 1
-                }
-                lappend owners [string range $cell_name 0 [expr {$dot - 1}]]
-            }
-            if {![llength $owners]} {
-                puts stderr "hold_register: no clock gate in [file tail $netlist]"
+        -gate_input {
+            if {![regexp {^(\w+)=([01])$} $name -> port value]} {
+                puts stderr "hold_register: give a gate input as PORT=0 or PORT=1, not $name"
                 exit 1
             }
 
-            # Replace each gate's flip-flop of the name by an assign from its tie cell
-            foreach owner $owners {
-                set flop [string map {. \\. $ \\$ \[ \\\[ \] \\\]} $owner.$name]
-                set pattern "\\n\\s*sg13g2_df\\w+\\s+\\\\?${flop}\\\$\\S*\\s*\\((\[^;\]*)\\);"
-                if {![regexp -indices $pattern $text range pins]} {
-                    puts stderr "hold_register: clock gate $owner has no flip-flop $name"
-                    exit 1
+            # Find the modules that hold a clock gate cell
+            set gates {}
+            dict for {module range} [module_ranges $text] {
+                if {[regexp {\n\s*sg13g2_\w*lgcp\w*\s} [string range $text {*}$range]]} {
+                    lappend gates $module
                 }
-                set body [string range $text {*}$pins]
-                if {![regexp {\.Q\(([^)]+)\)} $body -> q] || ![regexp {\.D\(([^)]+)\)} $body -> d]} {
-                    puts stderr "hold_register: flip-flop $owner.$name has no Q or D pin"
-                    exit 1
-                }
-                set d [string trim $d]
-                if {$d ni $tied} {
-                    puts stderr "hold_register: the data pin of $owner.$name is $d, which no tie cell drives"
-                    exit 1
-                }
-                set text [string replace $text {*}$range "\n  assign [string trim $q] = $d;"]
             }
-            puts "hold_register: $name of [llength $owners] clock gates held at their tie cells"
-        }
-        -input {
-            # Take the port out of the module's port list and drive its net with 0
-            if {![regsub -line "^(\\s*)input\\s+${escaped}\\s*;" $text "\\1wire ${name};\n\\1assign ${name} = 1'b0;" text]} {
-                puts stderr "hold_register: no one-bit input $name in [file tail $netlist]"
+            if {![llength $gates]} {
+                puts stderr "hold_register: no module of [file tail $netlist] holds a clock gate of its own"
                 exit 1
             }
-            regsub "(\\(|,)\\s*${escaped}\\s*(,|\\))" $text {\1\2} text
-            regsub {\(\s*,} $text "(" text
-            regsub {,\s*\)} $text ")" text
-            regsub {,\s*,} $text "," text
-            puts "hold_register: input $name held at 0"
+            if {[regexp {\n\s*sg13g2_\w*lgcp\w*\s+\\?(\S+\.\S+)\s*\(} $text -> flat]} {
+                puts stderr "hold_register: clock gate $flat lies outside a module of its own"
+                exit 1
+            }
+
+            # Replace the port's readers inside each gate module by the constant
+            foreach module $gates {
+                set range [dict get [module_ranges $text] $module]
+                set body [string range $text {*}$range]
+                if {[regexp {\n\s*sg13g2_s?df\w*\s} $body]} {
+                    puts stderr "hold_register: clock gate module $module holds a flip-flop"
+                    exit 1
+                }
+                if {![regexp -line "^\\s*input\\s+${port}\\s*;" $body]} {
+                    puts stderr "hold_register: clock gate module $module has no one-bit input $port"
+                    exit 1
+                }
+                set count [regsub -all "\\.(\\w+)\\(\\s*${port}\\s*\\)" $body ".\\1(1'b${value})" body]
+                incr count [regsub -all -line "^(\\s*assign\\s+\\S+\\s*=\\s*)${port}\\s*;" $body "\\1 1'b${value};" body]
+                if {!$count} {
+                    puts stderr "hold_register: nothing in clock gate module $module reads $port"
+                    exit 1
+                }
+                set text [string replace $text {*}$range $body]
+            }
+            puts "hold_register: $port held at $value inside [llength $gates] clock gate modules ([join $gates {, }])"
+        }
+        -input {
+            # Find the one module with the input
+            set escaped [string map {. \\. $ \\$ \[ \\\[ \] \\\]} $name]
+            set owners {}
+            dict for {module range} [module_ranges $text] {
+                if {[regexp -line "^\\s*input\\s+${escaped}\\s*;" [string range $text {*}$range]]} {
+                    lappend owners $module
+                }
+            }
+            if {[llength $owners] != 1} {
+                puts stderr "hold_register: [llength $owners] modules of [file tail $netlist] have a one-bit input $name"
+                exit 1
+            }
+            set range [dict get [module_ranges $text] [lindex $owners 0]]
+            set body [string range $text {*}$range]
+
+            # Take the port out of the module's port list and drive its net with 0
+            regsub -line "^(\\s*)input\\s+${escaped}\\s*;" $body "\\1wire ${name};\n\\1assign ${name} = 1'b0;" body
+            regsub "(\\(|,)\\s*${escaped}\\s*(,|\\))" $body {\1\2} body
+            regsub {\(\s*,} $body "(" body
+            regsub {,\s*\)} $body ")" body
+            regsub {,\s*,} $body "," body
+            set text [string replace $text {*}$range $body]
+            puts "hold_register: input $name of [lindex $owners 0] held at 0"
         }
         default {
             puts stderr "hold_register: unknown option $option"

@@ -45,11 +45,14 @@ equiv-tile: build/rte_tile/8_scan_stitch.odb tools/equiv_rte_tile.yaml tools/dro
 
 # Equivalence of the clock gates with the RTL of release 1.2
 # Each unit with gates is synthesized with every register kept under its own name, so that the checker pairs them.
+# The gate wrapper stays a module of its own with its ports as written, so that its reset term can be held in a copy
+# of the netlist without touching the registers' clears.
 # Arguments: top, RTL files, netlist, further options of the RTL reader, list of further registers to keep
 GATES_SRAM_LIBS = $(foreach master,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,\
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
 EQUIV_GATES_DIR = $(realpath build)/equiv_gates
-EQUIV_GATES_SYNTH = $(SYNTH) -e "read_liberty $(CELL_LIB)" "read_liberty $(GATES_SRAM_LIBS)" "read_rtl -top $(1) $(4) $(2)" \
+EQUIV_GATES_SYNTH = $(SYNTH) -e "read_liberty $(CELL_LIB)" "read_liberty $(GATES_SRAM_LIBS)" \
+    "set_keep_hierarchy -ports rte_clock_gate" "read_rtl -top $(1) $(4) $(2)" \
     "source tools/register_policy.tcl" "keep_registers $(5)" "set_thread_count $(THREADS)" \
     "synthesize" "write_netlist $(3)"
 
