@@ -222,17 +222,19 @@ early: build/rte_tile/9_detail_place.odb build/wrangel_rte/9_detail_place.odb
 
 # Proofs of the clock gates against the RTL of release 1.2
 # Each unit with gates is synthesized from the changed RTL. Its netlist is proved equal to the changed RTL, and to the
-# frozen RTL with each gate taken as the enable of its registers, both register by register. Every gate keeps its own
-# resetting register, which has no partner in the frozen RTL, so the second proof holds it at its value out of reset.
-# The whole tile, and the whole macro with the tiles and memories as boxes, are then proved against the frozen RTL
-# with the registers free and the resetting registers held as well. With them free, the tile's search ended without
-# an answer after 6 minutes, and after 15 with rst_n named as the reset. The macro's modules are paired one by one, because the scan bypass of
-# the reset synchronizers keeps the macro's clears from counting as plain, which pairing a complemented register needs.
+# frozen RTL with each gate taken as the enable of its registers, both register by register. Every gate is also open
+# while its rst_n is low, which no enable of the frozen RTL is, so the second proof holds that reset term at its value
+# out of reset: in a copy of the netlist, rst_n reads 1 inside each gate's own module, while every register's clear
+# still takes rst_n. The whole tile, and the whole macro with the tiles and memories as boxes, are then proved
+# against the frozen RTL with the registers free and nothing held but scan, so that these proofs compare the clocks
+# during reset as well. The macro's modules are paired one by one, because the scan bypass of the reset synchronizers
+# keeps the macro's clears from counting as plain, which pairing a complemented register needs.
 # GATES_RTL may name another folder of changed RTL.
 FROZEN_RELEASE := 8d5ba5d
 GATES_RTL ?= rtl
 GATES_TILE_FILES = $(shell python3 scripts/design_files designs/rte_tile.json)
 GATES_MODULE_FILES := rtl/rte_pkg.sv rtl/rte_sync.sv rtl/rte_clock_gate.sv
+GATES_HELD_TERM := -gate_input rst_n=1
 
 # Macro modules with gates, each paired on its own
 # GATES_LEFT_OUT names the macro's modules whose function the memory test changed, so that they no longer equal
@@ -254,7 +256,7 @@ define prepare_gated_unit
 	$(call EQUIV_GATES_SYNTH,$(1),$(patsubst rtl/%,$(GATES_RTL)/%,$(2)),$(EQUIV_GATES_DIR)/$(1)/inputs/netlist.v,,\
 	    $(EQUIV_GATES_DIR)/$(1)/keep.txt)
 	$(EQUIV_GATES_HOLD) $(EQUIV_GATES_DIR)/$(1)/inputs/netlist.v $(EQUIV_GATES_DIR)/$(1)/inputs/held.v \
-	    -gate_register resetting $(addprefix -input ,$(5))
+	    $(GATES_HELD_TERM) $(addprefix -input ,$(5))
 	$(call EQUIV_GATES_JOB,tools/equiv_gates_enables.yaml,$(1),$(3)) > $(EQUIV_GATES_DIR)/$(1)/enables.yaml
 	$(call EQUIV_GATES_JOB,tools/equiv_gates_netlist.yaml,$(1),$(4)) > $(EQUIV_GATES_DIR)/$(1)/netlist.yaml
 
@@ -280,8 +282,6 @@ define prove_whole_macro
 	touch $(EQUIV_GATES_DIR)/wrangel_rte/keep.txt
 	$(call EQUIV_GATES_SYNTH,wrangel_rte,$(patsubst rtl/%,$(GATES_RTL)/%,$(RTL_FILES)),\
 	    $(EQUIV_GATES_DIR)/wrangel_rte/inputs/netlist.v,$(GATES_BOX_SYNTH),$(EQUIV_GATES_DIR)/wrangel_rte/keep.txt)
-	$(EQUIV_GATES_HOLD) $(EQUIV_GATES_DIR)/wrangel_rte/inputs/netlist.v $(EQUIV_GATES_DIR)/wrangel_rte/inputs/held.v \
-	    -gate_register resetting
 	$(call EQUIV_GATES_JOB,tools/equiv_gates_free_macro.yaml,wrangel_rte,GATES_NONE_HELD) \
 	    > $(EQUIV_GATES_DIR)/wrangel_rte/free.yaml
 	cd $(EQUIV_GATES_DIR)/wrangel_rte && $(EQUIV_RUN) free.yaml
@@ -302,7 +302,8 @@ equiv-gates: $(RTL_FILES) tools/equiv_gates_enables.yaml tools/equiv_gates_netli
 	$(if $(GATES_LEFT_OUT),echo "equiv-gates: left out $(GATES_LEFT_OUT) and the whole macro",$(prove_whole_macro))
 	echo "equiv-gates: every proof $(if $(GATES_LEFT_OUT),that was run )passed"
 
-# Show that the paired proof fails on a gate whose enable drops one of its load conditions, and on a missing netlist
+# Show that the paired proof fails on a gate whose enable drops one of its load conditions, and on a missing netlist,
+# and that the hold refuses a gate input that the gates lack
 # The sequencer's step gate opens in the first of its two update clocks alone.
 EQUIV_GATES_BAD := $(realpath build)/equiv_gates_bad
 
@@ -322,7 +323,10 @@ equiv-gates-fails: $(RTL_FILES) tools/equiv_gates_enables.yaml tools/hold_regist
 	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQUIV_GATES_BAD)/rte_sequencer/enables.log
 	rm $(EQUIV_GATES_BAD)/rte_sequencer/inputs/held.v
 	cd $(EQUIV_GATES_BAD)/rte_sequencer && ! $(EQUIV_RUN) enables.yaml
-	echo "equiv-gates-fails: the gate without its second update clock and the missing netlist failed as expected"
+	! $(EQUIV_GATES_HOLD) $(EQUIV_GATES_BAD)/rte_sequencer/inputs/netlist.v $(EQUIV_GATES_BAD)/rte_sequencer/inputs/held.v \
+	    -gate_input resetting=0
+	echo "equiv-gates-fails: the gate without its second update clock, the missing netlist and the hold of a missing" \
+	    "gate input failed as expected"
 
 # Reference model unit tests
 model:
