@@ -328,6 +328,159 @@ equiv-gates-fails: $(RTL_FILES) tools/equiv_gates_enables.yaml tools/hold_regist
 	echo "equiv-gates-fails: the gate without its second update clock, the missing netlist and the hold of a missing" \
 	    "gate input failed as expected"
 
+# Proofs against the RTL of release 1.3 with the memory test never started
+# Release 1.3's RTL is taken from the repository's history into the build folder. Each part of today's RTL is
+# synthesized, and its netlist is proved equal to today's RTL and to release 1.3's:
+# - The register file (rte_regs), from a reset, against release 1.3's register file behind today's ports, whose test
+#   outputs are functions of its own registers (tests/cases/equiv_release_1_3/release_register_file.sv). This proof
+#   holds the one assumption: the register file's request address is never that of MBIST_CTRL, MBIST_STATUS or a
+#   result word (0x0200, 0x0204, 0x0300 to 0x03A8), which release 1.3 answers with an error. Such a request is taken
+#   as one to an unused address (rte_regs_no_test_access.sv), so every other address is compared. The test's inputs
+#   are free, and the proof shows that the register file never starts the test nor selects a memory.
+# - The macro's own logic, with the tiles and memories as boxes and release 1.3's register file behind today's ports
+#   in place of today's. The test's controller and stages power up in any state, so the proof starts from a reset of
+#   rst_n. The memories' BIST inputs other than A_BIST_EN and B_BIST_EN are left open in both designs, because the
+#   memory takes them only while BIST_EN is high, and BIST_EN is compared. The banks' read register bits 31:24, which
+#   release 1.3 loads every clock, count only where they reach an output or a box pin.
+# - The tile, register by register, with release 1.3's resetting registers and today's reset term both held at their
+#   value out of reset, and again with the registers free and nothing held but scan, which compares the clocks during
+#   reset and in the first clock after it as well.
+# The register file is proved alone because the checker found no relation between the two register files' states
+# whenever the APB slave's clock was in the same proof. RELEASE_RTL may name another folder of today's RTL.
+RELEASE_1_3 := 7351d03
+EQUIV_RELEASE_DIR = $(realpath build)/equiv_release_1_3
+RELEASE_RTL ?= rtl
+RELEASE_CASES := tests/cases/equiv_release_1_3
+RELEASE_OPEN_PINS := $(foreach port,A B,$(foreach pin,CLK MEN WEN REN ADDR DIN BM,-open_pin $(port)_BIST_$(pin)))
+
+# Register file of release 1.3 and its gate, renamed beside today's
+define prepare_release
+	rm -rf $(EQUIV_RELEASE_DIR)
+	mkdir -p $(EQUIV_RELEASE_DIR)/release
+	git archive $(RELEASE_1_3) rtl design.json designs | tar -x -C $(EQUIV_RELEASE_DIR)/release
+	sed -e 's/\<rte_regs\>/rte_regs_release/' -e 's/\<rte_clock_gate\>/rte_clock_gate_release/' \
+	    $(EQUIV_RELEASE_DIR)/release/rtl/rte_regs.sv > $(EQUIV_RELEASE_DIR)/release/rte_regs_release.sv
+	sed -e 's/\<rte_clock_gate\>/rte_clock_gate_release/' \
+	    $(EQUIV_RELEASE_DIR)/release/rtl/rte_clock_gate.sv > $(EQUIV_RELEASE_DIR)/release/rte_clock_gate_release.sv
+
+endef
+RELEASE_REGS_FILES = $(EQUIV_RELEASE_DIR)/release/rte_clock_gate_release.sv \
+    $(EQUIV_RELEASE_DIR)/release/rte_regs_release.sv $(RELEASE_CASES)/release_register_file.sv
+
+# Prepare the register file's proofs
+define prepare_release_regs
+	mkdir -p $(EQUIV_RELEASE_DIR)/rte_regs/inputs
+	cp $(CELL_LIB) $(EQUIV_RELEASE_DIR)/rte_regs/inputs/cells.lib
+	$(call EQUIV_GATES_REFERENCE,rte_regs_no_test_access,$(patsubst rtl/%,$(RELEASE_RTL)/%,$(GATES_MODULE_FILES) \
+	    rtl/rte_regs.sv) $(RELEASE_CASES)/rte_regs_no_test_access.sv,$(EQUIV_RELEASE_DIR)/rte_regs/inputs/changed.v)
+	$(call EQUIV_GATES_REFERENCE,rte_regs_no_test_access,$(addprefix $(EQUIV_RELEASE_DIR)/release/rtl/,rte_pkg.sv \
+	    rte_sync.sv) $(RELEASE_REGS_FILES) $(RELEASE_CASES)/rte_regs_no_test_access.sv,\
+	    $(EQUIV_RELEASE_DIR)/rte_regs/inputs/release.v)
+	touch $(EQUIV_RELEASE_DIR)/rte_regs/keep.txt
+	$(call EQUIV_GATES_SYNTH,rte_regs_no_test_access,$(patsubst rtl/%,$(RELEASE_RTL)/%,$(GATES_MODULE_FILES) \
+	    rtl/rte_regs.sv) $(RELEASE_CASES)/rte_regs_no_test_access.sv,$(EQUIV_RELEASE_DIR)/rte_regs/inputs/netlist.v,,\
+	    $(EQUIV_RELEASE_DIR)/rte_regs/keep.txt)
+	$(call EQUIV_GATES_JOB,tools/equiv_gates_netlist.yaml,rte_regs_no_test_access,GATES_MODULE_HELD) \
+	    > $(EQUIV_RELEASE_DIR)/rte_regs/netlist.yaml
+	$(call EQUIV_GATES_JOB,tools/equiv_release_regs.yaml,rte_regs_no_test_access,GATES_NONE_HELD) \
+	    > $(EQUIV_RELEASE_DIR)/rte_regs/free.yaml
+
+endef
+
+# Prove the tile
+define prove_release_tile
+	mkdir -p $(EQUIV_RELEASE_DIR)/rte_tile/inputs
+	cp $(CELL_LIB) $(EQUIV_RELEASE_DIR)/rte_tile/inputs/cells.lib
+	$(call EQUIV_GATES_REFERENCE,rte_tile,$(patsubst rtl/%,$(RELEASE_RTL)/%,$(GATES_TILE_FILES)),\
+	    $(EQUIV_RELEASE_DIR)/rte_tile/inputs/changed.v)
+	cd $(EQUIV_RELEASE_DIR)/release && $(call EQUIV_GATES_REFERENCE,rte_tile,\
+	    $$(python3 $(CURDIR)/scripts/design_files designs/rte_tile.json),$(EQUIV_RELEASE_DIR)/rte_tile/inputs/release.v)
+	touch $(EQUIV_RELEASE_DIR)/rte_tile/keep.txt
+	$(call EQUIV_GATES_SYNTH,rte_tile,$(patsubst rtl/%,$(RELEASE_RTL)/%,$(GATES_TILE_FILES)),\
+	    $(EQUIV_RELEASE_DIR)/rte_tile/inputs/netlist.v,,$(EQUIV_RELEASE_DIR)/rte_tile/keep.txt)
+	$(EQUIV_GATES_HOLD) $(EQUIV_RELEASE_DIR)/rte_tile/inputs/netlist.v $(EQUIV_RELEASE_DIR)/rte_tile/inputs/held.v \
+	    $(GATES_HELD_TERM)
+	$(EQUIV_GATES_HOLD) $(EQUIV_RELEASE_DIR)/rte_tile/inputs/release.v \
+	    $(EQUIV_RELEASE_DIR)/rte_tile/inputs/release_held.v -register resetting
+	$(call EQUIV_GATES_JOB,tools/equiv_gates_netlist.yaml,rte_tile,GATES_TILE_HELD) \
+	    > $(EQUIV_RELEASE_DIR)/rte_tile/netlist.yaml
+	$(call EQUIV_GATES_JOB,tools/equiv_release_paired.yaml,rte_tile,GATES_TILE_HELD) \
+	    > $(EQUIV_RELEASE_DIR)/rte_tile/paired.yaml
+	$(call EQUIV_GATES_JOB,tools/equiv_release_tile.yaml,rte_tile,GATES_NONE_HELD) > $(EQUIV_RELEASE_DIR)/rte_tile/free.yaml
+	cd $(EQUIV_RELEASE_DIR)/rte_tile && $(EQUIV_RUN) netlist.yaml
+	cd $(EQUIV_RELEASE_DIR)/rte_tile && $(EQUIV_RUN) paired.yaml
+	cd $(EQUIV_RELEASE_DIR)/rte_tile && $(EQUIV_RUN) free.yaml
+
+endef
+
+# Prepare the proofs of the macro's own logic with release 1.3's register file
+define prepare_release_macro
+	mkdir -p $(EQUIV_RELEASE_DIR)/wrangel_rte/inputs
+	cp $(CELL_LIB) $(EQUIV_RELEASE_DIR)/wrangel_rte/inputs/cells.lib
+	cp $(word 1,$(GATES_SRAM_LIBS)) $(EQUIV_RELEASE_DIR)/wrangel_rte/inputs/bank.lib
+	cp $(word 2,$(GATES_SRAM_LIBS)) $(EQUIV_RELEASE_DIR)/wrangel_rte/inputs/waypoint.lib
+	$(call EQUIV_GATES_REFERENCE,wrangel_rte,$(RELEASE_MACRO_FILES),$(EQUIV_RELEASE_DIR)/wrangel_rte/inputs/changed.v,\
+	    $(GATES_BOX_REFERENCE))
+	cd $(EQUIV_RELEASE_DIR)/release && $(call EQUIV_GATES_REFERENCE,wrangel_rte,\
+	    $$(python3 $(CURDIR)/scripts/design_files design.json),$(EQUIV_RELEASE_DIR)/wrangel_rte/inputs/release.v,\
+	    $(GATES_BOX_REFERENCE))
+	touch $(EQUIV_RELEASE_DIR)/wrangel_rte/keep.txt
+	$(call EQUIV_GATES_SYNTH,wrangel_rte,$(RELEASE_MACRO_FILES),$(EQUIV_RELEASE_DIR)/wrangel_rte/inputs/netlist.v,\
+	    $(GATES_BOX_SYNTH),$(EQUIV_RELEASE_DIR)/wrangel_rte/keep.txt)
+	$(EQUIV_GATES_HOLD) $(EQUIV_RELEASE_DIR)/wrangel_rte/inputs/release.v \
+	    $(EQUIV_RELEASE_DIR)/wrangel_rte/inputs/release_open.v $(RELEASE_OPEN_PINS)
+	$(EQUIV_GATES_HOLD) $(EQUIV_RELEASE_DIR)/wrangel_rte/inputs/netlist.v \
+	    $(EQUIV_RELEASE_DIR)/wrangel_rte/inputs/netlist_open.v $(RELEASE_OPEN_PINS)
+	$(call EQUIV_GATES_JOB,tools/equiv_release_macro_netlist.yaml,wrangel_rte,GATES_NONE_HELD) \
+	    > $(EQUIV_RELEASE_DIR)/wrangel_rte/netlist.yaml
+	$(call EQUIV_GATES_JOB,tools/equiv_release_macro.yaml,wrangel_rte,GATES_NONE_HELD) \
+	    > $(EQUIV_RELEASE_DIR)/wrangel_rte/free.yaml
+
+endef
+RELEASE_MACRO_FILES = $(patsubst rtl/%,$(RELEASE_RTL)/%,$(filter-out rtl/rte_regs.sv,$(RTL_FILES))) \
+    $(RELEASE_REGS_FILES)
+
+.PHONY: equiv-release-1-3
+equiv-release-1-3: $(RTL_FILES) $(RELEASE_CASES)/rte_regs_no_test_access.sv $(RELEASE_CASES)/release_register_file.sv \
+    tools/equiv_gates_netlist.yaml tools/equiv_release_paired.yaml tools/equiv_release_tile.yaml \
+    tools/equiv_release_regs.yaml tools/equiv_release_macro.yaml tools/equiv_release_macro_netlist.yaml \
+    tools/hold_register.tcl tools/register_policy.tcl
+	$(prepare_release)
+	$(prepare_release_regs)
+	cd $(EQUIV_RELEASE_DIR)/rte_regs && $(EQUIV_RUN) netlist.yaml
+	cd $(EQUIV_RELEASE_DIR)/rte_regs && $(EQUIV_RUN) free.yaml
+	$(prepare_release_macro)
+	cd $(EQUIV_RELEASE_DIR)/wrangel_rte && $(EQUIV_RUN) netlist.yaml
+	cd $(EQUIV_RELEASE_DIR)/wrangel_rte && $(EQUIV_RUN) free.yaml
+	$(prove_release_tile)
+	echo "equiv-release-1-3: the register file, the macro's own logic and the tile equal release 1.3"
+
+# Show that the register file's proof fails on a decode of a test register that also answers an unused address, that
+# the macro's proof fails on a bank that drops sample writes while its strip's test gate is open, and that a proof
+# fails on a missing netlist
+EQUIV_RELEASE_BAD := $(realpath build)/equiv_release_1_3_bad
+
+.PHONY: equiv-release-1-3-fails
+equiv-release-1-3-fails: EQUIV_RELEASE_DIR = $(EQUIV_RELEASE_BAD)
+equiv-release-1-3-fails: RELEASE_RTL = $(EQUIV_RELEASE_BAD)/rtl
+equiv-release-1-3-fails: $(RTL_FILES) $(RELEASE_CASES)/rte_regs_no_test_access.sv \
+    $(RELEASE_CASES)/release_register_file.sv tools/equiv_release_regs.yaml tools/equiv_release_macro.yaml \
+    tests/cases/equiv_release_1_3_bad/rte_regs.patch tests/cases/equiv_release_1_3_bad/rte_sram_2p_256x32.patch
+	$(prepare_release)
+	cp -r rtl $(EQUIV_RELEASE_BAD)/rtl
+	patch -s $(EQUIV_RELEASE_BAD)/rtl/rte_regs.sv tests/cases/equiv_release_1_3_bad/rte_regs.patch
+	patch -s $(EQUIV_RELEASE_BAD)/rtl/rte_sram_2p_256x32.sv tests/cases/equiv_release_1_3_bad/rte_sram_2p_256x32.patch
+	$(prepare_release_regs)
+	cd $(EQUIV_RELEASE_BAD)/rte_regs && { $(EQUIV_RUN) free.yaml || status=$$?; test "$${status:-0}" -eq 1; }
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQUIV_RELEASE_BAD)/rte_regs/free.log
+	$(prepare_release_macro)
+	cd $(EQUIV_RELEASE_BAD)/wrangel_rte && { $(EQUIV_RUN) free.yaml || status=$$?; test "$${status:-0}" -eq 1; }
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQUIV_RELEASE_BAD)/wrangel_rte/free.log
+	rm $(EQUIV_RELEASE_BAD)/rte_regs/inputs/netlist.v
+	cd $(EQUIV_RELEASE_BAD)/rte_regs && ! $(EQUIV_RUN) free.yaml
+	echo "equiv-release-1-3-fails: the decode that answers 0x0208, the bank that drops writes and the missing netlist" \
+	    "failed as expected"
+
 # Reference model unit tests
 model:
 	cd model && python3 -B test_model.py
