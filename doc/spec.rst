@@ -1012,11 +1012,11 @@ proof of that.
      - 63 registers in each bank's stage and 95 in each waypoint memory's, with three gates each; 274 in the
        controller with two gates; 12 in ``rte_regs``. Synthesis of the whole design grows from 130,318 to 136,490
        cells and from 18,925 to 20,108 registers (builds of commits ``93a3544`` and ``41c6ea0``).
-     - Not proved equal to release 1.3's RTL with the test never started: reads of the new addresses answer where they
-       used to end with an error, and the memories' BIST clock pins are now on the clock. ``rte_dac_out`` with
-       ``test_mute`` at 0 was proved equal to release 1.3's module once, outside the project's targets. The evidence
-       for the rest is the bench, whose runs of release 1.3 pass unchanged but for the register run's list of unused
-       addresses (*Testbench cases*).
+     - ``make equiv-release-1-3`` proves the macro's own logic and the tile equal to release 1.3's RTL with the test
+       never started, from a reset, under one assumption: no request reaches the test's addresses, which answer where
+       release 1.3 ended with an error. The memories' BIST inputs other than ``A_BIST_EN`` and ``B_BIST_EN`` are not
+       compared, because the memory takes them only while ``BIST_EN`` is high. The bench's runs of release 1.3 pass
+       unchanged but for the register run's list of unused addresses (*Testbench cases*).
    * - A sample bank's upper 8 read register bits load through its stage's operation gate, and each stage's bits
        gate opens in compare clocks up to the first failure (release 1.4, after the layout)
      - Run record *Runs r29 to r32: the fill's timing, the power goal and release 1.4*: the 64 upper bits took
