@@ -1026,6 +1026,20 @@ proof of that.
        registers
      - Not proved. The bench's memory test runs pass unchanged, and assertions check that a stage's bits hold the
        first failing difference from the clock after it and stay until the next clear.
+   * - ``rte_clock_gate`` takes ``!rst_n`` as a term of the gate's enable and loses its ``resetting`` register; the
+       bank wrapper's read register is two registers, one a clock; the gates' hold assertions are disabled under
+       ``scan_en`` and the stage's own checks under ``scan_mode`` (release 1.5)
+     - Run record *Runs r33 to r35: the memory test's clock gating, the gates' reset term and release 1.5*: the 46
+       registers took 0.27 mW in the macro and 0.06 mW in each tile. *Design review*, rows T18, T20, T21 and R4
+     - None: 46 flip-flops fewer in the macro and 11 in each tile
+     - ``make equiv-gates`` against release 1.2's RTL, the paired proofs with ``rst_n`` held at 1 inside each gate
+       module alone, the whole tile free with nothing held but scan, and ``make equiv-release-1-3`` against release
+       1.3's RTL with the test never started, on the assumption that no register access reaches the test's addresses
+   * - The stages' gates take their clock from one gate a strip, ``g_strip[0]`` to ``g_strip[2]`` (release 1.5)
+     - The same run record: the function's clock tree reached the stages' 33 gates along the channels
+     - Three clock gates and an OR, and a port and an assertion in each stage
+     - The stages' assertion that the strip's gate is open whenever one of theirs is, in every bench run, and ``make
+       equiv-release-1-3``, whose macro proof includes the strip gates with the test never started
 
 The clock gates of release 1.3 are proved by ``make equiv-gates`` against the RTL of release 1.2 (commit
 ``8d5ba5d``), which it takes from the repository's history.

@@ -199,7 +199,9 @@ if {$check_pass} {
         incr buffered
     }
     puts "eco: $buffered memory inputs buffered at their pins"
-    eco_round 0 $last_pass
+    # Repair limits alone where hold is met: in r34 the check pass's setup and hold repair rerouted 310 nets, many of
+    # them crossing the lower bank strip on TopMetal1, and three router calls left 300 violations there.
+    eco_round 0 [expr {$last_pass || $hold >= $eco_hold_margin / 2}]
     if {!$last_pass} {
         set ::env(ECO_LAST_PASS) 1
         exec [info nameofexecutable] -exit -no_splash -no_init -threads $::env(THREADS) \
