@@ -222,16 +222,17 @@ Clocks
 Release 1.4 built the macro's clock tree again, with the memory test's gates and registers among its sinks, and
 brings ``clk`` later than release 1.3. Sign-off's mean clock arrival at the macro's registers in release run r32 is
 2.582 ns at the slow corner, 1.680 ns at the typical and 1.156 ns at the fast (release 1.3: 2.303, 1.478 and 1.005
-ns), and ``pclk``'s is 0.598, 0.383 and 0.264 ns. The DAC port registers stand at most 69 ps from the mean at the
-slow corner (sign-off's port skew). Balance to these figures. The tables of this section below, and the DAC slack
-table, were measured on release 1.3's layout (run r17) and were not measured again for release 1.4.
+ns), and ``pclk``'s is 0.598, 0.383 and 0.264 ns. Balance to these figures. The tables of this section were measured
+on release 1.4's layout (run r32) with ``make clock-tables``. The work toward release 1.5 moves the macro's arrival
+earlier at the tree's build (run record *Runs r33 and r34: the memory test's clock gating and the gates' reset term*),
+but no release 1.5 layout is signed off, so the figures here are release 1.4's.
 
 ``clk`` and ``pclk`` are asynchronous to each other. Each is buffered inside the macro from its port to every register,
 and the macro's clock tree is balanced to the tiles' own insertion delay. Since release 1.3 most registers that load
 rarely are clocked through clock gates, one for each group, with the tree of the group below its gate (*Wrangel-RTE
 specification*, Clock gates). The table gives the insertion delay from the edge at the port to the clock pins,
-measured on the database of run r17 with propagated clocks, the sign-off runs' parasitics of both levels and the
-tiles' netlists in place of their views. The figures are without on-chip variation. The mean is the figure that
+measured on the sign-off netlists of run r32 with propagated clocks, the sign-off runs' parasitics of both levels
+and the tiles' netlists in place of their views. The figures are without on-chip variation. The mean is the figure that
 sign-off reports as the clock arrival (``clock_arrival_*`` in the macro's report), and the port budgets count from it.
 
 .. list-table::
@@ -244,32 +245,33 @@ sign-off reports as the clock arrival (``clock_arrival_*`` in the macro's report
      - Fast: min, mean, max (ns)
    * - ``clk``
      - The macro's own registers
-     - 3,255
-     - 2.193, **2.303**, 2.387
-     - 0.954, **1.005**, 1.041
+     - 4,454
+     - 2.491, **2.582**, 2.752
+     - 1.106, **1.156**, 1.222
    * - ``clk``
      - DAC port registers (``u_dac_out.dac_port_*``)
      - 58
-     - 2.193, 2.201, 2.207
-     - 0.960, 0.965, 0.967
+     - 2.513, 2.516, 2.519
+     - 1.123, 1.124, 1.126
    * - ``clk``
      - The tiles' registers
-     - 15,600
-     - 2.174, 2.310, 2.404
-     - 0.949, 1.027, 1.078
+     - 15,632
+     - 2.293, 2.408, 2.472
+     - 0.990, 1.057, 1.113
    * - ``clk``
-     - Memory clock pins
-     - 19
-     - 2.238, 2.301, 2.358
-     - 0.976, 1.003, 1.023
+     - Memory clock pins, ``A_BIST_CLK`` and ``B_BIST_CLK`` among them
+     - 38
+     - 2.535, 2.602, 2.708
+     - 1.126, 1.161, 1.228
    * - ``pclk``
      - APB slave registers
      - 89
-     - 0.587, **0.591**, 0.598
-     - 0.261, **0.263**, 0.267
+     - 0.590, **0.598**, 0.604
+     - 0.260, **0.264**, 0.267
 
-At the typical corner the mean arrival is 1.478 ns for ``clk`` and 0.380 ns for ``pclk``. Release 1.2 (run r16) had
-3.081 ns for ``clk`` at the slow corner, so the new trees bring the clock 0.78 ns earlier.
+At the typical corner the mean arrival is 1.681 ns for ``clk`` and 0.383 ns for ``pclk`` (sign-off: 1.680 ns, the
+layout tool's delay calculation differing by 0.5 ps). Release 1.3 (run r17) had 2.303 ns for ``clk`` at the slow
+corner.
 
 Balancing for the DAC interface
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -284,10 +286,10 @@ Do not balance to the insertion delay in the Liberty views. Their clock tree pat
 earliest register of the whole macro, tiles included (about 2.30 ns and 2.07 ns at the slow corner for a sharp edge
 in r17), and not the mean.
 
-The DAC port registers sit on their own branch, 102 ps before the mean at the slow corner and 40 ps before it at the
-fast corner. Inside its own share of the period the macro leaves this slack on the DAC ports in r17, timed flat on
-the sign-off runs' netlists and parasitics with the functional constraints and their derates, which is the room you
-have for skew between the serializer's clock and the mean arrival:
+The DAC port registers sit on their own branch, 66 ps before the mean at the slow corner and 32 ps before it at the
+fast corner in r32. Inside its own share of the period the macro leaves this slack on the DAC ports in r32, timed flat
+on the sign-off runs' netlists and parasitics with the hand-off constraints, which count the budgets from the mean
+arrival, and their derates. It is the room you have for skew between the serializer's clock and the mean arrival:
 
 .. list-table::
    :header-rows: 1
@@ -300,30 +302,30 @@ have for skew between the serializer's clock and the mean arrival:
      - Used up by a serializer clock that is
    * - ``dac_frame``, ``dac_mute``
      - Setup
-     - 1.123
-     - 1.591
-     - 1.870
+     - 1.224
+     - 1.663
+     - 1.923
      - late
    * - ``dac_frame``, ``dac_mute``
      - Hold
-     - 0.491
-     - 0.291
-     - 0.167
+     - 0.378
+     - 0.211
+     - 0.114
      - early
    * - ``dac_data``, ``dac_strobe``
      - Setup
-     - 1.506
-     - 1.873
-     - 2.064
+     - 1.384
+     - 1.795
+     - 2.014
      - early
    * - ``dac_data``, ``dac_strobe``
      - Hold
-     - 0.588
-     - 0.329
-     - 0.194
+     - 0.578
+     - 0.328
+     - 0.195
      - late
 
-The serializer's clock may therefore arrive up to 0.16 ns before or 0.19 ns after the mean arrival, both bound at the
+The serializer's clock may therefore arrive up to 0.11 ns before or 0.20 ns after the mean arrival, both bound at the
 fast corner, before your side of the interface has less than its 4.9 ns. The APB ports have 10 ns in and out from the
 mean ``pclk`` arrival, and need no balance beyond that.
 
