@@ -79,7 +79,7 @@ $(eval $(call stage_rule,rte_tile,10_cts,9_detail_place.odb,cts,flow/checks.tcl)
 $(eval $(call stage_rule,rte_tile,11_global_route,10_cts.odb,global_route,flow/checks.tcl))
 $(eval $(call stage_rule,rte_tile,12_detail_route,11_global_route.odb,detail_route))
 $(eval $(call stage_rule,rte_tile,13_finish,12_detail_route.odb,finish,flow/checks.tcl))
-$(eval $(call stage_rule,rte_tile,14_eco,13_finish.odb,eco,flow/checks.tcl flow/route_on.tcl flow/memory_hold.tcl build/rte_tile/13_finish.spef))
+$(eval $(call stage_rule,rte_tile,14_eco,13_finish.odb,eco,flow/checks.tcl flow/route_on.tcl build/rte_tile/13_finish.spef))
 
 # Every macro stage reads the tile's LEF and timing views
 $(eval $(call stage_rule,wrangel_rte,2_floorplan,1_synth.v,floorplan,build/plan.tcl $(TILE_VIEWS)))
@@ -94,7 +94,7 @@ $(eval $(call stage_rule,wrangel_rte,10_cts,9_detail_place.odb,cts_wrangel_rte,f
 $(eval $(call stage_rule,wrangel_rte,11_global_route,10_cts.odb,global_route_wrangel_rte,flow/checks.tcl flow/memory_hold.tcl $(TILE_VIEWS)))
 $(eval $(call stage_rule,wrangel_rte,12_detail_route,11_global_route.odb,detail_route_wrangel_rte,flow/route_on.tcl $(TILE_VIEWS)))
 $(eval $(call stage_rule,wrangel_rte,13_finish,12_detail_route.odb,finish,flow/checks.tcl $(TILE_VIEWS)))
-$(eval $(call stage_rule,wrangel_rte,14_eco,13_finish.odb,eco,flow/checks.tcl flow/route_on.tcl flow/memory_hold.tcl build/wrangel_rte/13_finish.spef $(TILE_VIEWS)))
+$(eval $(call stage_rule,wrangel_rte,14_eco,13_finish.odb,eco,flow/checks.tcl flow/route_on.tcl build/wrangel_rte/13_finish.spef $(TILE_VIEWS)))
 
 # The finishing stage's parasitics, kept for the ECO, which writes the level's own
 build/%/13_finish.spef: build/%/13_finish.odb

@@ -320,7 +320,7 @@ puts "cts: [llength $gate_reset_pins] gate logic pins of [llength $gates] gates 
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 estimate_parasitics -placement
-hold_at_memory_pins $hold_margin
+hold_at_memory_pins $memory_hold_margin
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 

@@ -3,7 +3,6 @@
 source flow/common.tcl
 source flow/checks.tcl
 source flow/route_on.tcl
-source flow/memory_hold.tcl
 set ::clock_tree_built 1
 
 open_stage "" $repair_corners
@@ -93,7 +92,6 @@ proc eco_round {{strengthen 0} {limits_only 0}} {
     repair_design -slew_margin 20 -cap_margin 10
     if {!$limits_only} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-        if {[info exists ::memory_hold_cells]} { hold_at_memory_pins $::hold_margin "" }
         repair_timing -hold -hold_margin $eco_hold_margin
 
         # Repair limits again behind the hold repair's delay cells
@@ -199,9 +197,7 @@ if {$check_pass} {
         incr buffered
     }
     puts "eco: $buffered memory inputs buffered at their pins"
-    # Repair limits alone where hold is met: in r34 the check pass's setup and hold repair rerouted 310 nets, many of
-    # them crossing the lower bank strip on TopMetal1, and three router calls left 300 violations there.
-    eco_round 0 [expr {$last_pass || $hold >= $eco_hold_margin / 2}]
+    eco_round 0 $last_pass
     if {!$last_pass} {
         set ::env(ECO_LAST_PASS) 1
         exec [info nameofexecutable] -exit -no_splash -no_init -threads $::env(THREADS) \

@@ -41,7 +41,7 @@ global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
 estimate_parasitics -global_routing
-hold_at_memory_pins $hold_margin -global_routing
+hold_at_memory_pins $memory_hold_margin -global_routing
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 
@@ -91,7 +91,7 @@ for {set round 1} {$round <= $route_repair_rounds && [sta::worst_slack -max] < $
     global_route -start_incremental
     repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
     estimate_parasitics -global_routing
-    hold_at_memory_pins $hold_margin -global_routing
+    hold_at_memory_pins $memory_hold_margin -global_routing
     estimate_parasitics -global_routing
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement

@@ -5,8 +5,7 @@
 # comes earlier than the memory's leaf. The word that a stage drives onto BIST_DIN is the one that it compares, and
 # hold repair would delay it where all of a memory's bits share it, so every compare would carry the delay as well.
 # A cell at the pin delays the pin's path alone. Each pin short of the margin gets the first delay cell, and those
-# still short take the next one, up to the last. The ECO, which times on extracted wires, passes no estimate, and the
-# new cells' short nets are then timed without wires. The ECO legalizes the new cells with the others held.
+# still short take the next one, up to the last.
 proc hold_at_memory_pins {margin {estimate -placement}} {
     global sram_masters memory_hold_cells
     set block [ord::get_db_block]
@@ -33,9 +32,9 @@ proc hold_at_memory_pins {margin {estimate -placement}} {
         $inst setDoNotTouch $kept
         lappend cells [list [$block findInst [get_full_name $cell]] [$inst getName]/$name]
     }
-    if {$estimate ne ""} { detailed_placement }
+    detailed_placement
     foreach next [lrange $memory_hold_cells 1 end] {
-        if {$estimate ne ""} { estimate_parasitics $estimate }
+        estimate_parasitics $estimate
         set longer 0
         foreach entry $cells {
             lassign $entry cell pin
@@ -44,7 +43,7 @@ proc hold_at_memory_pins {margin {estimate -placement}} {
             incr longer
         }
         if {!$longer} break
-        if {$estimate ne ""} { detailed_placement }
+        detailed_placement
     }
     puts "hold_at_memory_pins: [llength $cells] memory pins short of $margin ns of hold got a delay cell"
 }

@@ -88,8 +88,11 @@ set gate_reset_register {u_clk_reset_sync.stage2_n$_DFF_PN0_}
 set gate_reset_buffer sg13g2_buf_8
 
 # Delay cells beside the memories' BIST inputs, shortest first, for the pins that hold repair would reach through the
-# stage's shared word
+# stage's shared word, and the hold that they keep in hand there
+# The margin covers the change from global route to the routed wires, so that the ECO's hold repair finds nothing at
+# these pins: with 0.1 ns the ECO of r34 put three hold cells on a bank's shared word, and its compare read -0.470 ns.
 set memory_hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set memory_hold_margin 0.2
 
 # Further rounds of setup repair at global route, on the routes of the nets that the last round changed
 set route_repair_rounds 1
