@@ -224,7 +224,7 @@ brings ``clk`` later than release 1.3. Sign-off's mean clock arrival at the macr
 2.582 ns at the slow corner, 1.680 ns at the typical and 1.156 ns at the fast (release 1.3: 2.303, 1.478 and 1.005
 ns), and ``pclk``'s is 0.598, 0.383 and 0.264 ns. Balance to these figures. The tables of this section were measured
 on release 1.4's layout (run r32) with ``make clock-tables``. The work toward release 1.5 moves the macro's arrival
-earlier at the tree's build (run record *Runs r33 and r34: the memory test's clock gating and the gates' reset term*),
+earlier at the tree's build (run record *Runs r33 to r35: the memory test's clock gating and the gates' reset term*),
 but no release 1.5 layout is signed off, so the figures here are release 1.4's.
 
 ``clk`` and ``pclk`` are asynchronous to each other. Each is buffered inside the macro from its port to every register,

@@ -1029,7 +1029,7 @@ proof of that.
    * - ``rte_clock_gate`` takes ``!rst_n`` as a term of the gate's enable and loses its ``resetting`` register; the
        bank wrapper's read register is two registers, one a clock; the gates' hold assertions are disabled under
        ``scan_en`` and the stage's own checks under ``scan_mode`` (release 1.5)
-     - Run record *Runs r33 and r34: the memory test's clock gating and the gates' reset term*: the 46
+     - Run record *Runs r33 to r35: the memory test's clock gating and the gates' reset term*: the 46
        registers took 0.27 mW in the macro and 0.06 mW in each tile. *Design review*, rows T18, T20, T21 and R4
      - None: 46 flip-flops fewer in the macro and 11 in each tile
      - ``make equiv-gates`` against release 1.2's RTL, the paired proofs with ``rst_n`` held at 1 inside each gate

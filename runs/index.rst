@@ -529,6 +529,50 @@ log, read again, gives 632.
      - 0
      - 5,983,548
      - not read
+   * - r33
+     - ``0d296a5``
+     - ``rte_tile``
+     - sign-off (the tile of r34 and r35 too)
+     - +0.633
+     - 0.000
+     - +0.109
+     - not read
+     - 0
+     - 830,529
+     - not read
+   * - r33
+     - ``cd4887e``
+     - ``wrangel_rte``
+     - ECO, the flow's own timing, data derated by 1.06; not signed off
+     - -0.672
+     - -1.919
+     - +0.083
+     - not read
+     - not run
+     - 5,983,548
+     - not read
+   * - r34
+     - ``1e5f9e6``
+     - ``wrangel_rte``
+     - ECO's first round, as r33; its check pass did not route
+     - -0.153
+     - -0.432
+     - +0.056
+     - not read
+     - not run
+     - 5,983,548
+     - not read
+   * - r35
+     - ``ac2168c``
+     - ``wrangel_rte``
+     - ECO after its last pass, as r33
+     - -1.664
+     - -4.016
+     - +0.024
+     - not read
+     - not run
+     - 5,983,548
+     - not read
 
 Records of the runs that decided something:
 
@@ -554,3 +598,5 @@ Records of the runs that decided something:
   ECO, from the build that did not route to one that meets timing.
 - ``r29_r32_release_1_4.rst``: the fill's timing and the power goal after r28, the ECO's fill derate, the test's bits
   gates and read registers, and release run r32 of release 1.4.
+- ``r33_r35_clock_gating.rst``: the causes of release 1.4's power miss, the strip gates and the gates' reset term at
+  the clock tree, and the macro's routed timing, which did not close.

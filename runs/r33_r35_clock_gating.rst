@@ -1,10 +1,10 @@
-Runs r33 and r34: the memory test's clock gating and the gates' reset term
-=========================================================================
+Runs r33 to r35: the memory test's clock gating and the gates' reset term
+========================================================================
 
 Release 1.4 (release run r32) missed the macro's workload power goal: 149.27 mW against at most 148.2 mW, the macro's
 own cells taking 30.42 mW against release 1.3's 28.51 mW. This record gives the causes that r32's tables and databases
 show, the changes made for each, and the development builds that judged them. No release run was made: the macro's
-timing did not close after its ECO in any of the builds below. Builds r33 and r34 were made at 8 threads in development
+timing did not close after its ECO in any of the builds below. Builds r33 to r35 were made at 8 threads in development
 build folders, each from an empty folder or a copy of the build before it. Figures named "at the tree" or "at global
 route" come from ``make tree-power`` (``scripts/tree_power.tcl``), which walks each clock's free tree from its port
 through buffers to the gates, registers and blocks that it drives, and sums the typical corner's power of its buffers
@@ -75,6 +75,9 @@ Changes
    * - r34, second and third tries
      - ``1e5f9e6``, ``30599b4``
      - The ECO mends hold at the memory pins too; its check pass repairs limits alone where hold is met
+   * - r35
+     - ``ac2168c``
+     - 0.2 ns of hold kept at the memory pins at the tree and global route; the ECO as in release 1.4
    * - Trial without the strip gates
      - ``32e7ae6`` alone
      - The reset term only, to judge the strip gates at the tree
@@ -191,12 +194,31 @@ of failing bits read -2.091 ns into ``u_regs.chain_word``.
      - as r34
      - as r34
      - -2.091 after the check pass
+   * - r35
+     - +0.248
+     - +0.523
+     - -0.720 routed, -0.507 after the first round, -1.664 after the last pass
    * - Trial, reset term alone
      - +0.486
      - -0.861
      - not run
 
-The tile closed in every build: +0.594 ns of setup and +0.123 ns of hold after its ECO.
+r35 kept 0.2 ns of hold at the memory pins before routing (411 delay cells at the tree, 316 at global route), so that
+the ECO's hold repair would find nothing there, and reached +0.523 ns at global route. Detailed routing took it to
+-0.720 ns, and the ECO's first round to -0.507 ns on the same compare, now with one hold cell in it and a data path of
+7.3 ns through the word's logic and the 32-bit reduction. Its check and last passes, which repair eight limit
+violations each, rerouted the reset terms' net to waypoint memory 2's stage and read -1.664 ns at its bits gate. The
+channels now hold the stages, their delay cells and the nets that cross the strips, and each reroute there adds
+detours. The macro's layout is not closed. What is left to try is a layout that needs no delay cells at the memory
+pins, with the test stages' clock no earlier than the memory's leaf at the fast corner, or a reset term released
+by a register beside each strip.
+
+The tile closed in every build: +0.594 ns of setup and +0.123 ns of hold after its ECO. Its full sign-off on r33's
+tile, which r34 and r35 share (same DEF), passed: ``SIGNOFF PASS rte_tile: 29 passed``, setup +0.633 ns, hold +0.109
+ns, 26.514 mW, and the record of release 1.4's figures held (16 of 16).
+
+The clock tree of r35 is drawn in ``runs/pictures/r35_wrangel_rte_clock_tree.png`` and
+``runs/pictures/r35_rte_tile_clock_tree.png``; the strip gates stand at stages 6 and 7 of the macro's tree.
 
 Power
 -----
@@ -254,5 +276,5 @@ Not run
 -------
 
 No release run, ``make signoff``, ``signoff run --release``, ``make density`` or extra-rules DRC was made on these
-builds. The tile's full sign-off ran on r33's tile (below). The clock tables of the integration notes were measured on
+builds. The tile's full sign-off ran on r33's tile (above). The clock tables of the integration notes were measured on
 release 1.4's build (r32) with ``make clock-tables``, not on a release 1.5 build.
