@@ -81,6 +81,10 @@ Changes
    * - Trial without the strip gates
      - ``32e7ae6`` alone
      - The reset term only, to judge the strip gates at the tree
+   * - Trial r36, one gate a memory
+     - ``a09b37f`` with eleven gates in place of the three strip gates, and 0.1 ns of hold kept at the memory pins
+       (not committed)
+     - Each memory's stage behind a gate beside it, so that no gated clock runs along a channel
 
 The clock trees
 ---------------
@@ -202,6 +206,10 @@ of failing bits read -2.091 ns into ``u_regs.chain_word``.
      - +0.486
      - -0.861
      - not run
+   * - Trial r36, one gate a memory
+     - +1.073
+     - -0.008
+     - -0.897 routed; the ECO's first round left 32 router violations and stopped
 
 r35 kept 0.2 ns of hold at the memory pins before routing (411 delay cells at the tree, 316 at global route), so that
 the ECO's hold repair would find nothing there, and reached +0.523 ns at global route. Detailed routing took it to
@@ -212,6 +220,14 @@ channels now hold the stages, their delay cells and the nets that cross the stri
 detours. The macro's layout is not closed. What is left to try is a layout that needs no delay cells at the memory
 pins, with the test stages' clock no earlier than the memory's leaf at the fast corner, or a reset term released
 by a register beside each strip.
+
+Trial r36 put each memory's stage behind a gate of its own beside the memory, eleven in all, so that no gated clock
+runs along a channel. Its free tree at global route has 545 buffers in 11 stages and takes 6.441 + 0.192 mW, 0.46 mW
+more than r33's with the strip gates, and global route read -0.008 ns with 21 delay cells at the memory pins. Routed,
+it read -0.897 ns on waypoint memory 2's compare, and the ECO's first round did not route. Release 1.4's r31 lost as
+much from global route to the routed layout (-0.464 to -0.932 ns), and its ECO's first round recovered to +0.072 ns.
+The ECOs of these builds recover 0.2 to 0.5 ns, and what they leave is the test stages' compares, whose word logic,
+32-bit difference and reduction run along the channels through size-1 cells.
 
 The tile closed in every build: +0.594 ns of setup and +0.123 ns of hold after its ECO. Its full sign-off on r33's
 tile, which r34 and r35 share (same DEF), passed: ``SIGNOFF PASS rte_tile: 29 passed``, setup +0.633 ns, hold +0.109
