@@ -13,6 +13,12 @@ proc need_file {path} {
     return $path
 }
 
+# Name a file that a variable of the environment gives, else the default
+proc input {variable default} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} { return [need_file $::env($variable)] }
+    return [need_file $default]
+}
+
 # Database that DATABASE names, else the last stage of a level: final, then the highest stage number
 proc last_database {level} {
     if {[info exists ::env(DATABASE)] && $::env(DATABASE) ne ""} { return [need_file $::env(DATABASE)] }
