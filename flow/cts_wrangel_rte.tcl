@@ -270,10 +270,6 @@ foreach chain $tile_chain_outputs {
     [$iterm getInst] setDoNotTouch 1
 }
 
-# Repair limits, setup and hold
-# Setup repair keeps the logic's form, so that the chains of failing bits stay one gate a stage along their strip.
-# Rebuilt, the chains' cones took each stage's word into the band on a wire of its own, and the wires crossing the
-# upper strip ran round it (run r19's next build, -6.3 ns at global route).
 # Give the gates' reset terms a net of their own from the reset synchronizer
 # The synchronizer's output reaches every register's reset through a deep tree of slew buffers, and a gate's enable
 # must settle before the gate's own clock, which comes early. The first build with the reset terms missed setup by
@@ -281,9 +277,9 @@ foreach chain $tile_chain_outputs {
 # buffer at the synchronizer, which repair then spreads to the gates alone.
 set synchronizer [$block findInst $gate_reset_register]
 if {$synchronizer eq "NULL"} { error "cts: no register $gate_reset_register" }
-set bypass [lindex [lmap iterm [[[$synchronizer findITerm Q] getNet] getITerms] {
+set bypass [lindex [lmap iterm [[clock_output $synchronizer] getITerms] {
     expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }] 0]
-set reset_root [[lindex [lmap iterm [$bypass getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
+set reset_root [clock_output $bypass]
 set reset_nets [list $reset_root]
 set reset_loads {}
 for {set index 0} {$index < [llength $reset_nets]} {incr index} {
@@ -291,7 +287,7 @@ for {set index 0} {$index < [llength $reset_nets]} {incr index} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {![[$inst getMaster] isBlock] && [get_property [sta::db_to_sta_inst $inst] is_buffer]} {
-            lappend reset_nets [[lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0] getNet]
+            lappend reset_nets [clock_output $inst]
         } else {
             lappend reset_loads $iterm
         }
@@ -317,11 +313,13 @@ insert_buffer -buffer_cell $gate_reset_buffer -net [$reset_root getName] \
 puts "cts: [llength $gate_reset_pins] gate logic pins of [llength $gates] gates moved off the reset tree of\
       [llength $reset_loads] loads onto gate_reset"
 
+# Repair limits, setup and hold
+# Setup repair keeps the logic's form, so that the chains of failing bits stay one gate a stage along their strip.
+# Rebuilt, the chains' cones took each stage's word into the band on a wire of its own, and the wires crossing the
+# upper strip ran round it (run r19's next build, -6.3 ns at global route).
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-estimate_parasitics -placement
 hold_at_memory_pins $memory_hold_margin
-estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 
 # Put a diode beside each tile input and beside each gate that a tile drives

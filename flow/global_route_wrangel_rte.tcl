@@ -40,9 +40,7 @@ report_stage ${::env(STAGE)}_before_repair
 global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
-estimate_parasitics -global_routing
 hold_at_memory_pins $memory_hold_margin -global_routing
-estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 
 # Size the buffers behind the memories' outputs for their wires
@@ -90,9 +88,7 @@ for {set round 1} {$round <= $route_repair_rounds && [sta::worst_slack -max] < $
               [sta::worst_slack -max] $round]
     global_route -start_incremental
     repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
-    estimate_parasitics -global_routing
     hold_at_memory_pins $memory_hold_margin -global_routing
-    estimate_parasitics -global_routing
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental

@@ -5,10 +5,12 @@
 # comes earlier than the memory's leaf. The word that a stage drives onto BIST_DIN is the one that it compares, and
 # hold repair would delay it where all of a memory's bits share it, so every compare would carry the delay as well.
 # A cell at the pin delays the pin's path alone. Each pin short of the margin gets the first delay cell, and those
-# still short take the next one, up to the last.
+# still short take the next one, up to the last. The wires are estimated again before and after, for the repairs
+# around it.
 proc hold_at_memory_pins {margin {estimate -placement}} {
     global sram_masters memory_hold_cells
     set block [ord::get_db_block]
+    estimate_parasitics $estimate
     set short {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ni $sram_masters} continue
@@ -45,5 +47,6 @@ proc hold_at_memory_pins {margin {estimate -placement}} {
         if {!$longer} break
         detailed_placement
     }
+    estimate_parasitics $estimate
     puts "hold_at_memory_pins: [llength $cells] memory pins short of $margin ns of hold got a delay cell"
 }
