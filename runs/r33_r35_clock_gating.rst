@@ -231,7 +231,7 @@ The ECOs of these builds recover 0.2 to 0.5 ns, and what they leave is the test 
 
 The tile closed in every build: +0.594 ns of setup and +0.123 ns of hold after its ECO. Its full sign-off on r33's
 tile, which r34 and r35 share (same DEF), passed: ``SIGNOFF PASS rte_tile: 29 passed``, setup +0.633 ns, hold +0.109
-ns, 26.514 mW, and the record of release 1.4's figures held (16 of 16).
+ns, 26.514 mW, and the record of release 1.4's figures held (16 of 16). Its report lines are in ``runs/r33_rte_tile_signoff.txt``.
 
 The clock tree of r35 is drawn in ``runs/pictures/r35_wrangel_rte_clock_tree.png`` and
 ``runs/pictures/r35_rte_tile_clock_tree.png``; the strip gates stand at stages 6 and 7 of the macro's tree.
