@@ -72,8 +72,11 @@ module rte_apb_slave (
 
   // Refuse, abort or answer the transfer
   // The ready is reset by the presetn port rather than by its synchronized copy, so that it can refuse a transfer
-  // while the copy still holds the rest of the slave. Its input is low when the port reset is released, because
-  // the master shares presetn.
+  // while the copy still holds the rest of the slave. Its release is not in step with pclk, and its input can be high
+  // then: a transfer whose setup phase is sampled at the first pclk edge after presetn rises is refused at that edge.
+  // Where presetn rises within the register's recovery or removal time of that edge, the ready can be metastable for
+  // part of the cycle or rise one cycle later, when refused is still high. The master samples it only at the next
+  // edge, and the refusal has loaded the error and zero data, so such a transfer ends with the error one cycle late.
   always_ff @(posedge pclk or negedge port_presetn) begin
     if (!port_presetn) begin
       apb_pready <= 1'b0;

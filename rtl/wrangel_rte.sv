@@ -31,6 +31,8 @@ module wrangel_rte #(
 
   logic                    clk_rst_n;
   logic                    pclk_rst_n;
+  logic                    clk_reset_pclk_n;
+  logic                    apb_reset_clk_n;
   logic                    clk_reset_in_pclk_n;
   logic                    apb_reset_in_clk_n;
   logic                    accept;
@@ -158,14 +160,33 @@ module wrangel_rte #(
     .clk       (pclk),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
-    .rst_sync_n(clk_reset_in_pclk_n)
+    .rst_sync_n(clk_reset_pclk_n)
   );
 
   rte_reset_sync u_apb_reset_clk_sync (
     .clk       (clk),
     .rst_n     (presetn),
     .scan_mode (scan_mode),
-    .rst_sync_n(apb_reset_in_clk_n)
+    .rst_sync_n(apb_reset_clk_n)
+  );
+
+  // Take the other domain's reset state in as data through a two-flop synchronizer
+  // The copy of a reset asserts at once, out of step with the clock that reads it. The APB slave and the register
+  // file read the other domain's state in several registers in one edge, so each reads it only from a synchronizer,
+  // whose assertion too is in step with its clock. Its own domain's reset clears it, so that the other side reads as
+  // in reset until both resets are released.
+  rte_sync u_clk_state_pclk_sync (
+    .clk  (pclk),
+    .rst_n(pclk_rst_n),
+    .d    (clk_reset_pclk_n),
+    .q    (clk_reset_in_pclk_n)
+  );
+
+  rte_sync u_apb_state_clk_sync (
+    .clk  (clk),
+    .rst_n(clk_rst_n),
+    .d    (apb_reset_clk_n),
+    .q    (apb_reset_in_clk_n)
   );
 
   // Take in the stream
