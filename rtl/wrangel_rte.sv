@@ -170,24 +170,18 @@ module wrangel_rte #(
     .rst_sync_n(apb_reset_clk_n)
   );
 
-  // Take the other domain's reset state in as data through a two-flop synchronizer
-  // The copy of a reset asserts at once, out of step with the clock that reads it. The APB slave and the register
-  // file read the other domain's state in several registers in one edge, so each reads it only from a synchronizer,
-  // whose assertion too is in step with its clock. Its own domain's reset clears it, so that the other side reads as
-  // in reset until both resets are released.
-  rte_sync u_clk_state_pclk_sync (
-    .clk  (pclk),
-    .rst_n(pclk_rst_n),
-    .d    (clk_reset_pclk_n),
-    .q    (clk_reset_in_pclk_n)
-  );
+  // Register each reset copy once before it fans out
+  // The copy of the other domain's reset asserts at once, out of step with the clock that reads it, and the APB slave
+  // and the register file read it in several registers. One register takes it first, so that they all see it in the
+  // same edge. Its input changes out of step only when that reset is asserted, and it has most of a cycle to settle.
+  // It needs no reset, since it follows its input from the first edge.
+  always_ff @(posedge pclk) begin
+    clk_reset_in_pclk_n <= clk_reset_pclk_n;
+  end
 
-  rte_sync u_apb_state_clk_sync (
-    .clk  (clk),
-    .rst_n(clk_rst_n),
-    .d    (apb_reset_clk_n),
-    .q    (apb_reset_in_clk_n)
-  );
+  always_ff @(posedge clk) begin
+    apb_reset_in_clk_n <= apb_reset_clk_n;
+  end
 
   // Take in the stream
   rte_stream_in u_stream_in (
