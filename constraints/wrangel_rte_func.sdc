@@ -13,8 +13,10 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/wrangel_rte_interfaces.sdc
 
 # Resets
-# rst_n and presetn are asserted asynchronously and reach only the reset synchronizers while scan_mode is low.
-# Bound their wires to one clk period in place of a budget, and drop hold, since release is resynchronized.
+# rst_n and presetn are asserted asynchronously. While scan_mode is low they reach the reset synchronizers, and
+# presetn also clears apb_pready itself, whose release is not in step with pclk (the APB slave's comment gives why the
+# master sees no wrong data). Bound their wires to one clk period in place of a budget, and drop hold, since every
+# other release is resynchronized.
 set_max_delay -ignore_clock_latency 7.518 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

@@ -344,11 +344,12 @@ either reset is asserted.
      - After release
    * - ``rst_n``
      - 8 ``clk`` and 4 ``pclk`` cycles (80 ns)
-     - The first ``stream_valid`` that can be accepted is the one sampled at the third rising ``clk`` edge.
+     - The first ``stream_valid`` that can be accepted is the one sampled at the third rising ``clk`` edge. The APB
+       slave refuses setup phases sampled up to the third rising ``pclk`` edge and takes one sampled at the fourth.
    * - ``presetn``
      - 4 ``pclk`` and 8 ``clk`` cycles (80 ns)
-     - The APB slave leaves reset at the second rising ``pclk`` edge. A transfer that starts earlier ends with
-       ``apb_pslverr``.
+     - The APB slave leaves reset at the second rising ``pclk`` edge. A setup phase sampled at that edge or earlier
+       ends with ``apb_pslverr``, and the first that is taken is sampled at the third.
 
 The order is free. Either reset may be asserted alone, in mid-traffic, or both together, and the outcome of each
 case is given in *Wrangel-RTE interface* (Requests that meet). While ``scan_mode`` is high the synchronizers are

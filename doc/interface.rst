@@ -477,10 +477,14 @@ Requests that meet
    * - ``sweep_trigger`` and boundary
      - A trigger within four clocks of a boundary valid may act at that boundary or the next.
    * - ``rst_n`` alone
-     - As in the specification's reset table. An APB access waiting for the ``clk`` side ends with ``apb_pslverr``. The
-       first access after the reset's synchronized release works normally.
+     - As in the specification's reset table. An APB access waiting for the ``clk`` side ends with ``apb_pready`` and
+       ``apb_pslverr`` high at the second rising ``pclk`` edge after ``rst_n`` falls. The first setup phase that the
+       APB slave takes after the reset is sampled at the fourth rising ``pclk`` edge after ``rst_n`` rises, and that
+       access works normally.
    * - ``presetn`` alone
-     - The APB slave returns to idle. A write already requested completes whole or not at all in the ``clk`` domain.
+     - The APB slave returns to idle. A write already requested completes whole or not at all in the ``clk`` domain,
+       which starts no access from the second rising ``clk`` edge after ``presetn`` falls. The first setup phase taken
+       after the reset is sampled at the third rising ``pclk`` edge after ``presetn`` rises.
    * - Both resets together
      - Everything restarts. The first APB access after both are released works normally.
    * - ``MBIST_CTRL`` write while ``BUSY``, or with ``START`` and ``SELECT`` zero

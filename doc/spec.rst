@@ -289,7 +289,8 @@ Resets
 ~~~~~~
 
 ``rst_n`` and ``presetn`` are active low, asserted asynchronously and released through a two-flop reset synchronizer
-in their own domain. Each is also synchronized into the other domain.
+in their own domain. Each is also synchronized into the other domain, and that copy is registered once more by the
+clock that reads it, so that every register that reads the other domain's reset sees it assert in the same edge.
 
 .. list-table::
    :header-rows: 1
@@ -308,14 +309,26 @@ in their own domain. Each is also synchronized into the other domain.
        ``clk`` register changes.
 
 The minimum lengths cover the reset synchronizer in the other domain and the hold of the handshake payload, so that
-every pending request or acknowledge has been seen and cleared when the reset ends. While either reset, or its
-synchronized copy in the ``pclk`` domain, is asserted, no APB access reaches a register: an access whose setup phase
-meets it, or that is waiting for the ``clk`` side when ``rst_n`` is asserted, ends at once with ``apb_pready`` and
-``apb_pslverr`` high. While the ``presetn`` port itself is low, ``apb_pready`` is held low, so a transfer that
-starts then ends with the error in the first ``pclk`` cycle after ``presetn`` rises. While ``rst_n`` or its synchronized copy is asserted, ``stream_valid`` is ignored and the DAC
-outputs are low. The synchronized copy is released by the second rising edge of ``clk`` after ``rst_n`` rises, so the
-first ``stream_valid`` that can be accepted is the one sampled at the third edge. Likewise the APB slave leaves reset at
-the second rising edge of ``pclk`` after ``presetn`` rises.
+every pending request or acknowledge has been seen and cleared when the reset ends.
+
+While either reset, or the APB slave's view of ``rst_n``, is asserted, no APB access reaches a register. Every setup
+phase sampled at or after the first rising ``pclk`` edge after ``rst_n`` falls ends with ``apb_pready`` and
+``apb_pslverr`` high, and an access that is waiting for the ``clk`` side at that edge ends so at the second, unless
+the ``clk`` side has answered it before. While the ``presetn`` port itself is low, ``apb_pready`` is held low, so a
+transfer that starts then ends with the error in the first ``pclk`` cycle after ``presetn`` rises. Where ``presetn``
+rises within the recovery or removal time of the ready's register before a ``pclk`` edge, the ready can rise one edge
+later, and such a transfer ends with the error in the second cycle.
+
+The APB slave leaves reset at the second rising edge of ``pclk`` after ``presetn`` rises. A setup phase sampled at
+that edge or earlier ends with ``apb_pslverr``, and the first that is taken is sampled at the third. The ``pclk`` copy
+of ``rst_n`` is released by the second rising ``pclk`` edge after ``rst_n`` rises, and the APB slave sees the release
+one edge later, so a setup phase sampled at the third edge or earlier ends with ``apb_pslverr`` and the first that is
+taken is sampled at the fourth. The ``clk`` side sees ``presetn`` fall at the first rising ``clk`` edge after it
+falls, and starts no access from the second. An access that it has started is done whole.
+
+While ``rst_n`` or its synchronized copy is asserted, ``stream_valid`` is ignored and the DAC outputs are low. The
+synchronized copy is released by the second rising edge of ``clk`` after ``rst_n`` rises, so the first
+``stream_valid`` that can be accepted is the one sampled at the third edge.
 
 Modes
 ~~~~~

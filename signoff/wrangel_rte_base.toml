@@ -48,15 +48,17 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "the APB byte address ignores bits 1:0, as the interface gives it"
 
-# The ready is cleared by the presetn port itself, as the APB slave's RTL explains, so that a transfer is refused
-# at once. Its input is low, its reset value, while the synchronized reset still holds the slave, so its release
-# needs no synchronizer.
+# The ready is cleared by the presetn port itself, so that a transfer is refused at once. Its release is not in step
+# with pclk, and its input is high then for a transfer whose setup phase meets the first pclk edge after the release.
+# Within the register's recovery or removal time the ready can settle late or rise one edge later. The master samples
+# it only at the next edge, and the refusal has loaded the error and zero data, so the transfer ends with the error
+# one cycle late and no data is wrong.
 [[crossing]]
 scheme = "other"
 from = ["presetn"]
 to = ["u_apb_slave.apb_pready"]
 modes = ["func"]
-reason = "reset by the port so that a transfer is refused at once, and released while its input equals its reset value"
+reason = "reset by the port so that a transfer is refused at once; a late release delays a refusal by one cycle, and the master samples the ready only at the next edge, with the error and zero data already loaded"
 
 [[crossing]]
 scheme = "reset"
