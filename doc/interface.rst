@@ -300,8 +300,8 @@ Tile bus timing
 Registers
 ---------
 
-The registers are reached over APB3 at byte addresses, 32 bits wide. Every access crosses to the ``clk`` domain and
-takes about six ``pclk`` cycles. ``apb_prdata`` and ``apb_pslverr`` are zero while ``apb_pready`` is low. An address that is not listed ends with ``apb_pslverr`` and reads as zero. Fields
+The registers are reached over APB3 at byte addresses, 32 bits wide. Every access crosses to the ``clk`` domain. An
+access takes 7 to 10 ``pclk`` cycles from its setup phase to the edge that samples ``apb_pready``. ``apb_prdata`` and ``apb_pslverr`` are zero while ``apb_pready`` is low. An address that is not listed ends with ``apb_pslverr`` and reads as zero. Fields
 that are not listed read as zero, and writes to them are ignored. Signed fields read back sign-extended. Every
 register resets to zero.
 
@@ -335,7 +335,7 @@ Macro registers
      - ``COMMIT``
      - WO
      - 0
-     - A write of 1 makes every tile copy its shadow registers into the active ones with the next step
+     - A write of 1 makes every tile copy its shadow registers into the active ones with the next step. Reads as 0
    * - 0x0010, 0x0014, 0x0018
      - ``TX_X``, ``TX_Y``, ``TX_Z``
      - RW
@@ -350,7 +350,8 @@ Macro registers
      - ``PHASE_SCALE``
      - RW
      - 31:0
-     - Turns per position unit, units of 2^-32
+     - Turns per position unit, units of 2^-32. The lane rotates by +``PH``, so for an echo whose phase lags with
+       its path, write 2^32 minus 2^32 x (1/64 mm) / wavelength
    * - 0x0024
      - ``DELAY_OFFSET``
      - RW
@@ -360,7 +361,7 @@ Macro registers
      - ``FRAME_WAIT``
      - RO
      - 1:0
-     - Clocks that the last set sent waited for its frame
+     - Clocks that the last set sent waited for its frame, 0 to 3, saturating
    * - 0x0100 to 0x0114
      - ``WP_DATA0`` to ``WP_DATA5``
      - RW
@@ -440,7 +441,7 @@ Tile ``t`` is at 0x1000 + 0x100 * ``t`` (tiles 0 to 3). The offsets below are al
      - ``COMMIT``
      - WO
      - 0
-     - Copy the shadow registers into the active ones with the next step
+     - Copy the shadow registers into the active ones with the next step. Reads as 0
 
 A write through the tile's own address changes that tile alone. Element positions, the transmit point and the
 constants are double-buffered: a write changes the shadow register, which is read back. A write of 1 to the macro's
@@ -468,6 +469,9 @@ Requests that meet
        before or after it may take effect at either step. A shadow write that ends in that window while a commit
        waits may be taken with the commit or left for the next one. Writes to shadow registers never change a step
        by themselves.
+   * - ``CTRL.RUN`` and update boundary
+     - A write whose APB transfer ends more than 32 clocks before a boundary valid acts at that boundary. One that
+       ends within 32 clocks before or after it acts at that boundary or the next.
    * - Mute and lane clock gate
      - ``elem_mute`` carries the mutes as sampled at the last frame start, and the tile's gate follows it one clock
        later. A mute pulse between two frame starts therefore never stops a lane. Output samples of an element are

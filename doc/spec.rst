@@ -99,7 +99,8 @@ The delay and phase at the step are
 - ``D = round(L * DELAY_SCALE / 2^24) - DELAY_OFFSET`` in units of 2^-16 samples, rounded to nearest with ties up,
   then clamped to the range 1.0 to 2,040.0 samples (65,536 to 133,693,440). A clamp of a scatterer whose step gain is
   not zero sets the tile's ``STATUS.DELAY_CLAMP``. Paths are computed for every step, stopped ones included.
-- ``PH = (L * PHASE_SCALE) mod 2^32`` in units of 2^-32 turn.
+- ``PH = (L * PHASE_SCALE) mod 2^32`` in units of 2^-32 turn. The lane rotates by +``PH``, so for an echo whose phase
+  lags with its path, write ``PHASE_SCALE`` as 2^32 minus 2^32 x (1/64 mm) / wavelength.
 
 ``DELAY_OFFSET`` is subtracted so that the core's own latency does not add to the emulated range. You set it to the
 stream-to-DAC latency plus the delay that the tester's cabling and converters add. The carrier phase stays on the
@@ -222,9 +223,12 @@ follow two clocks later, in time for beats 2 and 3. The elements whose samples f
      - element 7
 
 Each half carries ``{Q, I}`` with I in the low 12 bits. ``dac_strobe`` is high on the four beats of a frame that carries
-a set. On beats without a set, ``dac_strobe`` is low and ``dac_data`` is zero. If a set is complete while an older
-one is still unsent (the frames have stopped or started late), the older set is lost and ``STATUS.FRAME_MISS`` is set.
-A backlog therefore never builds up, and a set never waits more than three clocks for its frame.
+a set. In every clock that launches no beat of a frame that carries a set, ``dac_strobe`` is low and ``dac_data`` is
+zero. If a set is complete while an older one is still unsent (the frames have stopped or started late), the older
+set is lost and ``STATUS.FRAME_MISS`` is set. A backlog therefore never builds up. While ``dac_frame`` is high every
+fourth clock, a set never waits more than three clocks for its frame. A set left unsent when the stream and the frames
+stop goes out in the first frame after they resume, unless a newer set is complete by then, and ``FRAME_WAIT``
+saturates at 3.
 
 The clocks that a set waited for its frame (0 to 3) depend on the phase of ``dac_frame`` against ``stream_valid``, and
 add to the emulated delay. ``FRAME_WAIT`` reads the wait of the last set sent, so that you can include it in
@@ -681,7 +685,8 @@ the test. A stage drives its memory's pins from its registers, so the memory act
    * - 0
      - The start is taken, and ``SELECT`` is fixed until ``DONE``
    * - 1
-     - ``BUSY`` rises, ``DONE``, ``FAIL`` and the results clear, and every element is muted from the next clock
+     - ``BUSY`` rises, ``DONE``, ``FAIL`` and the results clear, and every beat launched from edge 2 on carries zero
+       data for every element
    * - 2
      - The stages hold the selected memories' functional enables low
    * - 3
@@ -714,7 +719,7 @@ Test outcomes
 
 While a test runs:
 
-- Every element is muted from the start, whether frames run or not, and each element's mute history is held as if
+- Every element is muted from edge 2, whether frames run or not, and each element's mute history is held as if
   ``dac_mute`` had been high at every frame start. ``dac_strobe`` keeps the beats of each frame that carries a set,
   and ``dac_data`` is zero. The first eight frames that start at or after the edge at which ``DONE`` rises also carry
   zeros, and then the mutes follow ``dac_mute`` again, by the rule in Mutes.
