@@ -908,6 +908,28 @@ fill-timing-fails: build/rte_tile/14_eco.gds
 	grep -q 'the measurement stopped' $(FILL_TIMING)_bad/rte_tile/func_slow.row
 	echo "fill-timing-fails: the missing GDS, the GDS without fill and the missing extraction failed as expected"
 
+.PHONY: check-fill-derate check-fill-derate-fails
+
+# Read back the ECO's late data derate on the macro's routed layout, as its ECO applies it
+check-fill-derate: build/wrangel_rte/13_finish.odb flow/fill_derate.tcl scripts/check_fill_derate.tcl
+	mkdir -p $(CHECKS)/fill_derate
+	$(PNR_RUN) -log $(CHECKS)/fill_derate/check.log scripts/check_fill_derate.tcl
+
+# Show that the read-back fails on the fill's share set in place of the constraints' derate, and on a missing script
+check-fill-derate-fails: build/wrangel_rte/13_finish.odb scripts/check_fill_derate.tcl \
+    tests/cases/fill_derate_bad/fill_derate.patch
+	mkdir -p $(CHECKS)/fill_derate_bad
+	patch -s -o - flow/fill_derate.tcl tests/cases/fill_derate_bad/fill_derate.patch > $(CHECKS)/fill_derate_bad/fill_derate.tcl
+	! FILL_DERATE_SCRIPT=$(CHECKS)/fill_derate_bad/fill_derate.tcl $(PNR_RUN) \
+	    -log $(CHECKS)/fill_derate_bad/replaced.log scripts/check_fill_derate.tcl
+	grep -q 'check_fill_derate: FAIL, fill derate: the data paths keep a share of 1.0095 for the fill, not 1.0600' \
+	    $(CHECKS)/fill_derate_bad/replaced.log
+	! FILL_DERATE_SCRIPT=$(CHECKS)/fill_derate_bad/missing.tcl $(PNR_RUN) \
+	    -log $(CHECKS)/fill_derate_bad/missing.log scripts/check_fill_derate.tcl
+	grep -q "check_fill_derate: FAIL, cannot read '$(CHECKS)/fill_derate_bad/missing.tcl'" \
+	    $(CHECKS)/fill_derate_bad/missing.log
+	echo "check-fill-derate-fails: the fill's share set alone and the missing script failed as expected"
+
 .PHONY: check-antenna-strict check-antenna-strict-fails
 
 # Run the kit's antenna deck, read strictly, on the macro's GDS (about 40 minutes)

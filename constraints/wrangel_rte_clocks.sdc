@@ -10,10 +10,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Apply on-chip variation
+# The layout's ECO scales the late figure for the metal fill, so it is kept in a variable.
+set late_derate 1.05
 set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -cell_delay $late_derate
 set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -net_delay 1.05
+set_timing_derate -late -net_delay $late_derate
 
 # Drive inputs and load outputs
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]

@@ -9,19 +9,21 @@ open_stage "" $repair_corners
 set_routing_layers -signal [join $signal_layers -]
 set block [ord::get_db_block]
 
-# Time the data paths late by the metal fill's share, where the level's settings give it
-# The fill is drawn on the ECO's result, so the ECO cannot extract it. A late derate of the data paths lengthens
-# them for setup alone, and leaves hold, the clock tree and the slew and load limits as sign-off times them: a
-# capacitance scale would also have the limit repair buffer the wires that the fill does not touch.
-if {[info exists eco_fill_derate]} {
-    set_timing_derate -late -data $eco_fill_derate
-    puts [format "eco: data paths derated late by %.3f for the metal fill" $eco_fill_derate]
-}
-
 # Time on the wires extracted at the last stage, at the RC of each corner
 # The check pass reads the ECO's own database and parasitics in a session of its own.
 set check_pass [expr {$::env(PREVIOUS_STAGE) eq $::env(STAGE)}]
 read_corner_spefs [expr {$check_pass ? "$build_dir/$level.spef" : "$build_dir/13_finish.spef"}] $repair_corners
+
+# Time the data paths late by the metal fill's share, where the level's settings give it, and read the share back
+# The fill is drawn on the ECO's result, so the ECO cannot extract it. A late derate of the data paths lengthens
+# them for setup alone, and leaves hold, the clock tree and the slew and load limits as sign-off times them: a
+# capacitance scale would also have the limit repair buffer the wires that the fill does not touch.
+if {[info exists eco_fill_derate]} {
+    source flow/fill_derate.tcl
+    set fill_reference [fill_derate_reference slow]
+    set fill_data_derate [apply_fill_derate $eco_fill_derate]
+    check_fill_derate slow $eco_fill_derate $fill_data_derate $fill_reference
+}
 report_stage [expr {$check_pass ? "14_eco_check" : "14_eco_before"}]
 
 # Strengthen the weak drivers of long wires on the critical paths to the memory inputs and the clock gates' enables

@@ -115,7 +115,8 @@ set strip_crossing_buffer sg13g2_buf_4
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
 
-# The ECO derates the data paths late by 6%, for the metal fill that is drawn after it
+# The ECO derates the data paths late by 6% on top of the constraints' on-chip variation, for the metal fill that is
+# drawn after it
 # The fill-timing check of run r28 extracted the macro with its fill as grounded metal: setup at the slow corner fell
 # from +0.217 to -0.171 ns, and the worst endpoint lost 0.432 ns on a data path of about 7.3 ns (5.9%), on the chains
 # of failing bits into the register file's chain word. A capacitance scale of 15% in its place (run r30) had the ECO's
