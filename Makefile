@@ -581,6 +581,39 @@ check-reset-xcheck-fails: $(RTL_FILES)
 	    $(call FOURSTATE_SIM,$(CHECKS)/reset_xcheck_bad/files.f,reset_xcheck_tb)
 	echo "check-reset-xcheck-fails: the missing reset and the missing file failed as expected"
 
+.PHONY: check-reset-crossings check-reset-crossings-fails
+
+# Look for registers that read the other clock domain's reset as data, in the synthesized netlists of both levels
+check-reset-crossings: build/wrangel_rte/1_synth.v scripts/check_reset_crossings.tcl
+	mkdir -p $(CHECKS)/logs
+	$(PNR_RUN) -log $(CHECKS)/logs/check_reset_crossings.log scripts/check_reset_crossings.tcl
+
+# Show that the crossing check fails on the macro whose APB slave and register file read the other domain's reset
+# straight from its reset synchronizer, and on a missing netlist
+RESET_CROSSINGS_BAD := $(CHECKS)/reset_crossings_bad
+UNSYNCHRONIZED_READERS := u_apb_slave.waiting u_apb_slave.request u_apb_slave.apb_pready u_apb_slave.answer_error \
+    u_regs.u_access_gate.u_cell
+
+check-reset-crossings-fails: $(RTL_FILES) scripts/check_reset_crossings.tcl tests/cases/reset_crossings_bad/wrangel_rte.patch
+	rm -rf $(RESET_CROSSINGS_BAD)
+	mkdir -p $(RESET_CROSSINGS_BAD)/logs
+	patch -s -o - rtl/wrangel_rte.sv tests/cases/reset_crossings_bad/wrangel_rte.patch > $(RESET_CROSSINGS_BAD)/wrangel_rte.sv
+	python3 scripts/design_files design.json --lines | sed 's|^rtl/wrangel_rte.sv$$|$(RESET_CROSSINGS_BAD)/wrangel_rte.sv|' \
+	    > $(RESET_CROSSINGS_BAD)/files.txt
+	$(SYNTH_RUN) wrangel_rte $(RESET_CROSSINGS_BAD)/files.txt constraints/wrangel_rte_flow.sdc $(RESET_CROSSINGS_BAD)/synth \
+	    $(THREADS) > $(RESET_CROSSINGS_BAD)/logs/synth.log 2>&1
+	tclsh flow/split_netlist.tcl $(RESET_CROSSINGS_BAD)/synth/wrangel_rte.v rte_tile $(RESET_CROSSINGS_BAD)/rte_tile.v \
+	    $(RESET_CROSSINGS_BAD)/wrangel_rte.v
+	! TOP_NETLIST=$(RESET_CROSSINGS_BAD)/wrangel_rte.v TILE_NETLIST=$(RESET_CROSSINGS_BAD)/rte_tile.v $(PNR_RUN) \
+	    -log $(RESET_CROSSINGS_BAD)/logs/unsynchronized.log scripts/check_reset_crossings.tcl
+	for register in $(UNSYNCHRONIZED_READERS) 'u_regs.state\[[0-9]*\]'; do \
+	    grep -q "^FAIL  $$register (" $(RESET_CROSSINGS_BAD)/logs/unsynchronized.log || { echo "missed $$register"; exit 1; }; \
+	done
+	! TOP_NETLIST=$(RESET_CROSSINGS_BAD)/missing.v $(PNR_RUN) -log $(RESET_CROSSINGS_BAD)/logs/missing.log \
+	    scripts/check_reset_crossings.tcl
+	grep -q "cannot read '$(RESET_CROSSINGS_BAD)/missing.v'" $(RESET_CROSSINGS_BAD)/logs/missing.log
+	echo "check-reset-crossings-fails: the unsynchronized reset state and the missing netlist failed as expected"
+
 # Show that the testbench's read data check fails on a staging decode that reads past the six staging words
 # The read gives x only in a four-state simulation, so the bench runs there. The prelude gives the bench's files
 # their time unit.
