@@ -295,46 +295,54 @@ foreach source $sources {
     puts "$check_name: $name of the $reset domain reaches the data of [join $counts { and }] registers"
 }
 
-# Exempt the first stage of a two-flop synchronizer
-# Its data is the source alone, and its output feeds one register of its own domain through buffers at most.
-proc synchronizer_stage {register source_pins} {
-    global kind domain_of
-    if {$kind([cell_of_instance $register]) ne "flip-flop"} { return "" }
+# Exempt the one register that takes the source alone in a domain
+# Its data is the source and nothing else, so the registers behind it see one value in each edge. This is the
+# first stage of a synchronizer, or the register that takes a reset copy once before it fans out. Two such registers
+# of one source in one domain could split, so neither is exempted then.
+proc sole_sampler {register source_pins} {
+    global kind
+    if {$kind([cell_of_instance $register]) ne "flip-flop"} { return 0 }
     set starts {}
     foreach pin [register_pins $register data] { lappend starts {*}[walk $pin in] }
-    if {![llength $starts]} { return "" }
+    if {![llength $starts]} { return 0 }
     foreach start $starts {
-        if {$start ni $source_pins} { return "" }
+        if {$start ni $source_pins} { return 0 }
     }
-    set ends {}
-    foreach pin [register_pins $register output] { lappend ends {*}[walk $pin out 1] }
-    if {[llength $ends] != 1} { return "" }
-    set second [sta::Pin_instance [lindex $ends 0]]
-    if {![info exists domain_of($second)] || $domain_of($second) ne $domain_of($register)} { return "" }
-    if {$kind([cell_of_instance $second]) ne "flip-flop" || [lindex $ends 0] ni [register_pins $second data]} { return "" }
-    return $second
+    return 1
 }
 
 set flagged {}
 set exempted {}
+set samplers [dict create]
 foreach crossing $crossings {
     lassign $crossing register port source_pins reset name
-    set second [synchronizer_stage $register $source_pins]
-    if {$second ne ""} {
-        lappend exempted "[register_name $register] on $domain_of($register) samples $name of the $reset domain,\
-            second stage [register_name $second]"
+    if {[sole_sampler $register $source_pins]} {
+        dict lappend samplers [list $name $domain_of($register)] [list $register $reset]
     } else {
         lappend flagged "[register_name $register] ($kind([cell_of_instance $register]) on $domain_of($register), $port)\
             reads $name of the $reset domain"
     }
 }
+dict for {key registers} $samplers {
+    lassign $key name domain
+    set registers [lsort -unique $registers]
+    foreach entry $registers {
+        lassign $entry register reset
+        if {[llength $registers] == 1} {
+            lappend exempted "[register_name $register] on $domain takes $name of the $reset domain alone"
+        } else {
+            lappend flagged "[register_name $register] (flip-flop on $domain) is one of [llength $registers] registers\
+                that take $name of the $reset domain"
+        }
+    }
+}
 
 # Report
-foreach line [lsort -unique $exempted] { puts "$check_name: synchronizer $line" }
-puts "$check_name: synchronizers exempted: [llength [lsort -unique $exempted]]"
+foreach line [lsort -unique $exempted] { puts "$check_name: exempted $line" }
+puts "$check_name: sole registers of a source exempted: [llength [lsort -unique $exempted]]"
 if {[llength $flagged]} {
     set flagged [lsort -unique $flagged]
     foreach line $flagged { puts "FAIL  $line" }
     fail "register inputs that read the other domain's reset as data: [llength $flagged]"
 }
-puts "$check_name: PASS, no register reads the other domain's reset as data outside a synchronizer's first stage"
+puts "$check_name: PASS, no register reads the other domain's reset as data but the one register that takes it"
