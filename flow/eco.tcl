@@ -75,7 +75,8 @@ proc strengthen_weak_drivers {} {
 
 # Repair limits, setup and hold with margin, and route the changes
 # The parasitics are sign-off's own corners here, so the margins stand for the router's changes alone.
-proc eco_round {{strengthen 0} {limits_only 0}} {
+# With limits_only 2 the round repairs nothing itself and routes what the mend command changes.
+proc eco_round {{strengthen 0} {limits_only 0} {mend {}}} {
     global block dont_use_cells decap_cells eco_setup_margin eco_hold_margin build_dir signal_layers
 
     # Note each cell's master and place, to find what the repair touches
@@ -91,7 +92,12 @@ proc eco_round {{strengthen 0} {limits_only 0}} {
     remove_fillers
     global_route -start_incremental
     set_dont_use [concat $dont_use_cells $decap_cells]
-    repair_design -slew_margin 20 -cap_margin 10
+    if {[llength $mend]} {
+        {*}$mend
+    }
+    if {$limits_only < 2} {
+        repair_design -slew_margin 20 -cap_margin 10
+    }
     if {!$limits_only} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
         repair_timing -hold -hold_margin $eco_hold_margin
@@ -144,6 +150,56 @@ proc eco_round {{strengthen 0} {limits_only 0}} {
     finish_layout
 }
 
+# Put a buffer right at each input over its slew limit, and a larger driver, or a buffer right at it, on each output
+# over its limit
+# Repair leaves a memory pin as it is, since the memory is dont-touch (run r12: u_bank2.u_macro/A_DIN[20] at 0.39 ns of
+# slew at the fast corner, limit 0.38), so a buffer in the channel above the pin drives its last few microns.
+proc mend_limit_pins {violations} {
+    global block dont_use_cells memory_input_buffer
+    set buffered 0
+    set resized 0
+    foreach violation $violations {
+        lassign $violation section name
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL"} {
+            puts "eco: $name is not a cell pin, left for sign-off"
+            continue
+        }
+        set pin [get_pins $name]
+        set inst [$iterm getInst]
+        set net [get_full_name [get_nets -of_objects $pin]]
+        lassign [$iterm getAvgXY] found x y
+        if {[get_property $pin direction] eq "input"} {
+            if {$section ne "slew"} continue
+            set memory [string match *.u_macro/* $name]
+            set location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + ($memory ? 4.0 : 0.0)}]]
+            set untouchable [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            insert_buffer -buffer_cell $memory_input_buffer -net $net -load_pins $pin -location $location \
+                -buffer_name limit_buffer_$buffered -net_name limit_net_$buffered
+            $inst setDoNotTouch $untouchable
+            incr buffered
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^(.*)_([0-9]+)$} [get_property $cell ref_name] -> base size]} {
+            set larger [lsearch -inline -not [lmap bigger {2 4 8 16} {
+                expr {$bigger > $size && [llength [get_lib_cells -quiet */${base}_$bigger]] ? "${base}_$bigger" : ""}
+            }] {}]
+            if {$larger ne "" && $larger ni $dont_use_cells} {
+                replace_cell $cell $larger
+                incr resized
+                continue
+            }
+        }
+        insert_buffer -buffer_cell $memory_input_buffer -net $net \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name limit_buffer_$buffered -net_name limit_net_$buffered
+        incr buffered
+    }
+    puts "eco: $buffered pins buffered and $resized drivers resized for their limits"
+}
+
 # List the pins over their slew or load limit, each with its limit's kind
 # The memories' outputs are left out of the load count: their Liberty limits each to 6.4e-14 pF, which no wire meets, and a buffer at
 # each pin already takes the load.
@@ -160,46 +216,29 @@ proc limit_violations {} {
     return $violations
 }
 
-# Check the finished ECO in a fresh session, and repair once more there if it is short
+# Check the finished ECO in a fresh session, and mend what it finds there
 # A session that has repaired and routed keeps estimates for the nets that it changed, and in run r11 it missed a
 # memory input at 0.39 ns of slew at the fast corner (limit 0.38) that a fresh session on the same parasitics reports.
-# The check pass's own repair is checked once more in a last session, which repairs limits alone: in run r19 the
-# check pass's setup and hold repair left six pins over their slew or load limit, and repeating the whole round in
-# further sessions moved setup from +0.069 ns to -0.136 ns.
+# Where hold is met, the check pass mends each pin over its limit alone and leaves the rest as routed: in run r37 its
+# whole round took setup from +0.063 to +0.019 ns, and the limits-only repair of the last pass built a chain of 24 slew
+# buffers on a bank's read address and took it to -0.643 ns. The check pass's own work is checked once more in a last
+# session, which mends limits alone; in run r19 repeating the whole round in further sessions moved setup from +0.069
+# ns to -0.136 ns.
 if {$check_pass} {
     set last_pass [info exists ::env(ECO_LAST_PASS)]
     set violations [limit_violations]
     set hold [sta::worst_slack -min]
-    if {[llength $violations] == 0 && ($last_pass || $hold >= $eco_hold_margin / 2)} {
+    set hold_short [expr {!$last_pass && $hold < $eco_hold_margin / 2}]
+    if {[llength $violations] == 0 && !$hold_short} {
         puts [format "eco: %s found no limit violation and hold %.3f ns, nothing to repair" \
             [expr {$last_pass ? "last pass" : "check pass"}] $hold]
         exit 0
     }
-    puts [format "eco: %s found %d limit violations and hold %.3f ns, repairing" \
-              [expr {$last_pass ? "last pass" : "check pass"}] [llength $violations] $hold]
+    puts [format "eco: %s found %d limit violations and hold %.3f ns, %s" \
+              [expr {$last_pass ? "last pass" : "check pass"}] [llength $violations] $hold \
+              [expr {$hold_short ? "repairing" : "mending each pin"}]]
 
-    # Put a buffer right at each memory input over its slew limit
-    # Repair leaves such a pin as it is, since the memory is dont-touch (run r12: u_bank2.u_macro/A_DIN[20] at 0.39 ns of slew at the
-    # fast corner, limit 0.38), so a buffer in the channel above the pin drives its last few microns.
-    set buffered 0
-    foreach violation $violations {
-        lassign $violation section name
-        if {$section ne "slew" || ![string match *.u_macro/* $name]} continue
-        set pin [get_pins $name]
-        if {[get_property $pin direction] ne "input"} continue
-        set iterm [$block findITerm $name]
-        lassign [$iterm getAvgXY] found x y
-        set location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 4.0}]]
-        set memory [$iterm getInst]
-        $memory setDoNotTouch 0
-        insert_buffer -buffer_cell $memory_input_buffer -net [get_full_name [get_nets -of_objects $pin]] \
-            -load_pins $pin -location $location -buffer_name memory_input_buffer_$buffered \
-            -net_name memory_input_$buffered
-        $memory setDoNotTouch 1
-        incr buffered
-    }
-    puts "eco: $buffered memory inputs buffered at their pins"
-    eco_round 0 $last_pass
+    eco_round 0 [expr {$hold_short ? 0 : 2}] [list mend_limit_pins $violations]
     if {!$last_pass} {
         set ::env(ECO_LAST_PASS) 1
         exec [info nameofexecutable] -exit -no_splash -no_init -threads $::env(THREADS) \
