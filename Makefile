@@ -1067,8 +1067,8 @@ handoff: build/wrangel_rte/final.gds build/rte_tile/final.gds $(MACRO_VIEWS) $(T
 	ls -l $(HANDOFF)
 
 # Sign-off of every level from the layouts, then the project's own checks
-OWN_CHECKS := check-floorplan check-scan-shift check-reset-xcheck check-slices check-clock-tree check-layers \
-    check-flat-timing check-ir-share check-views check-antenna-strict fill-timing
+OWN_CHECKS := check-floorplan check-scan-shift check-reset-xcheck check-reset-crossings check-slices check-clock-tree \
+    check-layers check-flat-timing check-ir-share check-views check-antenna-strict check-fill-derate fill-timing
 signoff: handoff
 	signoff run signoff/rte_tile.toml
 	signoff run signoff/wrangel_rte.toml
