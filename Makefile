@@ -337,11 +337,15 @@ equiv-gates-fails: $(RTL_FILES) tools/equiv_gates_enables.yaml tools/hold_regist
 #   result word (0x0200, 0x0204, 0x0300 to 0x03A8), which release 1.3 answers with an error. Such a request is taken
 #   as one to an unused address (rte_regs_no_test_access.sv), so every other address is compared. The test's inputs
 #   are free, and the proof shows that the register file never starts the test nor selects a memory.
-# - The macro's own logic, with the tiles and memories as boxes and release 1.3's register file behind today's ports
-#   in place of today's. The test's controller and stages power up in any state, so the proof starts from a reset of
-#   rst_n. The memories' BIST inputs other than A_BIST_EN and B_BIST_EN are left open in both designs, because the
-#   memory takes them only while BIST_EN is high, and BIST_EN is compared. The banks' read register bits 31:24, which
-#   release 1.3 loads every clock, count only where they reach an output or a box pin.
+# - The macro's own logic, with the tiles and memories as boxes and release 1.3's register file behind today's ports in
+#   place of today's, against release 1.3's macro with the reset-crossing change of commit 86fbba3 applied
+#   (tests/cases/equiv_release_1_3/reset_state_sync.patch). That change reads each domain's reset copy in the other
+#   domain through a two-flop synchronizer, so the reference is release 1.3 with the reset-crossing change, and every
+#   other part of the macro's own logic is compared with release 1.3 as it was. The test's controller and stages power
+#   up in any state, so the proof starts from a reset of rst_n. The memories' BIST inputs other than A_BIST_EN and
+#   B_BIST_EN are left open in both designs, because the memory takes them only while BIST_EN is high, and BIST_EN is
+#   compared. The banks' read register bits 31:24, which release 1.3 loads every clock, count only where they reach an
+#   output or a box pin.
 # - The tile, register by register, with release 1.3's resetting registers and today's reset term both held at their
 #   value out of reset, and again with the registers free and nothing held but scan, which compares the clocks during
 #   reset and in the first clock after it as well.
@@ -353,11 +357,12 @@ RELEASE_RTL ?= rtl
 RELEASE_CASES := tests/cases/equiv_release_1_3
 RELEASE_OPEN_PINS := $(foreach port,A B,$(foreach pin,CLK MEN WEN REN ADDR DIN BM,-open_pin $(port)_BIST_$(pin)))
 
-# Register file of release 1.3 and its gate, renamed beside today's
+# Release 1.3 with the reset-crossing change, and its register file and gate renamed beside today's
 define prepare_release
 	rm -rf $(EQUIV_RELEASE_DIR)
 	mkdir -p $(EQUIV_RELEASE_DIR)/release
 	git archive $(RELEASE_1_3) rtl design.json designs | tar -x -C $(EQUIV_RELEASE_DIR)/release
+	patch -s $(EQUIV_RELEASE_DIR)/release/rtl/wrangel_rte.sv $(RELEASE_CASES)/reset_state_sync.patch
 	sed -e 's/\<rte_regs\>/rte_regs_release/' -e 's/\<rte_clock_gate\>/rte_clock_gate_release/' \
 	    $(EQUIV_RELEASE_DIR)/release/rtl/rte_regs.sv > $(EQUIV_RELEASE_DIR)/release/rte_regs_release.sv
 	sed -e 's/\<rte_clock_gate\>/rte_clock_gate_release/' \
@@ -442,9 +447,9 @@ RELEASE_MACRO_FILES = $(patsubst rtl/%,$(RELEASE_RTL)/%,$(filter-out rtl/rte_reg
 
 .PHONY: equiv-release-1-3
 equiv-release-1-3: $(RTL_FILES) $(RELEASE_CASES)/rte_regs_no_test_access.sv $(RELEASE_CASES)/release_register_file.sv \
-    tools/equiv_gates_netlist.yaml tools/equiv_release_paired.yaml tools/equiv_release_tile.yaml \
-    tools/equiv_release_regs.yaml tools/equiv_release_macro.yaml tools/equiv_release_macro_netlist.yaml \
-    tools/hold_register.tcl tools/register_policy.tcl
+    $(RELEASE_CASES)/reset_state_sync.patch tools/equiv_gates_netlist.yaml tools/equiv_release_paired.yaml \
+    tools/equiv_release_tile.yaml tools/equiv_release_regs.yaml tools/equiv_release_macro.yaml \
+    tools/equiv_release_macro_netlist.yaml tools/hold_register.tcl tools/register_policy.tcl
 	$(prepare_release)
 	$(prepare_release_regs)
 	cd $(EQUIV_RELEASE_DIR)/rte_regs && $(EQUIV_RUN) netlist.yaml
@@ -453,7 +458,8 @@ equiv-release-1-3: $(RTL_FILES) $(RELEASE_CASES)/rte_regs_no_test_access.sv $(RE
 	cd $(EQUIV_RELEASE_DIR)/wrangel_rte && $(EQUIV_RUN) netlist.yaml
 	cd $(EQUIV_RELEASE_DIR)/wrangel_rte && $(EQUIV_RUN) free.yaml
 	$(prove_release_tile)
-	echo "equiv-release-1-3: the register file, the macro's own logic and the tile equal release 1.3"
+	echo "equiv-release-1-3: the register file and the tile equal release 1.3, and the macro's own logic equals" \
+	    "release 1.3 with the reset-crossing change"
 
 # Show that the register file's proof fails on a decode of a test register that also answers an unused address, that
 # the macro's proof fails on a bank that drops sample writes while its strip's test gate is open, and that a proof
@@ -464,8 +470,8 @@ EQUIV_RELEASE_BAD := $(realpath build)/equiv_release_1_3_bad
 equiv-release-1-3-fails: EQUIV_RELEASE_DIR = $(EQUIV_RELEASE_BAD)
 equiv-release-1-3-fails: RELEASE_RTL = $(EQUIV_RELEASE_BAD)/rtl
 equiv-release-1-3-fails: $(RTL_FILES) $(RELEASE_CASES)/rte_regs_no_test_access.sv \
-    $(RELEASE_CASES)/release_register_file.sv tools/equiv_release_regs.yaml tools/equiv_release_macro.yaml \
-    tests/cases/equiv_release_1_3_bad/rte_regs.patch tests/cases/equiv_release_1_3_bad/rte_sram_2p_256x32.patch
+    $(RELEASE_CASES)/release_register_file.sv $(RELEASE_CASES)/reset_state_sync.patch tools/equiv_release_regs.yaml \
+    tools/equiv_release_macro.yaml tests/cases/equiv_release_1_3_bad/rte_regs.patch tests/cases/equiv_release_1_3_bad/rte_sram_2p_256x32.patch
 	$(prepare_release)
 	cp -r rtl $(EQUIV_RELEASE_BAD)/rtl
 	patch -s $(EQUIV_RELEASE_BAD)/rtl/rte_regs.sv tests/cases/equiv_release_1_3_bad/rte_regs.patch
