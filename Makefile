@@ -704,6 +704,22 @@ memory-models-fails: $(MEMORY_MODELS_BENCH) $(BENCH_MEMORIES) tests/cases/memory
 	grep -q '^tb: MISMATCH bank B_DOUT' $(MEMORY_MODELS_BAD)/verilator.log
 	echo "memory-models-fails: the bank model that reads without B_MEN failed as expected in both simulators"
 
+# Resets of one domain in mid-traffic, with the reset crossings' figures
+# The bench reads the register file and the APB slave inside the design to judge each access, so it runs on the RTL
+# in the four-state simulator alone. Its own file gives the time unit and comes first. A run that stops without the
+# verdict, or runs past the time limit, fails.
+RESET_CROSSINGS := $(CHECKS)/reset_crossings
+RESET_CROSSINGS_BENCH := tb/tb_reset_crossings.sv tb/tb_memory_pkg.sv
+RESET_CROSSINGS_LIMIT := 900
+RESET_CROSSINGS_SIM = timeout $(RESET_CROSSINGS_LIMIT) $(call FOURSTATE_SIM,$(1)/files.f,tb_reset_crossings)
+
+.PHONY: reset-crossings-bench
+reset-crossings-bench: $(RTL_FILES) $(RESET_CROSSINGS_BENCH)
+	mkdir -p $(RESET_CROSSINGS)
+	printf '%s\n' $(RESET_CROSSINGS_BENCH) $(RTL_FILES) $(BENCH_MODELS) > $(RESET_CROSSINGS)/files.f
+	$(call RESET_CROSSINGS_SIM,$(RESET_CROSSINGS)) | tee $(RESET_CROSSINGS)/sim.log
+	grep -q '^reset_crossings: PASS' $(RESET_CROSSINGS)/sim.log
+
 # Measure the scripted lane registers against their sites in the tile's last stage
 check-slices:
 	mkdir -p $(CHECKS)/logs
