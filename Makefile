@@ -720,6 +720,30 @@ reset-crossings-bench: $(RTL_FILES) $(RESET_CROSSINGS_BENCH)
 	$(call RESET_CROSSINGS_SIM,$(RESET_CROSSINGS)) | tee $(RESET_CROSSINGS)/sim.log
 	grep -q '^reset_crossings: PASS' $(RESET_CROSSINGS)/sim.log
 
+# Show that the bench fails on an APB slave without its abort term, and on a missing file
+RESET_CROSSINGS_BAD := $(CHECKS)/reset_crossings_bad
+RESET_CROSSINGS_PATCH := tests/cases/reset_crossings_bench_bad/rte_apb_slave.patch
+
+.PHONY: reset-crossings-bench-fails
+reset-crossings-bench-fails: $(RTL_FILES) $(RESET_CROSSINGS_BENCH) $(RESET_CROSSINGS_PATCH)
+	mkdir -p $(RESET_CROSSINGS_BAD)/missing
+	patch -s -o - rtl/rte_apb_slave.sv $(RESET_CROSSINGS_PATCH) > $(RESET_CROSSINGS_BAD)/rte_apb_slave.sv
+	printf '%s\n' $(RESET_CROSSINGS_BENCH) \
+	    $(patsubst rtl/rte_apb_slave.sv,$(RESET_CROSSINGS_BAD)/rte_apb_slave.sv,$(RTL_FILES)) $(BENCH_MODELS) \
+	    > $(RESET_CROSSINGS_BAD)/files.f
+	! $(call RESET_CROSSINGS_SIM,$(RESET_CROSSINGS_BAD)) | tee $(RESET_CROSSINGS_BAD)/sim.log
+	grep -q '^reset_crossings: [0-9]* times: a transfer ends normally, though rst_n fell while it waited' \
+	    $(RESET_CROSSINGS_BAD)/sim.log
+	grep -q '^reset_crossings: [0-9]* times: the request is still high as the clk side leaves reset' \
+	    $(RESET_CROSSINGS_BAD)/sim.log
+	grep -q '^reset_crossings: FAIL' $(RESET_CROSSINGS_BAD)/sim.log
+	printf '%s\n' $(RESET_CROSSINGS_BENCH) \
+	    $(patsubst rtl/rte_apb_slave.sv,$(RESET_CROSSINGS_BAD)/missing/rte_apb_slave.sv,$(RTL_FILES)) $(BENCH_MODELS) \
+	    > $(RESET_CROSSINGS_BAD)/missing/files.f
+	! $(call RESET_CROSSINGS_SIM,$(RESET_CROSSINGS_BAD)/missing) 2>&1 | tee $(RESET_CROSSINGS_BAD)/missing/sim.log
+	! grep -q '^reset_crossings: PASS' $(RESET_CROSSINGS_BAD)/missing/sim.log
+	echo "reset-crossings-bench-fails: the slave without its abort term and the missing file failed as expected"
+
 # Measure the scripted lane registers against their sites in the tile's last stage
 check-slices:
 	mkdir -p $(CHECKS)/logs
