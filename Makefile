@@ -744,6 +744,19 @@ reset-crossings-bench-fails: $(RTL_FILES) $(RESET_CROSSINGS_BENCH) $(RESET_CROSS
 	! grep -q '^reset_crossings: PASS' $(RESET_CROSSINGS_BAD)/missing/sim.log
 	echo "reset-crossings-bench-fails: the slave without its abort term and the missing file failed as expected"
 
+# Run the bench on the macro's top as it was before the reset state synchronizers (commit 3b1cf58), for its figures
+RESET_CROSSINGS_BEFORE := $(CHECKS)/reset_crossings_before
+
+.PHONY: reset-crossings-before
+reset-crossings-before: $(RTL_FILES) $(RESET_CROSSINGS_BENCH)
+	mkdir -p $(RESET_CROSSINGS_BEFORE)
+	git show 3b1cf58:rtl/wrangel_rte.sv > $(RESET_CROSSINGS_BEFORE)/wrangel_rte.sv
+	printf '%s\n' $(RESET_CROSSINGS_BENCH) \
+	    $(patsubst rtl/wrangel_rte.sv,$(RESET_CROSSINGS_BEFORE)/wrangel_rte.sv,$(RTL_FILES)) $(BENCH_MODELS) \
+	    > $(RESET_CROSSINGS_BEFORE)/files.f
+	$(call RESET_CROSSINGS_SIM,$(RESET_CROSSINGS_BEFORE)) | tee $(RESET_CROSSINGS_BEFORE)/sim.log
+	grep -q '^reset_crossings: PASS' $(RESET_CROSSINGS_BEFORE)/sim.log
+
 # Measure the scripted lane registers against their sites in the tile's last stage
 check-slices:
 	mkdir -p $(CHECKS)/logs
