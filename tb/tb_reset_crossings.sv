@@ -202,14 +202,14 @@ module tb_reset_crossings;
   end
 
   // Count each finding by its text, and print its first occurrences with the case and the details
-  task automatic fail(input string finding, input string detail = "");
+  function automatic void fail(input string finding, input string detail = "");
     errors++;
     findings[finding]++;
     if (errors <= ERROR_LIMIT) begin
       $display("reset_crossings: ERROR %s: %s%s (t=%0.3f ns)", case_name, finding,
                detail == "" ? "" : {" (", detail, ")"}, $realtime);
     end
-  endtask
+  endfunction
 
   // Check the response while apb_pready is low, and the ready while the presetn port is low
   always @(posedge pclk) begin
@@ -360,6 +360,15 @@ module tb_reset_crossings;
       end
     end
   end
+
+  // Range of a figure, which fails when nothing was measured
+  function automatic string span(input int low, input int high);
+    if (high < low) begin
+      fail("a figure was not measured");
+      return "none";
+    end
+    return $sformatf("%0d to %0d", low, high);
+  endfunction
 
   // Time since the last rising clk edge
   function automatic real clk_phase(input real time_ns);
@@ -1064,24 +1073,29 @@ module tb_reset_crossings;
     end
     measure_apb_margin = 1'b0;
 
-    // Report the figures
-    $display("FIGURE first_setup_after_presetn %0d to %0d pclk edges, earlier ones pslverr (last at %0d)",
-             first_taken_min[1], first_taken_max[1], refused_max[1]);
-    $display("FIGURE first_setup_after_rst_n %0d to %0d pclk edges, earlier ones pslverr (last at %0d)",
-             first_taken_min[0], first_taken_max[0], refused_max[0]);
-    $display("FIGURE waiting_read_error_after_rst_n %0d to %0d pclk edges", abort_end_min, abort_end_max);
-    if (late_starts > 0) begin
-      $display("FIGURE no_start_after_presetn %0d to %0d clk edges, %0d starts after the fall, the latest at edge %0d",
-               gate_edge_min, gate_edge_max, late_starts, late_start_max);
-    end else begin
-      $display("FIGURE no_start_after_presetn %0d to %0d clk edges, no start after the fall", gate_edge_min,
-               gate_edge_max);
-    end
+    // Report the figures, each of which must have been measured
+    case_name = "figures";
+    $display("FIGURE first_setup_after_presetn %s pclk edges, earlier ones pslverr (last at %0d)",
+             span(first_taken_min[1], first_taken_max[1]), refused_max[1]);
+    $display("FIGURE first_setup_after_rst_n %s pclk edges, earlier ones pslverr (last at %0d)",
+             span(first_taken_min[0], first_taken_max[0]), refused_max[0]);
+    $display("FIGURE waiting_read_error_after_rst_n %s pclk edges", span(abort_end_min, abort_end_max));
+    $display("FIGURE no_start_after_presetn %s clk edges, %s", span(gate_edge_min, gate_edge_max),
+             late_starts == 0 ? "no start after the fall"
+             : $sformatf("%0d starts after the fall, the latest at edge %0d", late_starts, late_start_max));
     foreach (kind_name[k]) begin
-      $display("FIGURE transfer_cycles %s %0d to %0d", kind_name[k], length_min[k], length_max[k]);
+      $display("FIGURE transfer_cycles %s %s", kind_name[k], span(length_min[k], length_max[k]));
     end
-    $display("FIGURE rst_n_request_margin %0.3f ns (%s)", rst_margin_min, rst_margin_case);
-    $display("FIGURE presetn_idle_margin %0.3f ns (%s)", apb_margin_min, apb_margin_case);
+    if (rst_margin_min < 1.0e9) begin
+      $display("FIGURE rst_n_request_margin %0.3f ns (%s)", rst_margin_min, rst_margin_case);
+    end else begin
+      fail("a figure was not measured", "rst_n_request_margin");
+    end
+    if (apb_margin_min < 1.0e9) begin
+      $display("FIGURE presetn_idle_margin %0.3f ns (%s)", apb_margin_min, apb_margin_case);
+    end else begin
+      fail("a figure was not measured", "presetn_idle_margin");
+    end
 
     // Give the verdict
     total_rule_errors = tb_memory_pkg::total_rule_errors();
