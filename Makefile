@@ -338,9 +338,9 @@ equiv-gates-fails: $(RTL_FILES) tools/equiv_gates_enables.yaml tools/hold_regist
 #   as one to an unused address (rte_regs_no_test_access.sv), so every other address is compared. The test's inputs
 #   are free, and the proof shows that the register file never starts the test nor selects a memory.
 # - The macro's own logic, with the tiles and memories as boxes and release 1.3's register file behind today's ports in
-#   place of today's, against release 1.3's macro with the reset-crossing change of commit 86fbba3 applied
-#   (tests/cases/equiv_release_1_3/reset_state_sync.patch). That change reads each domain's reset copy in the other
-#   domain through a two-flop synchronizer, so the reference is release 1.3 with the reset-crossing change, and every
+#   place of today's, against release 1.3's macro with the reset-crossing change applied
+#   (tests/cases/equiv_release_1_3/reset_copies.patch). That change registers each domain's reset copy once in the
+#   other domain before it fans out, so the reference is release 1.3 with the reset-crossing change, and every
 #   other part of the macro's own logic is compared with release 1.3 as it was. The test's controller and stages power
 #   up in any state, so the proof starts from a reset of rst_n. The memories' BIST inputs other than A_BIST_EN and
 #   B_BIST_EN are left open in both designs, because the memory takes them only while BIST_EN is high, and BIST_EN is
@@ -362,7 +362,7 @@ define prepare_release
 	rm -rf $(EQUIV_RELEASE_DIR)
 	mkdir -p $(EQUIV_RELEASE_DIR)/release
 	git archive $(RELEASE_1_3) rtl design.json designs | tar -x -C $(EQUIV_RELEASE_DIR)/release
-	patch -s $(EQUIV_RELEASE_DIR)/release/rtl/wrangel_rte.sv $(RELEASE_CASES)/reset_state_sync.patch
+	patch -s $(EQUIV_RELEASE_DIR)/release/rtl/wrangel_rte.sv $(RELEASE_CASES)/reset_copies.patch
 	sed -e 's/\<rte_regs\>/rte_regs_release/' -e 's/\<rte_clock_gate\>/rte_clock_gate_release/' \
 	    $(EQUIV_RELEASE_DIR)/release/rtl/rte_regs.sv > $(EQUIV_RELEASE_DIR)/release/rte_regs_release.sv
 	sed -e 's/\<rte_clock_gate\>/rte_clock_gate_release/' \
@@ -447,7 +447,7 @@ RELEASE_MACRO_FILES = $(patsubst rtl/%,$(RELEASE_RTL)/%,$(filter-out rtl/rte_reg
 
 .PHONY: equiv-release-1-3
 equiv-release-1-3: $(RTL_FILES) $(RELEASE_CASES)/rte_regs_no_test_access.sv $(RELEASE_CASES)/release_register_file.sv \
-    $(RELEASE_CASES)/reset_state_sync.patch tools/equiv_gates_netlist.yaml tools/equiv_release_paired.yaml \
+    $(RELEASE_CASES)/reset_copies.patch tools/equiv_gates_netlist.yaml tools/equiv_release_paired.yaml \
     tools/equiv_release_tile.yaml tools/equiv_release_regs.yaml tools/equiv_release_macro.yaml \
     tools/equiv_release_macro_netlist.yaml tools/hold_register.tcl tools/register_policy.tcl
 	$(prepare_release)
@@ -470,7 +470,7 @@ EQUIV_RELEASE_BAD := $(realpath build)/equiv_release_1_3_bad
 equiv-release-1-3-fails: EQUIV_RELEASE_DIR = $(EQUIV_RELEASE_BAD)
 equiv-release-1-3-fails: RELEASE_RTL = $(EQUIV_RELEASE_BAD)/rtl
 equiv-release-1-3-fails: $(RTL_FILES) $(RELEASE_CASES)/rte_regs_no_test_access.sv \
-    $(RELEASE_CASES)/release_register_file.sv $(RELEASE_CASES)/reset_state_sync.patch tools/equiv_release_regs.yaml \
+    $(RELEASE_CASES)/release_register_file.sv $(RELEASE_CASES)/reset_copies.patch tools/equiv_release_regs.yaml \
     tools/equiv_release_macro.yaml tests/cases/equiv_release_1_3_bad/rte_regs.patch tests/cases/equiv_release_1_3_bad/rte_sram_2p_256x32.patch
 	$(prepare_release)
 	cp -r rtl $(EQUIV_RELEASE_BAD)/rtl
@@ -721,30 +721,30 @@ reset-crossings-bench: $(RTL_FILES) $(RESET_CROSSINGS_BENCH)
 	grep -q '^reset_crossings: PASS' $(RESET_CROSSINGS)/sim.log
 
 # Show that the bench fails on an APB slave without its abort term, and on a missing file
-RESET_CROSSINGS_BAD := $(CHECKS)/reset_crossings_bad
+RESET_BENCH_BAD := $(CHECKS)/reset_bench_bad
 RESET_CROSSINGS_PATCH := tests/cases/reset_crossings_bench_bad/rte_apb_slave.patch
 
 .PHONY: reset-crossings-bench-fails
 reset-crossings-bench-fails: $(RTL_FILES) $(RESET_CROSSINGS_BENCH) $(RESET_CROSSINGS_PATCH)
-	mkdir -p $(RESET_CROSSINGS_BAD)/missing
-	patch -s -o - rtl/rte_apb_slave.sv $(RESET_CROSSINGS_PATCH) > $(RESET_CROSSINGS_BAD)/rte_apb_slave.sv
+	mkdir -p $(RESET_BENCH_BAD)/missing
+	patch -s -o - rtl/rte_apb_slave.sv $(RESET_CROSSINGS_PATCH) > $(RESET_BENCH_BAD)/rte_apb_slave.sv
 	printf '%s\n' $(RESET_CROSSINGS_BENCH) \
-	    $(patsubst rtl/rte_apb_slave.sv,$(RESET_CROSSINGS_BAD)/rte_apb_slave.sv,$(RTL_FILES)) $(BENCH_MODELS) \
-	    > $(RESET_CROSSINGS_BAD)/files.f
-	! $(call RESET_CROSSINGS_SIM,$(RESET_CROSSINGS_BAD)) | tee $(RESET_CROSSINGS_BAD)/sim.log
+	    $(patsubst rtl/rte_apb_slave.sv,$(RESET_BENCH_BAD)/rte_apb_slave.sv,$(RTL_FILES)) $(BENCH_MODELS) \
+	    > $(RESET_BENCH_BAD)/files.f
+	! $(call RESET_CROSSINGS_SIM,$(RESET_BENCH_BAD)) | tee $(RESET_BENCH_BAD)/sim.log
 	grep -q '^reset_crossings: [0-9]* times: a transfer ends normally, though rst_n fell while it waited' \
-	    $(RESET_CROSSINGS_BAD)/sim.log
+	    $(RESET_BENCH_BAD)/sim.log
 	grep -q '^reset_crossings: [0-9]* times: the request is still high as the clk side leaves reset' \
-	    $(RESET_CROSSINGS_BAD)/sim.log
-	grep -q '^reset_crossings: FAIL' $(RESET_CROSSINGS_BAD)/sim.log
+	    $(RESET_BENCH_BAD)/sim.log
+	grep -q '^reset_crossings: FAIL' $(RESET_BENCH_BAD)/sim.log
 	printf '%s\n' $(RESET_CROSSINGS_BENCH) \
-	    $(patsubst rtl/rte_apb_slave.sv,$(RESET_CROSSINGS_BAD)/missing/rte_apb_slave.sv,$(RTL_FILES)) $(BENCH_MODELS) \
-	    > $(RESET_CROSSINGS_BAD)/missing/files.f
-	! $(call RESET_CROSSINGS_SIM,$(RESET_CROSSINGS_BAD)/missing) 2>&1 | tee $(RESET_CROSSINGS_BAD)/missing/sim.log
-	! grep -q '^reset_crossings: PASS' $(RESET_CROSSINGS_BAD)/missing/sim.log
+	    $(patsubst rtl/rte_apb_slave.sv,$(RESET_BENCH_BAD)/missing/rte_apb_slave.sv,$(RTL_FILES)) $(BENCH_MODELS) \
+	    > $(RESET_BENCH_BAD)/missing/files.f
+	! $(call RESET_CROSSINGS_SIM,$(RESET_BENCH_BAD)/missing) 2>&1 | tee $(RESET_BENCH_BAD)/missing/sim.log
+	! grep -q '^reset_crossings: PASS' $(RESET_BENCH_BAD)/missing/sim.log
 	echo "reset-crossings-bench-fails: the slave without its abort term and the missing file failed as expected"
 
-# Run the bench on the macro's top as it was before the reset state synchronizers (commit 3b1cf58), for its figures
+# Run the bench on the macro's top as it was before the mend of the reset crossings (commit 3b1cf58), for its figures
 RESET_CROSSINGS_BEFORE := $(CHECKS)/reset_crossings_before
 
 .PHONY: reset-crossings-before

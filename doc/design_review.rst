@@ -115,8 +115,10 @@ Second reading of the plan
        a wrong value can reach a wrong register.
      - Medium
      - Address, data, direction and read data are held in registers without reset. Each reset's minimum length
-       covers the other side's synchronizer.
-     - Bench run ``test=resets``, ``presetn`` in each cycle of a transfer, registers read back.
+       covers the other side's synchronizer. Each domain reads the other's reset copy from one register of its own
+       clock, since the copy asserts out of step with that clock and reached several registers in one edge.
+     - Bench run ``test=resets``, ``presetn`` in each cycle of a transfer, registers read back, and ``make
+       check-reset-crossings``, which fails on any other register that reads the other domain's reset.
    * - S4
      - Three waypoints are loaded and the sequencer plays waypoint 3 with old contents. After reset the first update
        starts before anything is loaded.

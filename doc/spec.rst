@@ -1058,6 +1058,14 @@ proof of that.
      - Three clock gates and an OR, and a port and an assertion in each stage
      - The stages' assertion that the strip's gate is open whenever one of theirs is, in every bench run, and ``make
        equiv-release-1-3``, whose macro proof includes the strip gates with the test never started
+   * - The APB slave and the register file read the other domain's reset copy from one register of their own
+       clock, ``clk_reset_in_pclk_n`` and ``apb_reset_in_clk_n``, in place of the reset synchronizer's output
+     - *Design review*, row S3: the copy asserts out of step with the reading clock and reached several registers in
+       one edge, so a reset near an edge could end a read OKAY with stale data or start an access on the previous
+       payload
+     - Two flip-flops without reset
+     - ``make check-reset-crossings``, which finds no other register that reads the other domain's reset, the bench's
+       reset races, and ``make equiv-release-1-3``, whose macro proof takes release 1.3 with the same change
 
 The clock gates of release 1.3 are proved by ``make equiv-gates`` against the RTL of release 1.2 (commit
 ``8d5ba5d``), which it takes from the repository's history.
