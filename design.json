@@ -4,6 +4,7 @@
     "rtl/rte_pkg.sv",
     "rtl/rte_sync.sv",
     "rtl/rte_reset_sync.sv",
+    "rtl/rte_reset_sample.sv",
     "rtl/rte_clock_gate.sv",
     "rtl/rte_mbist.sv",
     "rtl/rte_mbist_compare.sv",

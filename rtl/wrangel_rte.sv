@@ -170,18 +170,20 @@ module wrangel_rte #(
     .rst_sync_n(apb_reset_clk_n)
   );
 
-  // Register each reset copy once before it fans out
-  // The copy of the other domain's reset asserts at once, out of step with the clock that reads it, and the APB slave
-  // and the register file read it in several registers. One register takes it first, so that they all see it in the
-  // same edge. Its input changes out of step only when that reset is asserted, and it has most of a cycle to settle.
-  // It needs no reset, since it follows its input from the first edge.
-  always_ff @(posedge pclk) begin
-    clk_reset_in_pclk_n <= clk_reset_pclk_n;
-  end
+  // Register each reset copy once in the clock that reads it
+  // The APB slave and the register file read the other domain's reset in several registers, and its copy asserts at
+  // once, out of step with their clock.
+  rte_reset_sample u_clk_reset_pclk_sample (
+    .clk      (pclk),
+    .copy_n   (clk_reset_pclk_n),
+    .sampled_n(clk_reset_in_pclk_n)
+  );
 
-  always_ff @(posedge clk) begin
-    apb_reset_in_clk_n <= apb_reset_clk_n;
-  end
+  rte_reset_sample u_apb_reset_clk_sample (
+    .clk      (clk),
+    .copy_n   (apb_reset_clk_n),
+    .sampled_n(apb_reset_in_clk_n)
+  );
 
   // Take in the stream
   rte_stream_in u_stream_in (
