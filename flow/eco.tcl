@@ -150,14 +150,16 @@ proc eco_round {{strengthen 0} {limits_only 0} {mend {}}} {
     finish_layout
 }
 
-# Put a buffer right at each input over its slew limit, and a larger driver, or a buffer right at it, on each output
-# over its limit
-# Repair leaves a memory pin as it is, since the memory is dont-touch (run r12: u_bank2.u_macro/A_DIN[20] at 0.39 ns of
-# slew at the fast corner, limit 0.38), so a buffer in the channel above the pin drives its last few microns.
+# Give each net with a pin over its limit a larger driver, or else a buffer
+# A memory input over its slew limit gets a buffer right at it, since the memory is dont-touch and repair leaves such
+# a pin as it is (run r12: u_bank2.u_macro/A_DIN[20] at 0.39 ns of slew at the fast corner, limit 0.38), so that the
+# buffer in the channel above the pin drives its last few microns. Another input's slew comes from the wire before
+# it: a buffer at the pin took the violation onto its own input in run r38, so the driver is enlarged, or where it
+# has no larger size a buffer is put halfway along.
 proc mend_limit_pins {violations} {
     global block dont_use_cells memory_input_buffer
     set buffered 0
-    set resized 0
+    set resized {}
     foreach violation $violations {
         lassign $violation section name
         set iterm [$block findITerm $name]
@@ -167,37 +169,42 @@ proc mend_limit_pins {violations} {
         }
         set pin [get_pins $name]
         set inst [$iterm getInst]
-        set net [get_full_name [get_nets -of_objects $pin]]
+        set net [get_nets -of_objects $pin]
         lassign [$iterm getAvgXY] found x y
-        if {[get_property $pin direction] eq "input"} {
-            if {$section ne "slew"} continue
-            set memory [string match *.u_macro/* $name]
-            set location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + ($memory ? 4.0 : 0.0)}]]
-            set untouchable [$inst isDoNotTouch]
+        set load [expr {[get_property $pin direction] eq "input"}]
+        if {$load && $section ne "slew"} continue
+        if {$load && [string match *.u_macro/* $name]} {
+            set location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 4.0}]]
             $inst setDoNotTouch 0
-            insert_buffer -buffer_cell $memory_input_buffer -net $net -load_pins $pin -location $location \
+            insert_buffer -buffer_cell $memory_input_buffer -net [get_full_name $net] -load_pins $pin -location $location \
                 -buffer_name limit_buffer_$buffered -net_name limit_net_$buffered
-            $inst setDoNotTouch $untouchable
+            $inst setDoNotTouch 1
             incr buffered
             continue
         }
-        set cell [get_cells -of_objects $pin]
+        set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq ""} continue
+        set cell [get_cells -of_objects $driver]
+        if {[get_full_name $cell] in $resized} continue
         if {[regexp {^(.*)_([0-9]+)$} [get_property $cell ref_name] -> base size]} {
             set larger [lsearch -inline -not [lmap bigger {2 4 8 16} {
                 expr {$bigger > $size && [llength [get_lib_cells -quiet */${base}_$bigger]] ? "${base}_$bigger" : ""}
             }] {}]
             if {$larger ne "" && $larger ni $dont_use_cells} {
                 replace_cell $cell $larger
-                incr resized
+                lappend resized [get_full_name $cell]
                 continue
             }
         }
-        insert_buffer -buffer_cell $memory_input_buffer -net $net \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        lassign [[$block findITerm [get_full_name $driver]] getAvgXY] found driver_x driver_y
+        set location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] \
+                          [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]]
+        set loads [expr {$load ? [list -load_pins $pin] : {}}]
+        insert_buffer -buffer_cell $memory_input_buffer -net [get_full_name $net] {*}$loads -location $location \
             -buffer_name limit_buffer_$buffered -net_name limit_net_$buffered
         incr buffered
     }
-    puts "eco: $buffered pins buffered and $resized drivers resized for their limits"
+    puts "eco: $buffered pins buffered and [llength $resized] drivers resized for their limits"
 }
 
 # List the pins over their slew or load limit, each with its limit's kind

@@ -127,8 +127,10 @@ set eco_fill_derate 1.06
 # enable within 1.5 ns of failing
 set eco_weak_driver_cap 0.1
 set eco_weak_driver_slack 1.5
-# Registers whose paths count as well: the memory test's compares, the longest logic that a stage holds
-set eco_weak_driver_registers {*.u_test.fail$* *.u_test.bits_kept*}
+# Registers whose paths count as well: the memory test's compares, the longest logic that a stage holds, and the
+# register file's word of the failing bits' chains, which run along the strips (run r38: -0.035 ns after the ECO, through
+# an sg13g2_a22oi_1, an sg13g2_inv_1 and an sg13g2_or2_1 of 0.88 to 0.98 ns each)
+set eco_weak_driver_registers {*.u_test.fail$* *.u_test.bits_kept* u_regs.chain_word*}
 
 # Buffer that the ECO's check pass puts right at a memory input over its slew limit
 set memory_input_buffer sg13g2_buf_4
