@@ -362,7 +362,7 @@ define prepare_release
 	rm -rf $(EQUIV_RELEASE_DIR)
 	mkdir -p $(EQUIV_RELEASE_DIR)/release
 	git archive $(RELEASE_1_3) rtl design.json designs | tar -x -C $(EQUIV_RELEASE_DIR)/release
-	patch -s $(EQUIV_RELEASE_DIR)/release/rtl/wrangel_rte.sv $(RELEASE_CASES)/reset_copies.patch
+	patch -s -p0 -d $(EQUIV_RELEASE_DIR)/release < $(RELEASE_CASES)/reset_copies.patch
 	sed -e 's/\<rte_regs\>/rte_regs_release/' -e 's/\<rte_clock_gate\>/rte_clock_gate_release/' \
 	    $(EQUIV_RELEASE_DIR)/release/rtl/rte_regs.sv > $(EQUIV_RELEASE_DIR)/release/rte_regs_release.sv
 	sed -e 's/\<rte_clock_gate\>/rte_clock_gate_release/' \
