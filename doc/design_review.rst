@@ -622,3 +622,94 @@ zero in a simulator with two states (the bench's ``resets``, ``restart`` and ``m
 ``presetn`` alone, and the bank's split read register. With the reset term removed, the bench's ``restart`` and
 ``registers`` runs fail in Verilator, so the bench covers the term. The review did not read the constraints, the timing,
 clock tree and power reports, the netlist, scan stitching or the sign-off runs.
+
+Review of the reset crossings' mend
+-----------------------------------
+
+The APB slave and the register file read the other domain's reset copy, whose assertion follows the port at once, in
+several registers in one edge (row S3). Each copy is now taken once by a register of the reading clock
+(``rte_reset_sample``), and the ready's comment gives the true case of its release by the ``presetn`` port. The change
+was read against the requirements alone, and about 100,000 reset races were run in a bench made for the review: nine
+kinds of transfer, each reset alone, both together and both with skew, lengths from 8 to 250 ns, three kinds of
+master, and a second build in which the new registers and the ready see the reset late, which stands in for a
+register that settles to the old value. In races of 28 ns and longer no transfer hung, none ended normally with wrong
+or stale data, none ended with the error and nonzero data, no normal write was lost or served twice, and no ``clk``
+register changed on ``presetn`` alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The bench's reset runs pass on the RTL before the mend too, since a simulation without delays cannot split
+       registers that take one reset edge, so a mutant that removes the new registers survives in simulation.
+     - Medium
+     - ``make check-reset-crossings`` finds every register whose data reads the other domain's reset in the
+       synthesized netlist, and fails on the top before the mend (86 register inputs). A formal model of the
+       handshake with each reader free to see the copy one edge late was not made.
+     - ``make check-reset-crossings`` and its failing case, in CI
+   * - C2
+     - The new registers stood inline in the top, where synthesis, scan and later edits cannot tell them from other
+       logic, although the project keeps synchronizers behind wrappers.
+     - Medium
+     - They are the wrapper ``rte_reset_sample``.
+     - ``make check-reset-crossings``, which exempts a register only if it is the one register that takes its
+       source alone in its domain
+   * - C3
+     - ``rst_n`` falls while an access waits: the master now sees the error at the third ``pclk`` edge, 40 to 60 ns
+       after the fall, against the second before. With the late build 220 of 1,690 such accesses ended at the
+       fourth.
+     - Low
+     - The specification's Resets and the interface's ``rst_n`` row give the edges, and one edge later where
+       ``rst_n`` falls within the register's setup time.
+     - ``make reset-crossings-bench`` (``waiting_read_error_after_rst_n``)
+   * - C4
+     - An access whose acknowledge had risen before ``rst_n`` fell now ends normally with its data at the first edge,
+       where the abort used to win (293 of 2,646 races). For a write the master sees OKAY and ``rst_n`` then clears
+       the register.
+     - Low
+     - Stated in the specification and the interface. No RTL change, since the abort would need the raw copy again.
+     - The review's bench
+   * - C5
+     - After ``rst_n`` rises the first setup phase taken is sampled at the fourth ``pclk`` edge, against the third
+       before. After ``presetn`` alone it is the third, as before.
+     - Low
+     - Stated in the specification's Resets, the interface and the integration notes.
+     - ``make reset-crossings-bench`` (``first_setup_after_rst_n``)
+   * - C6
+     - A ``rst_n`` of 20 ns, below the minimum, lets the ``clk`` side leave reset while a request raised in the first
+       ``pclk`` edge is still high, and perform a write whose transfer ends with the error (36 of 854 races at 20 ns,
+       none at 28 ns with the late build). The design before the mend had none at 20 ns.
+     - Low
+     - No RTL change: the 80 ns minimum keeps about 50 ns of margin. The specification gives the 60 ns within which
+       the slave drops a waiting request.
+     - ``make reset-crossings-bench`` (``rst_n_request_margin``, 47.9 ns at the shortest ``rst_n``)
+   * - C7
+     - A request that the ``clk`` side has seen by the first ``clk`` edge after ``presetn`` falls is still served
+       (228 of 4,113 races), while the master has dropped its transfer. The design before the mend never started
+       after the fall.
+     - Low
+     - The specification's Resets says that the ``clk`` side starts no access from the second edge and finishes one
+       that it has started, and its reset table says that no other ``clk`` register changes.
+     - ``make reset-crossings-bench`` (``no_start_after_presetn``)
+   * - C8
+     - A transfer set up in the first ``pclk`` cycle after ``presetn`` rises ends in the first or the second cycle
+       (355 of 2,322 in the late build ended one edge later). If the ready settled only close to the second edge,
+       about 20 ns after the release, the master could sample it low while the slave saw it high, and the transfer
+       would then never end.
+     - Low
+     - The specification says first or second. The hang needs a register to stay undecided for about 20 ns and was
+       left; refusing every access phase that the slave is not waiting on, so that the ready could take the
+       synchronized reset, was not made.
+     - ``make reset-crossings-bench`` holds the ready low over the first edge (error at edge 3). Nothing covers the
+       hang.
+
+The review did not read the tiles, the sequencer, the memory test or the memory wrappers, the constraints, scan
+stitching or the sign-off configuration, ran no gate-level simulation, and took metastability only as a late sample.
+It did not race the resets against a running memory test, a ``START`` write or the stream, and did not simulate
+``scan_mode`` or ``scan_en``.

@@ -482,9 +482,10 @@ Requests that meet
      - A trigger within four clocks of a boundary valid may act at that boundary or the next.
    * - ``rst_n`` alone
      - As in the specification's reset table. An APB access waiting for the ``clk`` side ends with ``apb_pready`` and
-       ``apb_pslverr`` high at the second rising ``pclk`` edge after ``rst_n`` falls. The first setup phase that the
-       APB slave takes after the reset is sampled at the fourth rising ``pclk`` edge after ``rst_n`` rises, and that
-       access works normally.
+       ``apb_pslverr`` high at the second rising ``pclk`` edge after ``rst_n`` falls (the third where ``rst_n`` falls
+       within the setup time of the register that takes its copy), and one that the ``clk`` side has already answered
+       ends normally with its data. The first setup phase that the APB slave takes after the reset is sampled at the
+       fourth rising ``pclk`` edge after ``rst_n`` rises, and that access works normally.
    * - ``presetn`` alone
      - The APB slave returns to idle. A write already requested completes whole or not at all in the ``clk`` domain,
        which starts no access from the second rising ``clk`` edge after ``presetn`` falls. The first setup phase taken

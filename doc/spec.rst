@@ -309,16 +309,18 @@ clock that reads it, so that every register that reads the other domain's reset 
        zero. A waiting APB access ends with ``apb_pslverr``.
    * - ``presetn``
      - 4 ``pclk`` and 8 ``clk`` cycles (80 ns)
-     - Clears the APB slave. A write whose request had already risen is either done whole or not at all. No
+     - Clears the APB slave. A write whose request had already risen is either done whole or not at all. No other
        ``clk`` register changes.
 
 The minimum lengths cover the reset synchronizer in the other domain and the hold of the handshake payload, so that
-every pending request or acknowledge has been seen and cleared when the reset ends.
+every pending request or acknowledge has been seen and cleared when the reset ends. The APB slave drops a waiting
+request at most 60 ns after ``rst_n`` falls, within the 80 ns of the shortest ``rst_n``.
 
 While either reset, or the APB slave's view of ``rst_n``, is asserted, no APB access reaches a register. Every setup
 phase sampled at or after the first rising ``pclk`` edge after ``rst_n`` falls ends with ``apb_pready`` and
-``apb_pslverr`` high, and an access that is waiting for the ``clk`` side at that edge ends so at the second, unless
-the ``clk`` side has answered it before. While the ``presetn`` port itself is low, ``apb_pready`` is held low, so a
+``apb_pslverr`` high, and an access that is waiting for the ``clk`` side at that edge ends so at the second. An access
+that the ``clk`` side has answered before ends normally with its data. Where ``rst_n`` falls within the setup time of
+the register that takes its copy into ``pclk``, each of these edges comes one later. While the ``presetn`` port itself is low, ``apb_pready`` is held low, so a
 transfer that starts then ends with the error in the first ``pclk`` cycle after ``presetn`` rises. Where ``presetn``
 rises within the recovery or removal time of the ready's register before a ``pclk`` edge, the ready can rise one edge
 later, and such a transfer ends with the error in the second cycle.
@@ -1059,10 +1061,11 @@ proof of that.
      - The stages' assertion that the strip's gate is open whenever one of theirs is, in every bench run, and ``make
        equiv-release-1-3``, whose macro proof includes the strip gates with the test never started
    * - The APB slave and the register file read the other domain's reset copy from one register of their own
-       clock, ``clk_reset_in_pclk_n`` and ``apb_reset_in_clk_n``, in place of the reset synchronizer's output
-     - *Design review*, row S3: the copy asserts out of step with the reading clock and reached several registers in
-       one edge, so a reset near an edge could end a read OKAY with stale data or start an access on the previous
-       payload
+       clock (``rte_reset_sample``, ``u_clk_reset_pclk_sample`` and ``u_apb_reset_clk_sample``), in place of the reset
+       synchronizer's output
+     - *Design review*, rows S3, C1 to C8: the copy asserts out of step with the reading clock and reached several
+       registers in one edge, so a reset near an edge could end a read OKAY with stale data or start an access on the
+       previous payload
      - Two flip-flops without reset
      - ``make check-reset-crossings``, which finds no other register that reads the other domain's reset, the bench's
        reset races, and ``make equiv-release-1-3``, whose macro proof takes release 1.3 with the same change
