@@ -636,6 +636,12 @@ register that settles to the old value. In races of 28 ns and longer no transfer
 or stale data, none ended with the error and nonzero data, no normal write was lost or served twice, and no ``clk``
 register changed on ``presetn`` alone.
 
+A first form of the mend, a two-flop synchronizer in each domain cleared by that domain's own reset, was reviewed the
+same way with about 32,000 races and failed. It ended a waiting access only at the fourth ``pclk`` edge after ``rst_n``
+fell (60 to 80 ns), at the end of the shortest ``rst_n``, so the bench's reset races found the access still waiting
+at the release (High), and the ``pclk`` side read the ``clk`` side as in reset until the fifth edge after either reset
+rose (Medium). The present form mends both. That review's findings that still apply are rows C9 to C11.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -708,6 +714,30 @@ register changed on ``presetn`` alone.
        synchronized reset, was not made.
      - ``make reset-crossings-bench`` holds the ready low over the first edge (error at edge 3). Nothing covers the
        hang.
+   * - C9
+     - ``rst_n`` falls just before the edge that samples a setup phase. The slave has not seen the copy yet, takes
+       the transfer and can raise its request to a ``clk`` side held in reset, which ignores it. The transfer ends
+       with the error at the next edge and reaches no register (a window of one ``pclk`` cycle, against one instant
+       before the mend).
+     - Low
+     - The specification's Resets says that every setup phase sampled from the first edge after ``rst_n`` falls ends
+       with the error, so the slave accepts no transfer while the ``clk`` side is in reset.
+     - ``make reset-crossings-bench``, which checks that no such transfer reaches a register
+   * - C10
+     - ``presetn`` falls just after the request rose: the register file can still start the access at the first
+       ``clk`` edge after the fall, and the synchronizers that take ``presetn`` into ``clk`` change on ``presetn``
+       alone. The specification said that no ``clk`` register changes.
+     - Low
+     - The reset table now names those synchronizers and the one access that can still be done.
+     - ``make reset-crossings-bench`` (``no_start_after_presetn``)
+   * - C11
+     - The held payload loads on any setup phase while the slave is not waiting, ``presetn`` or not. With a
+       ``clk`` below 100 MHz and a master that starts a transfer while ``presetn`` is low, a start at the second
+       ``clk`` edge after the fall could take a new payload. At the rated clocks the first such setup phase comes at
+       least 20 ns after the fall, after the last start (15 ns).
+     - Low
+     - None made. Loading the payload only while the slave is not blocked would close it.
+     - None
 
 The review did not read the tiles, the sequencer, the memory test or the memory wrappers, the constraints, scan
 stitching or the sign-off configuration, ran no gate-level simulation, and took metastability only as a late sample.

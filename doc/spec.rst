@@ -310,7 +310,7 @@ clock that reads it, so that every register that reads the other domain's reset 
    * - ``presetn``
      - 4 ``pclk`` and 8 ``clk`` cycles (80 ns)
      - Clears the APB slave. A write whose request had already risen is either done whole or not at all. No other
-       ``clk`` register changes.
+       ``clk`` register changes but the synchronizers that take ``presetn`` into ``clk``.
 
 The minimum lengths cover the reset synchronizer in the other domain and the hold of the handshake payload, so that
 every pending request or acknowledge has been seen and cleared when the reset ends. The APB slave drops a waiting
