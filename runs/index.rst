@@ -573,6 +573,39 @@ log, read again, gives 632.
      - not run
      - 5,983,548
      - not read
+   * - r37
+     - ``f174cc7``
+     - ``wrangel_rte``
+     - sign-off in the development build folder; the record moved, power goal open
+     - +0.543
+     - 0.000
+     - +0.096
+     - not read
+     - 0
+     - 5,983,548
+     - not read
+   * - r38
+     - ``8f6d3be``
+     - ``rte_tile``
+     - sign-off, recorded (the same DEF as r33)
+     - +0.633
+     - 0.000
+     - +0.109
+     - not read
+     - 0
+     - 830,529
+     - not read
+   * - r38
+     - ``8f6d3be``
+     - ``wrangel_rte``
+     - sign-off, recorded; power goal open
+     - +0.512
+     - 0.000
+     - +0.110
+     - not read
+     - 0
+     - 5,983,548
+     - not read
 
 Records of the runs that decided something:
 
@@ -600,3 +633,5 @@ Records of the runs that decided something:
   gates and read registers, and release run r32 of release 1.4.
 - ``r33_r35_clock_gating.rst``: the causes of release 1.4's power miss, the strip gates and the gates' reset term at
   the clock tree, and the macro's routed timing, which did not close.
+- ``r37_r38_reset_crossings.rst``: the reset copies registered once in the reading clock, the ECO's fill derate as a
+  product and its read-back, the ECO's check and last passes mending each pin alone, and r38's sign-off of both levels.
