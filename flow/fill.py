@@ -70,9 +70,9 @@ def units(microns):
 
 
 # Read the kit's metal fill rules
-with open(KIT_RULES) as handle:
+with open(KIT_RULES, encoding="utf-8") as handle:
     kit_rules = json.load(handle)["drc_rules"]
-with open(KIT_FILLER_RULES) as handle:
+with open(KIT_FILLER_RULES, encoding="utf-8") as handle:
     filler_deck = handle.read()
 
 
@@ -91,7 +91,7 @@ def kit_rule(name):
 
 # Read the routing direction of each metal
 directions = {}
-with open(lef) as handle:
+with open(lef, encoding="utf-8") as handle:
     layer_name = None
     for line in handle:
         words = line.split()

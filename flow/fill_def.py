@@ -28,7 +28,7 @@ for name in ("gds", "def_in", "out"):
 
 # Read the DEF's design name, units and die
 try:
-    with open(def_in) as handle:
+    with open(def_in, encoding="utf-8") as handle:
         lines = handle.read().splitlines()
 except OSError as error:
     raise RuntimeError(f"fill_def: cannot read '{def_in}': {error}") from None
