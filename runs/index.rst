@@ -606,6 +606,17 @@ log, read again, gives 632.
      - 0
      - 5,983,548
      - not read
+   * - r39
+     - ``fc265ad``
+     - both
+     - ``make signoff`` from a fresh clone, the same DEF and GDS as r38; tile PASS, macro's power goal open
+     - +0.633, +0.512
+     - 0.000
+     - +0.109, +0.110
+     - not read
+     - 0
+     - 830,529 and 5,983,548
+     - not read
 
 Records of the runs that decided something:
 
@@ -633,5 +644,6 @@ Records of the runs that decided something:
   gates and read registers, and release run r32 of release 1.4.
 - ``r33_r35_clock_gating.rst``: the causes of release 1.4's power miss, the strip gates and the gates' reset term at
   the clock tree, and the macro's routed timing, which did not close.
-- ``r37_r38_reset_crossings.rst``: the reset copies registered once in the reading clock, the ECO's fill derate as a
-  product and its read-back, the ECO's check and last passes mending each pin alone, and r38's sign-off of both levels.
+- ``r37_r39_reset_crossings.rst``: the reset copies registered once in the reading clock, the ECO's fill derate as a
+  product and its read-back, the ECO's check and last passes mending each pin alone, r38's sign-off of both levels,
+  and run r39, which repeats r38 from a fresh clone.

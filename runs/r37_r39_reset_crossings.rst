@@ -1,5 +1,5 @@
-Runs r37 and r38: the reset crossings, the ECO's fill derate and the macro's closure
-=====================================================================================
+Runs r37 to r39: the reset crossings, the ECO's fill derate and the macro's closure
+====================================================================================
 
 Three faults were mended together and laid out once: the APB slave and the register file read the other domain's
 reset copy as data in several registers, the ``presetn`` port's release of ``apb_pready`` had a false written reason,
@@ -141,6 +141,14 @@ in the placement, not in what changed. The tile's layout is the same as r33's.
 
 Sign-off
 --------
+
+Run r39 repeated r38 from a fresh clone of commit ``fc265ad`` with an empty build folder and an empty environment
+(``make THREADS=8 signoff``). Its DEF and GDS of both levels equal r38's (same MD5), and it gave ``SIGNOFF PASS
+rte_tile`` (29 checks, the record held 16 of 16) and ``SIGNOFF OPEN wrangel_rte`` (30 checks passed, the record held
+17 of 17, the power goal open), with the figures of r38 (excerpts ``runs/r39_rte_tile_signoff.txt`` and
+``runs/r39_wrangel_rte_signoff.txt``). Its first attempt stopped at the tile's fill: without a locale, the fill script
+read the kit's filler deck, which holds a non-ASCII character, with the ASCII codec. The fill scripts now name the
+encoding (``fc265ad``).
 
 .. list-table:: Sign-off of build r38 (``signoff run --record``, development build folder)
    :header-rows: 1
