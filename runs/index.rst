@@ -585,7 +585,7 @@ log, read again, gives 632.
      - 5,983,548
      - not read
    * - r38
-     - ``8f6d3be``
+     - ``62d52fc``
      - ``rte_tile``
      - sign-off, recorded (the same DEF as r33)
      - +0.633
@@ -596,7 +596,7 @@ log, read again, gives 632.
      - 830,529
      - not read
    * - r38
-     - ``8f6d3be``
+     - ``62d52fc``
      - ``wrangel_rte``
      - sign-off, recorded; power goal open
      - +0.512
@@ -607,7 +607,7 @@ log, read again, gives 632.
      - 5,983,548
      - not read
    * - r39
-     - ``fc265ad``
+     - ``0fa0241``
      - both
      - ``make signoff`` from a fresh clone, the same DEF and GDS as r38; tile PASS, macro's power goal open
      - +0.633, +0.512

@@ -5,7 +5,7 @@ Three faults were mended together and laid out once: the APB slave and the regis
 reset copy as data in several registers, the ``presetn`` port's release of ``apb_pready`` had a false written reason,
 and the macro's ECO derated its data paths by the fill's share in place of the constraints' derate instead of on top
 of it. Builds r37 and r38 were made at 8 threads in a development build folder from an empty folder. r38, on commit
-``8f6d3be``'s RTL and flow, is the one signed off (excerpts ``runs/r38_rte_tile_signoff.txt`` and
+``62d52fc``'s RTL and flow, is the one signed off (excerpts ``runs/r38_rte_tile_signoff.txt`` and
 ``runs/r38_wrangel_rte_signoff.txt``), and its figures are in ``runs/signoff.csv``.
 
 The reset copies
@@ -24,7 +24,7 @@ The first mend (``86fbba3``) put a two-flop synchronizer a domain behind each co
 at the fourth rising ``pclk`` edge after ``rst_n`` fell, which is where the specification's shortest ``rst_n`` (80 ns)
 ends, and the bench's reset races failed (``tb: ERROR access to 0x0020 is still waiting after the reset`` in
 ``test=resets``, and the same on 0x0100 in ``test=traffic``). The mend that stands registers each copy once, in a
-register of the reading clock without reset (``995760f``), behind the wrapper ``rte_reset_sample`` (``b2239cc``), so
+register of the reading clock without reset (``995760f``), behind the wrapper ``rte_reset_sample`` (``c94a1f3``), so
 that every reader sees the assertion in the same edge. That register's input changes out of step only when the reset
 asserts, and it has most of a cycle to settle. The check then passes with ``u_clk_reset_pclk_sample.sampled_n`` and
 ``u_apb_reset_clk_sample.sampled_n`` exempted as the only registers that take their source alone, and the bench
@@ -89,7 +89,7 @@ chains of failing bits into ``u_regs.chain_word`` and the register file's decode
 -0.035 ns on such a chain, through an ``sg13g2_a22oi_1``, an ``sg13g2_inv_1`` and an ``sg13g2_or2_1`` of 0.88 to
 0.98 ns each, and the buffers that the check pass put right at standard cell inputs only took their slew onto their
 own inputs (3.33 ns against 2.51). The weak driver pass now takes the paths into ``chain_word``, and a wire over its
-slew limit gets a larger driver, or a buffer halfway along (``59c5cdc``).
+slew limit gets a larger driver, or a buffer halfway along (``fa1637b``).
 
 .. list-table:: Macro setup / hold in the flow's own reports (ns; slow corner for setup, fast for hold)
    :header-rows: 1
@@ -97,8 +97,8 @@ slew limit gets a larger driver, or a buffer halfway along (``59c5cdc``).
    * - Stage
      - r37, first try (``7bc47cc``)
      - r37 (``f174cc7``)
-     - r38, first try (``b2239cc``)
-     - r38 (``59c5cdc``)
+     - r38, first try (``c94a1f3``)
+     - r38 (``fa1637b``)
    * - Clock tree
      - +0.717 / +0.100
      - as the first try
@@ -142,13 +142,15 @@ in the placement, not in what changed. The tile's layout is the same as r33's.
 Sign-off
 --------
 
-Run r39 repeated r38 from a fresh clone of commit ``fc265ad`` with an empty build folder and an empty environment
+Run r39 repeated r38 from a fresh clone of commit ``0fa0241`` with an empty build folder and an empty environment
 (``make THREADS=8 signoff``). Its DEF and GDS of both levels equal r38's (same MD5), and it gave ``SIGNOFF PASS
 rte_tile`` (29 checks, the record held 16 of 16) and ``SIGNOFF OPEN wrangel_rte`` (30 checks passed, the record held
 17 of 17, the power goal open), with the figures of r38 (excerpts ``runs/r39_rte_tile_signoff.txt`` and
 ``runs/r39_wrangel_rte_signoff.txt``). Its first attempt stopped at the tile's fill: without a locale, the fill script
 read the kit's filler deck, which holds a non-ASCII character, with the ASCII codec. The fill scripts now name the
-encoding (``fc265ad``).
+encoding (``0fa0241``). Every project check that ``make signoff`` runs passed on r39 (``runs/r39_own_checks.txt``),
+and ``make density`` ended open only on the TopMetal rules of the layers that the level above fills
+(``runs/r39_density.txt``).
 
 .. list-table:: Sign-off of build r38 (``signoff run --record``, development build folder)
    :header-rows: 1
@@ -175,6 +177,8 @@ Liberty model and is an estimate. r37's sign-off, on the register without its wr
 
 Not run
 -------
+
+``signoff run --release`` and the kit's extra DRC rules (``make drc-extra``) were not run on r38 or r39.
 
 Both resets together, ``scan_mode`` and gate or wire delays are not in the reset bench. The simulation has no delays,
 so the hazard that the registered copies remove is shown by the crossing check on the netlist, not by simulation.
