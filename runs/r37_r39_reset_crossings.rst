@@ -178,7 +178,9 @@ Liberty model and is an estimate. r37's sign-off, on the register without its wr
 Not run
 -------
 
-``signoff run --release`` and the kit's extra DRC rules (``make drc-extra``) were not run on r38 or r39.
+``signoff run --release`` was not run on r38 or r39. The kit's extra DRC rules (``make drc-extra``) passed on r39's
+filled macro in 1,895 s with the tile as a black box (``runs/r39_wrangel_rte_drc_extra.txt``), so the tile's inside
+was not checked with them.
 
 Both resets together, ``scan_mode`` and gate or wire delays are not in the reset bench. The simulation has no delays,
 so the hazard that the registered copies remove is shown by the crossing check on the netlist, not by simulation.
