@@ -173,7 +173,9 @@ and ``make density`` ended open only on the TopMetal rules of the layers that th
 
 The power goal (at most 148.2 mW) stays open in ``signoff/pending``. The memories' share of the power rests on their
 Liberty model and is an estimate. r37's sign-off, on the register without its wrapper, gave +0.543 ns, +0.096 ns and
-148.54 mW for the macro.
+148.54 mW for the macro (``runs/r37_wrangel_rte_signoff.txt``). r37's layout was not drawn before r38 was built in
+the same folder, so no picture of it is kept; ``runs/pictures/r38_wrangel_rte_placed.png`` and
+``runs/pictures/r38_wrangel_rte_final.png`` show r38's.
 
 Not run
 -------
