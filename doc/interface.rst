@@ -300,10 +300,11 @@ Tile bus timing
 Registers
 ---------
 
-The registers are reached over APB3 at byte addresses, 32 bits wide. Every access crosses to the ``clk`` domain. An
-access takes 7 to 10 ``pclk`` cycles from its setup phase to the edge that samples ``apb_pready``. ``apb_prdata`` and ``apb_pslverr`` are zero while ``apb_pready`` is low. An address that is not listed ends with ``apb_pslverr`` and reads as zero. Fields
-that are not listed read as zero, and writes to them are ignored. Signed fields read back sign-extended. Every
-register resets to zero.
+The registers are reached over APB3 at byte addresses, 32 bits wide. An access that no reset meets crosses to the
+``clk`` domain and takes 7 to 10 ``pclk`` cycles from its setup phase to the edge that samples ``apb_pready``.
+``apb_prdata`` and ``apb_pslverr`` are zero while ``apb_pready`` is low. An address that is not listed ends with
+``apb_pslverr`` and reads as zero. Fields that are not listed read as zero, and writes to them are ignored. Signed
+fields read back sign-extended. Every register resets to zero.
 
 Macro registers
 ~~~~~~~~~~~~~~~
@@ -481,11 +482,12 @@ Requests that meet
    * - ``sweep_trigger`` and boundary
      - A trigger within four clocks of a boundary valid may act at that boundary or the next.
    * - ``rst_n`` alone
-     - As in the specification's reset table. An APB access waiting for the ``clk`` side ends with ``apb_pready`` and
-       ``apb_pslverr`` high at the second rising ``pclk`` edge after ``rst_n`` falls (the third where ``rst_n`` falls
-       within the setup time of the register that takes its copy), and one that the ``clk`` side has already answered
-       ends normally with its data. The first setup phase that the APB slave takes after the reset is sampled at the
-       fourth rising ``pclk`` edge after ``rst_n`` rises, and that access works normally.
+     - As in the specification's reset table. For an APB access waiting for the ``clk`` side, ``apb_pready`` and
+       ``apb_pslverr`` rise at the second rising ``pclk`` edge after ``rst_n`` falls, and the master samples them at
+       the third (each one edge later where ``rst_n`` falls within the setup time of the register that takes its
+       copy). One that the ``clk`` side has already answered ends normally with its data. The first setup phase that
+       the APB slave takes after the reset is sampled at the fourth rising ``pclk`` edge after ``rst_n`` rises, and
+       that access works normally.
    * - ``presetn`` alone
      - The APB slave returns to idle. A write already requested completes whole or not at all in the ``clk`` domain,
        which starts no access from the second rising ``clk`` edge after ``presetn`` falls. The first setup phase taken

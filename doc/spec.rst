@@ -318,12 +318,17 @@ request at most 60 ns after ``rst_n`` falls, within the 80 ns of the shortest ``
 
 While either reset, or the APB slave's view of ``rst_n``, is asserted, no APB access reaches a register. Every setup
 phase sampled at or after the first rising ``pclk`` edge after ``rst_n`` falls ends with ``apb_pready`` and
-``apb_pslverr`` high, and an access that is waiting for the ``clk`` side at that edge ends so at the second. An access
-that the ``clk`` side has answered before ends normally with its data. Where ``rst_n`` falls within the setup time of
-the register that takes its copy into ``pclk``, each of these edges comes one later. While the ``presetn`` port itself is low, ``apb_pready`` is held low, so a
-transfer that starts then ends with the error in the first ``pclk`` cycle after ``presetn`` rises. Where ``presetn``
-rises within the recovery or removal time of the ready's register before a ``pclk`` edge, the ready can rise one edge
-later, and such a transfer ends with the error in the second cycle.
+``apb_pslverr`` high. A setup phase that the slave refuses has ``apb_pready`` and ``apb_pslverr`` high from the edge
+that samples it, so the transfer ends at the next edge. One sampled at the first rising ``pclk`` edge after ``rst_n``
+falls is taken, and ends as an access that waits at that edge. For an access that is waiting for the ``clk`` side at
+that edge, ``apb_pready`` and ``apb_pslverr`` rise at the second rising ``pclk`` edge after ``rst_n`` falls, and the
+master samples them at the third (each one edge later where ``rst_n`` falls within the setup time of the register that
+takes its copy). An access that the ``clk`` side has answered before ends normally with its data. Where ``rst_n``
+falls within that setup time, the slave can also take the setup phase sampled at the second edge, and refuses from the
+third. While the ``presetn`` port itself is low, ``apb_pready`` is held low, so a transfer that starts then ends with
+the error in the first ``pclk`` cycle after ``presetn`` rises. Where ``presetn`` rises within the recovery or removal
+time of the ready's register before a ``pclk`` edge, the ready can rise one edge later, and such a transfer ends with
+the error in the second cycle.
 
 The APB slave leaves reset at the second rising edge of ``pclk`` after ``presetn`` rises. A setup phase sampled at
 that edge or earlier ends with ``apb_pslverr``, and the first that is taken is sampled at the third. The ``pclk`` copy
