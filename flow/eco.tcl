@@ -26,6 +26,21 @@ if {[info exists eco_fill_derate]} {
 }
 report_stage [expr {$check_pass ? "14_eco_check" : "14_eco_before"}]
 
+# The first cell of a family in the given sizes, in their order, that the library holds and the flow may use, or ""
+# Each entry of the flow's dont-use list is a cell name or a pattern.
+proc usable_size {base sizes} {
+    global dont_use_cells
+    foreach size $sizes {
+        set name ${base}_$size
+        set usable [llength [get_lib_cells -quiet */$name]]
+        foreach pattern $dont_use_cells {
+            if {[string match $pattern $name]} { set usable 0 }
+        }
+        if {$usable} { return $name }
+    }
+    return ""
+}
+
 # Strengthen the weak drivers of long wires on the critical paths to the memory inputs and the clock gates' enables
 # Fill adds most where a size-1 cell drives a long wire. In release run r14 it took 0.208 ns from bank 3's B_ADDR[0],
 # whose path has three wires of 0.15 to 0.21 pF on size-1 cells. A cell that has no larger size gets a buffer right
@@ -52,7 +67,7 @@ proc strengthen_weak_drivers {} {
             set inst [get_cells -of_objects $pin]
             if {![regexp {^(.*)_1$} [get_property $inst ref_name] -> base]} continue
             if {[[get_nets -of_objects $pin] capacitance $corner max] < $eco_weak_driver_cap * 1e-12} continue
-            set stronger [lsearch -inline -not [lmap size {4 2} { get_lib_cells -quiet */${base}_$size }] {}]
+            set stronger [usable_size $base {4 2}]
             if {$stronger eq ""} {
                 set name [get_full_name $inst]
                 if {$name ni $kept} {
@@ -65,7 +80,7 @@ proc strengthen_weak_drivers {} {
                 }
                 continue
             }
-            replace_cell $inst [get_name [lindex $stronger 0]]
+            replace_cell $inst $stronger
             incr resized
         }
     }
@@ -157,7 +172,7 @@ proc eco_round {{strengthen 0} {limits_only 0} {mend {}}} {
 # it: a buffer at the pin took the violation onto its own input in run r38, so the driver is enlarged, or where it
 # has no larger size a buffer is put halfway along.
 proc mend_limit_pins {violations} {
-    global block dont_use_cells memory_input_buffer
+    global block memory_input_buffer
     set buffered 0
     set resized {}
     foreach violation $violations {
@@ -187,10 +202,8 @@ proc mend_limit_pins {violations} {
         set cell [get_cells -of_objects $driver]
         if {[get_full_name $cell] in $resized} continue
         if {[regexp {^(.*)_([0-9]+)$} [get_property $cell ref_name] -> base size]} {
-            set larger [lsearch -inline -not [lmap bigger {2 4 8 16} {
-                expr {$bigger > $size && [llength [get_lib_cells -quiet */${base}_$bigger]] ? "${base}_$bigger" : ""}
-            }] {}]
-            if {$larger ne "" && $larger ni $dont_use_cells} {
+            set larger [usable_size $base [lmap bigger {2 4 8 16} { if {$bigger <= $size} continue; set bigger }]]
+            if {$larger ne ""} {
                 replace_cell $cell $larger
                 lappend resized [get_full_name $cell]
                 continue
