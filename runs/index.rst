@@ -617,6 +617,18 @@ log, read again, gives 632.
      - 0
      - 830,529 and 5,983,548
      - not read
+   * - r40
+     - ``419e800``
+     - both
+     - the ECO stage alone again on r39's build folder (``make THREADS=8``), after its size lookup was shared: the same
+       DEF and netlist as r39 at both levels (MD5); sign-off not rerun
+     - as r39
+     - as r39
+     - as r39
+     - not read
+     - as r39
+     - as r39
+     - not read
 
 Records of the runs that decided something:
 
@@ -646,4 +658,4 @@ Records of the runs that decided something:
   the clock tree, and the macro's routed timing, which did not close.
 - ``r37_r39_reset_crossings.rst``: the reset copies registered once in the reading clock, the ECO's fill derate as a
   product and its read-back, the ECO's check and last passes mending each pin alone, r38's sign-off of both levels,
-  and run r39, which repeats r38 from a fresh clone.
+  and run r39, which repeats r38 from a fresh clone; run r40, the ECO again after its size lookup was shared.

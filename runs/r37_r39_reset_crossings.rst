@@ -177,6 +177,17 @@ Liberty model and is an estimate. r37's sign-off, on the register without its wr
 the same folder, so no picture of it is kept; ``runs/pictures/r38_wrangel_rte_placed.png`` and
 ``runs/pictures/r38_wrangel_rte_final.png`` show r38's.
 
+Run r40: the ECO's size lookup
+------------------------------
+
+Commit ``419e800`` gave the ECO's two driver passes one size lookup (``usable_size`` in ``flow/eco.tcl``), which also
+applies the dont-use list's patterns to both. In run r40, ``make THREADS=8 build/wrangel_rte/14_eco.odb`` ran the
+ECO of both levels again in a copy of r39's build folder, from a clone of that commit with only ``PDK_ROOT`` in the
+environment. Its decisions were those of r39, as the ECO's log lines show (the macro: 113 weak drivers strengthened and
+15 buffered; the check pass mended 9 limit violations with 8 buffers and 1 resized driver; the last pass mended 2),
+and ``14_eco.def`` and ``14_eco.v`` of both levels have the same MD5 as r39's. The sign-off was not run again, since
+its input is the same.
+
 Not run
 -------
 
